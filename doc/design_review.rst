@@ -1,0 +1,222 @@
+==========================
+Whelk-L1D Design Review
+==========================
+
+.. sectnum::
+   :suffix: .
+
+Architecture Review
+===================
+
+The architecture was reviewed before any design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults shown by a failing case were kept. Every one was
+accepted, and the architecture was changed as the table below states. No test
+or run named in the last column has been run in this revision. A case marked
+planned is a testbench case still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Fills could not be refused, but a fill needs the tag port twice. 24
+       fills to one way of one bank on consecutive cycles overwrote each other
+       in the router, the lost MSHR entries never freed, and the bank
+       deadlocked.
+     - High
+     - Credit-based fill port, an 8-entry fill queue at the top and a 2-entry
+       fill queue per bank. Fills issue ahead of requests, one every two
+       cycles.
+     - Testbench case (planned): back-to-back fills to one bank and way with
+       a partial store in flight. Protocol model (``make model``).
+   * - R2
+     - Responses had no flow control. Four loads merged on one sector of bank
+       0, under a hit stream on port 0, gave the port more responses than it
+       carries, and a no-install fill's data was held nowhere else.
+     - High
+     - Flow control from bank to port. A response slot is reserved at issue,
+       and a fill stays queued until its last target is sent. The hit
+       latency is defined for an otherwise idle bank and port.
+     - Testbench case (planned): merged fills on one port under a hit
+       stream, one response per ID. Isolated-hit latency run.
+   * - R3
+     - With no line-valid bit, two misses to one set after reset took the
+       same way, so line X's fill was installed under Y's tag and a load of Y
+       returned X's data. Cleared words also matched addresses with tag 0.
+     - High
+     - Line-valid bit in the tag word, needed for a match. Victims are chosen
+       only among ways with no pending install entry.
+     - Testbench case (planned): two misses to one set in consecutive cycles
+       after reset, and addresses with tag 0. Protocol model of the pipeline.
+   * - R4
+     - A whole-line miss put four entries under one request tag. After a
+       store and a new load of sector 2, the old fill matched both entries by
+       line and sector and could install data from before the store.
+     - High
+     - Each entry keeps its request tag slot, and a fill selects its entry by
+       {slot, sector}.
+     - Testbench case (planned): whole-line load, store and load to one
+       sector before the fill returns. Protocol model.
+   * - R5
+     - Two allocations a cycle against one predictor update a cycle dropped
+       about 80 of 192 records in a warm miss stream. Allocations into
+       invalid ways sent false records with PC hash 0.
+     - Medium
+     - A record is sent only for a valid victim. A record credit is reserved
+       at issue, so no record is dropped.
+     - Testbench case (planned): two-port miss stream, predictor contents
+       against the reference model.
+   * - R6
+     - ``test_mode``, a TAP bit, also forced the TAP's own reset inactive. A
+       TAP that powered up with ``test_mode`` set could not be reset, and
+       ``rst_n`` then had no effect.
+     - High
+     - TAP flip-flops reset from ``trst_n`` directly with no forcing.
+       ``trst_n`` and Test-Logic-Reset clear ``test_mode``. Forcing applies
+       to the ``clk`` and ``hclk`` synchronizers only.
+     - Four-state reset simulation from an unknown start. Testbench case
+       (planned): ``trst_n`` with ``test_mode`` set.
+   * - R7
+     - BIST took the macros with traffic and MSHRs live, so a load returned
+       collar data, a late fill corrupted a macro, and misses from before the
+       run hung after the clear. ``bist_active`` was held constant in func
+       mode, which left its path to the collars untimed.
+     - Medium
+     - Ready is lowered and the macros are handed over only after the banks
+       are idle and a stated wait. The banks clear after a run or an abort.
+       ``bist_active`` is left free in func mode.
+     - Testbench case (planned): BIST started in mid-traffic and aborted by
+       ``trst_n``. TAP-driven BIST simulation on the final netlists.
+       Sign-off timing in func mode.
+   * - R8
+     - The L2 partner, reset with ``rst_n``, returned credits from the first
+       cycle while the cache's counter was still held by its synchronizer and
+       the tag clear. Up to 35 credits were lost and the miss port could
+       hang.
+     - Medium
+     - ``l2_link_up`` output. Neither side sends a credit, a message or a
+       fill while it is low.
+     - Testbench case (planned): L2 model returning credits in the first
+       cycle that link-up allows, for each reset alone and together.
+   * - R9
+     - Eight per-bank miss buses put about 3,600 nets on the cut east of bank
+       2, 163% of the M4 and M6 tracks between the bank rows.
+     - High
+     - One segmented miss bus with a stop per bank, the port registers in the
+       north channel, and the spine height set from the worst cut.
+     - Global route of the top with no overflow, with the congestion map in
+       the run record.
+   * - R10
+     - The skew budget left out OCV on the clock paths below the split and
+       the top's leaf trees, about 130 ps against 120 ps. The 620 ps
+       insertion budget exceeded 650 ps with the 5% late derate.
+     - High
+     - Top registers that talk to a bank hang on that bank's branch. Skew
+       budget 30 + 40 + 20 + 30 ps, insertion budget 430 + 160 ps.
+     - Flat clock script on the routed hierarchy, skew and insertion from the
+       clock port at SS and FF.
+   * - R11
+     - The ready of the losing port in a bank conflict was needed in the same
+       cycle, a combinational path from the north pins to the spine and back
+       of about 260 ps against the 155 ps that the port budgets leave.
+     - High
+     - ``ls*_req_ready`` from a register, with a two-entry skid buffer per
+       request port.
+     - Sign-off port budgets and slack in func mode. Testbench case
+       (planned): bank conflicts with no request lost.
+   * - R12
+     - Bumps given as single source points read about 2.5% drop, over the
+       top's share, and the bank's 0.6% share was about three times a block's
+       usual own drop.
+     - Medium
+     - Source points across each bump's pad area on the M9 straps. Shares of
+       2.0% for the top and 0.4% for the bank.
+     - Sign-off IR drop at both levels, with the source points in the top's
+       configuration.
+   * - R13
+     - With macros counted in utilization, a 146 x 110 um bank left 0.111 um2
+       per instance at 63%, too little for the cells and their scan
+       flip-flops, so the outline came out near 67%.
+     - Medium
+     - Bank sized with its macros counted, about 158 x 110 um, and the die
+       derived again at about 674 x 332 um.
+     - Floorplan script reporting bank utilization from the placed and final
+       databases.
+
+The same review found no fault in the tag stage (about 535 ps against the
+882 ps left after uncertainty), the 9-stage hit latency, the pin counts on
+every edge, M7 use over the banks, shift hold at the lockup latches, chain
+balance and the cell counts against the sign-off command's capacity. It noted
+that an all-store stream on both ports reaches only one sector a cycle,
+because write-through shares the single miss port, so the throughput target
+is measured with at most one store a cycle.
+
+
+Second Review
+=============
+
+A second review, of the interfaces and behaviour fixed in the specification,
+found the cases listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A tag word written at the end of S3 is not yet in the macro when the
+       request behind reads it, so two back-to-back misses to one absent line
+       both allocate and the line is held in two ways.
+     - High
+     - The S3 tag write is forwarded to a request in S2 of the same set, and
+       the request in S1 waits one cycle while S3 writes.
+     - Testbench case (planned): back-to-back load misses to one absent line,
+       and to different lines of one set. Protocol model of the pipeline.
+   * - C2
+     - A fill waited behind stores stalled for miss credits, and a fifth load
+       to a sector with four targets held the tag stage, so the fill that
+       would free the entry never passed and the bank deadlocked.
+     - High
+     - Response, miss-queue and record reservations at issue, replay of a
+       load that finds no entry or a full target list, and fills that drain
+       without miss credits.
+     - Testbench case (planned): five loads to one pending sector, and fills
+       while the L2 withholds miss credits.
+   * - C3
+     - During shift the macros' enables followed the shifting flip-flops, so
+       the macros were written at random and capture patterns read unknown
+       words.
+     - Medium
+     - Every macro is disabled while ``scan_en`` is high in test mode.
+     - Testbench case (planned): shift with preloaded macros, words unchanged
+       after the shift. Scan shift simulation on the final netlists.
+   * - C4
+     - An AHB write whose address phase fell in the first ``hclk`` cycle
+       after ``hresetn`` was lost, because the address-phase flip-flops were
+       still held by the synchronized reset.
+     - Medium
+     - The address phase is captured in flip-flops reset by ``hresetn``
+       directly, and ``ahb_hreadyout`` is held low in the data phase until
+       the synchronized reset has ended.
+     - Testbench case (planned): AHB write in the first cycle after
+       ``hresetn`` rises, then read back.
+   * - C5
+     - The BIST idle check looked only at the banks, so a request in a skid
+       buffer or the crossbar, or a message on the miss or fill path, could
+       reach a bank after the macros went to the collars.
+     - Medium
+     - The idle condition covers the skid buffers, the crossbar and both
+       paths, and must hold for 16 consecutive cycles before the hand-over.
+     - Testbench case (planned): BIST started with requests in the skid
+       buffers and misses outstanding.

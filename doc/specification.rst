@@ -1,0 +1,1060 @@
+=========================
+Whelk-L1D Specification
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Overview
+========
+
+Whelk-L1D is the L1 data cache of one GPU compute unit. It holds 128 KB in
+eight line-interleaved banks, serves two load-store ports of 32 B sectors, and
+sends its misses and write-through stores to the L2 over one credit-based miss
+port, taking the returning data on one fill port. It is built in ASAP7 for
+1.1 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The design is one top level, ``whelk_l1d``, that contains eight hardened
+instances (``u_bank_0`` to ``u_bank_7``) of the bank partition ``whelk_bank``.
+The top holds the request and response crossbars, a per-PC fetch predictor,
+the L2 port arbitration, an AHB-Lite register slave on the fabric clock, the
+memory BIST controller and an IEEE 1149.1 TAP. Each bank holds its tag and data
+macros, its sector MSHRs and its own pipeline.
+
+The main figures are listed below. Figures marked as estimates are replaced
+by measured values as the flow produces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Value
+   * - Capacity
+     - 128 KB as 8 banks x 4 ways x 32 sets x 128 B lines, 4 sectors of 32 B
+       a line
+   * - Load-store ports
+     - 2 request and 2 response ports, one 32 B sector each a cycle
+   * - Hit throughput
+     - 2 sectors a cycle with the ports on different banks and at most one
+       store a cycle
+   * - Load hit latency
+     - 9 cycles without conflicts, against the specification's 11
+   * - Miss handling
+     - ``MSHR_ENTRIES`` sector MSHRs per bank (default 24, range 8 to 32),
+       up to 4 merged loads per entry
+   * - L2 ports
+     - one 335-bit miss message and one 256-bit fill a cycle, credit based
+   * - Clocks
+     - ``clk`` 909 ps, ``hclk`` 2.5 ns, ``tck`` 20 ns, all asynchronous
+   * - Memories
+     - 64 macros: 32 fakeram_256x128 (data) and 32 fakeram_32x46 (tag)
+   * - Placed instances
+     - about 38,000 per bank and 30,000 of the top's own, 334,000 in all
+       (estimate)
+   * - Outline
+     - bank 158 x 110 um, die 674 x 332 um (first estimate)
+   * - Test
+     - 64 scan chains, March C- BIST on all 64 macros at 1.1 GHz, TAP with
+       IDCODE, BYPASS, BIST and SCAN_SETUP
+
+Every port, register and protocol seen from outside either level is specified
+in the interface specification (doc/interface.rst). This document describes
+how the design meets it and derives its sizes and budgets.
+
+The message protocol of the miss and fill ports and the bank pipeline's
+reading and writing of tag words are modelled in Murphi (model/murphi, run by
+``make model``). No result of these models is recorded in this revision.
+
+
+Address Map and Organization
+============================
+
+A request carries a 40-bit byte address that always names one 32 B sector.
+Its fields are listed below.
+
+======== ================ =================================================
+Bits     Field            Use
+======== ================ =================================================
+[4:0]    byte in sector   must be zero, else the request gets an error
+[6:5]    sector           sector within the 128 B line
+[9:7]    bank             selects ``u_bank_0`` to ``u_bank_7``
+[14:10]  set              set within the bank
+[39:15]  tag              25 bits, held in the tag word
+======== ================ =================================================
+
+The line address on the L2 miss port is addr[39:7] (33 bits). Inside a bank a
+line is named by {tag, set}, which is addr[39:10] (30 bits) and is carried on
+the bank's ``req_line`` and ``miss_line``. Consecutive lines fall in
+consecutive banks, so a linear stream of sectors moves to the next bank every
+128 B.
+
+Each bank holds 16 KB as 4 ways of 32 sets of 128 B lines. A line has one tag
+word and four sectors, and each sector is valid on its own. The bank allocates
+whole lines but fetches sectors, either the one requested or every missing
+sector of the line, as the predictor decides.
+
+
+Top Level and Hit Pipeline
+==========================
+
+Units
+-----
+
+The top contains the units listed below. Each is one module in its own file.
+
+==================== ======================================================
+Unit                 Function
+==================== ======================================================
+Skid buffers         2 entries per request port, with a registered ready
+Request crossbar     bank select, conflict priority, input credits,
+                     predictor lookup and the broadcast along the spine
+Response crossbar    per port two 4:1 merges and one 2:1 merge into the
+                     port output register
+Predictor            256 saturating counters of 3 bits, one update a cycle
+Eviction arbiter     2-entry record queue per bank, round-robin
+Miss bus             8 stops, token, head FIFO and miss credit counter
+Fill router          8-entry fill queue, fill credits, broadcast to banks
+AHB slave            registers on ``hclk`` and the configuration crossing
+BIST controller      idle check, hand-over and the March C- sequence
+TAP                  IEEE 1149.1 controller and its data registers
+==================== ======================================================
+
+Request path
+------------
+
+Each request port feeds a two-entry skid buffer. ``ls*_req_ready`` is driven
+from a register and is high when the buffer will have room in the next cycle,
+so no combinational path runs from a port input to a port output.
+
+The crossbar takes the head of each skid buffer, selects the bank from
+addr[9:7], looks up the predictor for both heads and registers up to two
+requests, one per port, for broadcast along the spine. Each bank takes at most
+one request a cycle and only while the crossbar holds an input credit for it.
+When both heads address one bank, the priority bit decides which goes first
+(the rule is given in the interface specification, under "Requests that
+meet"), and the other waits in its skid buffer.
+
+The crossbar starts with ``BANK_INQ_DEPTH`` (4) credits per bank after reset.
+A bank returns a credit on ``req_credit`` when an input-queue entry commits in
+S2. The crossbar counts a returned credit in the cycle its pulse arrives, so a
+credit spent in cycle 1 of the table below is used again in cycle 5, and four
+credits carry one request a cycle into each bank.
+
+The crossbar also computes ``req_whole``, the predictor's decision to fetch
+the whole line on a miss, and ``req_err``, which is set when addr[4:0] is not
+zero.
+
+Response path
+-------------
+
+A bank's response goes to its port's merge tree. For each port there are two
+4:1 round-robin merges, one for banks 0, 1, 4 and 5 and one for banks 2, 3, 6
+and 7, then a 2:1 round-robin merge into the registered port output. Each 4:1
+merge is laid out as a chain along the spine from its outer banks toward the
+centre, so any east-west cut of the spine carries one response chain per port.
+Stages hand over with valid and ready. The port output has no ready, so the
+2:1 merge never stalls, and a 4:1 merge stalls only while the other one holds
+the port, which in turn stops the banks behind it.
+
+Hit pipeline
+------------
+
+The table below follows a load that hits, with its bank and response port
+otherwise idle. Each row names the register that holds the request in that
+cycle and the work that its outputs drive.
+
+===== ===================== ==================== ==============================
+Cycle Register              Place                Work in the cycle
+===== ===================== ==================== ==============================
+0     (port pins)           north edge           valid and ready high, written
+                                                 into the skid buffer
+1     skid buffer           north channel        bank select, priority, credit,
+                                                 predictor read
+2     crossbar              spine centre         broadcast to the bank input
+3     S1 bank input         bank, spine edge     tag macro address driven
+4     S2 tag                bank                 tag read, compare, way select
+5     S3 data               bank                 data pair address driven
+6     S4 data out           bank                 data into the response queue
+7     response queue        bank, spine edge     4:1 merge chain
+8     4:1 merge             spine, near centre   2:1 merge, haul to the north
+                                                 channel
+9     port output           north channel        ``ls*_rsp_`` outputs driven
+===== ===================== ==================== ==============================
+
+The request is on the ``ls*_req_`` pins in cycle 0 and its response is on the
+``ls*_rsp_`` pins in cycle 9, so the load hit latency is 9 cycles, two under
+the specification's limit of 11. The two spare cycles are kept for a repeater
+register on the longest haul (the 4:1 chain from an outer bank, or the path
+from the spine centre to the north channel) should placement need one.
+
+
+Bank Pipeline
+=============
+
+Stages
+------
+
+A bank has four stages. The work of each stage and what is sampled at its end
+are listed below.
+
+===== ================================================ =========================
+Stage Work                                             Sampled at the end
+===== ================================================ =========================
+S1    bank input register, tag macro address from the  tag read of all four ways
+      set
+S2    tag ``rd_out`` with forwarding, compare, line    S2 results, MSHR
+      and sector valid, way select, MSHR search,       allocation and merges,
+      victim choice, release of reservations, replay   accessed mask and PLRU
+S3    data pair address from the S3 way register       data read, or fill or
+                                                       full-store write, tag
+                                                       word write, miss message
+S4    data pair ``rd_out``, partial-store merge        response queue,
+                                                       partial-store write
+===== ================================================ =========================
+
+MSHR entries are allocated and targets merged at the end of S2, so the request
+behind sees them in its own S2. The accessed masks and the PLRU bits are
+updated at the same edge. A miss or write message enters the bank's miss queue
+at the end of S3, and every response enters the response queue at the end of
+S4.
+
+Tag write forwarding and bubble
+-------------------------------
+
+A tag word is written at the end of S3, one cycle after the request behind it
+read the macro. Two rules keep every request on the current word:
+
+* A request in S2 whose set equals that of a tag write in S3 takes the word
+  being written, for that way, in place of the macro's ``rd_out``.
+* The request in S1 during a cycle in which S3 writes a tag word does not read
+  the macro (it has one port). It stays in S1 and reads in the next cycle in
+  which S3 writes nothing, so it sees the written word.
+
+Two back-to-back load misses to one absent line therefore allocate once. The
+first writes the tag word in S3 while the second is in S2 and sees the line
+present through forwarding. A fill reads the tag port at the end of S1 and
+writes it at the end of S3, so back-to-back fills run at one every two cycles.
+Stores never write tag words.
+
+Partial stores
+--------------
+
+A store whose byte enables are not all ones reads its sector at the end of S3,
+merges the enabled bytes in S4 and writes the sector at the end of S4. The
+issue logic knows this from ``req_be`` and leaves the next issue slot empty
+(for fills too), so S3 is empty while the merged sector is written and no
+data-pair access collides with it. A load of the same sector issued after the
+gap reads in its S3 one cycle after the write and sees the merged data.
+
+Issue, reservations and replay
+------------------------------
+
+Requests wait in the input queue (``BANK_INQ_DEPTH``, 4 entries) from their
+arrival until they commit in S2. A request that arrives at an empty queue can
+enter S1 at the same edge. Issue into S1 takes the head of the fill queue
+first and otherwise the oldest request not yet issued.
+
+A request issues only when it can reserve one response-queue slot, one
+miss-queue slot and, for a load, one eviction-record credit. Reservations that
+the request turns out not to need are released in S2 or S3. The tag stage
+therefore never waits for the response queue, the miss queue or the record
+queue. A request also does not issue during the tag-write bubble, in the slot
+after a partial store, during a tag clear, while ``bist_active`` is high, or
+while the bank is draining its MSHRs for an enable change.
+
+A load that in S2 finds no free MSHR entry, or a full target list in the entry
+it would merge into, is not held in S2. It and the request behind it in S1 are
+cancelled and stay at the head of the input queue in their order, because
+input-queue entries are freed only at commit. Requests do not issue again
+until an MSHR entry or a target slot frees. Fills keep issuing meanwhile, and
+a fill in S1 behind a cancelled load is not cancelled. A store never replays.
+
+Bank queues
+-----------
+
+The bank's queues are listed below. The response and miss queue depths are
+the smallest that keep one request a cycle issuing, from the loop between a
+slot's reservation at issue and its release.
+
+=============== ======== ======================================================
+Queue           Entries  Sizing
+=============== ======== ======================================================
+Input queue     4        ``BANK_INQ_DEPTH``, one credit per entry
+Fill queue      2        ``BANK_FILLQ_DEPTH``, one fill credit per entry
+Response queue  6 min.   reserved at issue (end of cycle 2), released when the
+                         merge takes it (end of cycle 7), seen in cycle 8
+Miss queue      5 min.   reserved at issue, written at the end of S3, released
+                         when the stop takes it
+Record credits  2        ``EVICT_Q_DEPTH`` of the top's queue for the bank
+=============== ======== ======================================================
+
+
+Memories and Word Layouts
+=========================
+
+Macros
+------
+
+Each bank holds eight macros, 64 in the design. They are listed below.
+
+================ ====== ============ ============ =================== =========
+Macro            Count  Index m      Words x bits Size (um)           Area (um2)
+================ ====== ============ ============ =================== =========
+fakeram_32x46    4      0 to 3       32 x 46      6.08 x 11.20        68.1
+fakeram_256x128  4      4 to 7       256 x 128    16.72 x 84.00       1,404.5
+================ ====== ============ ============ =================== =========
+
+Every macro stands behind a wrapper (``sram_32x46``, ``sram_256x128``) that
+also holds its BIST collar. A macro has one port. A read returns the word
+after the edge at which ``ce_in`` was high, and ``rd_out`` is unknown after an
+edge at which it was low, so the bank uses a macro's output only in the cycle
+after its own read. A write replaces the whole word. The simulation models in
+model/ behave so. The kit's behavioural view ORs the written data into the
+word and is not used, because March C- fails on it.
+
+Tag word
+--------
+
+Tag macro m holds way m. Its word for a set is laid out as below. A match
+needs the line valid bit and an equal tag.
+
+======== ===================== ================================================
+Bits     Field                 Meaning
+======== ===================== ================================================
+[45]     line valid            the way holds a line
+[44:20]  tag                   addr[39:15] of the line
+[19:16]  sector valid mask     bit 16+s set when sector s holds data
+[15:8]   allocating PC hash    ``req_pc`` of the load that allocated the line
+[7:0]    spare                 written as zero
+======== ===================== ================================================
+
+Tag words are written whole, from the word read in the same pass (or the
+forwarded word), because the macro has no write mask.
+
+Data macros
+-----------
+
+The four data macros of a bank (m = 4 to 7, data macros 0 to 3) form two
+pairs. Data macros 0 and 1 hold ways 0 and 1, and data macros 2 and 3 hold
+ways 2 and 3. A sector is split in two 128-bit halves. The word address in
+both macros of the pair is {set[4:0], sector[1:0], way[0]}, as shown below.
+
+==================== ============================ =============================
+Sector bits          Macro                        Word address
+==================== ============================ =============================
+data[127:0]          data macro 2 x way[1]        {set, sector, way[0]}
+data[255:128]        data macro 2 x way[1] + 1    {set, sector, way[0]}
+==================== ============================ =============================
+
+A sector read or write therefore enables one pair for one cycle. The other
+pair stays idle.
+
+Flip-flop state
+---------------
+
+The accessed-sector masks (4 ways x 32 sets x 4 bits, 512 flip-flops), the
+tree-PLRU bits (3 per set, 96 flip-flops) and the MSHRs are held in flops. The
+MSHRs must be, because every entry is compared with the request in S2.
+
+
+MSHRs, Fills, Stores and Eviction
+=================================
+
+MSHR entry
+----------
+
+One MSHR entry tracks one 32 B sector in flight. Its fields are listed below.
+
+============== ====== =========================================================
+Field          Bits   Meaning
+============== ====== =========================================================
+valid          1      entry in use
+line           30     {tag, set} of the line
+sector         2      sector fetched
+way            2      way that will receive the data
+slot           5      request tag slot sent to the L2 (0 to 31)
+no_install     1      the fill writes nothing
+closed         1      a store has passed, no later load may merge
+targets        4 x 13 {port, id} of each merged load
+count          3      number of targets (0 to 4)
+============== ====== =========================================================
+
+A slot is free when no entry holds it, and the lowest free slot is used for a
+new read. There are 32 slots and at most ``MSHR_ENTRIES`` of them in use, so a
+free entry always finds a free slot. The L2 tag of a read is {bank, slot}. A
+fill selects the single entry whose {slot, sector} equals its own. In what
+follows, a sector is pending when an open (not closed) entry with no_install
+clear exists for it.
+
+Loads
+-----
+
+A load in S2 takes the first case below that applies. Every load to a present
+line sets the sector's accessed bit and updates the PLRU bits, whether it hits
+or misses.
+
+#. Error (``req_err``, or op 2 or 3). Nothing changes, and the response has
+   err set.
+#. Hit (line match, sector valid). The sector is read and returned.
+#. Line present, sector pending. The load merges into the pending entry if it
+   has a free target slot. With four targets the load replays.
+#. Line present, sector neither valid nor pending. The load allocates. With
+   ``req_whole`` it fetches every sector of the line that is neither valid nor
+   pending, in one read message with that mask and one entry per sector, all
+   under one slot. If too few entries are free for that mask, it fetches the
+   requested sector alone. If no entry is free, it replays.
+#. Line absent, and some way of the set is eligible as a victim. The victim
+   is chosen as below, the tag word is written with line valid, the new tag,
+   an empty sector mask and the load's PC hash, and the line's accessed mask
+   is set to the requested sector alone. If the victim held a valid line, an
+   eviction record {its PC hash, its accessed mask} is sent. Sectors are
+   fetched as in case 4.
+#. Line absent, and no way of the set is eligible. The load makes a
+   no-install miss. It merges into an open no-install entry for its sector if
+   one has a free target slot, and otherwise allocates one entry with
+   no_install set for the requested sector alone. No tag word is written and
+   no record is sent.
+
+A load that replays changes nothing in that pass. A loaded sector and the
+response's data are in the byte order of the interface specification.
+
+Victim choice and tree-PLRU
+---------------------------
+
+A way is eligible as a victim when no entry with no_install clear names it
+(closed entries have no_install set and do not count). The lowest-numbered
+eligible way whose line valid bit is clear is the victim. Only when every
+eligible way is valid is the tree-PLRU used.
+
+Each set has three PLRU bits that point at the next victim:
+
+* p[0] selects the pair (0 for ways 0 and 1, 1 for ways 2 and 3).
+* p[1] selects within ways 0 and 1 (0 for way 0, 1 for way 1).
+* p[2] selects within ways 2 and 3 (0 for way 2, 1 for way 3).
+
+The victim is found from the root. The pair named by p[0] is taken unless it
+has no eligible way, in which case the other pair is taken. Within the pair
+the way named by its bit is taken unless it is not eligible, in which case the
+other way is taken.
+
+An access to way w, which is a load or store to a present line or the
+allocation of a line into w, sets p[0] to the inverse of w[1] and sets the
+bit of w's pair (p[1] when w[1] is 0, p[2] when it is 1) to the inverse of
+w[0]. The other pair's bit is kept. Fills and errors do not update the bits,
+and a clear sets all three to zero.
+
+Fills
+-----
+
+A fill enters the bank's fill queue (2 entries) and issues ahead of requests.
+In S2 it finds its entry and reads the targets. In S3 an install entry writes
+its sector to the data pair and writes the tag word with the sector valid bit
+set. A no-install entry writes nothing. The entry is freed at the end of S3. A
+load in S2 behind the fill sees the sector valid through forwarding and hits,
+although the entry is still present in that cycle.
+
+The fill keeps its queue entry until every target has been sent a response,
+one a cycle into free response-queue slots. It then frees the entry and
+pulses ``fill_credit``.
+
+Stores
+------
+
+Every store that is not an error sends exactly one write message on the miss
+path, carrying its sector, data and byte enables as given. Its effect on the
+bank depends on the line:
+
+* Sector valid. The enabled bytes are written, in S3 for a full sector and
+  merged in S4 for a partial one.
+* Line present, sector invalid. The data is not changed.
+* Line absent, or bank disabled. Only the write message is sent.
+
+In every case the store also sets no_install and closed on each open entry of
+its {line, sector}. A later load then never merges into such an entry and
+allocates a new one, whose read follows the write on the miss path. A store to
+a present line sets the sector's accessed bit and updates the PLRU bits. The
+store's response enters the response queue at the end of S4, after its data
+is written and its write message is in the miss queue.
+
+Eviction records
+----------------
+
+An allocation that evicts a valid line sends the record {PC hash, accessed
+mask} of that line to the top at the end of S3. The bank holds two record
+credits (the depth of its queue at the top), reserves one for every load at
+issue and gets it back on ``evict_credit`` when the top pops the record, so no
+record is ever dropped. Invalidation by a clear sends no records.
+
+Disable and enable
+------------------
+
+``cfg_enable`` is the bank's bit of BANK_EN as applied in the core. When it
+falls, the bank stops issuing requests, waits until its MSHRs are empty and
+clears its tag words, accessed masks and PLRU bits (32 cycles). It then treats
+every load as a no-install miss (case 6 above, merging allowed into open
+entries) and every store as a write message only. When ``cfg_enable`` rises,
+the bank again stops issuing, waits until its MSHRs are empty, clears, and
+works normally. A change of ``cfg_enable`` while such a sequence or a BIST run
+is in progress is acted on when it has finished.
+
+Tag clear
+---------
+
+A clear writes zero to the tag words of all four ways, one set a cycle, for 32
+cycles, and empties the MSHRs, accessed masks, PLRU bits and queues. The bank
+issues no request during a clear and drives ``clearing`` high. A clear runs
+after ``rst_n``, on every enable change and on the fall of the bank's
+registered ``bist_active``.
+
+
+Predictor
+=========
+
+The predictor holds 256 saturating counters of 3 bits in flip-flops, each
+reset to 4, indexed by the 8-bit PC hash. It is read for both request heads in
+the crossbar stage, and a miss fetches the whole line when the counter is at
+least the line threshold.
+
+The counters are retrained from eviction records. A record whose accessed
+mask has a popcount of at least the dense threshold increments its entry (up
+to 7). Otherwise, a popcount of at most the sparse threshold decrements it
+(down to 0). The thresholds come from the THRESH register.
+
+One record is applied a cycle as a read-modify-write written at the end of the
+cycle. A lookup in the same cycle sees the value before the update, and the
+next update of the same entry, in the next cycle, sees the result. The core
+also reads the entry named by PRED_IDX every cycle for the status transfer.
+
+Records wait in a two-entry queue per bank and are served round-robin over
+the banks. Each pop returns ``evict_credit`` to its bank.
+
+
+Miss Bus and Fill Router
+========================
+
+Miss bus
+--------
+
+The miss path is one segmented bus along the spine to the east end. It has one
+stop per bank, placed from west to east in the order 0, 4, 1, 5, 2, 6, 3, 7,
+and each stop is a pipeline register of the 335-bit message (valid, write,
+address 33, sectors 4, data 256, byte enables 32, tag 8). The bus moves one
+stop east a cycle. A stop inserts its bank's next message into a slot that
+arrives empty, and adds its bank number to the address (addr[2:0]) and, for a
+read, to the tag (tag[7:5]). A write's tag stays zero.
+
+A one-hot round-robin token passes to the next stop each cycle that the bus
+moves. A stop that holds the token and has a message but finds its slot full
+sets its registered wait flag, and clears it when it inserts. A stop does not
+insert while a stop east of it has its wait flag set, so empty slots reach the
+waiting stop and no bank is starved. Messages of one bank stay in their order.
+
+Head FIFO and credits
+---------------------
+
+The head at the east end holds a two-entry FIFO and the miss credit counter
+(8 bits). It sends one message a cycle on ``l2_miss_`` while the counter is
+above zero, and each message costs one credit. The whole bus is stopped by a
+registered stall, set when the FIFO will be full after the current cycle, so
+no message arrives at a full FIFO. With credit available the FIFO empties as
+fast as it fills and the bus never stalls. The credit rules seen by
+the L2 are given in the interface specification.
+
+Fill router
+-----------
+
+Fills from the L2 enter the top fill queue (8 entries) at the east end. After
+``l2_link_up`` rises the router returns 8 fill credits, one a cycle, and then
+one for each fill that leaves the queue. Nothing on the fill path waits for
+the miss port.
+
+The router holds two credits for each bank, one per entry of its fill queue,
+and sends each fill on a broadcast bus to bank tag[7:5], with slot tag[4:0],
+when that bank has a credit. The oldest sendable fill goes first. A fill
+blocked on its bank does not block fills for other banks, so a fill overtakes
+another only when their banks differ.
+
+
+AHB Slave and Configuration Crossing
+====================================
+
+The AHB-Lite slave runs on ``hclk``. It completes every OKAY transfer with
+zero wait states and answers an error with the two-cycle ERROR response. It
+holds the registers THRESH, BANK_EN and PRED_IDX and the read-only ID, STATUS
+and PRED_VAL (map in the interface specification).
+
+The address phase is captured in flip-flops reset by ``hresetn`` directly
+rather than through the ``hclk`` reset synchronizer, so a transfer in the
+first cycle after ``hresetn`` rises is not missed. ``hreadyout`` is held low
+in its data phase until the synchronized reset has ended (design review C4).
+
+The configuration crosses to ``clk`` as the whole register set (THRESH,
+BANK_EN and PRED_IDX, 25 bits), and the status crosses back as bank idle, bank
+enabled, ``l2_link_up`` and the predictor value with its index (28 bits). Each
+crossing is a four-phase request and acknowledge with two-flop synchronizers
+and held data. The data register is loaded only when a transfer starts and has
+no reset, so a reset on the sending side never changes data that the other
+side may be sampling. Each side starts a new transfer after either reset ends,
+only when it sees the other side's signal low, and repeats transfers
+continuously.
+
+One transfer passes four synchronizers, two into each domain. At up to four
+cycles of the receiving clock for each, a transfer takes about
+2 x (4 x 0.909 + 4 x 2.5) = 27 ns. A register write is applied in the core
+within about two transfers (55 ns), and STATUS shows the core's state with
+about the same delay (estimates).
+
+Until the first configuration transfer after ``rst_n`` has arrived, the core
+keeps the registers' reset values and keeps ``ls*_req_ready`` low.
+
+
+Clocks, Modes and Resets
+========================
+
+Clocks
+------
+
+The clocks are listed below. ``hclk`` and ``tck`` are asynchronous to ``clk``
+and to each other.
+
+======== ========== ====================== ====================================
+Clock    Period     Modes                  Logic
+======== ========== ====================== ====================================
+clk      909 ps     func, capture, bist    core: top units and all banks
+clk      10 ns      shift                  core and fabric scan chains
+hclk     2.5 ns     func, bist             AHB slave, registers, crossing side
+tck      20 ns      all                    TAP and its data registers
+======== ========== ====================== ====================================
+
+``clk`` enters at the southwest corner, and ``hclk`` and ``tck`` on the south
+edge. The crossings between the domains are listed below.
+
+================ ================================= ============================
+From, to         Signals                           Method
+================ ================================= ============================
+hclk to clk      configuration register set        four-phase, held data
+clk to hclk      status and predictor value        four-phase, held data
+tck to clk       BIST run bit                      two-flop synchronizer
+tck to clk, hclk ``test_mode``                     static, set before a test
+clk to tck       BIST done, fail flags, addresses  done synchronized, results
+                                                   static while done is high
+================ ================================= ============================
+
+Modes
+-----
+
+The four modes are set as below. ``test_mode`` is the SCAN_SETUP register's
+bit, and ``bist_active`` is the BIST controller's register, registered again
+at each bank input.
+
+========= =========== ========= ============= =================================
+Mode      test_mode   scan_en   bist_active   Notes
+========= =========== ========= ============= =================================
+func      0           0         free          ``bist_active`` path to the
+                                              collars is timed at 1.1 GHz
+shift     1           1         0             ``clk`` at 100 MHz, macros off
+capture   1           0         0             ``clk`` at speed
+bist      0           0         1             collars drive every macro
+========= =========== ========= ============= =================================
+
+In test mode the fabric-domain flip-flops are clocked from ``clk`` through the
+clock mux wrapper, and the outputs of the ``clk`` and ``hclk`` reset
+synchronizers are forced inactive. ``scan_en`` has effect only while
+``test_mode`` is 1. The address-phase flip-flops of the AHB slave see
+``hresetn`` without that forcing, so ``hresetn`` must be held high in test
+mode. The TAP is never forced.
+
+Resets
+------
+
+All three resets are active low with asynchronous assertion. Functional
+flip-flops in the ``clk`` and ``hclk`` domains use synchronous resets from one
+reset synchronizer per domain, which asserts at once and releases two edges
+after its input rises. The synchronized core reset may pass through at most
+two distribution registers on its way to the banks. TAP flip-flops reset
+asynchronously from ``trst_n`` only. What each reset does alone is listed
+below. What is lost at the ports is given in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_n``
+     - All ``clk`` logic: skid buffers, crossbars, predictor (counters to 4),
+       record queues, miss bus and credit counter, fill queue and router,
+       every bank's pipeline, queues, MSHRs, accessed masks and PLRU bits, the
+       BIST controller and collar results, and the core side of both
+       crossings. After release the banks clear their tag words.
+     - AHB registers, TAP state, ``test_mode``, the BIST run bit, the macros'
+       contents (tag words are then cleared)
+   * - ``hresetn``
+     - AHB slave, registers to their reset values, the ``hclk`` side of both
+       crossings, the STATUS and PRED_VAL copies (to zero). The core applies
+       the reset values with the next configuration transfer.
+     - All ``clk`` logic and cache contents, TAP
+   * - ``trst_n``
+     - TAP to Test-Logic-Reset, IR to IDCODE, the BIST run bit and
+       ``test_mode`` to zero. A run in progress is aborted as described
+       under BIST.
+     - Everything else
+
+When the resets are asserted together, each domain is reset as above and they
+may be released in any order. The core leaves reset only when its own
+sequence is complete. Its sequence is the synchronizer release, the 32-cycle
+tag clear and, for ``ls*_req_ready``, the first configuration transfer, which
+cannot start before ``hresetn`` has also ended. ``l2_link_up`` rises after the
+tag clear. A BIST run bit that is still set when ``rst_n`` ends starts a new
+run, because the controller's edge detector resets to zero.
+
+The minimum lengths and the reasons they are long enough follow.
+
+* ``rst_n``, 8 ``clk`` cycles with ``clk`` running. Every ``clk`` flip-flop
+  sees the reset within three edges of assertion (the synchronizer output at
+  once, then at most two distribution registers). The core's status request
+  falls at the first edge, and the ``hclk`` side lowers its acknowledge within
+  three ``hclk`` edges after that, about 8.4 ns in all. The core's synchronized
+  reset lasts at least 8 + 2 cycles (9.1 ns), so the status sender never
+  restarts on a stale acknowledge.
+* ``hresetn``, 4 ``hclk`` cycles with ``hclk`` running, released
+  synchronously to ``hclk``. Every ``hclk`` flip-flop sees the reset at the
+  first edge, where the configuration request falls. The core lowers its
+  acknowledge within about four ``clk`` cycles of that (6.1 ns in all), well
+  inside the 4 + 2 ``hclk`` cycles (15 ns) of the synchronized reset, so the
+  first transfer after ``hresetn`` is never mistaken for an acknowledged one.
+* ``trst_n``, 1 ``tck`` cycle. Every TAP flip-flop is cleared asynchronously
+  at once and needs no clock. The run bit stays low after the reset, so the
+  core sees its fall through its synchronizer whatever the pulse length.
+
+
+BIST
+====
+
+The BIST controller at the top tests all 64 macros at once at 1.1 GHz. It
+broadcasts a registered operation, address and data background to every
+collar, and each collar compares its own macro's read data and keeps a fail
+flag and the first failing address. The run is started and read through the
+TAP's BIST register (interface specification).
+
+A run goes through the steps below (design review R7 and C5).
+
+#. The run bit rises in the TAP and reaches the controller through its
+   synchronizer.
+#. The controller drops ``ls*_req_ready`` and waits until the skid buffers,
+   the crossbar, every bank (its ``idle`` output), the miss bus and head FIFO
+   and the fill queue and router are all idle and have stayed idle for 16
+   consecutive cycles. The 16 cycles cover the registered idle flags that
+   cross the die and any credit or message still in flight.
+#. It raises ``bist_active`` and waits 4 cycles, which covers the register at
+   each bank input and the collar's switch of the macro inputs.
+#. It runs March C- with ``bist_clear`` in the first cycle, which clears the
+   collars' results.
+#. It drops ``bist_active``. Each bank starts its 32-cycle clear on the fall of
+   its registered ``bist_active``, because the test has overwritten every
+   macro.
+#. When every bank has finished its clear, the controller sets done and
+   raises ``ls*_req_ready`` again.
+
+A fall of the run bit, or ``trst_n``, before done aborts the run at once. The
+controller continues from step 5 but does not set done. An abort before
+``bist_active`` rises only restores ``ls*_req_ready``. While ``bist_active`` is
+high a bank issues nothing and its ``idle`` output keeps the value it had at
+the hand-over.
+
+The March C- elements are listed below. Every element passes over addresses 0
+to 255 with one operation a cycle. A collar of a 32-word tag macro takes part
+only at addresses below 32.
+
+======== =========== ============ ========
+Element  Order       Operations   Cycles
+======== =========== ============ ========
+1        up          w0           256
+2        up          r0, w1       512
+3        up          r1, w0       512
+4        down        r0, w1       512
+5        down        r1, w0       512
+6        up          r0           256
+======== =========== ============ ========
+
+A run takes 2,560 operation cycles (2.3 us), plus the hand-over and the clear.
+A read-compare (``bist_op`` 2) compares the macro's ``rd_out`` in the next
+cycle with the background bit ``bist_data`` replicated over the word. The
+first mismatch sets the fail flag and records ``bist_addr`` of that read. The
+results are static once the run is done.
+
+
+Scan
+====
+
+There are 64 scan chains, the channel count that the chip's many-site wafer
+test gives this block (the requirements). Many-site wafer test keeps the
+channels per die few so that more dies are tested at once ("A Reliable
+Massively Parallel Testing Method for Wafer Testing", section 1). When one
+pattern set is broadcast to many sites and the compare is done at each site
+("Scalable Tester Architecture for Structural Test of Wafers and Packaged
+ICs", section Parallel Test Architecture), every response must be free of
+unknowns, which is why the macros are held still during shift.
+
+Chain 8b+k starts at ``scan_in[8b+k]``, runs through bank b's chain k (its
+``scan_in[k]`` to ``scan_out[k]``), passes a lockup latch at the bank's edge,
+continues through top flip-flops in placement order near that bank and ends at
+``scan_out[8b+k]``. Each bank has eight chains. Lockup latches also sit
+wherever a chain passes from one clock domain's flip-flops to another's. No
+chain ends on a synchronizer's first stage. The TAP's flip-flops are not
+scanned.
+
+Scan flip-flops are swapped in and stitched after placement by the project's
+database scripts. In the RTL the scan ports are declared and ``scan_out`` is
+tied low.
+
+Every macro is disabled (``ce_in`` low) while ``scan_en`` is high in test
+mode, so shifting never writes a macro and capture patterns can rely on known
+words (design review C3).
+
+The chain lengths are estimated below. They are balanced within 2% of each
+other, which the top segments absorb because the eight banks are identical.
+
+================================ ===================
+Item                             Estimate
+================================ ===================
+Scan flip-flops per bank         10,000
+Scan flip-flops at the top       11,500
+Bank part of each chain          1,250
+Top part of each chain           180
+Chain length                     1,430
+Balance window (2%)              29 flip-flops
+Shift time per load at 100 MHz   14.3 us
+================================ ===================
+
+
+TAP
+===
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction
+register and IDCODE as the reset instruction. It has four data registers:
+IDCODE, BYPASS, BIST (579 bits) and SCAN_SETUP (1 bit). The codes, the IDCODE
+value and the bit layouts are given in the interface specification.
+
+Its flip-flops reset asynchronously from ``trst_n`` only, are not scanned and
+are not forced in test mode (design review R6). Both ``trst_n`` and the
+Test-Logic-Reset state clear ``test_mode`` and the run bit. The BIST register
+captures the controller's status and updates the run bit. SCAN_SETUP holds
+``test_mode``.
+
+
+Floorplan and Budgets
+=====================
+
+The sizes and budgets below are derived from the requirements and the macro
+data. Each outline is a first estimate, to be derived again from the first
+synthesis and placement, when ``MSHR_ENTRIES`` is also set to bring the bank
+nearest 38,000 placed instances.
+
+Bank outline
+------------
+
+Sign-off counts macros in utilization, so the bank is sized with its macros
+included. The first outline takes an average of 0.133 um2 per placed
+instance, which is about 10,000 scan flip-flops of 0.36 um2 (SDFHx1) and
+28,000 other instances averaging 0.05 um2. The arithmetic is shown below.
+
+==================================================== ==========
+Quantity                                             Value
+==================================================== ==========
+Data macros, 4 x 16.72 x 84.00 um                    5,617.9 um2
+Tag macros, 4 x 6.08 x 11.20 um                      272.4 um2
+Macro area                                           5,890 um2
+Cells, 38,000 x 0.133 um2                            5,054 um2
+Placed area                                          10,944 um2
+Outline at 63% utilization, 10,944 / 0.63            17,372 um2
+Height, set by the 84 um data macros                 110 um
+Width, 17,372 / 110                                  158 um
+==================================================== ==========
+
+The four data macros stand in a row along the far edge as two pairs whose pin
+edges face each other across a channel that holds the write-data and
+read-capture flip-flops. The tag macros and the tag compare sit near the spine
+edge, beside the MSHRs. The bank's pins (about 1,340) face the spine, one per
+0.12 um of its 158 um edge on M3 and M5.
+
+The outline is sensitive to the cell average. Each 0.01 um2 on the average of
+the 28,000 non-scan instances adds 280 um2 of cells, 444 um2 of outline and
+4 um of bank width.
+
+Die outline
+-----------
+
+The banks stand in two rows of four with the spine between them, and the
+south row is the north row mirrored about the x axis. The die follows from the
+bank, the channels and the spine as shown below.
+
+==================================================== ==========
+Quantity                                             Value
+==================================================== ==========
+Width, 6 + 4 x 158 + 3 x 10 + 6 um                   674 um
+Height, 6 + 110 + 100 + 110 + 6 um                   332 um
+Aspect ratio                                         2.03
+Die area                                             0.224 mm2
+Top area in the spine, 674 x 100 um                  67,400 um2
+Top cells, 30,000 x 0.133 um2                        3,990 um2
+==================================================== ==========
+
+The channels between banks are 10 um and the edge channels 6 um, within the
+requirements' 12 um. The north channel above the two middle banks
+(6 x 326 um, 1,956 um2) holds the load-store port registers, about 1,950
+flip-flops or 710 um2 (estimate). The north edge carries 1,248 signal pins,
+the east edge 605 and the south edge 224, counting ``clk`` at the southwest
+corner.
+
+Spine height
+------------
+
+The spine height follows from the worst east-west cut, which lies just west
+(or east) of the spine centre, where the request broadcasts for four banks,
+two response chains and the full miss and fill buses all pass. The nets
+crossing it are counted below.
+
+============================================================ ======
+Group                                                        Nets
+============================================================ ======
+Request broadcasts, 2 x 344, with valid and port for 4 banks 696
+Response chains, 2 x 272, with ready                         546
+Miss bus, 335, with token, wait and stall                    338
+Fill bus, 263, with valid and credit for 4 banks             271
+Eviction records, 4 x 13, with credits                       56
+BIST broadcast 13 and results 4 x 72                         301
+Bank enable, idle and clearing for 4 banks                   12
+Reset and scan enable                                        4
+Total                                                        2,224
+============================================================ ======
+
+M4 (48 nm pitch) and M6 (64 nm pitch) carry the east-west nets, which gives
+36.5 tracks per um of spine height. At 70% use, 2,224 nets need
+2,224 / (0.7 x 36.5) = 87 um. The spine is set at 100 um, which leaves room
+for the top's power straps and its cells' pin access and puts the cut at 61%
+of the M4 and M6 tracks. The BIST results (288 nets) are static and can also
+use M2, where the spine's cells are sparse.
+
+Clock insertion and skew
+------------------------
+
+The clock enters at the southwest corner. A top-level trunk runs to the spine
+centre and is then balanced to every bank's clock pin and to the top's
+clusters. Top registers that exchange data with a bank hang on that bank's
+branch, so top-to-bank paths split near the bank.
+
+The insertion budget is 430 ps from the clock port to a bank's clock pin and
+160 ps inside the bank, 590 ps in all. With the 5% late derate this is
+590 x 1.05 = 620 ps, 30 ps under the specification's limit of 650 ps.
+
+The skew budget across the hierarchy is shown below.
+
+=============================================== ========
+Share                                           Skew
+=============================================== ========
+Trunk balance between bank clock pins           30 ps
+Bank tree                                       40 ps
+Top leaf trees                                  20 ps
+OCV on the clock paths below the split          30 ps
+Total, against the specification's 120 ps       120 ps
+=============================================== ========
+
+The OCV share is 5% of up to 600 ps of clock path that two endpoints do not
+share. The budget has no margin, so the bank tree's 40 ps and the trunk's
+30 ps are held as limits of their own levels.
+
+IR drop
+-------
+
+The specification's limit is 3% per rail at 1.25 times the power of the
+store-heavy hit workload. Drop is proportional to current, so at the
+workload's power the limit is 3% / 1.25 = 2.4%. The levels' drops add, and the
+limit is shared as 2.0% for the top and 0.4% for the bank. Sign-off takes
+3.5 mW for each fakeram_256x128 and 0.8 mW for each fakeram_32x46, which is
+137.6 mW for the 64 macros. The workload is a sustained hit stream on both
+ports, with the ports on different banks every cycle and half of the requests
+full-sector stores.
+
+Tag-stage timing
+----------------
+
+The tag stage (S2) is the bank's critical path. It runs from the tag macro's
+clock to the S2 result registers. The budget below is an estimate from the
+macro's view and from cell delays of about 25 to 35 ps a stage at SS, to be
+replaced by the first placed timing report.
+
+=========================================================== ========
+Step                                                        Delay
+=========================================================== ========
+Tag macro clock to ``rd_out`` (218 ps view, 10% derate)     240 ps
+Wire from the macro pins to the compare                     35 ps
+Forwarding select against the S3 write word                 30 ps
+25-bit compare                                              110 ps
+Line valid, sector valid and hit per way                    40 ps
+Way select, decision and fan-out to the S2 registers        80 ps
+Path                                                        535 ps
+Available, 909 - 27 ps uncertainty - 45 ps setup (SDFHx1)   837 ps
+Slack                                                       302 ps
+=========================================================== ========
+
+The 5% late derate on the path (27 ps) leaves about 275 ps. The macro delay
+rests on the kit's typical-only view, so this figure is an estimate until a
+slow-corner macro model is available.
+
+Miss bandwidth
+--------------
+
+A bank keeps at most ``MSHR_ENTRIES`` sectors in flight, so its miss bandwidth
+is ``MSHR_ENTRIES`` x 32 B per L2 round trip. Its tag port absorbs one fill
+every two cycles (16 B a cycle), so the MSHRs are the limit when the round
+trip is at least twice the entry count in cycles. The figures are below.
+
+=============== ===================== =======================================
+MSHR_ENTRIES    Bytes per round trip  MSHR limited at a round trip of at least
+=============== ===================== =======================================
+8               256 B                 16 cycles
+24              768 B                 48 cycles
+32              1,024 B               64 cycles
+=============== ===================== =======================================
+
+The router's two credits per bank also bound one bank's fills. A credit
+returns about five cycles after its fill was sent (bus, S1 to S3, the first
+response, the registered credit), so one bank receives at most about two fills
+in five cycles (estimate). With that limit the MSHRs are the bound at a round
+trip of at least 2.5 times the entry count (60 cycles at 24 entries). A fill
+with several targets holds its fill-queue entry one cycle longer for each
+further target. For the whole cache the fill port carries one fill a
+cycle (32 B, 35.2 GB/s) and the miss port one message a cycle, shared by reads
+and writes.
+
+Throughput
+----------
+
+Each response port returns one sector a cycle, and each bank issues at most
+one request a cycle, which its four input credits (a four-cycle loop) and six
+response slots (a six-cycle loop) sustain. Every store sends one write message
+on the single miss port, which moves one message a cycle. Two sector hits a
+cycle (64 B, 70.4 GB/s) are therefore sustained with the ports on different
+banks and at most one store a cycle between them. An all-store stream on both
+ports reaches one sector a cycle. A partial store costs its bank two issue
+slots, and every tag write stalls S1 for one cycle.
+
+Estimates
+---------
+
+The figures below are estimates and are replaced by measured values as the
+flow produces them:
+
+* the average instance area (0.133 um2), the bank outline (158 x 110 um) and
+  the die outline (674 x 332 um),
+* the instance counts (38,000 per bank, 30,000 at the top) and the flip-flop
+  and chain-length figures,
+* the spine net count and track use,
+* the clock insertion and skew shares, until the flat clock measurement on the
+  routed hierarchy,
+* the tag-stage delays, which rest on a typical-only macro view,
+* the macro powers (3.5 and 0.8 mW), which are the requirements' figures,
+* the crossing latencies and the fill credit loop.
