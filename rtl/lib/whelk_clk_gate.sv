@@ -1,0 +1,18 @@
+// ---------------------------------------------------------------------------
+// whelk_clk_gate.sv  Integrated clock gate wrapper
+// ---------------------------------------------------------------------------
+module whelk_clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .GCLK (gclk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .CLK  (clk)
+  );
+
+endmodule
