@@ -1,0 +1,529 @@
+// ---------------------------------------------------------------------------
+// tb_whelk_bank.sv  Unit testbench of the cache bank
+// ---------------------------------------------------------------------------
+module tb_whelk_bank
+  import whelk_pkg::*;
+#(
+  parameter int ENTRIES = 24
+);
+
+  localparam int LINES    = 16;
+  localparam int REQUESTS = 6000;
+  localparam int AFTER    = 600;
+
+  logic                clk = 1'b0;
+  logic                rst_n;
+
+  logic                req_valid;
+  logic                req_port;
+  logic [LINE_W-1:0]   req_line;
+  logic [SECTOR_W-1:0] req_sector;
+  logic [PC_W-1:0]     req_pc;
+  logic [ID_W-1:0]     req_id;
+  logic [OP_W-1:0]     req_op;
+  logic [DATA_W-1:0]   req_data;
+  logic [BE_W-1:0]     req_be;
+  logic                req_whole;
+  logic                req_err;
+  logic                req_credit;
+  logic                rsp_valid;
+  logic                rsp_port;
+  logic [ID_W-1:0]     rsp_id;
+  logic [OP_W-1:0]     rsp_op;
+  logic                rsp_err;
+  logic [DATA_W-1:0]   rsp_data;
+  logic                rsp_ready;
+  logic                miss_valid;
+  logic                miss_write;
+  logic [LINE_W-1:0]   miss_line;
+  logic [SECTORS-1:0]  miss_sectors;
+  logic [DATA_W-1:0]   miss_data;
+  logic [BE_W-1:0]     miss_be;
+  logic [SLOT_W-1:0]   miss_slot;
+  logic                miss_ready;
+  logic                fill_valid;
+  logic [SLOT_W-1:0]   fill_slot;
+  logic [SECTOR_W-1:0] fill_sector;
+  logic [DATA_W-1:0]   fill_data;
+  logic                fill_credit;
+  logic                evict_valid;
+  logic [PC_W-1:0]     evict_pc;
+  logic [SECTORS-1:0]  evict_mask;
+  logic                evict_credit;
+  logic                cfg_enable;
+  logic                idle;
+  logic                clearing;
+  logic                bist_active;
+  logic [1:0]          bist_op;
+  logic [7:0]          bist_addr;
+  logic                bist_data;
+  logic                bist_clear;
+  logic [7:0]          bist_fail;
+  logic [63:0]         bist_fail_addr;
+  logic [7:0]          scan_out;
+
+  whelk_bank #(
+    .MSHR_ENTRIES (ENTRIES)
+  ) dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req_valid      (req_valid),
+    .req_port       (req_port),
+    .req_line       (req_line),
+    .req_sector     (req_sector),
+    .req_pc         (req_pc),
+    .req_id         (req_id),
+    .req_op         (req_op),
+    .req_data       (req_data),
+    .req_be         (req_be),
+    .req_whole      (req_whole),
+    .req_err        (req_err),
+    .req_credit     (req_credit),
+    .rsp_valid      (rsp_valid),
+    .rsp_port       (rsp_port),
+    .rsp_id         (rsp_id),
+    .rsp_op         (rsp_op),
+    .rsp_err        (rsp_err),
+    .rsp_data       (rsp_data),
+    .rsp_ready      (rsp_ready),
+    .miss_valid     (miss_valid),
+    .miss_write     (miss_write),
+    .miss_line      (miss_line),
+    .miss_sectors   (miss_sectors),
+    .miss_data      (miss_data),
+    .miss_be        (miss_be),
+    .miss_slot      (miss_slot),
+    .miss_ready     (miss_ready),
+    .fill_valid     (fill_valid),
+    .fill_slot      (fill_slot),
+    .fill_sector    (fill_sector),
+    .fill_data      (fill_data),
+    .fill_credit    (fill_credit),
+    .evict_valid    (evict_valid),
+    .evict_pc       (evict_pc),
+    .evict_mask     (evict_mask),
+    .evict_credit   (evict_credit),
+    .cfg_enable     (cfg_enable),
+    .idle           (idle),
+    .clearing       (clearing),
+    .bist_active    (bist_active),
+    .bist_op        (bist_op),
+    .bist_addr      (bist_addr),
+    .bist_data      (bist_data),
+    .bist_clear     (bist_clear),
+    .bist_fail      (bist_fail),
+    .bist_fail_addr (bist_fail_addr),
+    .scan_en        (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out)
+  );
+
+  always #5 clk = ~clk;
+
+  // Reference and L2 memories
+  logic [DATA_W-1:0] ref_mem [LINES*SECTORS];
+  logic [DATA_W-1:0] l2_mem  [LINES*SECTORS];
+
+  function automatic logic [LINE_W-1:0] line_of(int index);
+    logic [TAG_W-1:0] tag;
+    logic [SET_W-1:0] set;
+    tag = TAG_W'(index % 8);
+    set = (index < 8) ? 5'd3 : 5'd7;
+    return {tag, set};
+  endfunction
+
+  function automatic int index_of(logic [LINE_W-1:0] line);
+    return int'(line[SET_W+2:SET_W]) + ((line[SET_W-1:0] == 5'd7) ? 8 : 0);
+  endfunction
+
+  function automatic logic [DATA_W-1:0] initial_word(int index, int sector);
+    logic [DATA_W-1:0] word;
+    for (int part = 0; part < 8; part++) begin
+      word[32*part +: 32] = 32'(index * 4 + sector) * 32'h9E37_79B1 + 32'(part) * 32'h0100_0193;
+    end
+    return word;
+  endfunction
+
+  function automatic logic [DATA_W-1:0] merge_bytes(logic [DATA_W-1:0] old, logic [DATA_W-1:0] data, logic [BE_W-1:0] be);
+    logic [DATA_W-1:0] word;
+    for (int b = 0; b < BE_W; b++) begin
+      word[8*b +: 8] = be[b] ? data[8*b +: 8] : old[8*b +: 8];
+    end
+    return word;
+  endfunction
+
+  // Expected responses by id
+  logic              expect_pending [1 << ID_W];
+  logic [DATA_W-1:0] expect_data    [1 << ID_W];
+  logic [OP_W-1:0]   expect_op      [1 << ID_W];
+  logic              expect_err     [1 << ID_W];
+  logic              expect_port    [1 << ID_W];
+  int                sent_cycle     [1 << ID_W];
+  int                least_latency;
+
+  // L2 model: messages in order, fills later in any order
+  typedef struct packed {
+    logic [SLOT_W-1:0]   slot;
+    logic [SECTOR_W-1:0] sector;
+    logic [DATA_W-1:0]   data;
+    int                  due;
+  } fill_t;
+
+  fill_t fills [$];
+  int    cycle;
+  int    sent;
+  int    received;
+  int    errors;
+  int    credits;
+  int    fill_credits;
+  int    evict_out;
+  int    evict_delay [$];
+  int    records;
+  int    disable_at;
+  int    limit;
+
+  // One pass of a March element over every address
+  task automatic march(logic [1:0] op, logic data);
+    for (int address = 0; address < 256; address++) begin
+      @(posedge clk);
+      bist_op   <= op;
+      bist_addr <= 8'(address);
+      bist_data <= data;
+    end
+    @(posedge clk);
+    bist_op <= BIST_NONE;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic fail(string what);
+    errors++;
+    if (errors < 10) begin
+      $display("ERROR cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  // Requests
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      req_valid <= 1'b0;
+    end else begin
+      int  index;
+      int  sector;
+      int  pick;
+      logic [OP_W-1:0]   op;
+      logic              err;
+      logic [BE_W-1:0]   be;
+      logic [DATA_W-1:0] data;
+      logic [ID_W-1:0]   id;
+      req_valid <= 1'b0;
+      if (req_credit) begin
+        credits = credits + 1;
+      end
+      if (sent < limit && credits > 0 && !clearing && ($urandom_range(0, 3) != 0)) begin
+        index  = $urandom_range(0, LINES - 1);
+        sector = $urandom_range(0, 3);
+        pick   = $urandom_range(0, 99);
+        err    = 1'b0;
+        op     = (pick < 50) ? OP_LOAD : OP_STORE;
+        if (pick >= 96) begin
+          op = 2'(pick % 4);
+          err = (pick == 99);
+        end
+        be = '1;
+        if ($urandom_range(0, 1) == 1) begin
+          for (int b = 0; b < BE_W; b++) begin
+            be[b] = $urandom_range(0, 1) == 1;
+          end
+        end
+        for (int part = 0; part < 8; part++) begin
+          data[32*part +: 32] = $urandom();
+        end
+        id = ID_W'(sent);
+        if (expect_pending[id]) begin
+          fail("id reused while pending");
+        end
+        expect_pending[id] = 1'b1;
+        expect_op[id]      = op;
+        expect_err[id]     = err || op[1];
+        expect_port[id]    = id[0];
+        expect_data[id]    = '0;
+        sent_cycle[id]     = cycle;
+        if (!err && op == OP_LOAD) begin
+          expect_data[id] = ref_mem[index * 4 + sector];
+        end
+        if (!err && op == OP_STORE) begin
+          ref_mem[index * 4 + sector] = merge_bytes(ref_mem[index * 4 + sector], data, be);
+        end
+        req_valid  <= 1'b1;
+        req_port   <= id[0];
+        req_line   <= line_of(index);
+        req_sector <= SECTOR_W'(sector);
+        req_pc     <= PC_W'($urandom_range(0, 15));
+        req_id     <= id;
+        req_op     <= op;
+        req_data   <= data;
+        req_be     <= be;
+        req_whole  <= $urandom_range(0, 2) == 0;
+        req_err    <= err;
+        credits = credits - 1;
+        sent    = sent + 1;
+      end
+    end
+  end
+
+  // Responses
+  always @(posedge clk) begin
+    if (rst_n) begin
+      rsp_ready <= $urandom_range(0, 4) != 0;
+      if (rsp_valid && rsp_ready) begin
+        received++;
+        if (!expect_pending[rsp_id]) begin
+          fail($sformatf("unexpected response id %0d", rsp_id));
+        end else begin
+          expect_pending[rsp_id] = 1'b0;
+          if (cycle - sent_cycle[rsp_id] < least_latency) begin
+            least_latency = cycle - sent_cycle[rsp_id];
+          end
+          if (rsp_op !== expect_op[rsp_id] || rsp_err !== expect_err[rsp_id] || rsp_port !== expect_port[rsp_id]) begin
+            fail($sformatf("id %0d: op %0d err %0d port %0d", rsp_id, rsp_op, rsp_err, rsp_port));
+          end
+          if (rsp_data !== expect_data[rsp_id]) begin
+            fail($sformatf("id %0d: data %h expected %h", rsp_id, rsp_data[31:0], expect_data[rsp_id][31:0]));
+          end
+        end
+      end
+    end else begin
+      rsp_ready <= 1'b0;
+    end
+  end
+
+  // L2 side
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      miss_ready   <= 1'b0;
+      fill_valid   <= 1'b0;
+      evict_credit <= 1'b0;
+    end else begin
+      miss_ready <= $urandom_range(0, 2) != 0;
+      if (miss_valid && miss_ready) begin
+        int index;
+        index = index_of(miss_line);
+        if (miss_write) begin
+          if ($countones(miss_sectors) != 1 || miss_slot != 0) begin
+            fail("bad write message");
+          end
+          for (int s = 0; s < SECTORS; s++) begin
+            if (miss_sectors[s]) begin
+              l2_mem[index * 4 + s] = merge_bytes(l2_mem[index * 4 + s], miss_data, miss_be);
+            end
+          end
+        end else begin
+          if (miss_sectors == 0) begin
+            fail("read message without sectors");
+          end
+          for (int s = 0; s < SECTORS; s++) begin
+            if (miss_sectors[s]) begin
+              fill_t fill;
+              fill.slot   = miss_slot;
+              fill.sector = SECTOR_W'(s);
+              fill.data   = l2_mem[index * 4 + s];
+              fill.due    = cycle + $urandom_range(4, 60);
+              fills.push_back(fill);
+            end
+          end
+        end
+      end
+
+      if (fill_credit) begin
+        fill_credits = fill_credits + 1;
+      end
+      fill_valid <= 1'b0;
+      if (fill_credits > 0 && fills.size() > 0) begin
+        int pick;
+        pick = $urandom_range(0, fills.size() - 1);
+        if (fills[pick].due <= cycle) begin
+          fill_valid  <= 1'b1;
+          fill_slot   <= fills[pick].slot;
+          fill_sector <= fills[pick].sector;
+          fill_data   <= fills[pick].data;
+          fills.delete(pick);
+          fill_credits = fill_credits - 1;
+        end
+      end
+
+      evict_credit <= 1'b0;
+      if (evict_valid) begin
+        records++;
+        evict_out++;
+        if (evict_out > EVICT_Q_DEPTH) begin
+          fail("eviction record without credit");
+        end
+        if (evict_mask == 0) begin
+          fail("eviction record with empty mask");
+        end
+        evict_delay.push_back(cycle + $urandom_range(1, 8));
+      end
+      if (evict_delay.size() > 0 && evict_delay[0] <= cycle) begin
+        void'(evict_delay.pop_front());
+        evict_credit <= 1'b1;
+        evict_out--;
+      end
+    end
+  end
+
+  // Coverage of the bank's cases
+  int replays;
+  int merges;
+  int allocations;
+  int whole_lines;
+  int no_installs;
+  int closes;
+  int partial_merges;
+  int forwards;
+  int multi_targets;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      replays        += int'(dut.replay);
+      merges         += int'(dut.merge);
+      allocations    += int'(dut.allocate);
+      whole_lines    += int'(dut.allocate && ($countones(dut.allocate_sectors) > 1));
+      no_installs    += int'(dut.allocate && dut.no_install);
+      closes         += int'(dut.s2_store && dut.u_mshr.closing != 0);
+      partial_merges += int'(dut.s4_partial_write_q);
+      forwards       += int'(dut.s2_valid_q && dut.s3_tag_write_q && dut.s2_set_match_q);
+      multi_targets  += int'(dut.release_entry && dut.mshr_release_count > 1);
+    end
+  end
+
+  // Mode changes
+  always @(posedge clk) begin
+    if (sent == disable_at) begin
+      cfg_enable <= 1'b0;
+    end
+    if (sent == disable_at + 800) begin
+      cfg_enable <= 1'b1;
+    end
+  end
+
+  // Control outputs known after reset
+  always @(posedge clk) begin
+    if (rst_n && $isunknown({req_credit, rsp_valid, miss_valid, fill_credit, evict_valid, idle, clearing, bist_fail})) begin
+      fail("unknown control output");
+    end
+    if (rst_n && rsp_valid && $isunknown({rsp_port, rsp_id, rsp_op, rsp_err, rsp_data})) begin
+      fail("unknown response field");
+    end
+    if (rst_n && miss_valid && $isunknown({miss_write, miss_line, miss_sectors, miss_slot, miss_data, miss_be})) begin
+      fail("unknown miss message field");
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > 40 * (REQUESTS + AFTER)) begin
+      $display("requests %0d responses %0d: time-out", sent, received);
+      $error("FAIL");
+      $finish;
+    end
+  end
+
+  initial begin
+    for (int i = 0; i < LINES * SECTORS; i++) begin
+      ref_mem[i] = initial_word(i / 4, i % 4);
+      l2_mem[i]  = ref_mem[i];
+    end
+    for (int i = 0; i < (1 << ID_W); i++) begin
+      expect_pending[i] = 1'b0;
+    end
+    cycle        = 0;
+    least_latency  = 1000;
+    replays        = 0;
+    merges         = 0;
+    allocations    = 0;
+    whole_lines    = 0;
+    no_installs    = 0;
+    closes         = 0;
+    partial_merges = 0;
+    forwards       = 0;
+    multi_targets  = 0;
+    sent         = 0;
+    received     = 0;
+    errors       = 0;
+    credits      = BANK_INQ_DEPTH;
+    fill_credits = BANK_FILLQ_DEPTH;
+    evict_out    = 0;
+    records      = 0;
+    disable_at   = REQUESTS / 2;
+    limit        = REQUESTS;
+    bist_active  = 1'b0;
+    bist_op      = BIST_NONE;
+    bist_addr    = 8'd0;
+    bist_data    = 1'b0;
+    bist_clear   = 1'b0;
+    cfg_enable   = 1'b1;
+    rst_n        = 1'b0;
+    repeat (10) @(posedge clk);
+    rst_n = 1'b1;
+
+    wait (sent == REQUESTS);
+    repeat (2000) @(posedge clk);
+    if (received != REQUESTS) begin
+      fail($sformatf("%0d of %0d responses", received, REQUESTS));
+    end
+    if (!idle) begin
+      fail("bank not idle before BIST");
+    end
+
+    // BIST with one stuck bit in a data macro and one in a tag macro
+    @(posedge clk);
+    bist_active <= 1'b1;
+    bist_clear  <= 1'b1;
+    @(posedge clk);
+    bist_clear <= 1'b0;
+    repeat (4) @(posedge clk);
+    march(BIST_WRITE, 1'b0);
+    march(BIST_READ, 1'b0);
+    if (bist_fail != 8'd0) begin
+      fail($sformatf("BIST fails on good macros: %b", bist_fail));
+    end
+    dut.u_data.g_macro[2].u_sram.u_macro.mem[8'h21][5] = 1'b1;
+    dut.u_tag.g_way[1].u_sram.u_macro.mem[5'h03][40]   = 1'b1;
+    march(BIST_READ, 1'b0);
+    if (bist_fail != 8'b0100_0010 || bist_fail_addr[55:48] != 8'h21 || bist_fail_addr[15:8] != 8'h03) begin
+      fail($sformatf("BIST result %b %h", bist_fail, bist_fail_addr));
+    end
+    @(posedge clk);
+    bist_clear <= 1'b1;
+    @(posedge clk);
+    bist_clear  <= 1'b0;
+    bist_active <= 1'b0;
+    repeat (3) @(posedge clk);
+    if (bist_fail != 8'd0 || !clearing) begin
+      fail("BIST results not cleared or no tag clear after BIST");
+    end
+
+    // Traffic after the clear
+    wait (!clearing);
+    limit = REQUESTS + AFTER;
+    wait (sent == limit);
+    repeat (2000) @(posedge clk);
+    if (received != limit) begin
+      fail($sformatf("%0d of %0d responses", received, limit));
+    end
+    if (!idle) begin
+      fail("bank not idle at the end");
+    end
+    $display("requests %0d responses %0d records %0d errors %0d least latency %0d", sent, received, records, errors, least_latency);
+    $display("replays %0d merges %0d allocations %0d whole %0d no-install %0d closes %0d partial %0d forwards %0d multi %0d",
+             replays, merges, allocations, whole_lines, no_installs, closes, partial_merges, forwards, multi_targets);
+    if (errors == 0) begin
+      $display("PASS");
+    end else begin
+      $error("FAIL");
+    end
+    $finish;
+  end
+
+endmodule
