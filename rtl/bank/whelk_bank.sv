@@ -4,7 +4,7 @@
 module whelk_bank
   import whelk_pkg::*;
 #(
-  parameter int MSHR_ENTRIES = 24
+  parameter int MSHR_ENTRIES = 12
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -75,8 +75,8 @@ module whelk_bank
   output logic [7:0]          scan_out
 );
 
-  localparam int RSP_DEPTH  = 4;
-  localparam int MISS_DEPTH = 4;
+  localparam int RSP_DEPTH  = 6;
+  localparam int MISS_DEPTH = 5;
   localparam int TARGETS_W  = TARGETS * (ID_W + 1);
 
   // ---------------------------------------------------------------------------
@@ -214,7 +214,6 @@ module whelk_bank
   logic                          load_hit;
   logic                          load_miss;
   logic                          replay;
-  logic                          merge;
   logic                          allocate;
   logic                          install_new;
   logic                          no_install;
@@ -544,11 +543,12 @@ module whelk_bank
     .free_more_than      (mshr_free_more_than),
     .free_slot           (mshr_free_slot),
     .empty               (mshr_empty),
+    .load                (s2_load),
     .allocate            (allocate),
+    .whole_sectors       (wanted),
     .allocate_sectors    (allocate_sectors),
     .allocate_way        (allocate_way),
     .allocate_no_install (no_install),
-    .merge               (merge),
     .close               (s2_store),
     .target_port         (s2_port_q),
     .target_id           (s2_id_q),
@@ -578,7 +578,6 @@ module whelk_bank
   assign load_hit       = s2_load && s2_present_hit;
   assign load_miss      = s2_load && !s2_present_hit;
   assign replay         = load_miss && (mshr_merge_found ? mshr_merge_full : !mshr_free_more_than[0]);
-  assign merge          = load_miss && mshr_merge_found && !mshr_merge_full;
   assign allocate       = load_miss && !mshr_merge_found && mshr_free_more_than[0];
   assign install_new    = !tag_line_hit && tag_victim_found;
   assign no_install     = !tag_line_hit && !tag_victim_found;

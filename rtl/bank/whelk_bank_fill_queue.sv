@@ -64,6 +64,7 @@ module whelk_bank_fill_queue
   logic                        head;
   logic                        occupied;
   logic [TARGET_W-1:0]         target;
+  logic [2:0]                  sent_next;
   logic                        done;
 
   // Arrival
@@ -99,6 +100,9 @@ module whelk_bank_fill_queue
   assign send_id    = target[ID_W-1:0];
   assign send_data  = data_q[head];
 
+  // The acknowledge arrives late, so it only enables a count formed ahead
+  assign sent_next = sent_q[head] + 3'd1;
+
   // The entry frees once its sector is written and every target has been sent
   assign done = occupied && known_q[head] && written_q[head] && (sent_q[head] == count_q[head]);
 
@@ -131,7 +135,7 @@ module whelk_bank_fill_queue
         written_q[written_index] <= 1'b1;
       end
       if (send_ack) begin
-        sent_q[head] <= sent_q[head] + 3'd1;
+        sent_q[head] <= sent_next;
       end
       if (done) begin
         head_q <= head_q + 2'd1;

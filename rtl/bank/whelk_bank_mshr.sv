@@ -23,11 +23,12 @@ module whelk_bank_mshr
   output logic                        empty,
 
   // Allocation, merge and store close
+  input  logic                        load,
   input  logic                        allocate,
+  input  logic [SECTORS-1:0]          whole_sectors,
   input  logic [SECTORS-1:0]          allocate_sectors,
   input  logic [1:0]                  allocate_way,
   input  logic                        allocate_no_install,
-  input  logic                        merge,
   input  logic                        close,
   input  logic                        target_port,
   input  logic [ID_W-1:0]             target_id,
@@ -71,6 +72,9 @@ module whelk_bank_mshr
   logic [ENTRIES-1:0]  release_select;
   logic [ENTRIES-1:0]  free_pick [4];
   logic [ENTRIES-1:0]  allocated;
+  logic [ENTRIES-1:0]  fresh;
+  logic [ENTRIES-1:0]  first;
+  logic [ENTRIES-1:0]  merging;
   logic [SECTOR_W-1:0] allocated_sector [ENTRIES];
   logic [SLOTS-1:0]    slot_used;
   logic [1:0]          rank_sector [4];
@@ -146,34 +150,57 @@ module whelk_bank_mshr
   // The requested sector takes the lowest free entry, which also gets the
   // target, so the target and count writes do not wait for the fetch mask. The
   // other sectors of the mask take the next free entries in sector order.
+  // Their sectors follow the whole-line mask, which needs no free-entry count,
+  // and stay unused when a single sector is fetched.
   always_comb begin
     logic [1:0] rank;
-    rank      = 2'd1;
-    rank_used = 4'b0001;
+    rank = 2'd1;
     for (int position = 0; position < 4; position++) begin
       rank_sector[position] = lookup_sector;
     end
     for (int sector = 0; sector < SECTORS; sector++) begin
-      if (allocate_sectors[sector] && (lookup_sector != SECTOR_W'(sector))) begin
+      if (whole_sectors[sector] && (lookup_sector != SECTOR_W'(sector))) begin
         rank_sector[rank] = SECTOR_W'(sector);
-        rank_used[rank]   = 1'b1;
         rank              = rank + 2'd1;
       end
     end
   end
 
   always_comb begin
+    logic [1:0] rank;
+    rank      = 2'd1;
+    rank_used = 4'b0001;
+    for (int sector = 0; sector < SECTORS; sector++) begin
+      if (allocate_sectors[sector] && (lookup_sector != SECTOR_W'(sector))) begin
+        rank_used[rank] = 1'b1;
+        rank            = rank + 2'd1;
+      end
+    end
+  end
+
+  // Only the valid bits wait for the tag compare. The other fields of the
+  // four lowest free entries are written for every load, which is harmless
+  // because every use of an entry is qualified by its valid bit.
+  always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       allocated[entry]        = 1'b0;
       allocated_sector[entry] = lookup_sector;
       for (int rank = 0; rank < 4; rank++) begin
-        if (free_pick[rank][entry] && rank_used[rank]) begin
-          allocated[entry]        = allocate;
+        if (free_pick[rank][entry]) begin
+          allocated[entry]        = allocate && rank_used[rank];
           allocated_sector[entry] = rank_sector[rank];
         end
       end
     end
   end
+
+  assign first = free_pick[0];
+  assign fresh = {ENTRIES{load}} & (free_pick[0] | free_pick[1] | free_pick[2] | free_pick[3]);
+
+  // Merge
+  // An open install entry means that its sector is not valid, so a load that
+  // finds one always misses and the merge does not wait for the tag compare.
+  assign merging = {ENTRIES{load}} & mergeable;
 
   // Fill search
   always_comb begin
@@ -226,7 +253,7 @@ module whelk_bank_mshr
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (allocated[entry]) begin
+      if (fresh[entry]) begin
         line_q[entry]       <= lookup_line;
         sector_q[entry]     <= allocated_sector[entry];
         way_q[entry]        <= allocate_way;
@@ -234,8 +261,8 @@ module whelk_bank_mshr
         no_install_q[entry] <= allocate_no_install;
         closed_q[entry]     <= 1'b0;
         target_q[entry][0]  <= {target_port, target_id};
-        count_q[entry]      <= free_pick[0][entry] ? 3'd1 : 3'd0;
-      end else if (merge && mergeable[entry]) begin
+        count_q[entry]      <= first[entry] ? 3'd1 : 3'd0;
+      end else if (merging[entry] && !count_q[entry][2]) begin
         target_q[entry][count_q[entry][1:0]] <= {target_port, target_id};
         count_q[entry]                       <= count_q[entry] + 3'd1;
       end else if (close && closing[entry]) begin

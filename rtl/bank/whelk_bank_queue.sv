@@ -22,7 +22,8 @@ module whelk_bank_queue #(
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready,
 
-  output logic [3:0]       count
+  output logic             pop,
+  output logic             stored
 );
 
   localparam int PTR_W = (DEPTH <= 2) ? 1 : (DEPTH <= 4) ? 2 : 3;
@@ -30,7 +31,7 @@ module whelk_bank_queue #(
   logic [WIDTH-1:0] store_q [DEPTH];
   logic [PTR_W-1:0] write_q;
   logic [PTR_W-1:0] read_q;
-  logic [3:0]       count_q;
+  logic [DEPTH-1:0] fill_q;
   logic             side_turn_q;
 
   logic             load;
@@ -38,18 +39,20 @@ module whelk_bank_queue #(
   logic [WIDTH-1:0] queue_data;
   logic             take_queue;
   logic             take_side;
-  logic             pop;
+  logic [DEPTH-1:0] fill_keep;
+  logic [DEPTH-1:0] fill_pop;
+  logic [PTR_W-1:0] read_next;
 
   // Head selection
   // The head register loads only when it is empty or being taken, so out_ready
   // only enables the load and the pop.
   assign load        = !out_valid || out_ready;
-  assign queue_valid = (count_q != 4'd0) || push;
-  assign queue_data  = (count_q != 4'd0) ? store_q[read_q] : push_data;
+  assign queue_valid = fill_q[0] || push;
+  assign queue_data  = fill_q[0] ? store_q[read_q] : push_data;
   assign take_queue  = queue_valid && !(side_valid && side_turn_q);
   assign take_side   = side_valid && !take_queue;
-  assign pop         = load && take_queue;
-  assign side_ack    = load && take_side;
+  assign pop         = take_queue && (!out_valid || out_ready);
+  assign side_ack    = take_side && (!out_valid || out_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,22 +80,29 @@ module whelk_bank_queue #(
     end
   end
 
+  // Next fill level and pointer
+  // The level is a thermometer code (bit k set when more than k entries are
+  // stored), so both next levels are shifts and out_ready only selects.
+  assign fill_keep = push ? {fill_q[DEPTH-2:0], 1'b1} : fill_q;
+  assign fill_pop  = push ? fill_q : {1'b0, fill_q[DEPTH-1:1]};
+  assign read_next = (read_q == PTR_W'(DEPTH - 1)) ? '0 : read_q + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_q <= '0;
       read_q  <= '0;
-      count_q <= 4'd0;
+      fill_q  <= '0;
     end else begin
       if (push) begin
         write_q <= (write_q == PTR_W'(DEPTH - 1)) ? '0 : write_q + 1'b1;
       end
       if (pop) begin
-        read_q <= (read_q == PTR_W'(DEPTH - 1)) ? '0 : read_q + 1'b1;
+        read_q <= read_next;
       end
-      count_q <= count_q + {3'd0, push} - {3'd0, pop};
+      fill_q <= pop ? fill_pop : fill_keep;
     end
   end
 
-  assign count = count_q;
+  assign stored = fill_q[0];
 
 endmodule

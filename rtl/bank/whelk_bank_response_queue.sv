@@ -44,20 +44,48 @@ module whelk_bank_response_queue
 
   localparam int WIDTH = 1 + ID_W + OP_W + 1 + DATA_W;
 
-  logic [3:0]       count;
-  logic [3:0]       reserved_q;
+  logic             stored;
+  logic [DEPTH-1:0] used_q;
+  logic [DEPTH-1:0] used_up;
+  logic [DEPTH-1:0] used_down;
+  logic [DEPTH-1:0] used_down_two;
+  logic [DEPTH-1:0] used_keep;
+  logic [DEPTH-1:0] used_pop;
+  logic             pop;
   logic [WIDTH-1:0] out_data;
 
   // Reservation
+  // used_q counts the stored entries and the reserved slots together, as a
+  // thermometer code (bit k set when more than k are in use). A reservation
+  // turns into a stored entry at the push, which leaves it unchanged. Both
+  // next values are shifts, so rsp_ready, which arrives late in the
+  // cycle, only selects between them.
+  assign used_up       = {used_q[DEPTH-2:0], 1'b1};
+  assign used_down     = {1'b0, used_q[DEPTH-1:1]};
+  assign used_down_two = {2'b00, used_q[DEPTH-1:2]};
+
+  always_comb begin
+    case ({reserve, release_tag, release_cancel})
+      3'b100:  used_keep = used_up;
+      3'b000:  used_keep = used_q;
+      3'b110:  used_keep = used_q;
+      3'b101:  used_keep = used_q;
+      3'b011:  used_keep = used_down_two;
+      default: used_keep = used_down;
+    endcase
+  end
+
+  assign used_pop = {1'b0, used_keep[DEPTH-1:1]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reserved_q <= 4'd0;
+      used_q <= '0;
     end else begin
-      reserved_q <= reserved_q + {3'd0, reserve} - {3'd0, release_tag} - {3'd0, release_cancel} - {3'd0, push};
+      used_q <= pop ? used_pop : used_keep;
     end
   end
 
-  assign slot_free = (count + reserved_q) < 4'(DEPTH);
+  assign slot_free = !used_q[DEPTH-1];
 
   // Queue
   whelk_bank_queue #(
@@ -74,11 +102,12 @@ module whelk_bank_response_queue
     .out_valid  (rsp_valid),
     .out_data   (out_data),
     .out_ready  (rsp_ready),
-    .count      (count)
+    .pop        (pop),
+    .stored     (stored)
   );
 
   assign {rsp_port, rsp_id, rsp_op, rsp_err, rsp_data} = out_data;
 
-  assign empty = !rsp_valid && (count == 4'd0);
+  assign empty = !rsp_valid && !stored;
 
 endmodule

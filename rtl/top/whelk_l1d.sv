@@ -121,7 +121,6 @@ module whelk_l1d
 
   // BIST
   logic                            tap_bist_run;
-  logic                            bist_run;
   logic                            bist_block;
   logic                            bist_active;
   logic [1:0]                      bist_op;
@@ -332,19 +331,12 @@ module whelk_l1d
   assign units_idle = (skid_empty == 2'b11) & req_idle & rsp_idle & (stop_idle == '1)
                     & miss_head_idle & fill_idle & evict_idle;
 
-  // The run bit is a level from tck. The results read back by the TAP stand still after a run.
-  whelk_sync u_bist_run_sync (
-    .clk (clk),
-    .d   (tap_bist_run),
-    .q   (bist_run)
-  );
-
   // The banks start their clear on the fall of bist_active, so the clear pulse is not used
   /* verilator lint_off PINCONNECTEMPTY */
   whelk_bist_ctrl u_bist_ctrl (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .run            (bist_run),
+    .run            (tap_bist_run),
     .system_idle    (system_idle),
     .block_requests (bist_block),
     .bist_active    (bist_active),

@@ -7,7 +7,8 @@ module tb_whelk_bank
   parameter int ENTRIES = 24
 );
 
-  localparam int LINES    = 16;
+  localparam int LINES    = 128;
+  localparam int RANDOM   = 16;
   localparam int REQUESTS = 6000;
   localparam int AFTER    = 600;
 
@@ -124,16 +125,17 @@ module tb_whelk_bank
   logic [DATA_W-1:0] ref_mem [LINES*SECTORS];
   logic [DATA_W-1:0] l2_mem  [LINES*SECTORS];
 
+  // Even lines in set 3, odd lines in set 7
   function automatic logic [LINE_W-1:0] line_of(int index);
     logic [TAG_W-1:0] tag;
     logic [SET_W-1:0] set;
-    tag = TAG_W'(index % 8);
-    set = (index < 8) ? 5'd3 : 5'd7;
+    tag = TAG_W'(index / 2);
+    set = (index % 2 == 0) ? 5'd3 : 5'd7;
     return {tag, set};
   endfunction
 
   function automatic int index_of(logic [LINE_W-1:0] line);
-    return int'(line[SET_W+2:SET_W]) + ((line[SET_W-1:0] == 5'd7) ? 8 : 0);
+    return 2 * int'(line[SET_W+5:SET_W]) + ((line[SET_W-1:0] == 5'd7) ? 1 : 0);
   endfunction
 
   function automatic logic [DATA_W-1:0] initial_word(int index, int sector);
@@ -167,7 +169,24 @@ module tb_whelk_bank
     logic [SECTOR_W-1:0] sector;
     logic [DATA_W-1:0]   data;
     int                  due;
+    int                  index;
   } fill_t;
+
+  // Directed requests, sent ahead of random ones
+  typedef struct packed {
+    int                index;
+    int                sector;
+    logic [OP_W-1:0]   op;
+    logic [BE_W-1:0]   be;
+    logic              whole;
+  } order_t;
+
+  order_t orders [$];
+  logic   fill_hold;
+  int     fill_want_index;
+  int     fill_want_sector;
+  logic   rsp_stall;
+  logic   directed;
 
   fill_t fills [$];
   int    cycle;
@@ -202,6 +221,59 @@ module tb_whelk_bank
     end
   endtask
 
+  // Directed steps
+  task automatic order(int index, int sector, logic [OP_W-1:0] op, logic [BE_W-1:0] be, logic whole);
+    order_t item;
+    item.index  = index;
+    item.sector = sector;
+    item.op     = op;
+    item.be     = be;
+    item.whole  = whole;
+    orders.push_back(item);
+  endtask
+
+  function automatic logic fill_owed(int index, int sector);
+    for (int f = 0; f < fills.size(); f++) begin
+      if (fills[f].index == index && fills[f].sector == SECTOR_W'(sector)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic await_read(string name, int index, int sector);
+    int waited;
+    waited = 0;
+    while (!fill_owed(index, sector) && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 500) begin
+      fail($sformatf("%s: no read for line %0d sector %0d", name, index, sector));
+    end
+  endtask
+
+  task automatic release_fill(int index, int sector);
+    fill_want_sector = sector;
+    fill_want_index  = index;
+  endtask
+
+  task automatic settle(string name);
+    int waited;
+    waited = 0;
+    rsp_stall = 1'b0;
+    fill_hold = 1'b0;
+    @(posedge clk);
+    while (!(received == sent && orders.size() == 0 && fills.size() == 0 && fill_want_index < 0 && idle) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 3000) begin
+      fail($sformatf("%s: %0d of %0d responses", name, received, sent));
+      fill_want_index = -1;
+    end
+  endtask
+
   // Requests
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -216,12 +288,25 @@ module tb_whelk_bank
       logic [BE_W-1:0]   be;
       logic [DATA_W-1:0] data;
       logic [ID_W-1:0]   id;
+      logic              whole;
+      logic              go;
+      go = 1'b0;
       req_valid <= 1'b0;
       if (req_credit) begin
         credits = credits + 1;
       end
-      if (sent < limit && credits > 0 && !clearing && ($urandom_range(0, 3) != 0)) begin
-        index  = $urandom_range(0, LINES - 1);
+      if (orders.size() > 0 && credits > 0 && !clearing) begin
+        order_t order;
+        order  = orders.pop_front();
+        index  = order.index;
+        sector = order.sector;
+        op     = order.op;
+        be     = order.be;
+        err    = 1'b0;
+        whole  = order.whole;
+        go     = 1'b1;
+      end else if (sent < limit && credits > 0 && !clearing && ($urandom_range(0, 3) != 0)) begin
+        index  = $urandom_range(0, RANDOM - 1);
         sector = $urandom_range(0, 3);
         pick   = $urandom_range(0, 99);
         err    = 1'b0;
@@ -236,6 +321,10 @@ module tb_whelk_bank
             be[b] = $urandom_range(0, 1) == 1;
           end
         end
+        whole = $urandom_range(0, 2) == 0;
+        go    = 1'b1;
+      end
+      if (go) begin
         for (int part = 0; part < 8; part++) begin
           data[32*part +: 32] = $urandom();
         end
@@ -264,7 +353,7 @@ module tb_whelk_bank
         req_op     <= op;
         req_data   <= data;
         req_be     <= be;
-        req_whole  <= $urandom_range(0, 2) == 0;
+        req_whole  <= whole;
         req_err    <= err;
         credits = credits - 1;
         sent    = sent + 1;
@@ -275,7 +364,7 @@ module tb_whelk_bank
   // Responses
   always @(posedge clk) begin
     if (rst_n) begin
-      rsp_ready <= $urandom_range(0, 4) != 0;
+      rsp_ready <= directed ? !rsp_stall : ($urandom_range(0, 4) != 0);
       if (rsp_valid && rsp_ready) begin
         received++;
         if (!expect_pending[rsp_id]) begin
@@ -305,7 +394,7 @@ module tb_whelk_bank
       fill_valid   <= 1'b0;
       evict_credit <= 1'b0;
     end else begin
-      miss_ready <= $urandom_range(0, 2) != 0;
+      miss_ready <= directed || ($urandom_range(0, 2) != 0);
       if (miss_valid && miss_ready) begin
         int index;
         index = index_of(miss_line);
@@ -329,6 +418,7 @@ module tb_whelk_bank
               fill.sector = SECTOR_W'(s);
               fill.data   = l2_mem[index * 4 + s];
               fill.due    = cycle + $urandom_range(4, 60);
+              fill.index  = index;
               fills.push_back(fill);
             end
           end
@@ -339,7 +429,19 @@ module tb_whelk_bank
         fill_credits = fill_credits + 1;
       end
       fill_valid <= 1'b0;
-      if (fill_credits > 0 && fills.size() > 0) begin
+      if (fill_want_index >= 0) begin
+        for (int f = 0; f < fills.size(); f++) begin
+          if (fill_credits > 0 && fill_want_index >= 0 && fills[f].index == fill_want_index && fills[f].sector == SECTOR_W'(fill_want_sector)) begin
+            fill_valid  <= 1'b1;
+            fill_slot   <= fills[f].slot;
+            fill_sector <= fills[f].sector;
+            fill_data   <= fills[f].data;
+            fills.delete(f);
+            fill_credits    = fill_credits - 1;
+            fill_want_index = -1;
+          end
+        end
+      end else if (fill_credits > 0 && fills.size() > 0 && !fill_hold) begin
         int pick;
         pick = $urandom_range(0, fills.size() - 1);
         if (fills[pick].due <= cycle) begin
@@ -386,7 +488,7 @@ module tb_whelk_bank
   always @(posedge clk) begin
     if (rst_n) begin
       replays        += int'(dut.replay);
-      merges         += int'(dut.merge);
+      merges         += int'(dut.s2_load && dut.mshr_merge_found && !dut.mshr_merge_full);
       allocations    += int'(dut.allocate);
       whole_lines    += int'(dut.allocate && ($countones(dut.allocate_sectors) > 1));
       no_installs    += int'(dut.allocate && dut.no_install);
@@ -417,6 +519,38 @@ module tb_whelk_bank
     end
     if (rst_n && miss_valid && $isunknown({miss_write, miss_line, miss_sectors, miss_slot, miss_data, miss_be})) begin
       fail("unknown miss message field");
+    end
+  end
+
+  // Pipeline and queue rules
+  int   gap_held;
+  logic measure;
+  int   issues;
+  int   issue_first;
+  int   issue_last;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.s4_partial_write_q && (dut.s3_data_read_q || dut.s3_data_write_q)) begin
+        fail("data pair access meets a partial-store write");
+      end
+      if (dut.u_response_queue.u_queue.push && !dut.u_response_queue.u_queue.pop && (&dut.u_response_queue.u_queue.fill_q)) begin
+        fail("response queue overflow");
+      end
+      if (dut.u_miss_queue.u_queue.push && !dut.u_miss_queue.u_queue.pop && (&dut.u_miss_queue.u_queue.fill_q)) begin
+        fail("miss queue overflow");
+      end
+      if (dut.s2_load && dut.mshr_merge_found && dut.s2_present_hit) begin
+        fail("load hit with an open entry for its sector");
+      end
+      gap_held += int'(dut.s1_valid_q && dut.s1_partial_q && dut.s1_stall && dut.fill_issue_valid);
+      if (measure && dut.request_go) begin
+        if (issues == 0) begin
+          issue_first = cycle;
+        end
+        issues++;
+        issue_last = cycle;
+      end
     end
   end
 
@@ -455,8 +589,19 @@ module tb_whelk_bank
     fill_credits = BANK_FILLQ_DEPTH;
     evict_out    = 0;
     records      = 0;
-    disable_at   = REQUESTS / 2;
-    limit        = REQUESTS;
+    disable_at   = 1 << 30;
+    limit        = 0;
+    gap_held     = 0;
+    measure      = 1'b0;
+    issues       = 0;
+    issue_first  = 0;
+    issue_last   = 0;
+    orders.delete();
+    fill_hold        = 1'b0;
+    fill_want_index  = -1;
+    fill_want_sector = 0;
+    rsp_stall        = 1'b0;
+    directed         = 1'b1;
     bist_active  = 1'b0;
     bist_op      = BIST_NONE;
     bist_addr    = 8'd0;
@@ -466,11 +611,119 @@ module tb_whelk_bank
     rst_n        = 1'b0;
     repeat (10) @(posedge clk);
     rst_n = 1'b1;
+    wait (!clearing);
+    repeat (2) @(posedge clk);
 
-    wait (sent == REQUESTS);
+    // F3: a load reaches the tag stage as the fill of its no-install entry
+    // finishes. Four loads pend every way of the set first.
+    for (int delay = 0; delay < 6; delay++) begin
+      int first;
+      first = 2 * (8 + 5 * delay) + delay % 2;
+      fill_hold = 1'b1;
+      for (int line = 0; line < 5; line++) begin
+        order(first + 2 * line, 0, OP_LOAD, '1, 1'b0);
+      end
+      await_read("no-install", first + 8, 0);
+      release_fill(first + 8, 0);
+      wait (fill_want_index < 0);
+      repeat (delay) @(posedge clk);
+      order(first + 8, 0, OP_LOAD, '1, 1'b0);
+      settle($sformatf("no-install delay %0d", delay));
+    end
+
+    // F3 in a disabled bank, where every load is a no-install miss
+    cfg_enable = 1'b0;
+    wait (clearing);
+    wait (!clearing);
+    for (int delay = 0; delay < 6; delay++) begin
+      fill_hold = 1'b1;
+      order(20 + delay, 1, OP_LOAD, '1, 1'b0);
+      await_read("disabled", 20 + delay, 1);
+      release_fill(20 + delay, 1);
+      wait (fill_want_index < 0);
+      repeat (delay) @(posedge clk);
+      order(20 + delay, 1, OP_LOAD, '1, 1'b0);
+      settle($sformatf("disabled delay %0d", delay));
+    end
+    cfg_enable = 1'b1;
+    wait (clearing);
+    wait (!clearing);
+
+    // F2: a partial store held in the input stage by a fill's tag write,
+    // with the next fill of the line waiting behind it
+    for (int step = 0; step < 20; step++) begin
+      int line;
+      line = 80 + step;
+      fill_hold = 1'b1;
+      order(line, 0, OP_LOAD, '1, 1'b1);
+      await_read("partial", line, 3);
+      release_fill(line, 1);
+      for (int offset = 0; offset < 6; offset++) begin
+        if (offset == step % 4) begin
+          order(line, 1, OP_STORE, 32'h0F0F_00FF, 1'b0);
+        end
+        if (offset == step / 4) begin
+          wait (fill_want_index < 0);
+          release_fill(line, 2);
+        end
+        @(posedge clk);
+      end
+      wait (fill_want_index < 0);
+      order(line, 1, OP_LOAD, '1, 1'b0);
+      order(line, 2, OP_LOAD, '1, 1'b0);
+      settle($sformatf("partial step %0d", step));
+    end
+
+    // F1: fill targets sent while stores fill the response queue
+    for (int delay = 0; delay < 8; delay++) begin
+      int line;
+      line = 104 + delay;
+      fill_hold = 1'b1;
+      for (int target = 0; target < 4; target++) begin
+        order(line, 3, OP_LOAD, '1, 1'b0);
+      end
+      await_read("targets", line, 3);
+      repeat (4) @(posedge clk);
+      rsp_stall = 1'b1;
+      for (int store = 0; store < 8; store++) begin
+        order(store, store % 4, OP_STORE, '1, 1'b0);
+      end
+      repeat (delay) @(posedge clk);
+      release_fill(line, 3);
+      repeat (16) @(posedge clk);
+      rsp_stall = 1'b0;
+      repeat (delay % 3) @(posedge clk);
+      rsp_stall = 1'b1;
+      @(posedge clk);
+      settle($sformatf("targets delay %0d", delay));
+    end
+    $display("directed requests %0d, partial store held before a fill %0d cycles", sent, gap_held);
+
+    // Issue rate of hits and full stores with the ports always ready
+    order(124, 0, OP_LOAD, '1, 1'b1);
+    settle("rate fetch");
+    for (int kind = 0; kind < 2; kind++) begin
+      measure = 1'b1;
+      issues  = 0;
+      for (int request = 0; request < 64; request++) begin
+        order(124, request % 4, (kind == 0) ? OP_LOAD : OP_STORE, '1, 1'b0);
+      end
+      settle("rate");
+      measure = 1'b0;
+      $display("%s: %0d issued in %0d cycles", (kind == 0) ? "hits" : "stores", issues, issue_last - issue_first + 1);
+      if (issue_last - issue_first + 1 > issues + 2) begin
+        fail("bank does not take one request a cycle");
+      end
+    end
+
+    // Random traffic
+    directed   = 1'b0;
+    disable_at = sent + REQUESTS / 2;
+    limit      = sent + REQUESTS;
+    wait (sent == limit);
     repeat (2000) @(posedge clk);
-    if (received != REQUESTS) begin
-      fail($sformatf("%0d of %0d responses", received, REQUESTS));
+    if (received != limit) begin
+      fail($sformatf("%0d of %0d responses", received, limit));
     end
     if (!idle) begin
       fail("bank not idle before BIST");
@@ -506,7 +759,7 @@ module tb_whelk_bank
 
     // Traffic after the clear
     wait (!clearing);
-    limit = REQUESTS + AFTER;
+    limit = limit + AFTER;
     wait (sent == limit);
     repeat (2000) @(posedge clk);
     if (received != limit) begin
