@@ -442,7 +442,7 @@ TAP keeps running on ``tck``.
 Ports of whelk_bank
 ===================
 
-The bank partition has the parameter ``MSHR_ENTRIES`` (default 24, range 8
+The bank partition has the parameter ``MSHR_ENTRIES`` (default 12, range 8
 to 32). All its ports are on ``clk`` and are listed below.
 
 =================== ==== ===== ================================================

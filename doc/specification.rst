@@ -39,9 +39,9 @@ by measured values as the flow produces them.
      - 2 sectors a cycle with the ports on different banks and at most one
        store a cycle
    * - Load hit latency
-     - 9 cycles without conflicts, against the specification's 11
+     - 10 cycles without conflicts, against the specification's 11
    * - Miss handling
-     - ``MSHR_ENTRIES`` sector MSHRs per bank (default 24, range 8 to 32),
+     - ``MSHR_ENTRIES`` sector MSHRs per bank (default 12, range 8 to 32),
        up to 4 merged loads per entry
    * - L2 ports
      - one 335-bit miss message and one 256-bit fill a cycle, credit based
@@ -176,15 +176,15 @@ Cycle Register              Place                Work in the cycle
 4     S2 tag                bank                 tag read, compare, way select
 5     S3 data               bank                 data pair address driven
 6     S4 data out           bank                 data into the response queue
-7     response queue        bank, spine edge     4:1 merge chain
-8     4:1 merge             spine, near centre   2:1 merge, haul to the north
-                                                 channel
-9     port output           north channel        ``ls*_rsp_`` outputs driven
+7     response queue        bank, spine edge     4:1 merge arbitration
+8     4:1 merge             spine, near centre   2:1 merge arbitration
+9     2:1 merge             spine centre         haul to the north channel
+10    port output           north channel        ``ls*_rsp_`` outputs driven
 ===== ===================== ==================== ==============================
 
 The request is on the ``ls*_req_`` pins in cycle 0 and its response is on the
-``ls*_rsp_`` pins in cycle 9, so the load hit latency is 9 cycles, two under
-the specification's limit of 11. The two spare cycles are kept for a repeater
+``ls*_rsp_`` pins in cycle 10, so the load hit latency is 10 cycles, one under
+the specification's limit of 11. The spare cycle is kept for a repeater
 register on the longest haul (the 4:1 chain from an outer bank, or the path
 from the spine centre to the north channel) should placement need one.
 
@@ -282,10 +282,12 @@ Queue           Entries  Sizing
 =============== ======== ======================================================
 Input queue     4        ``BANK_INQ_DEPTH``, one credit per entry
 Fill queue      2        ``BANK_FILLQ_DEPTH``, one fill credit per entry
-Response queue  6 min.   reserved at issue (end of cycle 2), released when the
+Response queue  6        reserved at issue (end of cycle 2), released when the
                          merge takes it (end of cycle 7), seen in cycle 8
-Miss queue      5 min.   reserved at issue, written at the end of S3, released
+Miss queue      5        reserved at issue, written at the end of S3, released
                          when the stop takes it
+Record slot     1        in the bank, so that three loads can hold a record
+                         reservation between issue and S2
 Record credits  2        ``EVICT_Q_DEPTH`` of the top's queue for the bank
 =============== ======== ======================================================
 
@@ -411,9 +413,10 @@ or misses.
    eviction record {its PC hash, its accessed mask} is sent. Sectors are
    fetched as in case 4.
 #. Line absent, and no way of the set is eligible. The load makes a
-   no-install miss. It merges into an open no-install entry for its sector if
-   one has a free target slot, and otherwise allocates one entry with
-   no_install set for the requested sector alone. No tag word is written and
+   no-install miss. It allocates one entry with no_install set for the
+   requested sector alone. In an enabled bank it never merges into another
+   no-install entry, which costs an extra L2 read but never a response.
+   In a disabled bank loads merge into open entries. No tag word is written and
    no record is sent.
 
 A load that replays changes nothing in that pass. A loaded sector and the
@@ -450,12 +453,18 @@ Fills
 A fill enters the bank's fill queue (2 entries) and issues ahead of requests.
 In S2 it finds its entry and reads the targets. In S3 an install entry writes
 its sector to the data pair and writes the tag word with the sector valid bit
-set. A no-install entry writes nothing. The entry is freed at the end of S3. A
-load in S2 behind the fill sees the sector valid through forwarding and hits,
-although the entry is still present in that cycle.
+set. A no-install entry writes nothing. The entry is freed at the end of the
+fill's S2, the edge at which its targets are read, so a load in S2 one cycle
+behind the fill can never merge into it. That load sees the sector valid
+through forwarding and hits.
+
+Fill targets are sent straight into the bank's response output register,
+taking turns with the response queue's head, and use no queue slot. The
+reservation at issue counts stored and reserved queue entries only, so a
+target sent in the cycle a request issues cannot take the request's slot.
 
 The fill keeps its queue entry until every target has been sent a response,
-one a cycle into free response-queue slots. It then frees the entry and
+one a cycle through the response output register. It then frees the entry and
 pulses ``fill_credit``.
 
 Stores
@@ -481,10 +490,13 @@ Eviction records
 ----------------
 
 An allocation that evicts a valid line sends the record {PC hash, accessed
-mask} of that line to the top at the end of S3. The bank holds two record
-credits (the depth of its queue at the top), reserves one for every load at
-issue and gets it back on ``evict_credit`` when the top pops the record, so no
-record is ever dropped. Invalidation by a clear sends no records.
+mask} of that line to the top at the end of S3. The bank holds one record
+slot of its own and two credits for its queue at the top. Issue reserves one
+of the three places for every load and S2 releases it when the load evicts
+nothing. A record leaves the bank's slot when a top credit is free, and the
+credit returns on ``evict_credit`` when the top pops the record, so no record
+is ever dropped. With two places only, a load holding its reservation from
+issue to S2 would let at most two loads issue in three cycles. Invalidation by a clear sends no records.
 
 Disable and enable
 ------------------
@@ -521,9 +533,12 @@ mask has a popcount of at least the dense threshold increments its entry (up
 to 7). Otherwise, a popcount of at most the sparse threshold decrements it
 (down to 0). The thresholds come from the THRESH register.
 
-One record is applied a cycle as a read-modify-write written at the end of the
-cycle. A lookup in the same cycle sees the value before the update, and the
-next update of the same entry, in the next cycle, sees the result. The core
+One record is applied a cycle in two stages: the entry is read, then the
+incremented or decremented value is written one cycle later. The second stage
+forwards its result to a record of the same entry in the first, so
+back-to-back updates of one entry see each other. A lookup sees a value once
+it is written, so a lookup in the cycle of the write sees the value before
+the update. The core
 also reads the entry named by PRED_IDX every cycle for the status transfer.
 
 Records wait in a two-entry queue per bank and are served round-robin over
@@ -849,9 +864,21 @@ Floorplan and Budgets
 =====================
 
 The sizes and budgets below are derived from the requirements and the macro
-data. Each outline is a first estimate, to be derived again from the first
-synthesis and placement, when ``MSHR_ENTRIES`` is also set to bring the bank
-nearest 38,000 placed instances.
+data. Each outline began as a first estimate and is derived again from
+synthesis and placement.
+
+``MSHR_ENTRIES`` was set from trial placements of the bank, each through legal
+placement with scan flip-flops and repair, counting placed instances without
+taps and macros. The default of 12 comes nearest the planned 38,000.
+
+============ ==================== ===================
+MSHR_ENTRIES Synthesized cells    Placed instances
+============ ==================== ===================
+8            31,616               36,529
+12           33,684               37,652
+16           35,284               not placed
+24           39,403               44,765
+============ ==================== ===================
 
 Bank outline
 ------------
@@ -1016,6 +1043,7 @@ trip is at least twice the entry count in cycles. The figures are below.
 MSHR_ENTRIES    Bytes per round trip  MSHR limited at a round trip of at least
 =============== ===================== =======================================
 8               256 B                 16 cycles
+12              384 B                 24 cycles
 24              768 B                 48 cycles
 32              1,024 B               64 cycles
 =============== ===================== =======================================
@@ -1024,7 +1052,7 @@ The router's two credits per bank also bound one bank's fills. A credit
 returns about five cycles after its fill was sent (bus, S1 to S3, the first
 response, the registered credit), so one bank receives at most about two fills
 in five cycles (estimate). With that limit the MSHRs are the bound at a round
-trip of at least 2.5 times the entry count (60 cycles at 24 entries). A fill
+trip of at least 2.5 times the entry count (30 cycles at the default of 12 entries). A fill
 with several targets holds its fill-queue entry one cycle longer for each
 further target. For the whole cache the fill port carries one fill a
 cycle (32 B, 35.2 GB/s) and the miss port one message a cycle, shared by reads
