@@ -1,0 +1,72 @@
+# ---------------------------------------------------------------------------
+# config.mk  Layout settings of the bank partition
+# ---------------------------------------------------------------------------
+export DESIGN_NAME     = whelk_bank
+export DESIGN_NICKNAME = whelk_bank
+export PLATFORM        = asap7
+
+BANK_FLOW ?= flow/whelk_bank
+
+# ---------------------------------------------------------------------------
+# Netlist and libraries
+# ---------------------------------------------------------------------------
+# Flip-flops and clock buffers come from the first threshold named.
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+
+# Setup is repaired at the slow corner and hold at the fast one.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export SYNTH_NETLIST_FILES ?= build/bank/synth.v
+export VERILOG_FILES       ?= $(SYNTH_NETLIST_FILES)
+export SDC_FILE             = sdc/whelk_bank/layout.sdc
+export BANK_LAYOUT_SDC      = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_32x46.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Outline from synthesis (39,403 cells at MSHR_ENTRIES = 24): 6,311 um2 of
+# cells with scan flip-flops, 117 um2 of taps and 5,890 um2 of macros fill
+# 63.0% of the core. Its sides are steps of 1.728 um, a whole number of tracks
+# of every layer, so that the mirrored copies at the top stay on track. The
+# core holds 433 rows of 3,096 sites.
+export DIE_AREA  = 0 0 169.344 119.232
+export CORE_AREA = 1.080 1.080 168.264 117.990
+
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+export FOOTPRINT_TCL       = $(BANK_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(BANK_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export TAPCELL_TCL         = $(BANK_FLOW)/tapcell.tcl
+export PDN_TCL             = $(BANK_FLOW)/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(BANK_FLOW)/place_repair.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The bank's share of the skew budget is 40 ps. Clock buffers are SLVT: five
+# levels of the LVT ones took 255 to 266 ps, the SLVT ones 173 to 193 ps,
+# against 160 ps planned inside the bank.
+CTS_BUFFERS = BUFx4f BUFx8 BUFx12f BUFx16f BUFx24
+export CTS_ARGS               = -max_skew 40 -repair_clock_nets \
+                                -buf_list {$(addsuffix _ASAP7_75t_SL,$(CTS_BUFFERS))}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BANK_FLOW)/cts_repair.tcl

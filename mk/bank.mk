@@ -1,0 +1,103 @@
+# ---------------------------------------------------------------------------
+# bank.mk  Synthesis and layout of the bank partition
+# ---------------------------------------------------------------------------
+BUILD   ?= build
+THREADS ?= 8
+
+BANK_BUILD   := $(BUILD)/bank
+BANK_CONFIG  := flow/whelk_bank/config.mk
+BANK_WORK    := $(BANK_BUILD)/flow
+BANK_RESULTS := $(abspath $(BANK_WORK))/results/asap7/whelk_bank/base
+BANK_NETLIST := $(BANK_BUILD)/synth.v
+BANK_SDC     := sdc/whelk_bank/layout.sdc
+
+# Package first
+BANK_RTL := rtl/pkg/whelk_pkg.sv $(sort $(wildcard rtl/bank/*.sv))
+
+# Only for a trial size: the default stays in the RTL
+MSHR_ENTRIES ?=
+
+# Libraries and views that the reports read
+BANK_VT      := L R SL
+bank_liberty  = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+                $(SYNTH_MACROS)
+BANK_CORNER  ?= SS
+BANK_LIBERTY  = $(call bank_liberty,$(BANK_CORNER))
+BANK_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,$(BANK_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+.PHONY: bank-synth bank-floorplan bank-place bank-legal bank-cts bank-views bank-def bank-lef bank-picture bank-timing bank-early bank-clean
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+bank-synth: $(BANK_NETLIST)
+
+$(BANK_NETLIST): $(BANK_RTL) $(wildcard sdc/whelk_bank/*.sdc) tools/synth.tcl
+	@mkdir -p $(BANK_BUILD)/reports
+	$(call synthesize,whelk_bank,$@,$(BANK_SDC),$(BANK_BUILD)/reports,$(BANK_RTL),$(if $(MSHR_ENTRIES),MSHR_ENTRIES=$(MSHR_ENTRIES)),,) \
+	  > $(BANK_BUILD)/synth.log 2>&1 || { tail -20 $(BANK_BUILD)/synth.log; exit 1; }
+	@awk '$$1 ~ /_ASAP7_75t_(L|R|SL)$$/ { cells++; if ($$1 ~ /_SL$$/) slvt++ } \
+	  END { printf "cells %d, SLVT %d (%.1f%%)\n", cells, slvt, 100 * slvt / cells }' $@ | tee $(BANK_BUILD)/reports/synth_vt.txt
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+# A new netlist, constraint or layout script starts the flow afresh.
+$(BANK_RESULTS)/1_2_yosys.v: $(BANK_NETLIST) $(wildcard sdc/whelk_bank/*.sdc) $(wildcard flow/whelk_bank/*)
+	$(call layout_start,$(BANK_WORK),whelk_bank,$(BANK_NETLIST),$(BANK_SDC))
+
+$(BANK_RESULTS)/%.odb: $(BANK_RESULTS)/1_2_yosys.v
+	$(call layout,$(BANK_CONFIG),$(BANK_WORK),whelk_bank,$(BANK_NETLIST),$*.odb) > $(BANK_BUILD)/$*.log 2>&1
+
+bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
+
+# Global placement, then repair and legal placement
+bank-place: $(BANK_RESULTS)/3_3_place_gp.odb
+bank-legal: $(BANK_RESULTS)/3_place.odb
+bank-cts:   $(BANK_RESULTS)/4_cts.odb
+
+BANK_PLACED ?= $(BANK_RESULTS)/3_place.odb
+
+bank-def: $(BANK_BUILD)/whelk_bank_placed.def
+$(BANK_BUILD)/whelk_bank_placed.def: $(BANK_PLACED)
+	$(call write_def,$<,$@) > $(BANK_BUILD)/def.log 2>&1
+
+# Abstract of the placed bank, so that the top can start
+bank-lef: $(BANK_BUILD)/whelk_bank.lef
+$(BANK_BUILD)/whelk_bank.lef: $(BANK_PLACED)
+	env LAYOUT_ODB=$< ABSTRACT_LEF=$@ $(call layout_script,flow/whelk_bank/abstract.tcl) > $(BANK_BUILD)/lef.log 2>&1
+
+# Timing views for the top, one corner a session, from the tree onwards
+BANK_VIEWED ?= $(BANK_RESULTS)/4_cts.odb
+BANK_VIEWS  := $(foreach corner,SS TT FF,$(BANK_BUILD)/whelk_bank_$(corner).lib)
+
+bank-views: $(BANK_VIEWS)
+$(BANK_BUILD)/whelk_bank_%.lib: $(BANK_VIEWED)
+	env LAYOUT_LIBERTY="$(call bank_liberty,$*)" LAYOUT_ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_CORNER=$* VIEW_LIBERTY=$@ $(call layout_script,flow/whelk_bank/views.tcl) > $(BANK_BUILD)/views_$*.log 2>&1
+
+bank-picture: $(BANK_BUILD)/whelk_bank_placed.def
+	@mkdir -p $(BANK_BUILD)/pictures
+	env LAYOUT_LEF="$(BANK_LEF)" LAYOUT_DEF=$< LAYOUT_PICTURE=$(abspath $(BANK_BUILD))/pictures/placed.png \
+	  $(call view_script,flow/whelk_bank/picture.tcl) > $(BANK_BUILD)/picture.log 2>&1
+
+# Worst paths at one corner; a layout with its clock tree is timed with it
+BANK_REPORT = $(BANK_BUILD)/reports/$(basename $(notdir $(BANK_PLACED)))_$(BANK_CORNER)_paths.txt
+
+bank-timing: $(BANK_PLACED)
+	@mkdir -p $(BANK_BUILD)/reports
+	env LAYOUT_LIBERTY="$(BANK_LIBERTY)" LAYOUT_ODB=$< LAYOUT_SDC=$(BANK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_TREE=$(if $(filter 4_% 5_% 6_%,$(notdir $<)),1,0) LAYOUT_REPORT=$(BANK_REPORT) \
+	  $(call layout_script,flow/whelk_bank/report_timing.tcl) > $(BANK_BUILD)/timing.log 2>&1
+	@head -4 $(BANK_REPORT)
+
+# ---------------------------------------------------------------------------
+# Sign-off of constraints and taps on the placed bank
+# ---------------------------------------------------------------------------
+bank-early: $(BANK_BUILD)/whelk_bank_placed.def
+	signoff run signoff/whelk_bank.toml --early $< --out $(BANK_BUILD)/early
+
+bank-clean:
+	rm -rf $(BANK_WORK) $(BANK_NETLIST) $(BANK_BUILD)/*.def $(BANK_BUILD)/*.lef
