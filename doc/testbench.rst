@@ -1,0 +1,223 @@
+=====================================
+Whelk-L1D Top-Level Testbench
+=====================================
+
+1 Structure
+===========
+
+The testbench ``whelk_tb`` drives the top level ``whelk_l1d`` (instance ``dut``)
+through its ports only and checks every response, L2 message and register read
+against a reference model written from the specification. It does not override
+parameters, look inside the design, use DPI or write files, so the same runs serve
+the RTL and the netlists.
+
+The bench is made of the modules and the package listed below.
+
+============================  ==================================================
+File                          Contents
+============================  ==================================================
+``tb/whelk_tb.sv``            Clocks, resets, the design, traffic generators,
+                              the runs and the end-of-run verdict
+``tb/whelk_tb_port.sv``       Driver and response monitor of one load-store port
+``tb/whelk_tb_l2.sv``         L2 model: memory image, miss and fill credits,
+                              per-line order, configurable latency
+``tb/whelk_tb_ahb.sv``        AHB-Lite master tasks
+``tb/whelk_tb_tap.sv``        IEEE 1149.1 TAP driver tasks
+``model/whelk_ref.sv``        Reference model and scoreboard (``whelk_ref_pkg``)
+============================  ==================================================
+
+The clocks run at their specified periods: ``clk`` at the period given by
+``+period_ns`` (0.909 ns), ``hclk`` at 2.5 ns and ``tck`` at 20 ns, each from a
+phase of its own. All core-clock work happens at the falling edge of ``clk`` in a
+fixed order: reset-state checks, response monitors, the L2 model, then the
+request drivers. Outputs are registered, so a value seen at the falling edge is
+the one the next rising edge samples. The bench judges no output before a reset
+has acted, and it compares with ``===`` so that unknown values before reset are
+not misread.
+
+2 Reference model
+=================
+
+2.1 Memory and ordering
+-----------------------
+
+The L2 model holds the memory image. A sector the L2 has never been written
+returns a fixed hash of its address, so every sector has distinct contents. Write
+messages are merged into the image by their byte enables in arrival order, and a
+read takes its data from the image when it arrives.
+
+For every sector the scoreboard keeps the set of values that the stores seen so
+far can produce. A state counts the stores of each port applied in that port's
+order. Stores of the two ports interleave in any way the responses allow, so two
+outstanding requests of different ports take effect in either order and each sees
+the other's write wholly or not at all. A load must return the value of a state
+that holds exactly the earlier stores of its own port and at least every store of
+the other port that was answered before the load was accepted. A load with no
+other load outstanding on its sector fixes the history from then on. When a core
+reset drops requests in flight, each sector restarts from the L2 image, after the
+image of every settled sector has been checked against its histories.
+
+2.2 Cache state in exact phases
+-------------------------------
+
+In some phases every access to a set ends before the next one, no bank has more
+than eight MSHR entries in use and lookups use predictor entries that no eviction
+is updating. There the model follows the tag words, sector valid and accessed
+masks, tree PLRU state and the predictor exactly, and it predicts every L2 read
+with its sector mask. Hits must send no read. The predictor is then read through
+the ``PRED_IDX`` and ``PRED_VAL`` registers and compared entry by entry.
+
+2.3 Checks
+----------
+
+The checks made in every run are listed below with the rule they enforce.
+
+==========================================  =============================================
+Check                                       Rule
+==========================================  =============================================
+Load data, store merge, order               Per-port order, cross-port sector atomicity
+Response op, ID, ``err``, zero data         Responses echo op and ID; misaligned address
+                                            or op 2 and 3 answer ``err`` and change nothing
+Exactly one response per request            No lost, repeated or unknown IDs
+Write message per store                     One-hot sectors, tag 0, data and enables as
+                                            given, per-port order per sector
+Read message                                Non-zero mask, bank in the tag, tag not reused
+                                            while its fills are outstanding
+Miss credits                                No message without a credit
+Fill credits                                At most 8 held, 8 within 12 cycles of link-up
+Reset state                                 Ready, responses, messages and fill credits
+                                            low in ``rst_n``; ``l2_link_up`` falls at once
+                                            and rises 32 to 40 cycles after release
+Ready and link                              ``ls*_req_ready`` high only with ``l2_link_up``
+AHB responses                               Zero wait states for OKAY, two-cycle ERROR
+End of run                                  Every request answered, every store written to
+                                            the L2, L2 image one of the sector's histories
+==========================================  =============================================
+
+3 Runs
+======
+
+Each run is selected with ``+test=NAME``, and ``+seed=N`` changes the random
+streams of the bench (the bench has its own generator, so a run is the same in any
+simulator). The runs, what each checks and the review rows (R) and second-review
+cases (C) it covers are listed below. Cycle counts are core-clock cycles.
+
+=====================================  =======  ===================================================  =============
+Plusargs                               Cycles   Checks                                               Covers
+=====================================  =======  ===================================================  =============
+``+test=workload``                     3,400    Warm-up, isolated load hits on every bank and port   R2
+                                                (hit latency), then 2,000 steady cycles of both
+                                                ports on different banks, one load and one
+                                                full-sector store a cycle, no L2 read allowed, the
+                                                L2 granting all 255 credits
+``+test=random +seed=1``               18,300   Mixed traffic with conflicts, merges, evictions,     R3, R4, R11,
+                                                partial stores and error requests: whole-line        C1, C2
+                                                fetches forced, sector-only forced (every read
+                                                one-hot), reset thresholds; then an exact phase
+                                                with the predictor read back
+``+test=random +seed=2``               21,100   As seed 1, with scarce miss credits in the           C2
+                                                sector-only phase and bank enables switched under
+                                                traffic
+``+test=random +seed=3``               21,800   As seed 1, both ports flat out on two banks with     C2, R11
+                                                400-cycle misses (full MSHRs, replays, full target
+                                                lists), the two banks switched off and on
+``+test=predictor``                    16,000   Exact phases with two threshold sets: allocation,    R5, R3
+                                                accessed masks, PLRU order, two-port miss stream
+                                                (two evictions a cycle), predictor read back, then
+                                                the victims reloaded; three records for one entry
+                                                on consecutive cycles, up and down
+``+test=ordering``                     7,700    Two misses to one set in consecutive cycles and in   R3, C1, R4,
+                                                one cycle after reset; tag-0 lines; load after       C2, R1, R2
+                                                store; store into a pending sector then load;
+                                                five or more loads to one pending sector; a hit
+                                                behind four merged loads at hit latency; 40
+                                                misses to one bank; 12 fills (every MSHR) to way 0 of one bank
+                                                with partial stores in flight; merged fills under
+                                                a hit stream; a disabled and re-enabled bank; two
+                                                ports on one sector
+``+test=reset_core``                   9,400    ``rst_n`` alone at 8 cycles in mid-traffic, first    R8
+                                                request in the first ready cycle; 24 resets one
+                                                clock apart through a configuration transfer, each
+                                                followed by a miss whose mask shows the thresholds
+                                                written before the reset; L2 granting one credit
+                                                at the first link-up cycle
+``+test=reset_fabric``                 5,200    ``hresetn`` alone during AHB transfers and core      C4
+                                                traffic; an AHB write in the first cycle after
+                                                release; 16 resets one ``hclk`` apart through a
+                                                configuration transfer, core taking the reset
+                                                bank enables
+``+test=reset_tap``                    15,300   ``trst_n`` alone for one ``tck`` cycle in mid-scan,  R6
+                                                IDCODE read at once after; ``test_mode`` set,
+                                                ``rst_n`` without effect, then cleared by
+                                                ``trst_n`` and by Test-Logic-Reset
+``+test=reset_all`` (random start)     11,400   Power-on from the simulator's random state; all      R8, C4
+                                                three resets together at minimum length in
+                                                mid-traffic, first access on every port after
+``+test=bist``                         47,200   BIST started through the TAP in mid-traffic with     R7, C5
+                                                misses in flight, ready held low, aborted by
+                                                ``trst_n``; a full run from mid-traffic read back
+                                                (done, no failing macro, register length); traffic
+                                                after
+``+test=ahb_tap``                      9,400    Register reset values, masks, write then read in     C4
+                                                overlapping phases, ERROR for unmapped addresses,
+                                                sizes and read-only writes, ignored IDLE, BUSY and
+                                                stalled phases; IDCODE, IR capture, BYPASS
+=====================================  =======  ===================================================  =============
+
+Every run starts with all three resets together at their minimum lengths (8
+``clk``, 4 ``hclk`` and 1 ``tck`` cycles), each from a falling edge. The
+``reset_all`` run adds the simulator's random-start options
+(``+verilator+rand+reset+2 +verilator+seed+7``). All twelve runs take about
+17 s together on the RTL with the sign-off's simulator. Each run has a watchdog of
+about three times its own simulated length.
+
+4 Figures
+=========
+
+The workload run prints the figures below.
+
+=============================  ========  ==============================================
+Figure                         Measured  Definition
+=============================  ========  ==============================================
+``hit_sectors_per_cycle``      2.000     Responses on both ports over 2,000 steady
+                                         cycles, half loads and half full-sector stores,
+                                         all hits
+``load_hit_latency_cycles``    10        Longest of 16 isolated load hits, from the
+                                         rising edge that takes the request to the
+                                         rising edge that samples its response
+``workload_start_ns``,         1085,     Bounds of the steady window, for the power
+``workload_end_ns``            2905      activity
+=============================  ========  ==============================================
+
+5 Options
+=========
+
+The bench accepts the plusargs below besides ``+test`` and ``+seed``.
+
+====================  ==========================================================
+Plusarg               Effect
+====================  ==========================================================
+``+period_ns=P``      Core clock period in ns
+``+watchdog_ns=T``    Watchdog in simulated ns, in place of the run's own
+``+trace``            Prints every L2 message, credit, fill and link change
+====================  ==========================================================
+
+6 Limits
+========
+
+The runs leave the following unchecked.
+
+* The run bit's fall as an abort is not exercised. A 579-bit scan at 20 ns takes
+  about 12,700 core cycles, longer than a whole BIST run, so the aborts are made
+  with ``trst_n``.
+* Cross-port store order is checked only through what loads and the final L2
+  image observe. A store is not held to the window between its own request and
+  response.
+* Disabled banks are checked with sector-only fetches only, and the PLRU state
+  after an allocation is never relied on, because the specification leaves the
+  whole-line mask of a no-install miss and the PLRU update on allocation open.
+* ``hreadyout`` is not checked while ``hresetn`` is asserted. The C4 rule is
+  checked by a write at the release, which must complete and read back.
+* Scan (``scan_en`` with ``test_mode``, case C3) and the scan outputs are not
+  exercised.
+* ``STATUS`` bit 17 is only used to wait for a configuration transfer.
