@@ -1,0 +1,60 @@
+# ---------------------------------------------------------------------------
+# config.mk  Layout settings of the whelk_l1d top level
+# ---------------------------------------------------------------------------
+export DESIGN_NAME     = whelk_l1d
+export DESIGN_NICKNAME = whelk_l1d
+export PLATFORM        = asap7
+
+TOP_FLOW ?= flow/whelk_l1d
+
+# ---------------------------------------------------------------------------
+# Netlist and libraries
+# ---------------------------------------------------------------------------
+# Flip-flops and clock buffers come from the first threshold named.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export SYNTH_NETLIST_FILES ?= build/top/synth.v
+export VERILOG_FILES       ?= $(SYNTH_NETLIST_FILES)
+export SDC_FILE             = sdc/whelk_l1d/layout.sdc
+
+# The bank's abstract and slow view; mk/top.mk names the files
+export ADDITIONAL_LEFS = $(TOP_BANK_LEF)
+export ADDITIONAL_LIBS = $(TOP_BANK_LIB)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Channels in steps of 1.728 um. The west, east and south edges keep 6.9 um,
+# the channels between banks 10.4 um, and the north edge 10.4 um for the
+# load-store pins and their buffers.
+export EDGE_CHANNEL_STEPS  = 4
+export BANK_CHANNEL_STEPS  = 6
+export NORTH_CHANNEL_STEPS = 6
+
+# Worst east-west cut of the spine, which sets its height: nets that cross a
+# vertical line through the spine, counted on the placed top (make top-cut)
+export SPINE_CUT_NETS = 2541
+
+export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/outline.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export TAPCELL_TCL          = $(TOP_FLOW)/taps.tcl
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+export PLACE_DENSITY       = 0.50
+export GPL_TIMING_DRIVEN   = 1
+export SKIP_REPORT_METRICS = 1

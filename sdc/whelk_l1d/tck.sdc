@@ -1,0 +1,7 @@
+# ---------------------------------------------------------------------------
+# tck.sdc  TAP clock of whelk_l1d
+# ---------------------------------------------------------------------------
+
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 27 [get_clocks tck]
+set_clock_uncertainty -hold  8  [get_clocks tck]
