@@ -70,3 +70,13 @@ simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
 
 # $(call prove,JOB)
 prove = $(EQUIV_EXE) --config $(1)
+
+# ---------------------------------------------------------------------------
+# Four-state simulation
+# ---------------------------------------------------------------------------
+# The kit's cell models stand in for the cells the RTL wrappers instantiate.
+SIM_CELLS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+
+# $(call simulate,TOP,SOURCES,LOG): builds and runs in four states; exits 1
+# on $$error or a failed assertion.
+simulate = $(SIM_EXE) sim --timescale 1ns/1ps -nospecify --top $(1) --seed 1 $(2) $(addprefix -v ,$(SIM_CELLS)) > $(3) 2>&1
