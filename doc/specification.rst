@@ -129,7 +129,10 @@ so no combinational path runs from a port input to a port output.
 
 The crossbar takes the head of each skid buffer, selects the bank from
 addr[9:7], looks up the predictor for both heads and registers up to two
-requests, one per port, for broadcast along the spine. Each bank takes at most
+requests, one per port, for broadcast along the spine. The broadcast registers
+are duplicated, one copy for each half of the spine (banks 0, 1, 4 and 5, and
+banks 2, 3, 6 and 7), so every bank input is driven from a register in its own
+half. Each bank takes at most
 one request a cycle and only while the crossbar holds an input credit for it.
 When both heads address one bank, the priority bit decides which goes first
 (the rule is given in the interface specification, under "Requests that
@@ -157,6 +160,14 @@ Stages hand over with valid and ready. The port output has no ready, so the
 2:1 merge never stalls, and a 4:1 merge stalls only while the other one holds
 the port, which in turn stops the banks behind it.
 
+Each 4:1 merge writes into a two-entry buffer, and the ready it gives the banks
+is its round-robin grant qualified by a registered flag that is set while the
+buffer is not full. A bank's ``rsp_ready`` therefore depends only on the
+banks' registered ``rsp_valid`` and ``rsp_port`` and on flops of its merge,
+never on the 2:1 merge or the port. A bank alone still sends one response a
+cycle, because the buffer holds one entry while it is drained every cycle.
+The 2:1 merge keeps a single output register, since the port never stalls it.
+
 Hit pipeline
 ------------
 
@@ -171,7 +182,7 @@ Cycle Register              Place                Work in the cycle
                                                  into the skid buffer
 1     skid buffer           north channel        bank select, priority, credit,
                                                  predictor read
-2     crossbar              spine centre         broadcast to the bank input
+2     crossbar              spine, each half     broadcast to the bank input
 3     S1 bank input         bank, spine edge     tag macro address driven
 4     S2 tag                bank                 tag read, compare, way select
 5     S3 data               bank                 data pair address driven
@@ -538,8 +549,10 @@ incremented or decremented value is written one cycle later. The second stage
 forwards its result to a record of the same entry in the first, so
 back-to-back updates of one entry see each other. A lookup sees a value once
 it is written, so a lookup in the cycle of the write sees the value before
-the update. The core
-also reads the entry named by PRED_IDX every cycle for the status transfer.
+the update. The read of the first stage is indexed straight from the record
+register, and the match for the forwarding is taken from flip-flops only. The
+core also reads the entry named by PRED_IDX every cycle for the status
+transfer, on a read port of its own.
 
 Records wait in a two-entry queue per bank and are served round-robin over
 the banks. Each pop returns ``evict_credit`` to its bank.
@@ -561,20 +574,31 @@ read, to the tag (tag[7:5]). A write's tag stays zero.
 
 A one-hot round-robin token passes to the next stop each cycle that the bus
 moves. A stop that holds the token and has a message but finds its slot full
-sets its registered wait flag, and clears it when it inserts. A stop does not
-insert while a stop east of it has its wait flag set, so empty slots reach the
-waiting stop and no bank is starved. Messages of one bank stay in their order.
+sets its registered wait flag, and clears it when it inserts. The flag is
+passed west one stop a cycle through a register in every stop. A stop does
+not insert while the flag from the east is set, so empty slots reach the
+waiting stop and no bank is starved. A stop may still insert for a few cycles
+after a stop east of it starts to wait, and a flag may stay set for as long
+after the insert, which costs a few slots but never a message. Messages of
+one bank stay in their order.
 
 Head FIFO and credits
 ---------------------
 
-The head at the east end holds a two-entry FIFO and the miss credit counter
+The head at the east end holds a four-entry FIFO and the miss credit counter
 (8 bits). It sends one message a cycle on ``l2_miss_`` while the counter is
 above zero, and each message costs one credit. The whole bus is stopped by a
-registered stall, set when the FIFO will be full after the current cycle, so
-no message arrives at a full FIFO. With credit available the FIFO empties as
-fast as it fills and the bus never stalls. The credit rules seen by
-the L2 are given in the interface specification.
+registered stall, set when two or more entries will be taken after the
+current cycle. The stall is registered again at the spine centre and once
+more in every stop, so no cycle carries it further than half the spine. The
+head takes messages under the same twice-registered stall as the stops.
+
+The FIFO depth follows from the stall latency. Two entries are needed with a
+stall that acts in the cycle after it is set, and each of the two added
+registers lets one more message arrive, so the depth is 2 + 2 = 4 and no
+message arrives at a full FIFO. With credit available the FIFO empties as
+fast as it fills and the bus never stalls. The credit rules seen by the L2
+are given in the interface specification.
 
 Fill router
 -----------
@@ -590,6 +614,11 @@ when that bank has a credit. The oldest sendable fill goes first. A fill
 blocked on its bank does not block fills for other banks, so a fill overtakes
 another only when their banks differ.
 
+The fill bus is registered at the router and again at the spine centre, so a
+fill reaches its bank two cycles after it is chosen. A bank credit is spent
+when the fill is chosen and returns only when the bank frees the entry, so
+the fill in flight always has its entry.
+
 
 AHB Slave and Configuration Crossing
 ====================================
@@ -603,6 +632,13 @@ The address phase is captured in flip-flops reset by ``hresetn`` directly
 rather than through the ``hclk`` reset synchronizer, so a transfer in the
 first cycle after ``hresetn`` rises is not missed. ``hreadyout`` is held low
 in its data phase until the synchronized reset has ended (design review C4).
+
+Read data is registered at the end of each cycle for the data phase of the
+next, from the address of the transfer that will then be in its data phase
+and from the values the registers will then hold. A read that follows a write
+of the same register therefore returns the written value. The status word is
+taken one cycle before the data phase, which lengthens the status crossing by
+one ``hclk`` cycle.
 
 The configuration crosses to ``clk`` as the whole register set (THRESH,
 BANK_EN and PRED_IDX, 25 bits), and the status crosses back as bank idle, bank
@@ -687,8 +723,10 @@ All three resets are active low with asynchronous assertion. Functional
 flip-flops in the ``clk`` and ``hclk`` domains use synchronous resets from one
 reset synchronizer per domain, which asserts at once and releases two edges
 after its input rises. The synchronized core reset may pass through at most
-two distribution registers on its way to the banks. TAP flip-flops reset
-asynchronously from ``trst_n`` only. What each reset does alone is listed
+two distribution registers on its way to the banks. A second ``clk`` reset
+synchronizer drives only the gate of ``l2_link_up``, which is taken from a
+flip-flop of its own, so the link falls with ``rst_n`` without waiting for the
+core reset tree. TAP flip-flops reset asynchronously from ``trst_n`` only. What each reset does alone is listed
 below. What is lost at the ports is given in the interface specification.
 
 .. list-table::
@@ -884,9 +922,12 @@ Bank outline
 ------------
 
 Sign-off counts macros in utilization, so the bank is sized with its macros
-included. The first outline takes an average of 0.133 um2 per placed
-instance, which is about 10,000 scan flip-flops of 0.36 um2 (SDFHx1) and
-28,000 other instances averaging 0.05 um2. The arithmetic is shown below.
+included. The first outline took an average of 0.133 um2 per placed
+instance. The outline below is derived from the trial placement at
+``MSHR_ENTRIES`` = 12, with scan flip-flops and placement repair, whose
+37,652 instances average 0.153 um2. The core keeps its 433 rows, since the
+data macros, the tag row and the channel between them set the height. The
+arithmetic is shown below.
 
 ==================================================== ==========
 Quantity                                             Value
@@ -894,22 +935,33 @@ Quantity                                             Value
 Data macros, 4 x 16.72 x 84.00 um                    5,617.9 um2
 Tag macros, 4 x 6.08 x 11.20 um                      272.4 um2
 Macro area                                           5,890 um2
-Cells, 38,000 x 0.133 um2                            5,054 um2
-Placed area                                          10,944 um2
-Outline at 63% utilization, 10,944 / 0.63            17,372 um2
-Height, set by the 84 um data macros                 110 um
-Width, 17,372 / 110                                  158 um
+Cells, 37,652 placed instances                       5,754 um2
+Well taps                                            125 um2
+Placed area                                          11,769 um2
+Core at 63% utilization, 11,769 / 0.63               18,681 um2
+Core height, 433 rows of 0.27 um                     116.91 um
+Core width, 18,681 / 116.91                          159.8 um
+Die, core plus 1.08 um a side, in steps of 1.728 um  162.432 x 119.232 um
+Utilization of the 160.272 x 116.91 um core          62.8%
 ==================================================== ==========
+
+The steps of 1.728 um are a whole number of tracks on every layer, so the
+mirrored copies of the bank stay on track at the top. With this outline the
+die grows to 6 + 4 x 162.4 + 3 x 10 + 6 = 692 um by 6 + 119.2 + 100 + 119.2
++ 6 = 350 um (0.242 mm2), against the first estimate in the die outline below.
 
 The four data macros stand in a row along the far edge as two pairs whose pin
 edges face each other across a channel that holds the write-data and
-read-capture flip-flops. The tag macros and the tag compare sit near the spine
-edge, beside the MSHRs. The bank's pins (about 1,340) face the spine, one per
-0.12 um of its 158 um edge on M3 and M5.
+read-capture flip-flops. The tag macros and the tag compare sit 8 um above
+the spine edge, which leaves rows below them for the port buffers and the
+nets of the pins. The bank's 1,337 signal pins face the spine on M3, one per
+0.118 um of its edge. The four data buses are interleaved bit by bit, since
+each bit's logic is a slice of its own, and the control pins stand between
+the two halves.
 
 The outline is sensitive to the cell average. Each 0.01 um2 on the average of
-the 28,000 non-scan instances adds 280 um2 of cells, 444 um2 of outline and
-4 um of bank width.
+the 37,652 instances adds 377 um2 of cells, 598 um2 of core and 5 um of bank
+width.
 
 Die outline
 -----------

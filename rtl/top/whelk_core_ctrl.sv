@@ -6,6 +6,7 @@ module whelk_core_ctrl
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              link_rst_n,
 
   // Configuration from the fabric crossing
   input  logic              cfg_valid,
@@ -29,6 +30,7 @@ module whelk_core_ctrl
   // Units
   output logic              port_enable,
   output logic              link_up,
+  output logic              l2_link_up,
   output logic [2:0]        dense_threshold,
   output logic [2:0]        sparse_threshold,
   output logic [2:0]        line_threshold,
@@ -45,6 +47,7 @@ module whelk_core_ctrl
   logic             bist_active_q;
   logic             bist_end;
   logic             link_q;
+  logic             link_port_q;
   logic             enable_q;
   logic             cfg_seen;
 
@@ -73,23 +76,28 @@ module whelk_core_ctrl
   // Link and port enable
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_q   <= 1'b0;
-      enable_q <= 1'b0;
-      cfg_seen <= 1'b0;
+      link_q      <= 1'b0;
+      link_port_q <= 1'b0;
+      enable_q    <= 1'b0;
+      cfg_seen    <= 1'b0;
     end
     else begin
       if (cfg_valid) begin
         cfg_seen <= 1'b1;
       end
       if (clear_pending == '0) begin
-        link_q <= 1'b1;
+        link_q      <= 1'b1;
+        link_port_q <= 1'b1;
       end
       enable_q <= link_q & cfg_seen & ~bist_block & ~bist_active & ~bist_end & (clear_pending == '0);
     end
   end
 
-  // The link falls at once when the reset synchronizer asserts
+  // The link falls at once when the reset synchronizer asserts. The port copy
+  // is gated by a synchronizer of its own, since the core reset net is too
+  // large to reach the port gate in a cycle.
   assign link_up     = link_q & rst_n;
+  assign l2_link_up  = link_port_q & link_rst_n;
   assign port_enable = enable_q;
 
   // Applied configuration

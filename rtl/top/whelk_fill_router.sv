@@ -49,6 +49,12 @@ module whelk_fill_router
   logic [PENDING_W-1:0]               pending;
   logic                               credit_out;
 
+  // Router stage of the fill bus, before the spine centre stage
+  logic [BANKS-1:0]                   send_valid;
+  logic [SLOT_W-1:0]                  send_slot;
+  logic [SECTOR_W-1:0]                send_sector;
+  logic [DATA_W-1:0]                  send_data;
+
   // Fills are ignored while the link is down
   assign push = l2_valid & link_up;
 
@@ -138,20 +144,38 @@ module whelk_fill_router
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_credit[bank] <= BANK_CREDIT_W'(BANK_FILLQ_DEPTH);
-        fill_valid[bank]  <= 1'b0;
+        send_valid[bank]  <= 1'b0;
       end
       else begin
         bank_credit[bank] <= bank_credit[bank] + BANK_CREDIT_W'(fill_credit[bank]) - BANK_CREDIT_W'(dispatch[bank]);
-        fill_valid[bank]  <= dispatch[bank];
+        send_valid[bank]  <= dispatch[bank];
       end
     end
   end
 
-  // Broadcast fill bus
+  // Broadcast fill bus, registered once at the router and again at the spine
+  // centre, so no cycle spans the whole spine. A bank credit is spent at
+  // dispatch and comes back only when the bank frees the entry, so the extra
+  // cycle in flight never overfills a bank's queue.
   always_ff @(posedge clk) begin
-    fill_slot   <= selected[ENTRY_W-BANK_W-1 -: SLOT_W];
-    fill_sector <= selected[DATA_W +: SECTOR_W];
-    fill_data   <= selected[DATA_W-1:0];
+    send_slot   <= selected[ENTRY_W-BANK_W-1 -: SLOT_W];
+    send_sector <= selected[DATA_W +: SECTOR_W];
+    send_data   <= selected[DATA_W-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+    end
+    else begin
+      fill_valid <= send_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_slot   <= send_slot;
+    fill_sector <= send_sector;
+    fill_data   <= send_data;
   end
 
   // Fill credits, the whole queue after link-up and then one per entry freed
@@ -168,6 +192,6 @@ module whelk_fill_router
     end
   end
 
-  assign idle = ~|valid & ~|fill_valid;
+  assign idle = ~|valid & ~|send_valid & ~|fill_valid;
 
 endmodule

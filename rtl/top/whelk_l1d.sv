@@ -100,6 +100,7 @@ module whelk_l1d
 
   // Resets, modes and configuration
   logic                            core_rst_n;
+  logic                            link_rst_n;
   logic                            test_mode;
   logic                            port_enable;
   logic                            link_up;
@@ -249,6 +250,14 @@ module whelk_l1d
     .rst_n     (core_rst_n)
   );
 
+  // Drives only the l2_link_up gate
+  whelk_rst_sync u_link_rst_sync (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (link_rst_n)
+  );
+
   whelk_tap u_tap (
     .tck            (tck),
     .trst_n         (trst_n),
@@ -304,6 +313,7 @@ module whelk_l1d
   whelk_core_ctrl u_core_ctrl (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .link_rst_n          (link_rst_n),
     .cfg_valid           (cfg_valid),
     .cfg_dense           (cfg_dense),
     .cfg_sparse          (cfg_sparse),
@@ -319,6 +329,7 @@ module whelk_l1d
     .system_idle         (system_idle),
     .port_enable         (port_enable),
     .link_up             (link_up),
+    .l2_link_up          (l2_link_up),
     .dense_threshold     (dense_threshold),
     .sparse_threshold    (sparse_threshold),
     .line_threshold      (line_threshold),
@@ -327,7 +338,6 @@ module whelk_l1d
     .status_bank_enabled (status_bank_enabled)
   );
 
-  assign l2_link_up = link_up;
   assign units_idle = (skid_empty == 2'b11) & req_idle & rsp_idle & (stop_idle == '1)
                     & miss_head_idle & fill_idle & evict_idle;
 

@@ -52,22 +52,38 @@ module whelk_miss_stop
 
   logic token_q;
   logic wait_q;
+  logic wait_west_q;
+  logic stall_q;
   logic open_slot;
   logic insert;
 
+  // Local copy of the spine stall, so the wire from the centre ends at one flop
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_q <= 1'b0;
+    end
+    else begin
+      stall_q <= stall;
+    end
+  end
+
   // A stop inserts into an empty slot unless a stop east of it is waiting
-  assign open_slot  = ~stall & ~in_valid & ~wait_east;
+  assign open_slot  = ~stall_q & ~in_valid & ~wait_east;
   assign miss_ready = open_slot;
   assign insert     = miss_valid & open_slot;
 
-  // Round-robin token and registered wait flag
+  // Round-robin token and registered wait flag. The flag moves one stop west a
+  // cycle, so a west stop may still insert for a few cycles after a stop east of
+  // it starts to wait.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      token_q <= FIRST_TOKEN;
-      wait_q  <= 1'b0;
+      token_q     <= FIRST_TOKEN;
+      wait_q      <= 1'b0;
+      wait_west_q <= 1'b0;
     end
     else begin
-      token_q <= token_in;
+      token_q     <= token_in;
+      wait_west_q <= wait_q | wait_east;
       if (insert) begin
         wait_q <= 1'b0;
       end
@@ -78,20 +94,20 @@ module whelk_miss_stop
   end
 
   assign token_out = token_q;
-  assign wait_out  = wait_q | wait_east;
+  assign wait_out  = wait_west_q;
 
   // Bus register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end
-    else if (!stall) begin
+    else if (!stall_q) begin
       out_valid <= in_valid | insert;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
+    if (!stall_q) begin
       if (insert) begin
         out_write   <= miss_write;
         out_addr    <= {miss_line, BANK_ID};

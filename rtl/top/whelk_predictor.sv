@@ -24,8 +24,8 @@ module whelk_predictor
 );
 
   logic [PRED_W-1:0] counter [PRED_ENTRIES];
-  logic [PC_W-1:0]   read_index;
   logic [PRED_W-1:0] read_value;
+  logic              forward;
   logic [PRED_W-1:0] current;
 
   // Write stage
@@ -40,12 +40,14 @@ module whelk_predictor
   assign lookup_value[0] = counter[lookup_pc[0]];
   assign lookup_value[1] = counter[lookup_pc[1]];
 
-  // Read stage, shared with the status read when no update arrives
-  assign read_index = update_valid ? update_pc : status_index;
-  assign read_value = counter[read_index];
+  // Read stage, indexed straight from the record register
+  assign read_value = counter[update_pc];
 
-  // An update to the entry being written takes the new value, so back-to-back updates see each other
-  assign current = (write_valid && write_pc == read_index) ? write_new : read_value;
+  // An update to the entry being written takes the new value, so back-to-back
+  // updates see each other. The match comes from flops only, so it is ready
+  // before the read.
+  assign forward = write_valid & (write_pc == update_pc);
+  assign current = forward ? write_new : read_value;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,14 +89,14 @@ module whelk_predictor
     end
   end
 
-  // Status read
+  // Status read on a port of its own, every cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_value       <= PRED_RESET;
       status_value_index <= '0;
     end
-    else if (!update_valid) begin
-      status_value       <= current;
+    else begin
+      status_value       <= counter[status_index];
       status_value_index <= status_index;
     end
   end

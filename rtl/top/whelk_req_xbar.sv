@@ -51,17 +51,17 @@ module whelk_req_xbar
   logic [BANKS-1:0]                credit_ready;
   logic [BANKS-1:0]                spent;
 
-  // Broadcast registers, one per port
-  logic [1:0][LINE_W-1:0]          bus_line;
-  logic [1:0][SECTOR_W-1:0]        bus_sector;
-  logic [1:0][PC_W-1:0]            bus_pc;
-  logic [1:0][ID_W-1:0]            bus_id;
-  logic [1:0][OP_W-1:0]            bus_op;
-  logic [1:0][DATA_W-1:0]          bus_data;
-  logic [1:0][BE_W-1:0]            bus_be;
-  logic [1:0][PRED_W-1:0]          bus_counter;
-  logic [1:0]                      bus_whole;
-  logic [1:0]                      bus_err;
+  // Broadcast registers, one copy per half of the spine and per port
+  logic [1:0][1:0][LINE_W-1:0]     bus_line;
+  logic [1:0][1:0][SECTOR_W-1:0]   bus_sector;
+  logic [1:0][1:0][PC_W-1:0]       bus_pc;
+  logic [1:0][1:0][ID_W-1:0]       bus_id;
+  logic [1:0][1:0][OP_W-1:0]       bus_op;
+  logic [1:0][1:0][DATA_W-1:0]     bus_data;
+  logic [1:0][1:0][BE_W-1:0]       bus_be;
+  logic [1:0][1:0]                 bus_whole;
+  logic [1:0][1:0]                 bus_err;
+  logic [1:0]                      head_whole;
 
   // Bank select and credit check
   for (genvar port = 0; port < 2; port++) begin : g_select
@@ -108,35 +108,64 @@ module whelk_req_xbar
     end
   end
 
-  // The registers follow the heads every cycle, and the per-bank valid tells which
-  // of them was taken
-  for (genvar port = 0; port < 2; port++) begin : g_bus
-    always_ff @(posedge clk) begin
-      bus_line[port]    <= head_addr[port][ADDR_W-1:10];
-      bus_sector[port]  <= head_addr[port][6:5];
-      bus_pc[port]      <= head_pc[port];
-      bus_id[port]      <= head_id[port];
-      bus_op[port]      <= head_op[port];
-      bus_data[port]    <= head_data[port];
-      bus_be[port]      <= head_be[port];
-      bus_counter[port] <= lookup_value[port];
-      bus_err[port]     <= (head_addr[port][4:0] != 5'd0);
-    end
-
-    assign bus_whole[port] = (bus_counter[port] >= line_threshold);
+  // The line decision is made before the register, so the bank pin sees a flop
+  for (genvar port = 0; port < 2; port++) begin : g_whole
+    assign head_whole[port] = (lookup_value[port] >= line_threshold);
   end
 
-  // Per-bank port select at the bank edge
+  // Each half of the spine has its own copy of the registers, placed near its
+  // banks (banks 0, 1, 4 and 5 have addr[8] low). The copies follow the heads
+  // every cycle, and the per-bank valid tells which heads were taken. They are
+  // kept apart in synthesis, since merged copies would undo the split.
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    for (genvar port = 0; port < 2; port++) begin : g_bus
+      (* keep *) logic [LINE_W-1:0]   copy_line;
+      (* keep *) logic [SECTOR_W-1:0] copy_sector;
+      (* keep *) logic [PC_W-1:0]     copy_pc;
+      (* keep *) logic [ID_W-1:0]     copy_id;
+      (* keep *) logic [OP_W-1:0]     copy_op;
+      (* keep *) logic [DATA_W-1:0]   copy_data;
+      (* keep *) logic [BE_W-1:0]     copy_be;
+      (* keep *) logic                copy_whole;
+      (* keep *) logic                copy_err;
+
+      always_ff @(posedge clk) begin
+        copy_line   <= head_addr[port][ADDR_W-1:10];
+        copy_sector <= head_addr[port][6:5];
+        copy_pc     <= head_pc[port];
+        copy_id     <= head_id[port];
+        copy_op     <= head_op[port];
+        copy_data   <= head_data[port];
+        copy_be     <= head_be[port];
+        copy_whole  <= head_whole[port];
+        copy_err    <= (head_addr[port][4:0] != 5'd0);
+      end
+
+      assign bus_line[half][port]   = copy_line;
+      assign bus_sector[half][port] = copy_sector;
+      assign bus_pc[half][port]     = copy_pc;
+      assign bus_id[half][port]     = copy_id;
+      assign bus_op[half][port]     = copy_op;
+      assign bus_data[half][port]   = copy_data;
+      assign bus_be[half][port]     = copy_be;
+      assign bus_whole[half][port]  = copy_whole;
+      assign bus_err[half][port]    = copy_err;
+    end
+  end
+
+  // Per-bank port select at the bank edge, from the copy of the bank's half
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_broadcast
-    assign bank_line[bank]   = bus_line[bank_port[bank]];
-    assign bank_sector[bank] = bus_sector[bank_port[bank]];
-    assign bank_pc[bank]     = bus_pc[bank_port[bank]];
-    assign bank_id[bank]     = bus_id[bank_port[bank]];
-    assign bank_op[bank]     = bus_op[bank_port[bank]];
-    assign bank_data[bank]   = bus_data[bank_port[bank]];
-    assign bank_be[bank]     = bus_be[bank_port[bank]];
-    assign bank_whole[bank]  = bus_whole[bank_port[bank]];
-    assign bank_err[bank]    = bus_err[bank_port[bank]];
+    localparam int HALF = (bank >> 1) & 1;
+
+    assign bank_line[bank]   = bus_line[HALF][bank_port[bank]];
+    assign bank_sector[bank] = bus_sector[HALF][bank_port[bank]];
+    assign bank_pc[bank]     = bus_pc[HALF][bank_port[bank]];
+    assign bank_id[bank]     = bus_id[HALF][bank_port[bank]];
+    assign bank_op[bank]     = bus_op[HALF][bank_port[bank]];
+    assign bank_data[bank]   = bus_data[HALF][bank_port[bank]];
+    assign bank_be[bank]     = bus_be[HALF][bank_port[bank]];
+    assign bank_whole[bank]  = bus_whole[HALF][bank_port[bank]];
+    assign bank_err[bank]    = bus_err[HALF][bank_port[bank]];
   end
 
   assign idle = ~|bank_valid & ~|head_valid;

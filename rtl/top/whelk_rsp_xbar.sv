@@ -79,7 +79,8 @@ module whelk_rsp_xbar
     // Merge 2 at the spine center, which the port register never stalls
     whelk_rsp_merge #(
       .INPUTS (2),
-      .WIDTH  (RSP_W)
+      .WIDTH  (RSP_W),
+      .STALLS (1'b0)
     ) u_merge_spine (
       .clk       (clk),
       .rst_n     (rst_n),
