@@ -28,10 +28,21 @@
     "inc": [],
     "instance": "dut.u_bank_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=predictor",
+      "+test=ordering",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_tap",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=bist",
+      "+test=ahb_tap"
     ]
   },
-  "spec": null,
+  "spec": "doc/specification.rst",
   "model": "model/whelk_ref.sv",
   "macros": [
     "fakeram_32x46",

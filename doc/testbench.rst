@@ -118,23 +118,33 @@ Plusargs                               Cycles   Checks                          
 ``+test=random +seed=2``               21,100   As seed 1, with scarce miss credits in the           C2
                                                 sector-only phase and bank enables switched under
                                                 traffic
-``+test=random +seed=3``               21,800   As seed 1, both ports flat out on two banks with     C2, R11
+``+test=random +seed=3``               22,200   As seed 1, both ports flat out on two banks with     C2, R11
                                                 400-cycle misses (full MSHRs, replays, full target
                                                 lists), the two banks switched off and on
-``+test=predictor``                    16,000   Exact phases with two threshold sets: allocation,    R5, R3
-                                                accessed masks, PLRU order, two-port miss stream
-                                                (two evictions a cycle), predictor read back, then
-                                                the victims reloaded; three records for one entry
-                                                on consecutive cycles, up and down
-``+test=ordering``                     7,700    Two misses to one set in consecutive cycles and in   R3, C1, R4,
+``+test=predictor``                    25,600   Every entry raised and lowered once, each step seen  R5, R3
+                                                in a miss's fetch mask; exact phases with two
+                                                threshold sets: allocation, accessed masks, PLRU
+                                                order, two-port miss stream (two evictions a
+                                                cycle), predictor read back, then the victims
+                                                reloaded; three records for one entry on
+                                                consecutive cycles, up and down
+``+test=ordering``                     10,100   Two misses to one set in consecutive cycles and in   R3, C1, R4,
                                                 one cycle after reset; tag-0 lines; load after       C2, R1, R2
                                                 store; store into a pending sector then load;
                                                 five or more loads to one pending sector; a hit
-                                                behind four merged loads at hit latency; 40
-                                                misses to one bank; 12 fills (every MSHR) to way 0 of one bank
-                                                with partial stores in flight; merged fills under
-                                                a hit stream; a disabled and re-enabled bank; two
-                                                ports on one sector
+                                                behind four merged loads at hit latency; four
+                                                targets on every MSHR entry of every bank; 40
+                                                misses to one bank; every fill the MSHRs allow
+                                                released back to back into way 0 of one bank with
+                                                partial stores in flight; merged fills on four
+                                                banks under a hit stream; a disabled and
+                                                re-enabled bank; two ports on one sector; six
+                                                conflicts on one bank, each won by the port that
+                                                lost the one before, with single-port requests
+                                                between them and the idle port's pins on the same
+                                                bank; a bank disabled with a miss held by the L2,
+                                                which answers no load until the miss drains and
+                                                then misses on a line it held
 ``+test=reset_core``                   9,400    ``rst_n`` alone at 8 cycles in mid-traffic, first    R8
                                                 request in the first ready cycle; 24 resets one
                                                 clock apart through a configuration transfer, each
@@ -146,11 +156,13 @@ Plusargs                               Cycles   Checks                          
                                                 release; 16 resets one ``hclk`` apart through a
                                                 configuration transfer, core taking the reset
                                                 bank enables
-``+test=reset_tap``                    15,300   ``trst_n`` alone for one ``tck`` cycle in mid-scan,  R6
+``+test=reset_tap``                    15,800   ``trst_n`` alone for one ``tck`` cycle in mid-scan,  R6
                                                 IDCODE read at once after; ``test_mode`` set,
-                                                ``rst_n`` without effect, then cleared by
-                                                ``trst_n`` and by Test-Logic-Reset
-``+test=reset_all`` (random start)     11,400   Power-on from the simulator's random state; all      R8, C4
+                                                ``rst_n`` without effect, register reads on
+                                                ``clk`` with the AHB outputs changing only at
+                                                rising ``clk`` edges, then cleared by ``trst_n``
+                                                and by Test-Logic-Reset
+``+test=reset_all`` (random start)     11,100   Power-on from the simulator's random state; all      R8, C4
                                                 three resets together at minimum length in
                                                 mid-traffic, first access on every port after
 ``+test=bist``                         47,200   BIST started through the TAP in mid-traffic with     R7, C5
@@ -168,7 +180,7 @@ Every run starts with all three resets together at their minimum lengths (8
 ``clk``, 4 ``hclk`` and 1 ``tck`` cycles), each from a falling edge. The
 ``reset_all`` run adds the simulator's random-start options
 (``+verilator+rand+reset+2 +verilator+seed+7``). All twelve runs take about
-17 s together on the RTL with the sign-off's simulator. Each run has a watchdog of
+5 s together on the RTL with the sign-off's simulator. Each run has a watchdog of
 about three times its own simulated length.
 
 4 Figures
@@ -185,8 +197,8 @@ Figure                         Measured  Definition
 ``load_hit_latency_cycles``    10        Longest of 16 isolated load hits, from the
                                          rising edge that takes the request to the
                                          rising edge that samples its response
-``workload_start_ns``,         1085,     Bounds of the steady window, for the power
-``workload_end_ns``            2905      activity
+``workload_start_ns``,         1007,     Bounds of the steady window, for the power
+``workload_end_ns``            2827      activity
 =============================  ========  ==============================================
 
 5 Options
@@ -221,3 +233,12 @@ The runs leave the following unchecked.
 * Scan (``scan_en`` with ``test_mode``, case C3) and the scan outputs are not
   exercised.
 * ``STATUS`` bit 17 is only used to wait for a configuration transfer.
+* The rise of ``l2_link_up`` is held to a window of 32 to 40 cycles after
+  ``rst_n`` rises, because the specification gives no exact count. A delay of
+  one cycle within the window is not detected.
+* The order in which each port's 2:1 response merge serves its two 4:1 merges
+  first after reset is not checked, because the specification leaves it open.
+  The first conflict after reset is not checked either. The later conflicts
+  of the ordering run are checked to alternate.
+* The register reads in test mode are made with ``scan_en`` low, so the AHB
+  slave is seen working on ``clk`` only in the capture mode.

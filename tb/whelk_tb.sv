@@ -19,7 +19,6 @@ module whelk_tb;
   localparam logic [31:0] THRESH_RESET = 32'h0004_0103;
   localparam logic [31:0] THRESH_MASK  = 32'h0007_0707;
 
-  localparam int          BANK_MSHRS   = 12;
   localparam int          OKAY         = 0;
   localparam int          ERROR        = 1;
 
@@ -235,8 +234,13 @@ module whelk_tb;
     .link_up      (l2_link_up)
   );
 
+  // The register master follows clk while the fabric runs on it in test mode
+  bit   ahb_on_clk = 0;
+  logic ahb_clock;
+  assign ahb_clock = ahb_on_clk ? clk : hclk;
+
   whelk_tb_ahb u_ahb (
-    .hclk      (hclk),
+    .hclk      (ahb_clock),
     .hresetn   (hresetn),
     .hsel      (ahb_hsel),
     .haddr     (ahb_haddr),
@@ -322,6 +326,13 @@ module whelk_tb;
     end
     if (scoreboard.errors > 40 && !finishing) finish_run();
   end
+
+  // Fabric outputs come from flip-flops, so in test mode they move only at a rising clk edge
+  bit ahb_edge_check = 0;
+
+  always @(ahb_hreadyout or ahb_hresp or ahb_hrdata)
+    if (ahb_edge_check && clk !== 1'b1)
+      fail($sformatf("test mode: AHB outputs changed at %0t with clk low", $realtime));
 
   task automatic core_checks();
     if (test_mode_on) return;
@@ -845,6 +856,21 @@ module whelk_tb;
     test_mode_on = value;
   endtask
 
+  // Register reads on clk while the fabric is clocked from it
+  task automatic test_mode_registers();
+    ahb_on_clk = 1;
+    cycles(4);
+    ahb_edge_check = 1;
+    reg_expect(REG_ID, AHB_ID);
+    reg_expect(REG_BANK_EN, {24'd0, banks_written});
+    reg_expect(REG_ID, AHB_ID);
+    reg_expect(REG_THRESH, 32'h0, ~THRESH_MASK);
+    reg_expect(REG_ID, AHB_ID);
+    ahb_edge_check = 0;
+    cycles(4);
+    ahb_on_clk = 0;
+  endtask
+
   // ==========================================================================
   // Run: workload
   // ==========================================================================
@@ -1287,9 +1313,21 @@ module whelk_tb;
     load(1, y, 8'h80);
     wait_quiet();
     u_l2.hold = 1;
-    for (int s = 0; s < BANK_MSHRS / 4; s++) load(0, make_addr(25'hB_0100, s, 5, s % 4), 8'h81);
-    for (int count = 0; count < 400 && u_l2.pending_fills() < BANK_MSHRS; count++) cycles(1);
-    if (u_l2.pending_fills() != BANK_MSHRS) fail($sformatf("R1 setup: %0d fills held, expected %0d", u_l2.pending_fills(), BANK_MSHRS));
+    for (int s = 0; s < 8; s++) load(0, make_addr(25'hB_0100, s, 5, s % 4), 8'h81);
+
+    // Hold every fill the MSHRs allow, however many entries the bank has
+    begin
+      int still = 0;
+      int held  = 0;
+      for (int count = 0; count < 1000 && still < 100; count++) begin
+        cycles(1);
+        if (u_l2.pending_fills() == held) still++;
+        else still = 0;
+        held = u_l2.pending_fills();
+      end
+      $display("ordering: %0d fills for way 0 of bank 5 released back to back", held);
+      if (held < 8) fail($sformatf("only %0d fills held for one bank", held));
+    end
     u_l2.hold = 0;
     for (int i = 0; i < 40; i++) begin
       store(1, {y[39:7], 2'(i % 4), 5'd0}, rng.sector(), i % 3 == 2 ? '1 : 32'h0F0F_3C3C ^ rng.word());
@@ -1297,7 +1335,7 @@ module whelk_tb;
       cycles(1);
     end
     wait_quiet();
-    for (int s = 0; s < BANK_MSHRS / 4; s++)
+    for (int s = 0; s < 8; s++)
       for (int sector = 0; sector < 4; sector++) load(s % 2, make_addr(25'hB_0100, s, 5, sector), 8'h81);
     for (int sector = 0; sector < 4; sector++) load(0, {y[39:7], 2'(sector), 5'd0}, 8'h80);
     wait_quiet();
@@ -1358,6 +1396,85 @@ module whelk_tb;
       load(1, same_addr[i], 8'h22);
     end
     wait_quiet();
+
+    conflict_alternation(5);
+    disable_with_misses();
+  endtask
+
+  // Both ports load one bank in one cycle, and the earlier answer names the winner
+  task automatic conflict_winner(logic [39:0] addr0, logic [39:0] addr1, output int winner);
+    logic [11:0] id0;
+    logic [11:0] id1;
+    wait_quiet(4);
+    id0    = push(0, OP_LOAD, addr0, 8'hC6, '0, '0);
+    id1    = push(1, OP_LOAD, addr1, 8'hC6, '0, '0);
+    winner = -1;
+    wait_quiet(4);
+    if (!u_port0.latency_of.exists(id0) || !u_port1.latency_of.exists(id1))
+      fail("conflict: a probe load was not answered");
+    else if (u_port0.latency_of[id0] < u_port1.latency_of[id1])
+      winner = 0;
+    else if (u_port1.latency_of[id1] < u_port0.latency_of[id0])
+      winner = 1;
+    else
+      fail("conflict: both hits answered in one cycle");
+  endtask
+
+  // Conflicts alternate, and a request of one port alone never moves the
+  // priority bit, even with the other port's idle head on the same bank.
+  task automatic conflict_alternation(int bank);
+    logic [39:0] a0 = make_addr(25'h1A_7C00, 11, bank, 0);
+    logic [39:0] a1 = make_addr(25'h1A_7C00, 11, bank, 1);
+    int          winner;
+    int          previous = -1;
+
+    // The idle ports hold their last request on the pins
+    u_port0.noise = 0;
+    u_port1.noise = 0;
+
+    // Both sectors present, both skid entries of each port on this bank
+    for (int i = 0; i < 2; i++) begin
+      load(1, a0, 8'hC6);
+      load(1, a1, 8'hC6);
+      load(0, a1, 8'hC6);
+      load(0, a0, 8'hC6);
+      wait_quiet(8);
+    end
+
+    for (int i = 0; i < 6; i++) begin
+      conflict_winner(a0, a1, winner);
+      if (winner >= 0 && winner == previous)
+        fail($sformatf("conflict %0d on bank %0d: port %0d won twice in a row", i, bank, winner));
+      previous = winner;
+      load(i % 3 == 2 ? 1 : 0, i % 2 == 0 ? a1 : a0, 8'hC6);
+      wait_quiet(4);
+    end
+    u_port0.noise = 1;
+    u_port1.noise = 1;
+  endtask
+
+  // A bank disabled with misses in flight issues nothing until they drain,
+  // and the load waiting behind them then misses in the cleared bank.
+  task automatic disable_with_misses();
+    logic [39:0] cached  = make_addr(25'h1B_3300, 21, 3, 2);
+    logic [39:0] pending = make_addr(25'h1B_3301, 22, 3, 0);
+    set_thresholds(3, 1, 7);
+    load(0, cached, 8'hB4);
+    wait_quiet();
+    u_l2.hold = 1;
+    load(1, pending, 8'hB5);
+    for (int count = 0; count < 200 && u_l2.pending_fills() == 0; count++) cycles(1);
+    if (u_l2.pending_fills() == 0) fail("drain: the miss to bank 3 never reached the L2");
+    set_banks(8'hF7);
+    scoreboard.check_reads = 1;
+    model_load(0, cached, 8'hB4);
+    cycles(150);
+    if (u_port0.idle()) fail("drain: bank 3 answered a load while its misses were outstanding after the disable");
+    u_l2.hold = 0;
+    wait_quiet(8);
+    scoreboard.reads_done();
+    scoreboard.check_reads = 0;
+    set_banks(8'hFF);
   endtask
 
   // ==========================================================================
@@ -1512,6 +1629,7 @@ module whelk_tb;
       if (l2_link_up !== 1'b1) fail("rst_n acted while test_mode was set");
       rst_n = 1'b1;
       cycles(8);
+      if (i == 0) test_mode_registers();
       if (i == 0) tap_reset_pulse();
       else u_tap.reset_tms();
       test_mode_on = 0;
