@@ -12,9 +12,10 @@ The architecture was reviewed before any design work by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults shown by a failing case were kept. Every one was
-accepted, and the architecture was changed as the table below states. No test
-or run named in the last column has been run in this revision. A case marked
-planned is a testbench case still to be written.
+accepted, and the architecture was changed as the table below states. Every
+bench run named in the last column passes on the RTL of this revision. Runs on
+netlists, layouts and sign-off named there are not made yet, and a case marked
+planned is still to be written.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +35,8 @@ planned is a testbench case still to be written.
      - Credit-based fill port, an 8-entry fill queue at the top and a 2-entry
        fill queue per bank. Fills issue ahead of requests, one every two
        cycles.
-     - Testbench case (planned): back-to-back fills to one bank and way with
-       a partial store in flight. Protocol model (``make model``).
+     - Bench run ``ordering``: every MSHR of one bank filled back to back into
+       way 0 with partial stores in flight. Protocol model (``make model``).
    * - R2
      - Responses had no flow control. Four loads merged on one sector of bank
        0, under a hit stream on port 0, gave the port more responses than it
@@ -44,8 +45,8 @@ planned is a testbench case still to be written.
      - Flow control from bank to port. A response slot is reserved at issue,
        and a fill stays queued until its last target is sent. The hit
        latency is defined for an otherwise idle bank and port.
-     - Testbench case (planned): merged fills on one port under a hit
-       stream, one response per ID. Isolated-hit latency run.
+     - Bench run ``ordering``: merged fills on one port under a hit stream, one
+       response per ID. Isolated-hit latency in run ``workload``.
    * - R3
      - With no line-valid bit, two misses to one set after reset took the
        same way, so line X's fill was installed under Y's tag and a load of Y
@@ -53,7 +54,7 @@ planned is a testbench case still to be written.
      - High
      - Line-valid bit in the tag word, needed for a match. Victims are chosen
        only among ways with no pending install entry.
-     - Testbench case (planned): two misses to one set in consecutive cycles
+     - Bench run ``ordering``: two misses to one set in consecutive cycles
        after reset, and addresses with tag 0. Protocol model of the pipeline.
    * - R4
      - A whole-line miss put four entries under one request tag. After a
@@ -62,8 +63,8 @@ planned is a testbench case still to be written.
      - High
      - Each entry keeps its request tag slot, and a fill selects its entry by
        {slot, sector}.
-     - Testbench case (planned): whole-line load, store and load to one
-       sector before the fill returns. Protocol model.
+     - Bench run ``ordering``: whole-line load, store and load to one sector
+       before the fill returns. Protocol model.
    * - R5
      - Two allocations a cycle against one predictor update a cycle dropped
        about 80 of 192 records in a warm miss stream. Allocations into
@@ -71,7 +72,7 @@ planned is a testbench case still to be written.
      - Medium
      - A record is sent only for a valid victim. A record credit is reserved
        at issue, so no record is dropped.
-     - Testbench case (planned): two-port miss stream, predictor contents
+     - Bench run ``predictor``: two-port miss stream, predictor contents
        against the reference model.
    * - R6
      - ``test_mode``, a TAP bit, also forced the TAP's own reset inactive. A
@@ -81,8 +82,8 @@ planned is a testbench case still to be written.
      - TAP flip-flops reset from ``trst_n`` directly with no forcing.
        ``trst_n`` and Test-Logic-Reset clear ``test_mode``. Forcing applies
        to the ``clk`` and ``hclk`` synchronizers only.
-     - Four-state reset simulation from an unknown start. Testbench case
-       (planned): ``trst_n`` with ``test_mode`` set.
+     - Four-state reset simulation from an unknown start. Bench run
+       ``reset_tap``: ``trst_n`` with ``test_mode`` set.
    * - R7
      - BIST took the macros with traffic and MSHRs live, so a load returned
        collar data, a late fill corrupted a macro, and misses from before the
@@ -92,7 +93,7 @@ planned is a testbench case still to be written.
      - Ready is lowered and the macros are handed over only after the banks
        are idle and a stated wait. The banks clear after a run or an abort.
        ``bist_active`` is left free in func mode.
-     - Testbench case (planned): BIST started in mid-traffic and aborted by
+     - Bench run ``bist``: BIST started in mid-traffic and aborted by
        ``trst_n``. TAP-driven BIST simulation on the final netlists.
        Sign-off timing in func mode.
    * - R8
@@ -103,8 +104,8 @@ planned is a testbench case still to be written.
      - Medium
      - ``l2_link_up`` output. Neither side sends a credit, a message or a
        fill while it is low.
-     - Testbench case (planned): L2 model returning credits in the first
-       cycle that link-up allows, for each reset alone and together.
+     - Bench runs ``reset_core`` and ``reset_all``: L2 model returning credits
+       in the first cycle that link-up allows, each reset alone and together.
    * - R9
      - Eight per-bank miss buses put about 3,600 nets on the cut east of bank
        2, 163% of the M4 and M6 tracks between the bank rows.
@@ -129,8 +130,8 @@ planned is a testbench case still to be written.
      - High
      - ``ls*_req_ready`` from a register, with a two-entry skid buffer per
        request port.
-     - Sign-off port budgets and slack in func mode. Testbench case
-       (planned): bank conflicts with no request lost.
+     - Sign-off port budgets and slack in func mode. Bench runs
+       ``random``: bank conflicts with no request lost.
    * - R12
      - Bumps given as single source points read about 2.5% drop, over the
        top's share, and the bank's 0.6% share was about three times a block's
@@ -181,8 +182,8 @@ found the cases listed below.
      - High
      - The S3 tag write is forwarded to a request in S2 of the same set, and
        the request in S1 waits one cycle while S3 writes.
-     - Testbench case (planned): back-to-back load misses to one absent line,
-       and to different lines of one set. Protocol model of the pipeline.
+     - Bench run ``ordering``: back-to-back load misses to one absent line, and
+       to different lines of one set. Protocol model of the pipeline.
    * - C2
      - A fill waited behind stores stalled for miss credits, and a fifth load
        to a sector with four targets held the tag stage, so the fill that
@@ -191,8 +192,8 @@ found the cases listed below.
      - Response, miss-queue and record reservations at issue, replay of a
        load that finds no entry or a full target list, and fills that drain
        without miss credits.
-     - Testbench case (planned): five loads to one pending sector, and fills
-       while the L2 withholds miss credits.
+     - Bench runs ``ordering`` (five or more loads to one pending sector) and
+       ``random`` seed 2 (fills while miss credits are scarce).
    * - C3
      - During shift the macros' enables followed the shifting flip-flops, so
        the macros were written at random and capture patterns read unknown
@@ -209,7 +210,7 @@ found the cases listed below.
      - The address phase is captured in flip-flops reset by ``hresetn``
        directly, and ``ahb_hreadyout`` is held low in the data phase until
        the synchronized reset has ended.
-     - Testbench case (planned): AHB write in the first cycle after
+     - Bench run ``reset_fabric``: AHB write in the first cycle after
        ``hresetn`` rises, then read back.
    * - C5
      - The BIST idle check looked only at the banks, so a request in a skid
@@ -218,5 +219,64 @@ found the cases listed below.
      - Medium
      - The idle condition covers the skid buffers, the crossbar and both
        paths, and must hold for 16 consecutive cycles before the hand-over.
-     - Testbench case (planned): BIST started with requests in the skid
-       buffers and misses outstanding.
+     - Bench run ``bist``: BIST started with requests in the skid buffers and
+       misses outstanding.
+
+
+Later Findings
+==============
+
+The protocol models, the specification's budgets and the first placements
+found the cases listed below. Each was checked against the RTL of this
+revision, and the last column names what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A partial store held in S1 by a fill's tag-write bubble used up its
+       empty issue slot, and the second fill's S3 data write met the store's
+       S4 merge write (pipeline model).
+     - High
+     - The empty slot counts from the cycle the store leaves S1. The RTL
+       already issued nothing while a partial store sat in S1.
+     - Pipeline model fault run. Bank unit test with a seeded fault, which
+       it catches.
+   * - L2
+     - A load in S2 during a no-install fill's S3 merged into the entry that
+       the fill was about to free and never got a response (pipeline model).
+     - High
+     - The fill frees its entry at the end of its S2, the edge at which its
+       targets are read, so no later load can merge into it.
+     - Pipeline model fault run. Bank unit test in an enabled and a
+       disabled bank, which catches a seeded fault.
+   * - L3
+     - A fill target and an issuing request could take the last free
+       response slot in one cycle (pipeline model).
+     - Medium
+     - Fill targets use the response output register, not a queue slot, and
+       issue counts stored and reserved entries only.
+     - Bank unit test with a nearly full response queue, which catches a
+       seeded fault.
+   * - L4
+     - With four input credits, record credits of two and response and miss
+       queues of four, one bank issued only 64 hits in 95 cycles, below one a
+       cycle.
+     - Medium
+     - Response queue 6, miss queue 5 and one record slot in the bank.
+     - Bank unit test (64 hits in 64 cycles). Bench run ``workload``.
+   * - L5
+     - At placement the top missed by 361 ps: the response ready chained
+       through both merges into the banks, the fill bus crossed the spine in
+       one cycle and the miss-bus stall and wait flag reached all eight stops
+       in one cycle.
+     - High
+     - Registered ready between merge stages, a register stage on the fill
+       bus, a pipelined stall and registered wait flags.
+     - Placed timing of the top (run records).
