@@ -19,15 +19,21 @@ MSHR_ENTRIES ?=
 
 # Libraries and views that the reports read
 BANK_VT      := L R SL
-bank_liberty  = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
-                $(SYNTH_MACROS)
+# The first release of each family, as the stock flow and sign-off read it:
+# a later FF release of the RVT gates would otherwise give the FF view its
+# delays.
+BANK_FAMILIES := AO INVBUF OA SEQ SIMPLE
+bank_liberty   = $(foreach vt,LVT RVT SLVT,$(foreach family,$(BANK_FAMILIES),$(firstword \
+                   $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_2*.lib*))))) \
+                 $(SYNTH_MACROS)
 BANK_CORNER  ?= SS
 BANK_LIBERTY  = $(call bank_liberty,$(BANK_CORNER))
 BANK_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,$(BANK_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-legal bank-cts bank-views bank-def bank-lef bank-picture bank-timing bank-early bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-legal bank-cts bank-grt bank-route bank-final bank-views bank-def \
+        bank-final-def bank-lef bank-figures bank-timing bank-early bank-check-floorplan bank-partial bank-clean
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -44,8 +50,11 @@ $(BANK_NETLIST): $(BANK_RTL) $(wildcard sdc/whelk_bank/*.sdc) tools/synth.tcl
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-# A new netlist, constraint or layout script starts the flow afresh.
-$(BANK_RESULTS)/1_2_yosys.v: $(BANK_NETLIST) $(wildcard sdc/whelk_bank/*.sdc) $(wildcard flow/whelk_bank/*)
+# A new netlist, constraint or layout script starts the flow afresh. The
+# scripts that only read a finished layout don't.
+BANK_READERS := $(addprefix flow/whelk_bank/,abstract.tcl views.tcl picture.tcl report_timing.tcl)
+
+$(BANK_RESULTS)/1_2_yosys.v: $(BANK_NETLIST) $(wildcard sdc/whelk_bank/*.sdc) $(filter-out $(BANK_READERS),$(wildcard flow/whelk_bank/*))
 	$(call layout_start,$(BANK_WORK),whelk_bank,$(BANK_NETLIST),$(BANK_SDC))
 
 $(BANK_RESULTS)/%.odb: $(BANK_RESULTS)/1_2_yosys.v
@@ -58,30 +67,67 @@ bank-place: $(BANK_RESULTS)/3_3_place_gp.odb
 bank-legal: $(BANK_RESULTS)/3_place.odb
 bank-cts:   $(BANK_RESULTS)/4_cts.odb
 
+# Global route, detailed route with fill, then the final database and GDS.
+# Each stage keeps its own database in the results folder.
+bank-grt:   $(BANK_RESULTS)/5_1_grt.odb
+bank-route: $(BANK_RESULTS)/5_route.odb
+bank-final: $(BANK_RESULTS)/6_final.gds
+
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/1_2_yosys.v
+	$(call layout,$(BANK_CONFIG),$(BANK_WORK),whelk_bank,$(BANK_NETLIST),6_final.gds) > $(BANK_BUILD)/6_final.log 2>&1
+
 BANK_PLACED ?= $(BANK_RESULTS)/3_place.odb
 
 bank-def: $(BANK_BUILD)/whelk_bank_placed.def
 $(BANK_BUILD)/whelk_bank_placed.def: $(BANK_PLACED)
 	$(call write_def,$<,$@) > $(BANK_BUILD)/def.log 2>&1
 
-# Abstract of the placed bank, so that the top can start
+# Routed bank for sign-off and pictures; the final stage writes its DEF.
+BANK_FINAL_DEF := $(BANK_BUILD)/whelk_bank_final.def
+
+BANK_GDS       := $(BANK_BUILD)/whelk_bank.gds
+
+bank-final-def: $(BANK_FINAL_DEF)
+$(BANK_FINAL_DEF): $(BANK_RESULTS)/6_final.gds
+	cp $(BANK_RESULTS)/6_final.def $@
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_GDS)
+
+# Globally routed bank, for the congestion picture
+$(BANK_BUILD)/whelk_bank_grt.def: $(BANK_RESULTS)/5_1_grt.odb
+	$(call write_def,$<,$@) > $(BANK_BUILD)/def_grt.log 2>&1
+
+# Abstract of the routed bank for the top
+BANK_ABSTRACT ?= $(BANK_RESULTS)/6_final.odb
+
 bank-lef: $(BANK_BUILD)/whelk_bank.lef
-$(BANK_BUILD)/whelk_bank.lef: $(BANK_PLACED)
+$(BANK_BUILD)/whelk_bank.lef: $(BANK_ABSTRACT)
 	env LAYOUT_ODB=$< ABSTRACT_LEF=$@ $(call layout_script,flow/whelk_bank/abstract.tcl) > $(BANK_BUILD)/lef.log 2>&1
 
-# Timing views for the top, one corner a session, from the tree onwards
-BANK_VIEWED ?= $(BANK_RESULTS)/4_cts.odb
+# Timing views for the top, one corner a session, from the routed bank and
+# its extracted parasitics
+BANK_VIEWED ?= $(BANK_RESULTS)/6_final.odb
+BANK_SPEF   ?= $(if $(filter 6_final.odb,$(notdir $(BANK_VIEWED))),$(BANK_RESULTS)/6_final.spef)
 BANK_VIEWS  := $(foreach corner,SS TT FF,$(BANK_BUILD)/whelk_bank_$(corner).lib)
 
 bank-views: $(BANK_VIEWS)
 $(BANK_BUILD)/whelk_bank_%.lib: $(BANK_VIEWED)
-	env LAYOUT_LIBERTY="$(call bank_liberty,$*)" LAYOUT_ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
+	env LAYOUT_LIBERTY="$(call bank_liberty,$*)" LAYOUT_ODB=$< LAYOUT_SPEF=$(BANK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEW_CORNER=$* VIEW_LIBERTY=$@ $(call layout_script,flow/whelk_bank/views.tcl) > $(BANK_BUILD)/views_$*.log 2>&1
 
-bank-picture: $(BANK_BUILD)/whelk_bank_placed.def
-	@mkdir -p $(BANK_BUILD)/pictures
-	env LAYOUT_LEF="$(BANK_LEF)" LAYOUT_DEF=$< LAYOUT_PICTURE=$(abspath $(BANK_BUILD))/pictures/placed.png \
-	  $(call view_script,flow/whelk_bank/picture.tcl) > $(BANK_BUILD)/picture.log 2>&1
+# Pictures for the documents: placement, routing and the global router's
+# congestion. Each is drawn at 900 pixels and cut to 64 colours, which keeps
+# it under 300 KB.
+BANK_FIGURES   := doc/figures
+BANK_TOP_LAYER := M6
+bank_picture    = env LAYOUT_LEF="$(BANK_LEF)" LAYOUT_DEF=$(1) LAYOUT_VIEW=$(2) LAYOUT_PICTURE=$(abspath $(BANK_BUILD))/pictures/$(3) \
+                    MAX_ROUTING_LAYER=$(BANK_TOP_LAYER) $(call view_script,flow/whelk_bank/picture.tcl) > $(BANK_BUILD)/picture_$(2).log 2>&1 && \
+                  convert $(BANK_BUILD)/pictures/$(3) -colors 64 PNG8:$(BANK_FIGURES)/$(3)
+
+bank-figures: $(BANK_BUILD)/whelk_bank_placed.def $(BANK_BUILD)/whelk_bank_grt.def $(BANK_FINAL_DEF)
+	@mkdir -p $(BANK_FIGURES) $(BANK_BUILD)/pictures
+	$(call bank_picture,$(BANK_BUILD)/whelk_bank_placed.def,placement,whelk_bank_placed.png)
+	$(call bank_picture,$(BANK_FINAL_DEF),routing,whelk_bank_routed.png)
+	$(call bank_picture,$(BANK_BUILD)/whelk_bank_grt.def,congestion,whelk_bank_congestion.png)
 
 # Worst paths at one corner; a layout with its clock tree is timed with it
 BANK_REPORT = $(BANK_BUILD)/reports/$(basename $(notdir $(BANK_PLACED)))_$(BANK_CORNER)_paths.txt
@@ -99,5 +145,21 @@ bank-timing: $(BANK_PLACED)
 bank-early: $(BANK_BUILD)/whelk_bank_placed.def
 	signoff run signoff/whelk_bank.toml --early $< --out $(BANK_BUILD)/early
 
+# Timing, electrical rules, clocks and routing of the routed bank
+bank-partial: $(BANK_FINAL_DEF)
+	signoff run signoff/whelk_bank.toml --only slack,electrical,clocks,routing --out $(BANK_BUILD)/so_partial
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan targets
+# ---------------------------------------------------------------------------
+# The routed bank by default; BANK_CHECKED=$(BANK_BUILD)/whelk_bank_placed.def
+# holds the placement to them.
+BANK_CHECKED ?= $(BANK_FINAL_DEF)
+
+bank-check-floorplan: $(BANK_CHECKED)
+	set -o pipefail; env CHECK_DEF=$< CHECK_LEF="$(BANK_LEF)" CHECK_CONFIG=$(BANK_CONFIG) \
+	  $(VIEW_EXE) -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(BANK_BUILD)/check_floorplan.log | grep -E '^(PASS|FAIL|NOTE|CHECK)'
+	@grep -q '^CHECK PASSED' $(BANK_BUILD)/check_floorplan.log
+
 bank-clean:
-	rm -rf $(BANK_WORK) $(BANK_NETLIST) $(BANK_BUILD)/*.def $(BANK_BUILD)/*.lef
+	rm -rf $(BANK_WORK) $(BANK_NETLIST) $(BANK_BUILD)/*.def $(BANK_BUILD)/*.lef $(BANK_BUILD)/*.lib $(BANK_BUILD)/*.gds

@@ -6,7 +6,8 @@ design  = "designs/whelk_bank.json"
 
 [files]
 synth = "build/bank/synth.v"
-def   = "build/bank/whelk_bank_placed.def"
+def   = "build/bank/whelk_bank_final.def"
+gds   = "build/bank/whelk_bank.gds"
 
 # ---------------------------------------------------------------------------
 # Macros

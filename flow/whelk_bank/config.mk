@@ -32,13 +32,17 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib \
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Outline from synthesis (39,403 cells at MSHR_ENTRIES = 24): 6,311 um2 of
-# cells with scan flip-flops, 117 um2 of taps and 5,890 um2 of macros fill
-# 63.0% of the core. Its sides are steps of 1.728 um, a whole number of tracks
-# of every layer, so that the mirrored copies at the top stay on track. The
-# core holds 433 rows of 3,096 sites.
-export DIE_AREA  = 0 0 169.344 119.232
-export CORE_AREA = 1.080 1.080 168.264 117.990
+# Outline at MSHR_ENTRIES = 12, from the repaired legal placement of the
+# earlier outline: 5,754 um2 of cells with scan flip-flops, 125 um2 of taps
+# (scaled to the new width) and 5,890 um2 of macros make 11,769 um2, which
+# at 63% needs a core of 18,681 um2. The 433 rows (116.91 um) stay, since the
+# data macros, the tag row and the channel between them set the height, so
+# the core is 159.8 um wide. Die sides are steps of 1.728 um, a whole number
+# of tracks of every layer, so that the mirrored copies at the top stay on
+# track: 94 steps (162.432 um) leave a core of 160.272 x 116.91 um, 18,737 um2
+# and 62.8% (63.1% with the clock tree), in 433 rows of 2,968 sites.
+export DIE_AREA  = 0 0 162.432 119.232
+export CORE_AREA = 1.080 1.080 161.352 117.990
 
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
@@ -46,7 +50,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FOOTPRINT_TCL       = $(BANK_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(BANK_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
-export MACRO_PLACE_HALO    = 2 2
+export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export TAPCELL_TCL         = $(BANK_FLOW)/tapcell.tcl
@@ -70,3 +74,11 @@ export CTS_ARGS               = -max_skew 40 -repair_clock_nets \
                                 -buf_list {$(addsuffix _ASAP7_75t_SL,$(CTS_BUFFERS))}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BANK_FLOW)/cts_repair.tcl
+
+# ---------------------------------------------------------------------------
+# Routing and final stage
+# ---------------------------------------------------------------------------
+export FASTROUTE_TCL = $(BANK_FLOW)/fastroute.tcl
+
+# The kit's fakeram views come with an empty layout.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -49,15 +49,24 @@ set data_y       [expr { $core_y1 - 1.0 - $data_height }]
 place_pairs $data [expr { $middle - $data_row / 2 }] $data_y $data_width $data_channel $data_gap
 
 # Tag macros
+# The row stands 8 um above the core's edge. At 3 um the port buffers and the
+# nets of the pins below the tags were squeezed into seven rows, and global
+# routing overflowed there by 545 horizontal tracks.
 set tags [macros_of fakeram_32x46]
 if { [llength $tags] != 4 } { utl::error FLW 912 "Expected 4 fakeram_32x46, found [llength $tags]." }
 set tag_width   6.08
 set tag_channel 8.0
 set tag_gap     20.0
 set tag_row     [expr { 4 * $tag_width + 2 * $tag_channel + $tag_gap }]
-set tag_y       [expr { $core_y0 + 3.0 }]
+set tag_y       [expr { $core_y0 + 8.0 }]
 place_pairs $tags [expr { $middle - $tag_row / 2 }] $tag_y $tag_width $tag_channel $tag_gap
 
+# Keep-out around each macro, matching the rows that the taps cut
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set halo_x [ord::microns_to_dbu $halo_x]
+set halo_y [ord::microns_to_dbu $halo_y]
 foreach name [concat $data $tags] {
-  [$block findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
 }

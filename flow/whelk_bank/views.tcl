@@ -9,8 +9,13 @@ read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built 1
 read_sdc sdc/whelk_bank/views.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Extracted parasitics of the routed bank, else estimates from placement
+if { [info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne "" } {
+  read_spef $::env(LAYOUT_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The model holds the tree's own delay, not a source latency.
 set_clock_latency -source 0 [all_clocks]
