@@ -15,7 +15,7 @@ Run                      Stage        WNS     TNS      Hold   Overflow      DRC 
 bank, 24 entries         CTS          +37.7   0        +9.3   not routed    n/a   169.3 x 119.2    005f50d
 bank r1, 12 entries      global route +19.1   0        +6.8   545 edges     n/a   162.4 x 119.2    3d90a8b+wt
 bank r2, tag row +8 um   global route +21.0   0        +9.9   259 edges     n/a   162.4 x 119.2    3d90a8b+wt
-bank r3, pins interleaved global route +33.6  0        +9.9   128 edges     n/a   162.4 x 119.2    3d90a8b+wt
+bank r3, pins by bit     global route +33.6   0        +9.9   128 edges     n/a   162.4 x 119.2    3d90a8b+wt
 bank r4, M6 reserve 0.10 final (GDS)  +30.4   0        +9.1   3 edges       0     63.6%            3d90a8b+wt
 top, first placement     placement    -361.3  -71,300  -8.5   9 edges       n/a   722.3 x 362.9    4debf57
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
