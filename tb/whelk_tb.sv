@@ -1381,6 +1381,24 @@ module whelk_tb;
     scoreboard.reads_done();
     scoreboard.check_reads = 0;
 
+    // A bank switched off stops issuing at once: a load to a valid line that
+    // arrives while the bank still drains a long miss must miss
+    u_l2.latency_min = 300;
+    u_l2.latency_max = 300;
+    for (int b = 0; b < 8; b++) load(b % 2, make_addr(25'hF_1000, 6, b, 2), 8'hB1);
+    wait_quiet();
+    for (int b = 0; b < 8; b++) load(b % 2, make_addr(25'hF_1001, 6, b, 0), 8'hB1);
+    cycles(40);
+    set_banks(8'h00);
+    scoreboard.check_reads = 1;
+    for (int b = 0; b < 8; b++) model_load(b % 2, make_addr(25'hF_1000, 6, b, 2), 8'hB1);
+    wait_quiet();
+    scoreboard.reads_done();
+    scoreboard.check_reads = 0;
+    set_banks(8'hFF);
+    u_l2.latency_min = 6;
+    u_l2.latency_max = 20;
+
     // Two ports on one address
     set_thresholds(3, 1, 4);
     u_l2.latency_min = 10;
