@@ -128,7 +128,7 @@ Plusargs                               Cycles   Checks                          
                                                 cycle), predictor read back, then the victims
                                                 reloaded; three records for one entry on
                                                 consecutive cycles, up and down
-``+test=ordering``                     10,100   Two misses to one set in consecutive cycles and in   R3, C1, R4,
+``+test=ordering``                     11,300   Two misses to one set in consecutive cycles and in   R3, C1, R4,
                                                 one cycle after reset; tag-0 lines; load after       C2, R1, R2
                                                 store; store into a pending sector then load;
                                                 five or more loads to one pending sector; a hit
@@ -138,7 +138,9 @@ Plusargs                               Cycles   Checks                          
                                                 released back to back into way 0 of one bank with
                                                 partial stores in flight; merged fills on four
                                                 banks under a hit stream; a disabled and
-                                                re-enabled bank; two ports on one sector; six
+                                                re-enabled bank; every bank switched off with a
+                                                long miss in flight, a load to a line it held then
+                                                missing; two ports on one sector; six
                                                 conflicts on one bank, each won by the port that
                                                 lost the one before, with single-port requests
                                                 between them and the idle port's pins on the same
@@ -197,8 +199,8 @@ Figure                         Measured  Definition
 ``load_hit_latency_cycles``    10        Longest of 16 isolated load hits, from the
                                          rising edge that takes the request to the
                                          rising edge that samples its response
-``workload_start_ns``,         1007,     Bounds of the steady window, for the power
-``workload_end_ns``            2827      activity
+``workload_start_ns``,         1028,     Bounds of the steady window, for the power
+``workload_end_ns``            2848      activity
 =============================  ========  ==============================================
 
 5 Options
