@@ -8,7 +8,7 @@ BUILD ?= build
 THREADS ?= 8
 
 # Tool commands and recipes
--include tools/tools.mk
+-include tools/*.mk
 
 # Protocol models, bank and top flows
 -include mk/*.mk
