@@ -1,0 +1,57 @@
+# ---------------------------------------------------------------------------
+# gate.mk  Routed layout gate of the landing checks
+# ---------------------------------------------------------------------------
+# Each level's routed database is held to its macros, supplies, wires and
+# router report, then timed in every mode at SS (setup) and FF (hold), one
+# corner a session. Negative slack passes only where signoff/pending lists
+# the level's slack row.
+GATE_BUILD := $(BUILD)/gate
+GATE_MODES := func shift capture bist
+
+.PHONY: bank-gate top-gate gate-bad
+
+# $(call layout_gate,LEVEL,ODB,DRC REPORT,SPEF,LIBERTY SS,LIBERTY FF)
+layout_gate = mkdir -p $(GATE_BUILD)/$(1) && \
+  env CHECK_STEP=structure CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_DRC_REPORT=$(3) \
+    $(call layout_script,scripts/check_layout.tcl) > $(GATE_BUILD)/$(1)/structure.log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|OPEN|CHECK)' $(GATE_BUILD)/$(1)/structure.log; \
+  for mode in $(GATE_MODES); do \
+    for corner in SS FF; do \
+      if [ $$corner = SS ]; then libs="$(5)"; else libs="$(6)"; fi; \
+      env CHECK_STEP=timing CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_SPEF=$(4) CHECK_CORNER=$$corner \
+        CHECK_LIBERTY="$$libs" CHECK_SDC=sdc/$(1)/$$mode.sdc CHECK_PENDING=signoff/pending \
+        $(call layout_script,scripts/check_layout.tcl) > $(GATE_BUILD)/$(1)/$$mode.$$corner.log 2>&1 || status=1; \
+      echo "$$mode $$corner"; grep -E '^(PASS|FAIL|OPEN|CHECK)' $(GATE_BUILD)/$(1)/$$mode.$$corner.log | sed 's/^/  /'; \
+      unmatched=$$(grep -c 'not found' $(GATE_BUILD)/$(1)/$$mode.$$corner.log); \
+      if [ "$$unmatched" != 0 ]; then echo "  FAIL  constraints    $$unmatched objects named in the constraints not found"; status=1; \
+      else echo "  PASS  constraints    every object named in the constraints found"; fi; \
+    done; \
+  done; \
+  exit $$status
+
+bank-gate: $(BANK_RESULTS)/6_final.gds
+	@$(call layout_gate,whelk_bank,$(BANK_RESULTS)/6_final.odb,$(BANK_WORK)/reports/asap7/whelk_bank/base/5_route_drc.rpt,$(BANK_RESULTS)/6_final.spef,$(call bank_liberty,SS),$(call bank_liberty,FF))
+
+# ---------------------------------------------------------------------------
+# The gate on bad inputs
+# ---------------------------------------------------------------------------
+# Each case must fail: an object the constraints name that doesn't exist, a
+# period the bank misses, no clock, and a database without wires.
+GATE_BAD := $(GATE_BUILD)/bad
+
+gate-bad: $(BANK_RESULTS)/6_final.gds
+	@mkdir -p $(GATE_BAD); status=0; \
+	for case in unmatched tight noclock; do \
+	  env CHECK_STEP=timing CHECK_LEVEL=whelk_bank CHECK_ODB=$(BANK_RESULTS)/6_final.odb CHECK_SPEF=$(BANK_RESULTS)/6_final.spef \
+	    CHECK_CORNER=SS CHECK_LIBERTY="$(call bank_liberty,SS)" CHECK_SDC=tests/cases/gate/$$case.sdc \
+	    CHECK_PENDING=signoff/pending $(call layout_script,scripts/check_layout.tcl) > $(GATE_BAD)/$$case.log 2>&1; \
+	  failed=$$?; grep -q 'not found' $(GATE_BAD)/$$case.log && failed=1; \
+	  if [ $$failed = 0 ]; then echo "MISSED $$case"; status=1; else echo "CAUGHT $$case"; fi; \
+	  grep -E '^FAIL' $(GATE_BAD)/$$case.log | sed 's/^/  /'; \
+	done; \
+	env CHECK_STEP=structure CHECK_LEVEL=whelk_bank CHECK_ODB=$(BANK_RESULTS)/4_cts.odb \
+	  CHECK_DRC_REPORT=$(BANK_WORK)/reports/asap7/whelk_bank/base/5_route_drc.rpt \
+	  $(call layout_script,scripts/check_layout.tcl) > $(GATE_BAD)/unrouted.log 2>&1 \
+	  && { echo "MISSED unrouted"; status=1; } || echo "CAUGHT unrouted"; \
+	grep -E '^FAIL' $(GATE_BAD)/unrouted.log | sed 's/^/  /'; \
+	exit $$status

@@ -1,0 +1,9 @@
+# ---------------------------------------------------------------------------
+# tight.sdc  Functional constraints at a period the bank can't meet
+# ---------------------------------------------------------------------------
+set clock_period 500
+source sdc/whelk_bank/clock.sdc
+set_case_analysis 0 [get_ports scan_en]
+source sdc/whelk_bank/drivers.sdc
+source sdc/whelk_bank/derate.sdc
+source sdc/whelk_bank/ports.sdc
