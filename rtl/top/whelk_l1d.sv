@@ -102,6 +102,7 @@ module whelk_l1d
   logic                            core_rst_n;
   logic                            link_rst_n;
   logic                            test_mode;
+  logic                            scan_enable;
   logic                            port_enable;
   logic                            link_up;
   logic [BANKS-1:0]                bank_enable;
@@ -272,6 +273,9 @@ module whelk_l1d
   );
 
   assign scan_out = '0;
+
+  // Shift only in test mode, so a stray scan_en never stops the macros
+  assign scan_enable = scan_en && test_mode;
 
   // ===========================================================================
   // Fabric slave and configuration crossing
@@ -645,7 +649,7 @@ module whelk_l1d
     .bist_fail      (bist_fail[0 +: 8]),
     .bist_fail_addr (bist_fail_addr[0 +: 64]),
 
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .scan_in        (scan_in[0 +: 8]),
     .scan_out       (bank_scan_out[0])
   );
@@ -707,7 +711,7 @@ module whelk_l1d
     .bist_fail      (bist_fail[8 +: 8]),
     .bist_fail_addr (bist_fail_addr[64 +: 64]),
 
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .scan_in        (scan_in[8 +: 8]),
     .scan_out       (bank_scan_out[1])
   );
@@ -769,7 +773,7 @@ module whelk_l1d
     .bist_fail      (bist_fail[16 +: 8]),
     .bist_fail_addr (bist_fail_addr[128 +: 64]),
 
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .scan_in        (scan_in[16 +: 8]),
     .scan_out       (bank_scan_out[2])
   );
@@ -831,7 +835,7 @@ module whelk_l1d
     .bist_fail      (bist_fail[24 +: 8]),
     .bist_fail_addr (bist_fail_addr[192 +: 64]),
 
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .scan_in        (scan_in[24 +: 8]),
     .scan_out       (bank_scan_out[3])
   );
@@ -893,7 +897,7 @@ module whelk_l1d
     .bist_fail      (bist_fail[32 +: 8]),
     .bist_fail_addr (bist_fail_addr[256 +: 64]),
 
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .scan_in        (scan_in[32 +: 8]),
     .scan_out       (bank_scan_out[4])
   );
@@ -955,7 +959,7 @@ module whelk_l1d
     .bist_fail      (bist_fail[40 +: 8]),
     .bist_fail_addr (bist_fail_addr[320 +: 64]),
 
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .scan_in        (scan_in[40 +: 8]),
     .scan_out       (bank_scan_out[5])
   );
@@ -1017,7 +1021,7 @@ module whelk_l1d
     .bist_fail      (bist_fail[48 +: 8]),
     .bist_fail_addr (bist_fail_addr[384 +: 64]),
 
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .scan_in        (scan_in[48 +: 8]),
     .scan_out       (bank_scan_out[6])
   );
@@ -1079,7 +1083,7 @@ module whelk_l1d
     .bist_fail      (bist_fail[56 +: 8]),
     .bist_fail_addr (bist_fail_addr[448 +: 64]),
 
-    .scan_en        (scan_en),
+    .scan_en        (scan_enable),
     .scan_in        (scan_in[56 +: 8]),
     .scan_out       (bank_scan_out[7])
   );
