@@ -883,3 +883,8 @@ sources.VSS = [
   ["M9", 678.652, 333.440],
   ["M9", 678.652, 337.440],
 ]
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, transparent while clk is low, at each bank hand-off and clock-domain change"
