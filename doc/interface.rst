@@ -183,7 +183,9 @@ Link-up
 
 ``l2_link_up`` rises when ``rst_n`` has been released, the core's reset
 synchronizer has released and every bank has cleared its tag words (32
-cycles). It falls with ``rst_n``, asynchronously through the reset
+cycles). It is high from the 36th rising edge of ``clk`` after the release of
+``rst_n``, counting the first edge at which ``rst_n`` is seen high as the
+first. It falls with ``rst_n``, asynchronously through the reset
 synchronizer. While it is low:
 
 * the cache sends no miss message and no fill credit,
@@ -231,8 +233,11 @@ never wait for miss credits.
 
 The L2 answers every read with exactly one fill for each sector set in its
 mask. Each fill carries the read's tag and the sector's number. Writes get no
-answer. Fills may return in any order. A fill that answers no outstanding
-read, or a second fill for one sector of a read, is outside the protocol, and
+answer. Fills may return in any order. A fill whose tag and sector match no
+outstanding read (its slot holds no read, or holds a read that did not ask for
+that sector) is dropped. It completes no request, changes no cache state, and
+its fill credit is returned as for any other fill. A second fill for one
+sector of a read whose slot has since been reused is outside the protocol, and
 the cache's behaviour after it is not specified.
 
 Order
@@ -552,6 +557,16 @@ outstanding, they take effect in either order. A load sees the other port's
 store wholly or not at all. Two stores from different ports to one sector
 leave the data of the one that took effect last, and their write messages
 reach the L2 in the order in which they took effect.
+
+Responses that meet
+-------------------
+
+Responses from several banks to one port are merged in two steps. After
+``rst_n`` each 4:1 merge starts its round at its lowest-numbered bank, and each
+port's 2:1 merge at the merge of banks 0, 1, 4 and 5. After serving an input,
+a merge next favours the input after it in the round. Responses of different
+banks to one port therefore leave in no fixed order, and the requester matches
+them by ``rsp_id``.
 
 Load after store on one port
 ----------------------------
