@@ -65,9 +65,6 @@ view_script = env QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_init -gui -exit $(1)
 # ---------------------------------------------------------------------------
 # Simulation and equivalence
 # ---------------------------------------------------------------------------
-# $(call simulate,FILE LIST,TOP,SEED)
-simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
-
 # $(call prove,JOB)
 prove = $(EQUIV_EXE) --config $(1)
 
