@@ -160,13 +160,16 @@ Stages hand over with valid and ready. The port output has no ready, so the
 2:1 merge never stalls, and a 4:1 merge stalls only while the other one holds
 the port, which in turn stops the banks behind it.
 
-Each 4:1 merge writes into a two-entry buffer, and the ready it gives the banks
-is its round-robin grant qualified by a registered flag that is set while the
-buffer is not full. A bank's ``rsp_ready`` therefore depends only on the
-banks' registered ``rsp_valid`` and ``rsp_port`` and on flops of its merge,
-never on the 2:1 merge or the port. A bank alone still sends one response a
-cycle, because the buffer holds one entry while it is drained every cycle.
-The 2:1 merge keeps a single output register, since the port never stalls it.
+Each bank's response first meets a one-entry skid register of the crossbar.
+A response that its merge takes in the same cycle passes the register by, and
+one that loses the round waits there for a later cycle. A bank's ``rsp_ready``
+is the register's empty flag, a flop beside the bank, so no bank output
+reaches back into a bank through the merges in one cycle. Each 4:1 merge
+writes into a two-entry buffer, and takes an input only while a registered
+flag says the buffer is not full. A bank alone still sends one response a
+cycle, because its responses pass the skid register by and the buffer holds
+one entry while it is drained every cycle. The 2:1 merge keeps a single output
+register, since the port never stalls it.
 
 Hit pipeline
 ------------

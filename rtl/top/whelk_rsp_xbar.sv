@@ -33,6 +33,13 @@ module whelk_rsp_xbar
   localparam int GROUP_BANK [2][GROUP_N] = '{'{0, 1, 4, 5}, '{2, 3, 6, 7}};
 
   logic [BANKS-1:0][RSP_W-1:0] bank_payload;
+  logic [BANKS-1:0]            held_valid;
+  logic [BANKS-1:0]            held_port;
+  logic [BANKS-1:0][RSP_W-1:0] held_data;
+  logic [BANKS-1:0]            input_valid;
+  logic [BANKS-1:0]            input_port;
+  logic [BANKS-1:0][RSP_W-1:0] input_data;
+  logic [BANKS-1:0]            input_taken;
   logic [1:0][BANKS-1:0]       port_ready;
   logic [1:0][1:0]             half_valid;
   logic [1:0][1:0]             half_ready;
@@ -42,9 +49,34 @@ module whelk_rsp_xbar
   logic [1:0]                  port_valid;
   logic [1:0][RSP_W-1:0]       port_data;
 
+  // Bank inputs
+  // Each bank's response passes its merge at once or waits in a one-entry
+  // skid register. rsp_ready is that register's empty flag, so no bank output
+  // reaches back into a bank through the merges in one cycle.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     assign bank_payload[bank] = {bank_id[bank], bank_op[bank], bank_err[bank], bank_data[bank]};
-    assign bank_ready[bank]   = bank_port[bank] ? port_ready[1][bank] : port_ready[0][bank];
+    assign bank_ready[bank]   = ~held_valid[bank];
+
+    assign input_valid[bank] = held_valid[bank] | bank_valid[bank];
+    assign input_port[bank]  = held_valid[bank] ? held_port[bank] : bank_port[bank];
+    assign input_data[bank]  = held_valid[bank] ? held_data[bank] : bank_payload[bank];
+    assign input_taken[bank] = input_port[bank] ? port_ready[1][bank] : port_ready[0][bank];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_valid[bank] <= 1'b0;
+      end
+      else begin
+        held_valid[bank] <= input_valid[bank] & ~input_taken[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!held_valid[bank]) begin
+        held_port[bank] <= bank_port[bank];
+        held_data[bank] <= bank_payload[bank];
+      end
+    end
   end
 
   for (genvar port = 0; port < 2; port++) begin : g_port
@@ -56,8 +88,8 @@ module whelk_rsp_xbar
       logic [GROUP_N-1:0][RSP_W-1:0] merge_data;
 
       for (genvar member = 0; member < GROUP_N; member++) begin : g_member
-        assign merge_valid[member] = bank_valid[GROUP_BANK[half][member]] & (bank_port[GROUP_BANK[half][member]] == 1'(port));
-        assign merge_data[member]  = bank_payload[GROUP_BANK[half][member]];
+        assign merge_valid[member] = input_valid[GROUP_BANK[half][member]] & (input_port[GROUP_BANK[half][member]] == 1'(port));
+        assign merge_data[member]  = input_data[GROUP_BANK[half][member]];
         assign port_ready[port][GROUP_BANK[half][member]] = merge_ready[member];
       end
 
@@ -122,6 +154,6 @@ module whelk_rsp_xbar
     assign rsp_data[port]  = port_data[port][DATA_W-1:0];
   end
 
-  assign idle = ~|half_valid & ~|spine_valid & ~|port_valid;
+  assign idle = ~|held_valid & ~|half_valid & ~|spine_valid & ~|port_valid;
 
 endmodule
