@@ -13,8 +13,10 @@ equiv_space := $(subst ,, )
 equiv_drop_output = s/,\s*\b$(1)\b(?=\s*[,)])// or s/\(\s*\b$(1)\s*,\s*/(/; \
   s/\boutput\s+((?:\[[^\]]*\]\s*)?)$(1)\s*;/wire $$1$(1);/;
 
-# $(call prove_equal,TOP,SOURCES,NETLIST,WORK,LIBERTY,CLOCKS,CONSTANTS,NETLIST OUTPUTS)
-# CONSTANTS are NAME=VALUE words. The checker refuses its own working folder
+# $(call prove_equal,TOP,SOURCES,NETLIST,WORK,LIBERTY,CLOCKS,CONSTANTS,NETLIST OUTPUTS,OPTIONS)
+# CONSTANTS and OPTIONS are NAME=VALUE words; with several clocks the
+# option control_rule=off is needed, which leaves glitches and crossings
+# unchecked. The checker refuses its own working folder
 # and any path through a symbolic link as input, so it runs in the real
 # folder of WORK, with the reference and the netlist's copy in WORK/in. An x
 # of the RTL (a read past the end of an array) may take any value, as in
@@ -35,6 +37,7 @@ prove_equal = rm -rf $(4) && mkdir -p $(4)/in && cd "$$(cd $(4) && pwd -P)" && \
     'coarse_cells: true' \
     'clock: [$(call equiv_list,$(6))]' \
     $(if $(7),'constants: {$(subst =,: ,$(subst $(equiv_space),$(equiv_comma) ,$(strip $(7))))}') \
+    $(foreach option,$(9),'$(subst =,: ,$(option))') \
     'budget_wall_s: $(EQUIV_WALL_S)' \
     'threads: $(EQUIV_THREADS)' \
     'report_json: "report.json"' \
