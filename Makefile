@@ -10,8 +10,11 @@ THREADS ?= 8
 # Tool commands and recipes
 -include tools/*.mk
 
-# Protocol models, bank and top flows
--include mk/*.mk
+# Bank and top flows first, since the checks name their results, then the
+# protocol models and the checks
+LEVEL_MAKEFILES := mk/bank.mk mk/top.mk
+include $(LEVEL_MAKEFILES)
+-include $(filter-out $(LEVEL_MAKEFILES),$(wildcard mk/*.mk))
 
 # ---------------------------------------------------------------------------
 # Sign-off at both levels

@@ -8,7 +8,7 @@
 GATE_BUILD := $(BUILD)/gate
 GATE_MODES := func shift capture bist
 
-.PHONY: bank-gate top-gate gate-bad
+.PHONY: bank-gate top-gate gate-bad top-equiv
 
 # $(call layout_gate,LEVEL,ODB,DRC REPORT,SPEF,LIBERTY SS,LIBERTY FF)
 layout_gate = mkdir -p $(GATE_BUILD)/$(1) && \
@@ -28,6 +28,12 @@ layout_gate = mkdir -p $(GATE_BUILD)/$(1) && \
     done; \
   done; \
   exit $$status
+
+# The top reads the bank through its timing view of each corner
+gate_top_liberty = $(call bank_liberty,$(1)) $(abspath $(BUILD)/bank/whelk_bank_$(1).lib)
+
+top-gate: $(TOP_RESULTS)/6_final.gds
+	@$(call layout_gate,whelk_l1d,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/reports/asap7/whelk_l1d/base/5_route_drc.rpt,$(TOP_RESULTS)/6_final.spef,$(call gate_top_liberty,SS),$(call gate_top_liberty,FF))
 
 bank-gate: $(BANK_RESULTS)/6_final.gds
 	@$(call layout_gate,whelk_bank,$(BANK_RESULTS)/6_final.odb,$(BANK_WORK)/reports/asap7/whelk_bank/base/5_route_drc.rpt,$(BANK_RESULTS)/6_final.spef,$(call bank_liberty,SS),$(call bank_liberty,FF))
@@ -55,3 +61,17 @@ gate-bad: $(BANK_RESULTS)/6_final.gds
 	  && { echo "MISSED unrouted"; status=1; } || echo "CAUGHT unrouted"; \
 	grep -E '^FAIL' $(GATE_BAD)/unrouted.log | sed 's/^/  /'; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Equivalence of the routed top with its RTL
+# ---------------------------------------------------------------------------
+# The bank is a box of its timing view at both sides. The scan outputs exist
+# only in the netlist and scan_en is held low, so the comparison is in
+# functional mode. Three clocks leave glitches and crossings to the crossing
+# check of the sign-off.
+TOP_PROVED ?= $(TOP_RESULTS)/6_final.v
+TOP_EQUIV  ?= $(TOP_BUILD)_equiv
+TOP_EQUIV_RTL = $(filter-out rtl/bank/whelk_bank.sv,$(TOP_RTL))
+
+top-equiv: $(TOP_RESULTS)/6_final.gds
+	$(call prove_equal,whelk_l1d,$(TOP_EQUIV_RTL),$(TOP_PROVED),$(TOP_EQUIV),$(call gate_top_liberty,SS),clk hclk tck,scan_en=0,scan_out,control_rule=off)
