@@ -75,3 +75,29 @@ TOP_EQUIV_RTL = $(filter-out rtl/bank/whelk_bank.sv,$(TOP_RTL))
 
 top-equiv: $(TOP_RESULTS)/6_final.gds
 	$(call prove_equal,whelk_l1d,$(TOP_EQUIV_RTL),$(TOP_PROVED),$(TOP_EQUIV),$(call gate_top_liberty,SS),clk hclk tck,scan_en=0,scan_out,control_rule=off)
+
+# ---------------------------------------------------------------------------
+# Scan chain views and the chain rules
+# ---------------------------------------------------------------------------
+# The chain definitions for hand-off are traced from each level's routed
+# database; the top's run through the bank's.
+.PHONY: bank-chain-view top-chain-view bank-check-scan top-check-scan
+
+bank-chain-view: $(BANK_BUILD)/whelk_bank.chains
+$(BANK_BUILD)/whelk_bank.chains: $(BANK_RESULTS)/6_final.gds scripts/scan_chains.tcl
+	env LAYOUT_ODB=$(BANK_RESULTS)/6_final.odb SCAN_CHAINS_VIEW=$@ \
+	  $(call layout_script,scripts/scan_chains.tcl) > $(BANK_BUILD)/chains.log 2>&1 || { tail -5 $(BANK_BUILD)/chains.log; exit 1; }
+	@tail -1 $(BANK_BUILD)/chains.log
+
+top-chain-view: $(TOP_BUILD)/whelk_l1d.chains
+$(TOP_BUILD)/whelk_l1d.chains: $(TOP_RESULTS)/6_final.gds $(BANK_BUILD)/whelk_bank.chains scripts/scan_chains.tcl
+	env LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb SCAN_CHAINS_VIEW=$@ SCAN_BLOCK_VIEWS=$(BANK_BUILD)/whelk_bank.chains \
+	  $(call layout_script,scripts/scan_chains.tcl) > $(TOP_BUILD)/chains.log 2>&1 || { tail -5 $(TOP_BUILD)/chains.log; exit 1; }
+	@tail -1 $(TOP_BUILD)/chains.log
+
+bank-check-scan: $(BANK_FINAL_DEF) $(BANK_BUILD)/whelk_bank.chains
+	python3 scripts/check_scan.py $(BANK_FINAL_DEF) --count 8 --chains $(BANK_BUILD)/whelk_bank.chains
+
+top-check-scan: $(TOP_FINAL_DEF) $(BANK_FINAL_DEF) $(TOP_BUILD)/whelk_l1d.chains
+	python3 scripts/check_scan.py $(TOP_FINAL_DEF) --count 64 --block whelk_bank=$(BANK_FINAL_DEF) \
+	  --chains $(TOP_BUILD)/whelk_l1d.chains

@@ -18,6 +18,7 @@ SCAN_FLOPS = re.compile(r"^SDF")
 PLAIN_FLOPS = re.compile(r"^(DFF|ASYNC)")
 LATCHES = re.compile(r"^D[HL]Lx")
 LOW_LATCHES = re.compile(r"^DLLx")
+QUALIFIERS = re.compile(r"^AND2x")
 CLOCK_GATES = re.compile(r"^ICG")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 
@@ -372,7 +373,7 @@ def check(arguments):
     if enable is None:
         result(False, "scan_enable", f"no {arguments.enable} port")
     else:
-        tree, frontier, fanout, inverted = set(), [(enable, 0)], 0, 0
+        tree, frontier, fanout, inverted, qualifiers = set(), [(enable, 0)], 0, 0, 0
         while frontier:
             net, parity = frontier.pop()
             if net is None or net in tree:
@@ -385,12 +386,16 @@ def check(arguments):
                 if (BUFFERS.match(master) or INVERTERS.match(master)) and pin == "A":
                     frontier.append((model["connections"].get((instance, "Y")),
                                      parity ^ bool(INVERTERS.match(master))))
+                elif QUALIFIERS.match(master) and pin in ("A", "B"):
+                    # scan_en qualified by test_mode, which is high in shift
+                    qualifiers += 1
+                    frontier.append((model["connections"].get((instance, "Y")), parity))
                 elif SCAN_FLOPS.match(master) and pin == "SE" and parity:
                     inverted += 1
         reached = sum(1 for n in scan_flops if model["connections"].get((n, "SE")) in tree)
         result(reached == len(scan_flops) and not inverted and fanout <= arguments.max_fanout, "scan_enable",
                f"{reached} of {len(scan_flops)} scan enables on {arguments.enable}, {inverted} inverted, "
-               f"{len(tree)} nets, largest fanout {fanout}, limit {arguments.max_fanout}")
+               f"{len(tree)} nets, {qualifiers} qualifying gates, largest fanout {fanout}, limit {arguments.max_fanout}")
 
     # Chain view against the layout
     if view is not None:
