@@ -21,7 +21,7 @@ layout_gate = mkdir -p $(GATE_BUILD)/$(1) && \
       env CHECK_STEP=timing CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_SPEF=$(4) CHECK_CORNER=$$corner \
         CHECK_LIBERTY="$$libs" CHECK_SDC=sdc/$(1)/$$mode.sdc CHECK_PENDING=signoff/pending \
         $(call layout_script,scripts/check_layout.tcl) > $(GATE_BUILD)/$(1)/$$mode.$$corner.log 2>&1 || status=1; \
-      echo "$$mode $$corner"; grep -E '^(PASS|FAIL|OPEN|CHECK)' $(GATE_BUILD)/$(1)/$$mode.$$corner.log | sed 's/^/  /'; \
+      echo "$$mode $$corner"; grep -E '^(PASS|FAIL|OPEN|NOTE|CHECK)' $(GATE_BUILD)/$(1)/$$mode.$$corner.log | sed 's/^/  /'; \
       unmatched=$$(grep -c 'not found' $(GATE_BUILD)/$(1)/$$mode.$$corner.log); \
       if [ "$$unmatched" != 0 ]; then echo "  FAIL  constraints    $$unmatched objects named in the constraints not found"; status=1; \
       else echo "  PASS  constraints    every object named in the constraints found"; fi; \

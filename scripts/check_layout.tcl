@@ -173,9 +173,39 @@ proc check_timing {pending} {
   }
   set_propagated_clock [all_clocks]
 
-  # Endpoints without a clock or a required time; the list goes to the log
+  # Endpoints without a clock or a required time. An input port that drives
+  # nothing is listed by the timer too; it is counted apart.
+  set listing [file join [file dirname $::env(CHECK_ODB)] check_setup.[pid].txt]
+  sta::redirect_file_begin $listing
   set clean [check_setup -verbose -unconstrained_endpoints]
-  result [expr {$clean == 1}] endpoints [expr {$clean == 1 ? "every endpoint constrained" : "unconstrained endpoints, listed above"}]
+  sta::redirect_file_end
+  set handle [open $listing]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  file delete $listing
+  set unconstrained {}
+  set unloaded {}
+  foreach line $lines {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && \
+        ([$port getNet] eq "NULL" || [llength [[$port getNet] getITerms]] == 0)} {
+      lappend unloaded $name
+    } else {
+      lappend unconstrained $name
+    }
+  }
+  if {$clean != 1 && [llength $unconstrained] + [llength $unloaded] == 0} {
+    result 0 endpoints "the timer reports unconstrained endpoints that could not be read"
+  } else {
+    result [expr {[llength $unconstrained] == 0}] endpoints \
+      "[llength $unconstrained] unconstrained [lrange $unconstrained 0 4]"
+  }
+  if {[llength $unloaded] > 0} {
+    puts [format "NOTE  %-14s %d input ports drive nothing: %s" endpoints [llength $unloaded] [lrange $unloaded 0 7]]
+  }
 
   set corner $::env(CHECK_CORNER)
   if {$corner eq "SS"} {
