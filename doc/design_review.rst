@@ -13,9 +13,9 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults shown by a failing case were kept. Every one was
 accepted, and the architecture was changed as the table below states. Every
-bench run named in the last column passes on the RTL of this revision. Runs on
-netlists, layouts and sign-off named there are not made yet, and a case marked
-planned is still to be written.
+bench run named in the last column passes on the RTL of this revision, and
+the netlist simulations named there pass on the routed netlists. A case
+marked planned is still to be written.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +200,11 @@ found the cases listed below.
        words.
      - Medium
      - Every macro is disabled while ``scan_en`` is high in test mode.
-     - Testbench case (planned): shift with preloaded macros, words unchanged
-       after the shift. Scan shift simulation on the final netlists.
+     - Netlist simulation ``make bank-scan-capture`` on the routed bank: a
+       capture writes a known tag word, no macro is enabled at any of the
+       following shift edges, and the next capture reads the word back.
+       Bench run ``ahb_tap``: ``scan_en`` outside test mode leaves the cache
+       working.
    * - C4
      - An AHB write whose address phase fell in the first ``hclk`` cycle
        after ``hresetn`` was lost, because the address-phase flip-flops were
