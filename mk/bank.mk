@@ -33,7 +33,8 @@ BANK_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
 .PHONY: bank-synth bank-floorplan bank-place bank-legal bank-cts bank-grt bank-route bank-final bank-views bank-def \
-        bank-final-def bank-lef bank-figures bank-timing bank-early bank-check-floorplan bank-partial bank-clean
+        bank-final-def bank-lef bank-figures bank-timing bank-early bank-check-floorplan bank-partial bank-equiv \
+        bank-clean
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -82,12 +83,24 @@ bank-def: $(BANK_BUILD)/whelk_bank_placed.def
 $(BANK_BUILD)/whelk_bank_placed.def: $(BANK_PLACED)
 	$(call write_def,$<,$@) > $(BANK_BUILD)/def.log 2>&1
 
+# Macro views for power and drop. The kit's memory views carry the same
+# placeholder energy and leakage whatever their size (about 3 mW a macro in
+# the workload), so sign-off reads copies without them, and each macro draws
+# the specification's estimate instead.
+BANK_MACRO_POWER := $(foreach macro,fakeram_32x46 fakeram_256x128,$(BANK_BUILD)/macros/$(macro).lib)
+
+$(BANK_BUILD)/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	awk 'skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } \
+	  /internal_power *\( *\) *\{/ { skip = 1; depth = gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth <= 0) skip = 0; next } \
+	  { sub(/cell_leakage_power *: *[0-9.]+/, "cell_leakage_power : 0"); print }' $< > $@
+
 # Routed bank for sign-off and pictures; the final stage writes its DEF.
 BANK_FINAL_DEF := $(BANK_BUILD)/whelk_bank_final.def
 
 BANK_GDS       := $(BANK_BUILD)/whelk_bank.gds
 
-bank-final-def: $(BANK_FINAL_DEF)
+bank-final-def: $(BANK_FINAL_DEF) $(BANK_MACRO_POWER)
 $(BANK_FINAL_DEF): $(BANK_RESULTS)/6_final.gds
 	cp $(BANK_RESULTS)/6_final.def $@
 	cp $(BANK_RESULTS)/6_final.gds $(BANK_GDS)
@@ -142,12 +155,23 @@ bank-timing: $(BANK_PLACED)
 # ---------------------------------------------------------------------------
 # Sign-off of constraints and taps on the placed bank
 # ---------------------------------------------------------------------------
-bank-early: $(BANK_BUILD)/whelk_bank_placed.def
-	signoff run signoff/whelk_bank.toml --early $< --out $(BANK_BUILD)/early
+bank-early: $(BANK_BUILD)/whelk_bank_placed.def $(BANK_MACRO_POWER)
+	signoff run signoff/whelk_bank.toml -D bank=$(BANK_BUILD) --early $< --out $(BANK_BUILD)/early
 
 # Timing, electrical rules, clocks and routing of the routed bank
-bank-partial: $(BANK_FINAL_DEF)
-	signoff run signoff/whelk_bank.toml --only slack,electrical,clocks,routing --out $(BANK_BUILD)/so_partial
+bank-partial: $(BANK_FINAL_DEF) $(BANK_MACRO_POWER)
+	signoff run signoff/whelk_bank.toml -D bank=$(BANK_BUILD) --only slack,electrical,clocks,routing --out $(BANK_BUILD)/so_partial
+
+# ---------------------------------------------------------------------------
+# Equivalence of the routed netlist with the RTL
+# ---------------------------------------------------------------------------
+# The scan outputs exist only in the netlist and scan_en is held low, so the
+# comparison is in functional mode. BANK_PROVED picks another netlist.
+BANK_PROVED ?= $(BANK_RESULTS)/6_final.v
+BANK_EQUIV  ?= $(BANK_BUILD)_equiv
+
+bank-equiv: $(BANK_RESULTS)/6_final.gds
+	$(call prove_equal,whelk_bank,$(BANK_RTL),$(BANK_PROVED),$(BANK_EQUIV),$(BANK_LIBERTY),clk,scan_en=0,scan_out)
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets

@@ -4,21 +4,29 @@
 include = "signoff/whelk_bank.limits.toml"
 design  = "designs/whelk_bank.json"
 
+# Build folder of the bank (-D bank=FOLDER judges another build)
+[vars]
+bank = "build/bank"
+
 [files]
-synth = "build/bank/synth.v"
-def   = "build/bank/whelk_bank_final.def"
-gds   = "build/bank/whelk_bank.gds"
+synth = "$bank/synth.v"
+def   = "$bank/whelk_bank_final.def"
+gds   = "$bank/whelk_bank.gds"
 
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
+# Power-free copies of the kit's typical views: each macro's power is the
+# specification's estimate under [power]
 [[macro]]
 name  = "fakeram_32x46"
 model = ["model/fakeram_32x46.sv"]
+lib   = { typical = "$bank/macros/fakeram_32x46.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
+lib   = { typical = "$bank/macros/fakeram_256x128.lib" }
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -67,3 +75,110 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+# ---------------------------------------------------------------------------
+# Power and drop
+# ---------------------------------------------------------------------------
+# Activity of the steady-state window of the workload run, in which both
+# ports issue every cycle, loads and full-sector stores in turn.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# The top feeds the bank only where its M7 straps cross the M6 supply pins:
+# a strap of each net every 21.6 um, VSS 10.8 um after VDD, over M6 pins
+# every 2.7 um. Bank columns are 172.8 um apart, eight strap pitches, so
+# every copy, mirrored or not, sees the same points. Feeding the whole
+# length of each M6 pin would hide the drop along it.
+sources.VDD = [
+  ["M6", 6.428, 1.977], ["M6", 28.028, 1.977], ["M6", 49.628, 1.977], ["M6", 71.228, 1.977], ["M6", 92.828, 1.977], ["M6", 114.428, 1.977], ["M6", 136.028, 1.977], ["M6", 157.628, 1.977],
+  ["M6", 6.428, 4.677], ["M6", 28.028, 4.677], ["M6", 49.628, 4.677], ["M6", 71.228, 4.677], ["M6", 92.828, 4.677], ["M6", 114.428, 4.677], ["M6", 136.028, 4.677], ["M6", 157.628, 4.677],
+  ["M6", 6.428, 7.377], ["M6", 28.028, 7.377], ["M6", 49.628, 7.377], ["M6", 71.228, 7.377], ["M6", 92.828, 7.377], ["M6", 114.428, 7.377], ["M6", 136.028, 7.377], ["M6", 157.628, 7.377],
+  ["M6", 6.428, 10.077], ["M6", 28.028, 10.077], ["M6", 49.628, 10.077], ["M6", 71.228, 10.077], ["M6", 92.828, 10.077], ["M6", 114.428, 10.077], ["M6", 136.028, 10.077], ["M6", 157.628, 10.077],
+  ["M6", 6.428, 12.777], ["M6", 28.028, 12.777], ["M6", 49.628, 12.777], ["M6", 71.228, 12.777], ["M6", 92.828, 12.777], ["M6", 114.428, 12.777], ["M6", 136.028, 12.777], ["M6", 157.628, 12.777],
+  ["M6", 6.428, 15.477], ["M6", 28.028, 15.477], ["M6", 49.628, 15.477], ["M6", 71.228, 15.477], ["M6", 92.828, 15.477], ["M6", 114.428, 15.477], ["M6", 136.028, 15.477], ["M6", 157.628, 15.477],
+  ["M6", 6.428, 18.177], ["M6", 28.028, 18.177], ["M6", 49.628, 18.177], ["M6", 71.228, 18.177], ["M6", 92.828, 18.177], ["M6", 114.428, 18.177], ["M6", 136.028, 18.177], ["M6", 157.628, 18.177],
+  ["M6", 6.428, 20.877], ["M6", 28.028, 20.877], ["M6", 49.628, 20.877], ["M6", 71.228, 20.877], ["M6", 92.828, 20.877], ["M6", 114.428, 20.877], ["M6", 136.028, 20.877], ["M6", 157.628, 20.877],
+  ["M6", 6.428, 23.577], ["M6", 28.028, 23.577], ["M6", 49.628, 23.577], ["M6", 71.228, 23.577], ["M6", 92.828, 23.577], ["M6", 114.428, 23.577], ["M6", 136.028, 23.577], ["M6", 157.628, 23.577],
+  ["M6", 6.428, 26.277], ["M6", 28.028, 26.277], ["M6", 49.628, 26.277], ["M6", 71.228, 26.277], ["M6", 92.828, 26.277], ["M6", 114.428, 26.277], ["M6", 136.028, 26.277], ["M6", 157.628, 26.277],
+  ["M6", 6.428, 28.977], ["M6", 28.028, 28.977], ["M6", 49.628, 28.977], ["M6", 71.228, 28.977], ["M6", 92.828, 28.977], ["M6", 114.428, 28.977], ["M6", 136.028, 28.977], ["M6", 157.628, 28.977],
+  ["M6", 6.428, 31.677], ["M6", 28.028, 31.677], ["M6", 49.628, 31.677], ["M6", 71.228, 31.677], ["M6", 92.828, 31.677], ["M6", 114.428, 31.677], ["M6", 136.028, 31.677], ["M6", 157.628, 31.677],
+  ["M6", 6.428, 34.377], ["M6", 28.028, 34.377], ["M6", 49.628, 34.377], ["M6", 71.228, 34.377], ["M6", 92.828, 34.377], ["M6", 114.428, 34.377], ["M6", 136.028, 34.377], ["M6", 157.628, 34.377],
+  ["M6", 6.428, 37.077], ["M6", 28.028, 37.077], ["M6", 49.628, 37.077], ["M6", 71.228, 37.077], ["M6", 92.828, 37.077], ["M6", 114.428, 37.077], ["M6", 136.028, 37.077], ["M6", 157.628, 37.077],
+  ["M6", 6.428, 39.777], ["M6", 28.028, 39.777], ["M6", 49.628, 39.777], ["M6", 71.228, 39.777], ["M6", 92.828, 39.777], ["M6", 114.428, 39.777], ["M6", 136.028, 39.777], ["M6", 157.628, 39.777],
+  ["M6", 6.428, 42.477], ["M6", 28.028, 42.477], ["M6", 49.628, 42.477], ["M6", 71.228, 42.477], ["M6", 92.828, 42.477], ["M6", 114.428, 42.477], ["M6", 136.028, 42.477], ["M6", 157.628, 42.477],
+  ["M6", 6.428, 45.177], ["M6", 28.028, 45.177], ["M6", 49.628, 45.177], ["M6", 71.228, 45.177], ["M6", 92.828, 45.177], ["M6", 114.428, 45.177], ["M6", 136.028, 45.177], ["M6", 157.628, 45.177],
+  ["M6", 6.428, 47.877], ["M6", 28.028, 47.877], ["M6", 49.628, 47.877], ["M6", 71.228, 47.877], ["M6", 92.828, 47.877], ["M6", 114.428, 47.877], ["M6", 136.028, 47.877], ["M6", 157.628, 47.877],
+  ["M6", 6.428, 50.577], ["M6", 28.028, 50.577], ["M6", 49.628, 50.577], ["M6", 71.228, 50.577], ["M6", 92.828, 50.577], ["M6", 114.428, 50.577], ["M6", 136.028, 50.577], ["M6", 157.628, 50.577],
+  ["M6", 6.428, 53.277], ["M6", 28.028, 53.277], ["M6", 49.628, 53.277], ["M6", 71.228, 53.277], ["M6", 92.828, 53.277], ["M6", 114.428, 53.277], ["M6", 136.028, 53.277], ["M6", 157.628, 53.277],
+  ["M6", 6.428, 55.977], ["M6", 28.028, 55.977], ["M6", 49.628, 55.977], ["M6", 71.228, 55.977], ["M6", 92.828, 55.977], ["M6", 114.428, 55.977], ["M6", 136.028, 55.977], ["M6", 157.628, 55.977],
+  ["M6", 6.428, 58.677], ["M6", 28.028, 58.677], ["M6", 49.628, 58.677], ["M6", 71.228, 58.677], ["M6", 92.828, 58.677], ["M6", 114.428, 58.677], ["M6", 136.028, 58.677], ["M6", 157.628, 58.677],
+  ["M6", 6.428, 61.377], ["M6", 28.028, 61.377], ["M6", 49.628, 61.377], ["M6", 71.228, 61.377], ["M6", 92.828, 61.377], ["M6", 114.428, 61.377], ["M6", 136.028, 61.377], ["M6", 157.628, 61.377],
+  ["M6", 6.428, 64.077], ["M6", 28.028, 64.077], ["M6", 49.628, 64.077], ["M6", 71.228, 64.077], ["M6", 92.828, 64.077], ["M6", 114.428, 64.077], ["M6", 136.028, 64.077], ["M6", 157.628, 64.077],
+  ["M6", 6.428, 66.777], ["M6", 28.028, 66.777], ["M6", 49.628, 66.777], ["M6", 71.228, 66.777], ["M6", 92.828, 66.777], ["M6", 114.428, 66.777], ["M6", 136.028, 66.777], ["M6", 157.628, 66.777],
+  ["M6", 6.428, 69.477], ["M6", 28.028, 69.477], ["M6", 49.628, 69.477], ["M6", 71.228, 69.477], ["M6", 92.828, 69.477], ["M6", 114.428, 69.477], ["M6", 136.028, 69.477], ["M6", 157.628, 69.477],
+  ["M6", 6.428, 72.177], ["M6", 28.028, 72.177], ["M6", 49.628, 72.177], ["M6", 71.228, 72.177], ["M6", 92.828, 72.177], ["M6", 114.428, 72.177], ["M6", 136.028, 72.177], ["M6", 157.628, 72.177],
+  ["M6", 6.428, 74.877], ["M6", 28.028, 74.877], ["M6", 49.628, 74.877], ["M6", 71.228, 74.877], ["M6", 92.828, 74.877], ["M6", 114.428, 74.877], ["M6", 136.028, 74.877], ["M6", 157.628, 74.877],
+  ["M6", 6.428, 77.577], ["M6", 28.028, 77.577], ["M6", 49.628, 77.577], ["M6", 71.228, 77.577], ["M6", 92.828, 77.577], ["M6", 114.428, 77.577], ["M6", 136.028, 77.577], ["M6", 157.628, 77.577],
+  ["M6", 6.428, 80.277], ["M6", 28.028, 80.277], ["M6", 49.628, 80.277], ["M6", 71.228, 80.277], ["M6", 92.828, 80.277], ["M6", 114.428, 80.277], ["M6", 136.028, 80.277], ["M6", 157.628, 80.277],
+  ["M6", 6.428, 82.977], ["M6", 28.028, 82.977], ["M6", 49.628, 82.977], ["M6", 71.228, 82.977], ["M6", 92.828, 82.977], ["M6", 114.428, 82.977], ["M6", 136.028, 82.977], ["M6", 157.628, 82.977],
+  ["M6", 6.428, 85.677], ["M6", 28.028, 85.677], ["M6", 49.628, 85.677], ["M6", 71.228, 85.677], ["M6", 92.828, 85.677], ["M6", 114.428, 85.677], ["M6", 136.028, 85.677], ["M6", 157.628, 85.677],
+  ["M6", 6.428, 88.377], ["M6", 28.028, 88.377], ["M6", 49.628, 88.377], ["M6", 71.228, 88.377], ["M6", 92.828, 88.377], ["M6", 114.428, 88.377], ["M6", 136.028, 88.377], ["M6", 157.628, 88.377],
+  ["M6", 6.428, 91.077], ["M6", 28.028, 91.077], ["M6", 49.628, 91.077], ["M6", 71.228, 91.077], ["M6", 92.828, 91.077], ["M6", 114.428, 91.077], ["M6", 136.028, 91.077], ["M6", 157.628, 91.077],
+  ["M6", 6.428, 93.777], ["M6", 28.028, 93.777], ["M6", 49.628, 93.777], ["M6", 71.228, 93.777], ["M6", 92.828, 93.777], ["M6", 114.428, 93.777], ["M6", 136.028, 93.777], ["M6", 157.628, 93.777],
+  ["M6", 6.428, 96.477], ["M6", 28.028, 96.477], ["M6", 49.628, 96.477], ["M6", 71.228, 96.477], ["M6", 92.828, 96.477], ["M6", 114.428, 96.477], ["M6", 136.028, 96.477], ["M6", 157.628, 96.477],
+  ["M6", 6.428, 99.177], ["M6", 28.028, 99.177], ["M6", 49.628, 99.177], ["M6", 71.228, 99.177], ["M6", 92.828, 99.177], ["M6", 114.428, 99.177], ["M6", 136.028, 99.177], ["M6", 157.628, 99.177],
+  ["M6", 6.428, 101.877], ["M6", 28.028, 101.877], ["M6", 49.628, 101.877], ["M6", 71.228, 101.877], ["M6", 92.828, 101.877], ["M6", 114.428, 101.877], ["M6", 136.028, 101.877], ["M6", 157.628, 101.877],
+  ["M6", 6.428, 104.577], ["M6", 28.028, 104.577], ["M6", 49.628, 104.577], ["M6", 71.228, 104.577], ["M6", 92.828, 104.577], ["M6", 114.428, 104.577], ["M6", 136.028, 104.577], ["M6", 157.628, 104.577],
+  ["M6", 6.428, 107.277], ["M6", 28.028, 107.277], ["M6", 49.628, 107.277], ["M6", 71.228, 107.277], ["M6", 92.828, 107.277], ["M6", 114.428, 107.277], ["M6", 136.028, 107.277], ["M6", 157.628, 107.277],
+  ["M6", 6.428, 109.977], ["M6", 28.028, 109.977], ["M6", 49.628, 109.977], ["M6", 71.228, 109.977], ["M6", 92.828, 109.977], ["M6", 114.428, 109.977], ["M6", 136.028, 109.977], ["M6", 157.628, 109.977],
+  ["M6", 6.428, 112.677], ["M6", 28.028, 112.677], ["M6", 49.628, 112.677], ["M6", 71.228, 112.677], ["M6", 92.828, 112.677], ["M6", 114.428, 112.677], ["M6", 136.028, 112.677], ["M6", 157.628, 112.677],
+  ["M6", 6.428, 115.377], ["M6", 28.028, 115.377], ["M6", 49.628, 115.377], ["M6", 71.228, 115.377], ["M6", 92.828, 115.377], ["M6", 114.428, 115.377], ["M6", 136.028, 115.377], ["M6", 157.628, 115.377],
+]
+sources.VSS = [
+  ["M6", 17.228, 1.593], ["M6", 38.828, 1.593], ["M6", 60.428, 1.593], ["M6", 82.028, 1.593], ["M6", 103.628, 1.593], ["M6", 125.228, 1.593], ["M6", 146.828, 1.593],
+  ["M6", 17.228, 4.293], ["M6", 38.828, 4.293], ["M6", 60.428, 4.293], ["M6", 82.028, 4.293], ["M6", 103.628, 4.293], ["M6", 125.228, 4.293], ["M6", 146.828, 4.293],
+  ["M6", 17.228, 6.993], ["M6", 38.828, 6.993], ["M6", 60.428, 6.993], ["M6", 82.028, 6.993], ["M6", 103.628, 6.993], ["M6", 125.228, 6.993], ["M6", 146.828, 6.993],
+  ["M6", 17.228, 9.693], ["M6", 38.828, 9.693], ["M6", 60.428, 9.693], ["M6", 82.028, 9.693], ["M6", 103.628, 9.693], ["M6", 125.228, 9.693], ["M6", 146.828, 9.693],
+  ["M6", 17.228, 12.393], ["M6", 38.828, 12.393], ["M6", 60.428, 12.393], ["M6", 82.028, 12.393], ["M6", 103.628, 12.393], ["M6", 125.228, 12.393], ["M6", 146.828, 12.393],
+  ["M6", 17.228, 15.093], ["M6", 38.828, 15.093], ["M6", 60.428, 15.093], ["M6", 82.028, 15.093], ["M6", 103.628, 15.093], ["M6", 125.228, 15.093], ["M6", 146.828, 15.093],
+  ["M6", 17.228, 17.793], ["M6", 38.828, 17.793], ["M6", 60.428, 17.793], ["M6", 82.028, 17.793], ["M6", 103.628, 17.793], ["M6", 125.228, 17.793], ["M6", 146.828, 17.793],
+  ["M6", 17.228, 20.493], ["M6", 38.828, 20.493], ["M6", 60.428, 20.493], ["M6", 82.028, 20.493], ["M6", 103.628, 20.493], ["M6", 125.228, 20.493], ["M6", 146.828, 20.493],
+  ["M6", 17.228, 23.193], ["M6", 38.828, 23.193], ["M6", 60.428, 23.193], ["M6", 82.028, 23.193], ["M6", 103.628, 23.193], ["M6", 125.228, 23.193], ["M6", 146.828, 23.193],
+  ["M6", 17.228, 25.893], ["M6", 38.828, 25.893], ["M6", 60.428, 25.893], ["M6", 82.028, 25.893], ["M6", 103.628, 25.893], ["M6", 125.228, 25.893], ["M6", 146.828, 25.893],
+  ["M6", 17.228, 28.593], ["M6", 38.828, 28.593], ["M6", 60.428, 28.593], ["M6", 82.028, 28.593], ["M6", 103.628, 28.593], ["M6", 125.228, 28.593], ["M6", 146.828, 28.593],
+  ["M6", 17.228, 31.293], ["M6", 38.828, 31.293], ["M6", 60.428, 31.293], ["M6", 82.028, 31.293], ["M6", 103.628, 31.293], ["M6", 125.228, 31.293], ["M6", 146.828, 31.293],
+  ["M6", 17.228, 33.993], ["M6", 38.828, 33.993], ["M6", 60.428, 33.993], ["M6", 82.028, 33.993], ["M6", 103.628, 33.993], ["M6", 125.228, 33.993], ["M6", 146.828, 33.993],
+  ["M6", 17.228, 36.693], ["M6", 38.828, 36.693], ["M6", 60.428, 36.693], ["M6", 82.028, 36.693], ["M6", 103.628, 36.693], ["M6", 125.228, 36.693], ["M6", 146.828, 36.693],
+  ["M6", 17.228, 39.393], ["M6", 38.828, 39.393], ["M6", 60.428, 39.393], ["M6", 82.028, 39.393], ["M6", 103.628, 39.393], ["M6", 125.228, 39.393], ["M6", 146.828, 39.393],
+  ["M6", 17.228, 42.093], ["M6", 38.828, 42.093], ["M6", 60.428, 42.093], ["M6", 82.028, 42.093], ["M6", 103.628, 42.093], ["M6", 125.228, 42.093], ["M6", 146.828, 42.093],
+  ["M6", 17.228, 44.793], ["M6", 38.828, 44.793], ["M6", 60.428, 44.793], ["M6", 82.028, 44.793], ["M6", 103.628, 44.793], ["M6", 125.228, 44.793], ["M6", 146.828, 44.793],
+  ["M6", 17.228, 47.493], ["M6", 38.828, 47.493], ["M6", 60.428, 47.493], ["M6", 82.028, 47.493], ["M6", 103.628, 47.493], ["M6", 125.228, 47.493], ["M6", 146.828, 47.493],
+  ["M6", 17.228, 50.193], ["M6", 38.828, 50.193], ["M6", 60.428, 50.193], ["M6", 82.028, 50.193], ["M6", 103.628, 50.193], ["M6", 125.228, 50.193], ["M6", 146.828, 50.193],
+  ["M6", 17.228, 52.893], ["M6", 38.828, 52.893], ["M6", 60.428, 52.893], ["M6", 82.028, 52.893], ["M6", 103.628, 52.893], ["M6", 125.228, 52.893], ["M6", 146.828, 52.893],
+  ["M6", 17.228, 55.593], ["M6", 38.828, 55.593], ["M6", 60.428, 55.593], ["M6", 82.028, 55.593], ["M6", 103.628, 55.593], ["M6", 125.228, 55.593], ["M6", 146.828, 55.593],
+  ["M6", 17.228, 58.293], ["M6", 38.828, 58.293], ["M6", 60.428, 58.293], ["M6", 82.028, 58.293], ["M6", 103.628, 58.293], ["M6", 125.228, 58.293], ["M6", 146.828, 58.293],
+  ["M6", 17.228, 60.993], ["M6", 38.828, 60.993], ["M6", 60.428, 60.993], ["M6", 82.028, 60.993], ["M6", 103.628, 60.993], ["M6", 125.228, 60.993], ["M6", 146.828, 60.993],
+  ["M6", 17.228, 63.693], ["M6", 38.828, 63.693], ["M6", 60.428, 63.693], ["M6", 82.028, 63.693], ["M6", 103.628, 63.693], ["M6", 125.228, 63.693], ["M6", 146.828, 63.693],
+  ["M6", 17.228, 66.393], ["M6", 38.828, 66.393], ["M6", 60.428, 66.393], ["M6", 82.028, 66.393], ["M6", 103.628, 66.393], ["M6", 125.228, 66.393], ["M6", 146.828, 66.393],
+  ["M6", 17.228, 69.093], ["M6", 38.828, 69.093], ["M6", 60.428, 69.093], ["M6", 82.028, 69.093], ["M6", 103.628, 69.093], ["M6", 125.228, 69.093], ["M6", 146.828, 69.093],
+  ["M6", 17.228, 71.793], ["M6", 38.828, 71.793], ["M6", 60.428, 71.793], ["M6", 82.028, 71.793], ["M6", 103.628, 71.793], ["M6", 125.228, 71.793], ["M6", 146.828, 71.793],
+  ["M6", 17.228, 74.493], ["M6", 38.828, 74.493], ["M6", 60.428, 74.493], ["M6", 82.028, 74.493], ["M6", 103.628, 74.493], ["M6", 125.228, 74.493], ["M6", 146.828, 74.493],
+  ["M6", 17.228, 77.193], ["M6", 38.828, 77.193], ["M6", 60.428, 77.193], ["M6", 82.028, 77.193], ["M6", 103.628, 77.193], ["M6", 125.228, 77.193], ["M6", 146.828, 77.193],
+  ["M6", 17.228, 79.893], ["M6", 38.828, 79.893], ["M6", 60.428, 79.893], ["M6", 82.028, 79.893], ["M6", 103.628, 79.893], ["M6", 125.228, 79.893], ["M6", 146.828, 79.893],
+  ["M6", 17.228, 82.593], ["M6", 38.828, 82.593], ["M6", 60.428, 82.593], ["M6", 82.028, 82.593], ["M6", 103.628, 82.593], ["M6", 125.228, 82.593], ["M6", 146.828, 82.593],
+  ["M6", 17.228, 85.293], ["M6", 38.828, 85.293], ["M6", 60.428, 85.293], ["M6", 82.028, 85.293], ["M6", 103.628, 85.293], ["M6", 125.228, 85.293], ["M6", 146.828, 85.293],
+  ["M6", 17.228, 87.993], ["M6", 38.828, 87.993], ["M6", 60.428, 87.993], ["M6", 82.028, 87.993], ["M6", 103.628, 87.993], ["M6", 125.228, 87.993], ["M6", 146.828, 87.993],
+  ["M6", 17.228, 90.693], ["M6", 38.828, 90.693], ["M6", 60.428, 90.693], ["M6", 82.028, 90.693], ["M6", 103.628, 90.693], ["M6", 125.228, 90.693], ["M6", 146.828, 90.693],
+  ["M6", 17.228, 93.393], ["M6", 38.828, 93.393], ["M6", 60.428, 93.393], ["M6", 82.028, 93.393], ["M6", 103.628, 93.393], ["M6", 125.228, 93.393], ["M6", 146.828, 93.393],
+  ["M6", 17.228, 96.093], ["M6", 38.828, 96.093], ["M6", 60.428, 96.093], ["M6", 82.028, 96.093], ["M6", 103.628, 96.093], ["M6", 125.228, 96.093], ["M6", 146.828, 96.093],
+  ["M6", 17.228, 98.793], ["M6", 38.828, 98.793], ["M6", 60.428, 98.793], ["M6", 82.028, 98.793], ["M6", 103.628, 98.793], ["M6", 125.228, 98.793], ["M6", 146.828, 98.793],
+  ["M6", 17.228, 101.493], ["M6", 38.828, 101.493], ["M6", 60.428, 101.493], ["M6", 82.028, 101.493], ["M6", 103.628, 101.493], ["M6", 125.228, 101.493], ["M6", 146.828, 101.493],
+  ["M6", 17.228, 104.193], ["M6", 38.828, 104.193], ["M6", 60.428, 104.193], ["M6", 82.028, 104.193], ["M6", 103.628, 104.193], ["M6", 125.228, 104.193], ["M6", 146.828, 104.193],
+  ["M6", 17.228, 106.893], ["M6", 38.828, 106.893], ["M6", 60.428, 106.893], ["M6", 82.028, 106.893], ["M6", 103.628, 106.893], ["M6", 125.228, 106.893], ["M6", 146.828, 106.893],
+  ["M6", 17.228, 109.593], ["M6", 38.828, 109.593], ["M6", 60.428, 109.593], ["M6", 82.028, 109.593], ["M6", 103.628, 109.593], ["M6", 125.228, 109.593], ["M6", 146.828, 109.593],
+  ["M6", 17.228, 112.293], ["M6", 38.828, 112.293], ["M6", 60.428, 112.293], ["M6", 82.028, 112.293], ["M6", 103.628, 112.293], ["M6", 125.228, 112.293], ["M6", 146.828, 112.293],
+  ["M6", 17.228, 114.993], ["M6", 38.828, 114.993], ["M6", 60.428, 114.993], ["M6", 82.028, 114.993], ["M6", 103.628, 114.993], ["M6", 125.228, 114.993], ["M6", 146.828, 114.993],
+  ["M6", 17.228, 117.693], ["M6", 38.828, 117.693], ["M6", 60.428, 117.693], ["M6", 82.028, 117.693], ["M6", 103.628, 117.693], ["M6", 125.228, 117.693], ["M6", 146.828, 117.693],
+]
