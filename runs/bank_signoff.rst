@@ -1,0 +1,151 @@
+.. ---------------------------------------------------------------------------
+.. bank_signoff.rst  First whole sign-off runs of the bank
+.. ---------------------------------------------------------------------------
+
+Bank sign-off of the routed 12-entry bank
+=========================================
+
+The bank of RTL commit 4d92f38 (MSHR_ENTRIES = 12, 33,684 synthesized cells)
+was judged by the whole sign-off command for the first time, on the layout
+of commit 2f676b5. The configuration, as committed in 949a1ba, gained the
+power workload and the supply feed points. The workload is the steady-state window of the ``test=workload``
+run of the testbench (1,028 to 2,848 ns). The bank is fed only where the
+top's M7 straps cross its M6 supply pins, a strap of each net every 21.6 um,
+with VSS 10.8 um after VDD. Bank columns are 172.8 um apart, eight strap
+pitches, so every copy of the bank sees the same points. The command was::
+
+    signoff run signoff/whelk_bank.toml -j 4 --out build/bank_so
+
+1 First run
+-----------
+
+The verdict was ``SIGNOFF FAIL whelk_bank (not signed off): 19 passed``.
+Timing, clocks, routing, LVS, DRC, equivalence and the RTL comparison passed,
+with setup +30.4 ps and hold +9.1 ps. Five checks failed only on their stale
+rows in the pending list (``nothing fails under the pending row
+whelk_bank:lvs: remove the row``, and so for drc, power, equiv and rtl). The
+other failures were these:
+
+- ``ir``: ``drop/VDD: 3.2426 % (at most 0.4), 22.7 mV at
+  u_tag.g_way[0].u_sram.u_macro`` and ``drop/VSS: 2.8723 %``.
+- ``gatesim`` and ``coverage``: ``synth/test=ordering: fails from seed1,
+  seed2, seed3, ones: BENCH ERROR cycle 11786: expected L2 read of line
+  01c440175 mask 0001 never came``.
+- ``record``: ``runs/signoff.csv has no row for whelk_bank``.
+
+2 Gate simulation and coverage
+------------------------------
+
+The testbench was edited while the first run went on, and the ordering run
+failed in the same way on the RTL in the coverage build. With the testbench
+as it stood at 15:34, ``--only gatesim`` passed every run on both netlists
+from all four starts, with equal cycle counts on the synthesized and the
+final netlist in every run, and ``--only coverage`` passed as well.
+
+3 Drop
+------
+
+Two faults made the drop.
+
+The kit's views of both memory sizes carry the same placeholder energy
+(1.345 pJ an edge) and leakage (128.9 uW). In the workload each macro drew
+about 3.1 mW from them, and the specification's estimate (3.5 mW a data
+macro, 0.8 mW a tag macro) was added on top. The macros took 42.2 mW of the
+61.4 mW, and a tag macro drew 3.9 mW in place of 0.8 mW. The bank's make
+include now writes copies of the two views without their power groups
+(``build/bank/macros``), and the configuration names them as the macros'
+typical views. Each macro then draws the specification's estimate alone. The
+timing tables are unchanged, and slack and corners passed again with the
+copies. The drop was then 1.22% on VDD and 1.02% on VSS::
+
+    fail drop/VDD: 1.217 % (at most 0.4), 8.52 mV at clkbuf_4_1__f_clk (49.41, 17.55)
+    fail drop/VSS: 1.0209 % (at most 0.4), 7.15 mV at clkbuf_4_6__f_clk (52.218, 68.04)
+
+The grid was too sparse for a block fed only at the top's crossings. The
+worst cells were clock buffers at the ends of the 18 nm cell rails, where
+the rows stop at a tag macro's halo and the nearest M5 strap of their net
+lay inside the halo, without a via. The M6 pins carried the rest of the
+drop, up to 10.8 um to the nearest crossing. Fed over the whole length of
+its M6 pins, which is the check's default for a block, the first layout
+read 1.56%, so the grid below M6 missed the share by itself.
+
+The power grid script now places the M5 and M6 straps of each net every
+2.7 um in place of 5.4 um. That doubles the M6 pins that the top's straps
+cross, and the rails meet a via every 2.7 um. The bank was laid out again
+from the same netlist, and routed with no router violation.
+
+The flow's own analysis read 2.2% for other reasons. It runs at the slow
+corner with vectorless activity (71.5 mW), with the placeholder power of the
+macros, and feeds the grid at the analysis tool's default points in place of
+the top's crossings.
+
+The table below gives the drop at each step.
+
+============================================  =======  =======  =======
+Case                                          VDD      VSS      Power
+============================================  =======  =======  =======
+Flow's own analysis (slow, vectorless)        2.16%    2.07%    71.5 mW
+First run, macro power counted twice          3.24%    2.87%    61.4 mW
+Macros at the specification's estimate        1.22%    1.02%    36.6 mW
+Straps every 2.7 um, laid out again           0.35%    0.33%    36.8 mW
+Share of the bank                             0.40%    0.40%
+============================================  =======  =======  =======
+
+4 Equivalence
+-------------
+
+``make bank-equiv`` proves the routed netlist (``6_final.v``) equal to the
+RTL with scan_en held low and the scan outputs left out. It took 20 s on
+each layout::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode
+    replace, with registers free (not paired one to one), assuming inputs held at
+    constants: scan_en=0; ... golden_x: dont_care
+
+The RTL holds one x: ``whelk_bank_queue`` reads ``store_q[read_q]`` past its
+end at depths 6 and 5, which the read pointer can reach only before reset,
+so the x is taken as any value. The same target on a copy of the netlist with
+one NAND2 changed to an AND2 (instance ``_36277_``) ended ``NOT-EQUIVALENT
+(exit 1)`` and failed make. The command's own equiv and rtl checks passed on
+both layouts.
+
+5 Second run
+------------
+
+The whole run on the new layout was::
+
+    signoff run signoff/whelk_bank.toml -D bank=build/bank_new -j 4 --out build/bank_so2
+
+It ended ``SIGNOFF OPEN whelk_bank (not signed off): 27 passed; open:
+record``. Every check passed, ir among them::
+
+    PASS  ir           2 of 2 items passed, 1579 s
+    drop/VDD  0.34557 % (at most 0.4), 2.42 mV at clkbuf_leaf_61_clk (100.44, 14.31)
+    drop/VSS  0.32771 % (at most 0.4), 2.29 mV at clkbuf_leaf_86_clk (31.806, 90.18)
+
+The main figures of both runs are compared below.
+
+=============================  ==============  ==============
+Figure                         First run       Second run
+=============================  ==============  ==============
+Drop, VDD / VSS                3.24% / 2.87%   0.35% / 0.33%
+Workload power                 61.4 mW         36.8 mW
+Setup slack (SS)               +30.4 ps        +31.6 ps
+Hold slack (FF)                +9.1 ps         +6.5 ps
+Router violations              0               0
+DRC markers judged             0               0
+Stock DRC markers, not judged  17,948          27,468
+M6 signal wire                 65.1 mm         62.3 mm
+Checks passed                  19              27
+=============================  ==============  ==============
+
+6 Open items
+------------
+
+The record check stays open until runs/signoff.csv holds a row for the
+bank, which a run with ``--record`` writes. The layout of the second run,
+made in a build folder of its own, is the one that ``make bank-final-def
+bank-lef bank-views`` builds from commit 949a1ba, byte for byte (DEF, LEF and
+views compared). The top has to take the new abstract (M6 pins every 2.7 um)
+and timing views. Hold inside the bank fell from 9.1 to 6.5 ps, which leaves
+less of the margin that flat timing across the levels takes.
