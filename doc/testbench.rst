@@ -84,10 +84,12 @@ Write message per store                     One-hot sectors, tag 0, data and ena
 Read message                                Non-zero mask, bank in the tag, tag not reused
                                             while its fills are outstanding
 Miss credits                                No message without a credit
-Fill credits                                At most 8 held, 8 within 12 cycles of link-up
+Fill credits                                At most 8 held, 8 within 12 cycles of link-up,
+                                            a fill that answers no read returned as well
 Reset state                                 Ready, responses, messages and fill credits
                                             low in ``rst_n``; ``l2_link_up`` falls at once
-                                            and rises 32 to 40 cycles after release
+                                            and rises at the 36th rising ``clk`` edge
+                                            after release
 Ready and link                              ``ls*_req_ready`` high only with ``l2_link_up``
 AHB responses                               Zero wait states for OKAY, two-cycle ERROR
 End of run                                  Every request answered, every store written to
@@ -110,7 +112,7 @@ Plusargs                               Cycles   Checks                          
                                                 ports on different banks, one load and one
                                                 full-sector store a cycle, no L2 read allowed, the
                                                 L2 granting all 255 credits
-``+test=random +seed=1``               18,300   Mixed traffic with conflicts, merges, evictions,     R3, R4, R11,
+``+test=random +seed=1``               18,400   Mixed traffic with conflicts, merges, evictions,     R3, R4, R11,
                                                 partial stores and error requests: whole-line        C1, C2
                                                 fetches forced, sector-only forced (every read
                                                 one-hot), reset thresholds; then an exact phase
@@ -118,7 +120,7 @@ Plusargs                               Cycles   Checks                          
 ``+test=random +seed=2``               21,100   As seed 1, with scarce miss credits in the           C2
                                                 sector-only phase and bank enables switched under
                                                 traffic
-``+test=random +seed=3``               22,200   As seed 1, both ports flat out on two banks with     C2, R11
+``+test=random +seed=3``               22,000   As seed 1, both ports flat out on two banks with     C2, R11
                                                 400-cycle misses (full MSHRs, replays, full target
                                                 lists), the two banks switched off and on
 ``+test=predictor``                    25,600   Every entry raised and lowered once, each step seen  R5, R3
@@ -128,7 +130,7 @@ Plusargs                               Cycles   Checks                          
                                                 cycle), predictor read back, then the victims
                                                 reloaded; three records for one entry on
                                                 consecutive cycles, up and down
-``+test=ordering``                     11,300   Two misses to one set in consecutive cycles and in   R3, C1, R4,
+``+test=ordering``                     13,700   Two misses to one set in consecutive cycles and in   R3, C1, R4,
                                                 one cycle after reset; tag-0 lines; load after       C2, R1, R2
                                                 store; store into a pending sector then load;
                                                 five or more loads to one pending sector; a hit
@@ -146,25 +148,35 @@ Plusargs                               Cycles   Checks                          
                                                 between them and the idle port's pins on the same
                                                 bank; a bank disabled with a miss held by the L2,
                                                 which answers no load until the miss drains and
-                                                then misses on a line it held
-``+test=reset_core``                   9,400    ``rst_n`` alone at 8 cycles in mid-traffic, first    R8
+                                                then misses on a line it held; three fills that
+                                                answer no read (a free slot, another sector of a
+                                                read the L2 holds, a bank with no read in flight),
+                                                which must complete no load, install nothing and
+                                                return their credits; in a disabled bank, a store
+                                                into a held fetch on each MSHR entry in turn, then
+                                                a load that must not merge into it
+``+test=reset_core``                   10,000   ``rst_n`` alone at 8 cycles in mid-traffic, first    R8
                                                 request in the first ready cycle; 24 resets one
                                                 clock apart through a configuration transfer, each
                                                 followed by a miss whose mask shows the thresholds
                                                 written before the reset; L2 granting one credit
-                                                at the first link-up cycle
+                                                at the first link-up cycle; after seven more
+                                                resets, both ports on one bank in the first ready
+                                                cycle (port 0 first), and the first two responses
+                                                of a port meeting at each of the six response
+                                                merges, served in the order its round starts at
 ``+test=reset_fabric``                 5,200    ``hresetn`` alone during AHB transfers and core      C4
                                                 traffic; an AHB write in the first cycle after
                                                 release; 16 resets one ``hclk`` apart through a
                                                 configuration transfer, core taking the reset
                                                 bank enables
-``+test=reset_tap``                    15,800   ``trst_n`` alone for one ``tck`` cycle in mid-scan,  R6
+``+test=reset_tap``                    15,600   ``trst_n`` alone for one ``tck`` cycle in mid-scan,  R6
                                                 IDCODE read at once after; ``test_mode`` set,
                                                 ``rst_n`` without effect, register reads on
                                                 ``clk`` with the AHB outputs changing only at
                                                 rising ``clk`` edges, then cleared by ``trst_n``
                                                 and by Test-Logic-Reset
-``+test=reset_all`` (random start)     11,100   Power-on from the simulator's random state; all      R8, C4
+``+test=reset_all`` (random start)     11,000   Power-on from the simulator's random state; all      R8, C4
                                                 three resets together at minimum length in
                                                 mid-traffic, first access on every port after
 ``+test=bist``                         47,200   BIST started through the TAP in mid-traffic with     R7, C5
@@ -172,17 +184,20 @@ Plusargs                               Cycles   Checks                          
                                                 ``trst_n``; a full run from mid-traffic read back
                                                 (done, no failing macro, register length); traffic
                                                 after
-``+test=ahb_tap``                      9,400    Register reset values, masks, write then read in     C4
+``+test=ahb_tap``                      13,200   Register reset values, masks, write then read in     C4
                                                 overlapping phases, ERROR for unmapped addresses,
                                                 sizes and read-only writes, ignored IDLE, BUSY and
-                                                stalled phases; IDCODE, IR capture, BYPASS
+                                                stalled phases; ``scan_en`` high for 150 cycles
+                                                of traffic outside test mode, without effect;
+                                                IDCODE, IR capture, BYPASS, IR and DR scans held
+                                                in Pause-IR and Pause-DR, captures with no shift
 =====================================  =======  ===================================================  =============
 
 Every run starts with all three resets together at their minimum lengths (8
 ``clk``, 4 ``hclk`` and 1 ``tck`` cycles), each from a falling edge. The
 ``reset_all`` run adds the simulator's random-start options
 (``+verilator+rand+reset+2 +verilator+seed+7``). All twelve runs take about
-5 s together on the RTL with the sign-off's simulator. Each run has a watchdog of
+7 s together on the RTL with the sign-off's simulator. Each run has a watchdog of
 about three times its own simulated length.
 
 4 Figures
@@ -233,14 +248,64 @@ The runs leave the following unchecked.
 * ``hreadyout`` is not checked while ``hresetn`` is asserted. The C4 rule is
   checked by a write at the release, which must complete and read back.
 * Scan (``scan_en`` with ``test_mode``, case C3) and the scan outputs are not
-  exercised.
+  exercised. ``scan_en`` is raised only outside test mode, because in the
+  netlists it shifts every chain, and the reset that must follow a shift
+  clears the tags through which the macro words could be read back.
 * ``STATUS`` bit 17 is only used to wait for a configuration transfer.
-* The rise of ``l2_link_up`` is held to a window of 32 to 40 cycles after
-  ``rst_n`` rises, because the specification gives no exact count. A delay of
-  one cycle within the window is not detected.
-* The order in which each port's 2:1 response merge serves its two 4:1 merges
-  first after reset is not checked, because the specification leaves it open.
-  The first conflict after reset is not checked either. The later conflicts
-  of the ordering run are checked to alternate.
+* The first choice of each response merge after reset is checked on two of
+  its inputs only, by responses that meet because a tag write holds one
+  request in its bank's input stage for a cycle. A change of the pipeline's
+  timing can keep them from meeting, and the check then fails.
 * The register reads in test mode are made with ``scan_en`` low, so the AHB
   slave is seen working on ``clk`` only in the capture mode.
+* No BIST run meets a failing macro, so the collars' fail flags and first
+  failing addresses are only seen to stay clear. A run with stuck bits needs
+  the macro models to read a stuck bit from a package of the bench, which
+  they do not yet do.
+* Three kinds of state cannot be told apart at the ports and are left
+  unchecked. The accessed masks and PLRU bits that a tag clear zeroes are
+  rewritten before any use, because every way is allocated again before it
+  can be a victim. The configuration word that the fabric holds during a
+  transfer can change early only in ways that give the core a newer register
+  set, which the specification allows. The BIST address outside the March and
+  the miss-bus data of an empty slot are read by nothing.
+
+7 Coverage and Mutants
+======================
+
+The sign-off's coverage and mutant checks were run on the twelve runs at both
+levels, with the results below.
+
+=========================  ===============  ===============
+Figure                     ``whelk_bank``   ``whelk_l1d``
+=========================  ===============  ===============
+Lines covered              98.98 %          99.42 %
+Branches covered           98.77 %          99.32 %
+Mutants caught, all        27 of 30         28 of 30
+Mutants caught, control    19 of 20         18 of 20
+=========================  ===============  ===============
+
+The lines and branches left uncovered are the reservation case of a new
+request in the cycle of a replay cancel in the miss and response queues,
+which cannot occur because no request issues in a replay cycle, the controller
+state codes that the BIST state machine never takes, and the collar's
+failure path, which needs a failing macro.
+
+The surviving mutants are listed below with the reason that no run catches
+them.
+
+===========================================  =================================================
+Surviving mutant                             Reason
+===========================================  =================================================
+Collar compare of a 0 background, and the    Seen only with a failing macro (section 6)
+first failing address, tag way 0
+PLRU or accessed mask of one set not         Rewritten before any use after a clear
+cleared by a tag clear
+BIST address held outside the March          No collar reads it while the operation is none
+Miss-bus data of an empty slot at stop 6     The next stop copies data only with valid
+Fabric held configuration word reloaded      The core only receives a newer register set
+while no transfer is taken
+``scan_en`` qualifier stuck at 0             Macros are disabled in shift only, and words
+                                             kept through shift are not visible after the
+                                             reset that follows it
+===========================================  =================================================

@@ -33,6 +33,9 @@ module whelk_tb;
   localparam int          GEN_WORKLOAD = 2;
   localparam int          GEN_SAME     = 3;
 
+  // Rising clk edges from the release of rst_n to the edge that raises l2_link_up
+  localparam int          LINK_UP_CYCLES = 36;
+
   localparam real         HCLK_NS      = 2.5;
   localparam real         TCK_NS       = 20.0;
 
@@ -278,6 +281,7 @@ module whelk_tb;
   bit          link_pending    = 0;
   longint      link_delay      = 0;
   longint      link_delay_max  = 0;
+  longint      link_delay_min  = 1000;
   bit          link_late_told  = 0;
   bit          ready_watch [2] = '{0, 0};
   longint      ready_rise  [2] = '{0, 0};
@@ -355,8 +359,9 @@ module whelk_tb;
       link_pending = 0;
       link_delay   = cycle - core_release;
       if (link_delay > link_delay_max) link_delay_max = link_delay;
-      if (link_delay < 32) fail($sformatf("l2_link_up rose %0d cycles after reset, before the tag clear", link_delay));
-      if (link_delay > 40) fail($sformatf("l2_link_up rose %0d cycles after reset, the tag clear is 32", link_delay));
+      if (link_delay < link_delay_min) link_delay_min = link_delay;
+      if (link_delay != LINK_UP_CYCLES)
+        fail($sformatf("l2_link_up rose %0d cycles after reset, expected %0d", link_delay, LINK_UP_CYCLES));
     end
     if (link_pending && cycle - core_release > 400 && !link_late_told) begin
       fail("l2_link_up did not rise within 400 cycles of reset");
@@ -413,6 +418,7 @@ module whelk_tb;
     $display("summary: L2 reads %0d (whole %0d), writes %0d, fills %0d, records %0d, histories peak %0d",
              u_l2.reads, u_l2.reads_whole, u_l2.writes, u_l2.fills_sent, scoreboard.cache.records,
              scoreboard.state_peak);
+    $display("summary: l2_link_up delays %0d to %0d cycles", link_delay_min, link_delay_max);
     $display("FIGURE cycles %0d", cycle);
     if (scoreboard.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", scoreboard.errors);
@@ -1417,6 +1423,8 @@ module whelk_tb;
 
     conflict_alternation(5);
     disable_with_misses();
+    stray_fills();
+    closed_entries(4);
   endtask
 
   // Both ports load one bank in one cycle, and the earlier answer names the winner
@@ -1495,6 +1503,62 @@ module whelk_tb;
     set_banks(8'hFF);
   endtask
 
+  // A fill that answers no outstanding read is dropped. It completes no load,
+  // installs nothing and returns its fill credit. One names a free slot of a
+  // bank with a read held by the L2, one the held read's slot with another
+  // sector, and one a bank with no read in flight.
+  task automatic stray_fills();
+    logic [39:0] held  = make_addr(25'h1C_4400, 14, 2, 1);
+    logic [39:0] other = make_addr(25'h1C_4401, 14, 5, 0);
+    set_thresholds(3, 1, 7);
+    load(1, other, 8'hB9);
+    wait_quiet();
+    u_l2.hold = 1;
+    load(0, held, 8'hB8);
+    for (int count = 0; count < 200 && u_l2.pending_fills() == 0; count++) cycles(1);
+    if (u_l2.pending_fills() != 1) fail("stray: the miss to bank 2 never reached the L2");
+    u_l2.stray({3'd2, 5'd17}, 2'd1, rng.sector());
+    u_l2.stray({3'd2, 5'd0}, 2'd3, rng.sector());
+    u_l2.stray({3'd5, 5'd0}, 2'd0, rng.sector());
+    cycles(120);
+    if (u_port0.idle()) fail("stray: a fill that answers no read completed a load");
+    u_l2.hold = 0;
+    wait_quiet(8);
+    cycles(16);
+    if (u_l2.fill_credits != TOP_FILLQ_DEPTH)
+      fail($sformatf("stray: the L2 holds %0d fill credits after the stray fills", u_l2.fill_credits));
+    for (int sector = 0; sector < 4; sector++) begin
+      load(1, {other[39:7], 2'(sector), 5'd0}, 8'hB9);
+      load(0, {held[39:7], 2'(sector), 5'd0}, 8'hB8);
+    end
+    wait_quiet(8);
+  endtask
+
+  // In a disabled bank loads merge into open no-install entries, so only the
+  // closed flag keeps a load behind a store from merging into a fetch that
+  // started before the store. Each MSHR entry in turn holds that fetch: k
+  // other held reads take the entries below it.
+  task automatic closed_entries(int bank);
+    logic [39:0] target;
+    set_thresholds(3, 1, 7);
+    set_banks(8'hFF ^ (8'h01 << bank));
+    for (int k = 0; k < 12; k++) begin
+      target = make_addr(25'h1C_8000 + 25'(k), 20, bank, k % 4);
+      u_l2.hold = 1;
+      for (int j = 0; j < k; j++) load(0, make_addr(25'h1C_9000 + 25'(j), j, bank, 0), 8'hBA);
+      load(0, target, 8'hBA);
+      for (int count = 0; count < 300 && u_l2.pending_fills() < k + 1; count++) cycles(1);
+      if (u_l2.pending_fills() != k + 1)
+        fail($sformatf("closed entries: %0d of %0d reads held for bank %0d", u_l2.pending_fills(), k + 1, bank));
+      store(0, target, rng.sector(), rng.enables());
+      load(0, target, 8'hBA);
+      cycles(40);
+      u_l2.hold = 0;
+      wait_quiet(8);
+    end
+    set_banks(8'hFF);
+  endtask
+
   // ==========================================================================
   // Run: core reset
   // ==========================================================================
@@ -1540,10 +1604,60 @@ module whelk_tb;
       if (u_l2.first_credit != u_l2.up_cycle)
         fail($sformatf("first miss credit at cycle %0d, link up at %0d", u_l2.first_credit, u_l2.up_cycle));
     end
+    // First choices after reset: request crossbar, 2:1 merges, 4:1 merges
     u_l2.credit_limit = 32;
+    conflict_first_after_reset(3);
+    merge_first_after_reset(0, 2, 0);
+    merge_first_after_reset(1, 7, 5);
+    merge_first_after_reset(0, 6, 2);
+    merge_first_after_reset(1, 3, 2);
+    merge_first_after_reset(0, 4, 0);
+    merge_first_after_reset(1, 1, 0);
     traffic(GEN_RANDOM, 500);
     wait_quiet();
     $display("reset_core: longest l2_link_up delay %0d cycles", link_delay_max);
+  endtask
+
+  // The first two responses of a port after rst_n meet at one merge, which
+  // must take the input that its round starts at after reset. A miss of the
+  // other port writes a tag word on bank late_bank while the error request
+  // behind it is in the input stage, so that request loses a cycle and meets
+  // the error request on bank first_bank taken one cycle after it.
+  task automatic merge_first_after_reset(int port, int late_bank, int first_bank);
+    logic [11:0] late;
+    logic [11:0] first;
+    longint      late_at;
+    longint      first_at;
+    wait_quiet();
+    core_reset_begin();
+    load(1 - port, make_addr(25'h1E_0000 + 25'(port), 6, late_bank, 0), 8'hD0);
+    core_reset_end(8);
+    wait (ready_watch[1 - port] == 1'b0);
+    cycles(2);
+    late  = push(port, 2'd2, make_addr(25'h1E_0000, 6, late_bank, 1), 8'hD1, '0, '0);
+    first = push(port, 2'd2, make_addr(25'h1E_0000, 6, first_bank, 1), 8'hD2, '0, '0);
+    wait_quiet();
+    late_at  = (port == 0) ? u_port0.answered_at[late] : u_port1.answered_at[late];
+    first_at = (port == 0) ? u_port0.answered_at[first] : u_port1.answered_at[first];
+    if (late_at != first_at + 1)
+      fail($sformatf("port %0d after reset: bank %0d answered at cycle %0d, bank %0d at %0d, expected bank %0d one cycle first",
+                     port, first_bank, first_at, late_bank, late_at, first_bank));
+  endtask
+
+  // Both ports on one bank in the first ready cycle after rst_n: port 0 wins
+  task automatic conflict_first_after_reset(int bank);
+    logic [11:0] id0;
+    logic [11:0] id1;
+    wait_quiet();
+    core_reset_begin();
+    id1 = push(1, 2'd3, make_addr(25'h1E_1000, 9, bank, 2), 8'hD3, '0, '0);
+    id0 = push(0, 2'd3, make_addr(25'h1E_1000, 9, bank, 3), 8'hD3, '0, '0);
+    core_reset_end(8);
+    wait_ready();
+    wait_quiet();
+    if (u_port0.answered_at[id0] + 1 != u_port1.answered_at[id1])
+      fail($sformatf("first conflict after reset on bank %0d: port 0 answered at cycle %0d, port 1 at %0d",
+                     bank, u_port0.answered_at[id0], u_port1.answered_at[id1]));
   endtask
 
   // ==========================================================================
@@ -1846,8 +1960,16 @@ module whelk_tb;
     u_ahb.ignored(REG_THRESH, 32'h0007_0707, 2'b10, 1'b1, wresp);
     reg_expect(REG_THRESH, THRESH_RESET);
 
-    // Traffic with the registers in use
-    traffic(GEN_RANDOM, 400);
+    // Traffic with the registers in use, scan_en raised outside test mode
+    fork
+      traffic(GEN_RANDOM, 400);
+      begin
+        cycles(100 + rng.below(50));
+        scan_en = 1'b1;
+        cycles(150);
+        scan_en = 1'b0;
+      end
+    join
     wait_quiet();
     begin
       logic [31:0] status;
@@ -1881,6 +2003,21 @@ module whelk_tb;
     end
     u_tap.reset_tms();
     tap_expect_idcode("after Test-Logic-Reset from BIST");
+
+    // Pause-IR and Pause-DR in mid-scan, and a capture with no shift
+    begin
+      logic [39:0] pattern = {8'hC3, 32'(rng.word())};
+      u_tap.shift_paused(1'b1, 4, 2, 600'(IR_BYPASS), out);
+      if (out[1:0] !== 2'b01) fail($sformatf("paused IR scan captured %b", out[3:0]));
+      u_tap.shift_paused(1'b0, 40, 13, 600'(pattern), out);
+      if (out[0] !== 1'b0 || out[39:1] !== pattern[38:0]) fail("paused scan through BYPASS lost bits");
+      u_tap.capture_update(1'b1);
+      u_tap.shift_paused(1'b0, 40, 31, 600'(pattern), out);
+      if (out[31:0] !== IDCODE || out[39:32] !== pattern[7:0])
+        fail($sformatf("paused IDCODE scan read %010h", out[39:0]));
+      u_tap.capture_update(1'b0);
+      tap_expect_idcode("after a capture with no shift");
+    end
   endtask
 
   // ==========================================================================

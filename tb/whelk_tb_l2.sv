@@ -40,6 +40,7 @@ module whelk_tb_l2 (
 
   // State
   fill_t       fills [$];
+  fill_t       strays [$];
   int          tag_fills [logic [7:0]];
   longint      line_due  [logic [32:0]];
   int          miss_credits   = 0;
@@ -68,11 +69,23 @@ module whelk_tb_l2 (
   end
 
   function automatic int pending_fills();
-    return fills.size();
+    return fills.size() + strays.size();
+  endfunction
+
+  // A fill that answers no read, sent with the next credit even while fills are held
+  function automatic void stray(logic [7:0] tag, logic [1:0] sector, logic [255:0] data);
+    fill_t item;
+    item.due    = 0;
+    item.order  = order++;
+    item.tag    = tag;
+    item.sector = sector;
+    item.data   = data;
+    strays.push_back(item);
   endfunction
 
   function automatic void flush();
     fills.delete();
+    strays.delete();
     tag_fills.delete();
     line_due.delete();
     miss_credits = 0;
@@ -162,7 +175,16 @@ module whelk_tb_l2 (
 
     // Fill, with a credit seen at an earlier edge
     fill_valid <= 1'b0;
-    if (!hold && fill_credits > 0 && fills.size() != 0) begin
+    if (fill_credits > 0 && strays.size() != 0) begin
+      if (trace) $display("l2 %0d: stray fill tag %h sector %0d", now, strays[0].tag, strays[0].sector);
+      fill_valid  <= 1'b1;
+      fill_tag    <= strays[0].tag;
+      fill_sector <= strays[0].sector;
+      fill_data   <= strays[0].data;
+      void'(strays.pop_front());
+      fill_credits--;
+      fills_sent++;
+    end else if (!hold && fill_credits > 0 && fills.size() != 0) begin
       int pick = -1;
       foreach (fills[i])
         if (fills[i].due <= now && (pick < 0 || fills[i].due < fills[pick].due ||

@@ -49,6 +49,7 @@ module whelk_tb_port #(
   longint      last_latency = 0;
   longint      max_latency  = 0;
   longint      latency_of [logic [11:0]];
+  longint      answered_at [logic [11:0]];
 
   whelk_random rng = new(64'(PORT) + 64'd5);
 
@@ -108,6 +109,7 @@ module whelk_tb_port #(
         last_latency = now + 1 - accepted_at[rsp_id];
         if (last_latency > max_latency) max_latency = last_latency;
         latency_of[rsp_id] = last_latency;
+        answered_at[rsp_id] = now + 1;
         accepted_at.delete(rsp_id);
       end
       scoreboard.respond(PORT, rsp_id, rsp_op, rsp_data, rsp_err, now + 1);

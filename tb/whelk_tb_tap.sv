@@ -68,6 +68,41 @@ module whelk_tb_tap (
     clock(1'b0);
   endtask
 
+  // As shift, with a stay in Pause-xR after bit pause_at - 1 and another after
+  // the last bit, so both ways out of Exit2-xR are taken
+  task automatic shift_paused(bit instruction, int length, int pause_at, logic [DR_MAX-1:0] data_in,
+                              output logic [DR_MAX-1:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    clock(1'b1);
+    if (instruction) clock(1'b1);
+    clock(1'b0);
+    clock(1'b0);
+    for (int i = 0; i < length; i++) begin
+      if (interrupted) return;
+      step(i == pause_at - 1 || i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (i == pause_at - 1 || i == length - 1) begin
+        clock(1'b0);
+        clock(1'b0);
+        clock(1'b1);
+        clock(i == length - 1);
+      end
+    end
+    if (interrupted) return;
+    clock(1'b0);
+  endtask
+
+  // Capture-xR straight to Exit1-xR and Update-xR, with no shift
+  task automatic capture_update(bit instruction);
+    clock(1'b1);
+    if (instruction) clock(1'b1);
+    clock(1'b0);
+    clock(1'b1);
+    clock(1'b1);
+    clock(1'b0);
+  endtask
+
   task automatic instruction(logic [3:0] code, output logic [3:0] captured);
     logic [DR_MAX-1:0] data_out;
     shift(1'b1, 4, DR_MAX'(code), data_out);
