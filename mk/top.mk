@@ -28,13 +28,12 @@ TOP_SIGNOFF_VARS ?= -D bank_lef=$(TOP_BANK_LEF)
 
 # Libraries and views that the reports read
 TOP_VT      := L R SL
-TOP_LIBERTY  = $(SYNTH_LIBERTY) $(TOP_BANK_LIB)
 TOP_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(TOP_BANK_LEF)
 
-.PHONY: top-synth top-floorplan top-place top-def top-picture top-timing top-cut top-congestion \
-        top-bumps top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-def top-final-def top-picture \
+        top-picture-routed top-timing top-cut top-congestion top-bumps top-early top-partial top-clean
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -51,18 +50,54 @@ $(TOP_NETLIST): $(TOP_RTL) $(wildcard sdc/whelk_l1d/*.sdc) tools/synth.tcl $(TOP
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-# Each call hands the netlist to the flow afresh and runs it up to the
-# results named. The bank's views reach the flow's settings from here.
-TOP_FLOW = $(call layout_start,$(TOP_WORK),whelk_l1d,$(TOP_NETLIST),$(TOP_SDC)) && \
-  TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_BANK_LIB="$(abspath $(TOP_BANK_LIB))" \
-  $(call layout,$(TOP_CONFIG),$(TOP_WORK),whelk_l1d,$(abspath $(TOP_NETLIST)),$(1))
+# A new netlist, constraint or placement script starts the flow afresh. A
+# later stage's own script starts it again from the stage before, whose
+# database stays. The scripts that only read a layout start nothing.
+TOP_READERS := $(addprefix flow/whelk_l1d/,report_timing.tcl picture.tcl congestion.tcl congestion_picture.tcl \
+                 spine_cut.tcl bump_sources.tcl)
+TOP_LATER   := $(addprefix flow/whelk_l1d/,cts_repair.tcl fastroute.tcl final_layers.tcl)
+TOP_PLACERS := $(filter-out $(TOP_READERS) $(TOP_LATER),$(wildcard flow/whelk_l1d/*))
 
-top-floorplan: $(TOP_NETLIST)
-	$(call TOP_FLOW,2_floorplan.odb) > $(TOP_BUILD)/floorplan.log 2>&1
+TOP_BANK_FAST_LIB ?= $(wildcard $(BUILD)/bank/whelk_bank_FF.lib)
+TOP_BANK_GDS      ?= $(BUILD)/bank/whelk_bank.gds
 
-# Through placement (global, repair of slew and load, legalization) for now
-top-place: $(TOP_NETLIST)
-	$(call TOP_FLOW,3_place.odb) > $(TOP_BUILD)/place.log 2>&1
+# The bank's views reach the flow's settings from here.
+TOP_LAYOUT = $(TOP_LAYOUT_TUNING) TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_BANK_LIB="$(abspath $(TOP_BANK_LIB))" \
+  TOP_BANK_FAST_LIB="$(abspath $(TOP_BANK_FAST_LIB))" TOP_BANK_GDS=$(abspath $(TOP_BANK_GDS)) \
+  $(call layout,$(TOP_CONFIG),$(TOP_WORK),whelk_l1d,$(abspath $(TOP_NETLIST)),$(1)) > $(TOP_BUILD)/$(basename $(1)).log 2>&1
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(wildcard sdc/whelk_l1d/*.sdc) $(TOP_PLACERS) $(TOP_BANK_LEF) $(wildcard tools/top.mk)
+	$(call layout_start,$(TOP_WORK),whelk_l1d,$(TOP_NETLIST),$(TOP_SDC))
+
+$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v
+	$(call TOP_LAYOUT,$(notdir $@))
+
+# Clock tree with its repair, then global route: each removes its own
+# results and those after it before it runs.
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/whelk_l1d/cts_repair.tcl
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call TOP_LAYOUT,4_cts.odb)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/whelk_l1d/fastroute.tcl
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call TOP_LAYOUT,5_1_grt.odb)
+
+# Detailed route with fill, then the final report and the GDS, merged with
+# the bank's own
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	$(call TOP_LAYOUT,5_route.odb)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/whelk_l1d/final_layers.tcl $(TOP_BANK_GDS)
+	rm -f $(TOP_RESULTS)/6_*
+	$(call TOP_LAYOUT,6_final.gds)
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place:     $(TOP_RESULTS)/3_place.odb
+top-cts:       $(TOP_RESULTS)/4_cts.odb
+top-grt:       $(TOP_RESULTS)/5_1_grt.odb
+top-route:     $(TOP_RESULTS)/5_route.odb
+top-final:     $(TOP_RESULTS)/6_final.gds
 
 TOP_PLACED ?= $(TOP_RESULTS)/3_place.odb
 
@@ -70,25 +105,52 @@ top-def: $(TOP_BUILD)/whelk_l1d_placed.def
 $(TOP_BUILD)/whelk_l1d_placed.def: $(TOP_PLACED)
 	$(call write_def,$<,$@) > $(TOP_BUILD)/def.log 2>&1
 
+# Routed top for sign-off and pictures: the final stage's DEF, GDS and netlist
+TOP_FINAL_DEF := $(TOP_BUILD)/whelk_l1d_final.def
+TOP_GDS       := $(TOP_BUILD)/whelk_l1d.gds
+
+top-final-def: $(TOP_FINAL_DEF)
+$(TOP_FINAL_DEF): $(TOP_RESULTS)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.def $@
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_GDS)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/whelk_l1d_final.v
+
+# Globally routed top, for the congestion picture
+$(TOP_BUILD)/whelk_l1d_grt.def: $(TOP_RESULTS)/5_1_grt.odb
+	$(call write_def,$<,$@) > $(TOP_BUILD)/def_grt.log 2>&1
+
 # ---------------------------------------------------------------------------
-# Reports of the placed top
+# Reports and pictures
 # ---------------------------------------------------------------------------
 top-picture: $(TOP_BUILD)/whelk_l1d_placed.def
 	@mkdir -p $(TOP_BUILD)/pictures
 	env LAYOUT_LEF="$(TOP_LEF)" LAYOUT_DEF=$< LAYOUT_PICTURE=$(abspath $(TOP_BUILD)/pictures/placed.png) \
 	  $(TOP_VIEW) flow/whelk_l1d/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
-# Worst paths at the slow corner, in the layout constraints and in each mode
-TOP_MODES := layout func shift capture bist
+top-picture-routed: $(TOP_FINAL_DEF)
+	@mkdir -p $(TOP_BUILD)/pictures
+	env LAYOUT_LEF="$(TOP_LEF)" LAYOUT_DEF=$< LAYOUT_PICTURE=$(abspath $(TOP_BUILD)/pictures/routed.png) \
+	  $(TOP_VIEW) flow/whelk_l1d/picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1
+
+# Worst paths in the layout constraints and in each mode, at the slow corner
+# or TOP_CORNER=FF. A layout with its clock tree is timed with it, a globally
+# routed one with the router's wires and the final one with its extraction.
+TOP_MODES  := layout func shift capture bist
+TOP_CORNER ?= SS
+TOP_STAGE   = $(basename $(notdir $(TOP_PLACED)))
+TOP_WIRES   = $(if $(filter 6_%,$(TOP_STAGE)),extracted,$(if $(filter 5_%,$(TOP_STAGE)),routes,placement))
+TOP_TIMING_LIBERTY = $(call bank_liberty,$(TOP_CORNER)) $(BUILD)/bank/whelk_bank_$(TOP_CORNER).lib
 
 top-timing: $(TOP_PLACED)
 	@mkdir -p $(TOP_BUILD)/reports
 	@set -e; for mode in $(TOP_MODES); do \
-	  env LAYOUT_LIBERTY="$(TOP_LIBERTY)" LAYOUT_ODB=$< LAYOUT_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
-	    LAYOUT_REPORTS=$(TOP_BUILD)/reports \
+	  env LAYOUT_LIBERTY="$(TOP_TIMING_LIBERTY)" LAYOUT_ODB=$< LAYOUT_MODE=$$mode PLATFORM_DIR=$(PLATFORM_DIR) \
+	    LAYOUT_TREE=$(if $(filter 4_% 5_% 6_%,$(TOP_STAGE)),1,0) LAYOUT_WIRES=$(TOP_WIRES) \
+	    LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    LAYOUT_REPORT=$(TOP_BUILD)/reports/$(TOP_STAGE)_$(TOP_CORNER)_$$mode.txt \
 	    $(call layout_script,flow/whelk_l1d/report_timing.tcl) > $(TOP_BUILD)/timing_$$mode.log 2>&1; \
 	done
-	@grep -h "^wns\|^tns" $(TOP_BUILD)/reports/placed_paths_*.txt
+	@for mode in $(TOP_MODES); do head -3 $(TOP_BUILD)/reports/$(TOP_STAGE)_$(TOP_CORNER)_$$mode.txt; done
 
 top-cut: $(TOP_PLACED)
 	@mkdir -p $(TOP_BUILD)/reports
@@ -117,6 +179,11 @@ top-bumps: $(TOP_BUILD)/whelk_l1d_placed.def
 # ---------------------------------------------------------------------------
 top-early: $(TOP_BUILD)/whelk_l1d_placed.def
 	signoff run signoff/whelk_l1d.toml --early $< --out $(TOP_BUILD)/early -j $(THREADS) $(TOP_SIGNOFF_VARS)
+
+# Timing, electrical rules, clocks and routing of the routed top
+top-partial: $(TOP_FINAL_DEF)
+	signoff run signoff/whelk_l1d.toml --only slack,electrical,clocks,routing --out $(TOP_BUILD)_so -j $(THREADS) \
+	  $(TOP_SIGNOFF_VARS)
 
 top-clean:
 	rm -rf $(TOP_WORK) $(TOP_NETLIST) $(TOP_BUILD)/*.def

@@ -11,7 +11,8 @@ bank_lib = "build/bank/whelk_bank"
 
 [files]
 synth = "build/top/synth.v"
-def   = "build/top/whelk_l1d_placed.def"
+def   = "build/top/whelk_l1d_final.def"
+gds   = "build/top/whelk_l1d.gds"
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -19,6 +20,7 @@ def   = "build/top/whelk_l1d_placed.def"
 [[macro]]
 name = "whelk_bank"
 lef  = "$bank_lef"
+gds  = "build/bank/whelk_bank.gds"
 lib  = { slow = "${bank_lib}_SS.lib", typical = "${bank_lib}_TT.lib", fast = "${bank_lib}_FF.lib" }
 
 [[macro]]

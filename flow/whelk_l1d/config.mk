@@ -17,10 +17,18 @@ export CORNER       = WC
 export SYNTH_NETLIST_FILES ?= build/top/synth.v
 export VERILOG_FILES       ?= $(SYNTH_NETLIST_FILES)
 export SDC_FILE             = sdc/whelk_l1d/layout.sdc
+export TOP_LAYOUT_SDC       = $(SDC_FILE)
 
-# The bank's abstract and slow view; mk/top.mk names the files
+# The bank's abstract, layout and views; mk/top.mk names the files
 export ADDITIONAL_LEFS = $(TOP_BANK_LEF)
 export ADDITIONAL_LIBS = $(TOP_BANK_LIB)
+export ADDITIONAL_GDS  = $(TOP_BANK_GDS)
+
+# Setup is repaired at the slow corner and hold at both, each with the
+# bank's own view of that corner.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_BANK_FAST_LIB)
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -37,6 +45,12 @@ export NORTH_CHANNEL_STEPS = 6
 export SPINE_CUT_NETS = 2541
 
 export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/outline.tcl
+
+# Scan flip-flops are swapped in after the floorplan and stitched after the
+# global placement, each only once its script is in place.
+export POST_FLOORPLAN_TCL            = $(wildcard $(TOP_FLOW)/scan_swap.tcl)
+export POST_GLOBAL_PLACE_TCL         = $(wildcard $(TOP_FLOW)/scan_stitch.tcl)
+
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
@@ -55,6 +69,28 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 
-export PLACE_DENSITY       = 0.50
-export GPL_TIMING_DRIVEN   = 1
-export SKIP_REPORT_METRICS = 1
+export PLACE_DENSITY         = 0.50
+export GPL_TIMING_DRIVEN     = 1
+export SKIP_REPORT_METRICS   = 1
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# SLVT buffers, as in the bank. The bank views carry their own tree as
+# max_clock_tree_path, so the builder balances the top's registers against
+# the banks' registers rather than against their clock pins.
+CTS_BUFFERS = BUFx4f BUFx8 BUFx12f BUFx16f BUFx24
+export CTS_ARGS               = -max_skew 40 -repair_clock_nets \
+                                -buf_list {$(addsuffix _ASAP7_75t_SL,$(CTS_BUFFERS))}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
+
+# ---------------------------------------------------------------------------
+# Routing and final stage
+# ---------------------------------------------------------------------------
+export FASTROUTE_TCL        = $(TOP_FLOW)/fastroute.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layers.tcl
+
+# The kit's fakeram views inside the bank come with an empty layout.
+export GDS_ALLOW_EMPTY = fakeram.*

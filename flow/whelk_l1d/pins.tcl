@@ -29,6 +29,8 @@ proc pin_side {side from to names} {
 # Load-store ports above the middle two banks, port 0 over bank 1 and port 1
 # over bank 2, each with its request then its response, spread evenly. Their
 # nets cross the banks on M7 to the spine, so an even spread keeps M7 even.
+# Each pin moves onto the nearest free M5 track, since the router takes
+# M5 only on its grid.
 set ls_order {}
 foreach port {ls0 ls1} {
   foreach field {req_valid req_ready req_op req_id req_pc req_addr req_be req_data
@@ -41,7 +43,7 @@ set ls_east  [expr {$edge_channel + $column_pitch + 2 * $bank_width + $bank_chan
 set ls_pitch [expr {($ls_east - $ls_west) / ([llength $ls_order] - 1)}]
 set index 0
 foreach name $ls_order {
-  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -pin_size {0.024 0.384} \
+  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -pin_size {0.024 0.384} -force_to_die_boundary \
     -location [list [expr {$ls_west + $index * $ls_pitch}] $die_height]
   incr index
 }
@@ -67,4 +69,5 @@ pin_side bottom [expr {0.5 * $die_width - 40}] [expr {0.5 * $die_width + 40}] \
   {ahb_* tap_* scan_en hclk tck rst_n hresetn trst_n}
 
 # The core clock enters at the southwest corner from the unit's clock spine
-place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list 2.0 0.0] -pin_size {0.024 0.384}
+place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list 2.0 0.0] -pin_size {0.024 0.384} \
+  -force_to_die_boundary

@@ -35,6 +35,7 @@ source sdc/whelk_l1d/fabric_ports.sdc
 # them from that edge still covers the at-speed read of the register map.
 set_input_delay {*}$fabric -max 0 $ahb_in
 source sdc/whelk_l1d/tap_ports.sdc
+set scan_shift  0
 source sdc/whelk_l1d/scan_ports.sdc
 
 # The fabric clock port is idle in test mode and gets the test-port budget

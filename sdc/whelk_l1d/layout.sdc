@@ -17,13 +17,18 @@ set_clock_groups -asynchronous -allow_paths -group clk -group hclk -group tck
 source sdc/whelk_l1d/boundary.sdc
 source /opt/signoff/sdc.tcl
 
+# Once the tree stands, the fabric flops are clocked by hclk_fabric from the
+# clock mux, and hclk itself reaches no register. The AHB ports then count
+# from that clock, or their budgets would leave out the tree behind the mux
+# and hold repair would pad every input.
 set ls_share      0.40
-set fabric_clock  hclk
+set fabric_clock  [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "hclk_fabric" : "hclk"}]
 set fabric_period 2500
 set ahb_share     0.45
 source sdc/whelk_l1d/core_ports.sdc
 source sdc/whelk_l1d/fabric_ports.sdc
 source sdc/whelk_l1d/tap_ports.sdc
+set scan_shift  0
 source sdc/whelk_l1d/scan_ports.sdc
 
 source sdc/whelk_l1d/fabric_crossing.sdc
@@ -37,3 +42,17 @@ set_max_delay 2500 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks 
 
 # test_mode into the fabric is static while hclk runs, so no hold check
 set_false_path -hold -from [get_clocks tck] -to [get_clocks hclk]
+
+# In capture mode the AHB ports run on clk: the inputs from its launch edge, the outputs due at half its period. The fabric flops are on hclk here, so the paths at the AHB ports are held to those budgets as well: the port delay on hclk plus the core period, or half of it, less its uncertainty
+set ahb_capture_in  [expr {$ahb_share * $fabric_period + $clk_period - 27}]
+set ahb_capture_out [expr {$ahb_share * $fabric_period + 0.5 * $clk_period - 27}]
+set_max_delay $ahb_capture_in  -from [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_max_delay $ahb_capture_out -from [get_clocks $fabric_clock] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+
+# In capture and shift mode the AHB ports and hresetn count from the core's mean clock arrival, while the fabric flops
+# take clk through the clock mux; hold and removal at those ports are repaired against that arrival as well
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set core_mean [at_mean_arrival clk]
+  set_input_delay  {*}$core_mean -min 0 -add_delay [concat $ahb_in [get_ports hresetn]]
+  set_output_delay {*}$core_mean -min 0 -add_delay $ahb_out
+}
