@@ -29,19 +29,27 @@ help:
 	@echo "make ci       the landing checks (see README)"
 	@echo "make signoff  every level from a clean checkout to GDS, then the whole sign-off"
 	@echo "make model    protocol model checks (outside CI)"
+	@echo "make xprop    four-state reset check of the RTL"
+	@echo "make netlist-sims  scan shift, scan capture and BIST simulations of the routed netlists"
+	@echo "make timing-checks timing-checks-bank  flat timing, clock tree, clock slew and area checks"
 
 bench:
 	@set -e; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench; \
 	done
 
+early: bank-early top-early
+
 # ---------------------------------------------------------------------------
 # Landing checks
 # ---------------------------------------------------------------------------
 # RTL, testbench and mutants at both levels, then each level's flow at full
-# size as far as it goes, the early sign-off on each placed layout and the
-# floorplan and scan targets. A miss listed in signoff/pending leaves a
-# sign-off run OPEN, which passes here.
+# size through detailed routing to GDS. Each routed level is held to its
+# macros, supplies, wires, router report, constraints and slack (the gate),
+# proved equal to its RTL and checked against the scan rules, and its placed
+# layout gets the early sign-off. A miss listed in signoff/pending leaves a
+# sign-off run OPEN, and negative slack passes the gate only when the level's
+# slack row is listed there.
 CI_BUILD := $(BUILD)/ci
 
 .PHONY: ci-function ci-bank ci-top
@@ -55,9 +63,33 @@ ci-function:
 
 ci-bank:
 	$(MAKE) bank-final bank-final-def bank-lef bank-views
+	$(MAKE) bank-gate bank-equiv bank-check-scan
 	$(MAKE) bank-early bank-check-floorplan
-	$(MAKE) bank-partial
 
 ci-top:
-	$(MAKE) top-place top-def
-	$(MAKE) top-early
+	$(MAKE) top-final top-final-def
+	$(MAKE) top-gate top-equiv top-check-scan
+	$(MAKE) top-def top-early
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Every level from its RTL to GDS and views, the whole sign-off of the bank
+# and then of the top, and the project's own checks on the routed netlists.
+# Every step runs; the target fails at the end if any of them failed.
+SIGNOFF_BUILD := $(BUILD)/signoff
+
+# The top's run holds well over 100,000 cells, which fits in memory with
+# four jobs.
+SIGNOFF_TOP_JOBS ?= 4
+
+signoff:
+	$(MAKE) bank-final bank-final-def bank-lef bank-views bank-chain-view
+	@status=0; \
+	signoff run signoff/whelk_bank.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/whelk_bank || status=1; \
+	$(MAKE) -k bank-gate bank-equiv bank-check-scan bank-check-floorplan timing-checks-bank \
+	  bank-scan-sim bank-scan-capture || status=1; \
+	$(MAKE) top-final top-final-def top-chain-view || exit 1; \
+	signoff run signoff/whelk_l1d.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_BUILD)/whelk_l1d $(TOP_SIGNOFF_VARS) || status=1; \
+	$(MAKE) -k top-gate top-equiv top-check-scan timing-checks top-scan-sim top-bist-sim xprop || status=1; \
+	exit $$status
