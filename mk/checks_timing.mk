@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 TIMING_BUILD   := $(BUILD)/checks_timing
 TIMING_MODES   := func shift capture bist
-TIMING_PENDING := tests/pending
+TIMING_PENDING := signoff/pending
 FLAT_THREADS   ?= 4
 
 # Routed bank; every copy at the top reads the same parasitics

@@ -2,8 +2,8 @@
 # timing_session.tcl  Design loading and figure lines of the checks
 # ---------------------------------------------------------------------------
 # Every figure prints one line: FIGURE name value limit status. A miss whose
-# figure matches a key of the project's own pending list (tests/pending)
-# prints PENDING and lets the check pass.
+# figure matches a key of signoff/pending without a colon prints PENDING and
+# lets the check pass; the keys with a colon belong to the sign-off command.
 
 set ::figure_failures 0
 set ::figure_count    0
