@@ -92,801 +92,752 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
 
 # ---------------------------------------------------------------------------
-# Supply bumps
+# Scan lockup latches
 # ---------------------------------------------------------------------------
-# Written by flow/whelk_l1d/bump_sources.tcl (make top-bumps) from the layout's
-# M9 straps: 98 bumps on a 50.0 um grid, points across each 16.0 um pad.
-[power]
-sources.VDD = [
-  ["M9", 43.652, 25.440],
-  ["M9", 43.652, 29.440],
-  ["M9", 43.652, 33.440],
-  ["M9", 43.652, 37.440],
-  ["M9", 33.652, 25.440],
-  ["M9", 33.652, 29.440],
-  ["M9", 33.652, 33.440],
-  ["M9", 33.652, 37.440],
-  ["M9", 43.652, 125.440],
-  ["M9", 43.652, 129.440],
-  ["M9", 43.652, 133.440],
-  ["M9", 43.652, 137.440],
-  ["M9", 33.652, 125.440],
-  ["M9", 33.652, 129.440],
-  ["M9", 33.652, 133.440],
-  ["M9", 33.652, 137.440],
-  ["M9", 43.652, 225.440],
-  ["M9", 43.652, 229.440],
-  ["M9", 43.652, 233.440],
-  ["M9", 43.652, 237.440],
-  ["M9", 33.652, 225.440],
-  ["M9", 33.652, 229.440],
-  ["M9", 33.652, 233.440],
-  ["M9", 33.652, 237.440],
-  ["M9", 43.652, 325.440],
-  ["M9", 43.652, 329.440],
-  ["M9", 43.652, 333.440],
-  ["M9", 43.652, 337.440],
-  ["M9", 33.652, 325.440],
-  ["M9", 33.652, 329.440],
-  ["M9", 33.652, 333.440],
-  ["M9", 33.652, 337.440],
-  ["M9", 93.652, 75.440],
-  ["M9", 93.652, 79.440],
-  ["M9", 93.652, 83.440],
-  ["M9", 93.652, 87.440],
-  ["M9", 83.652, 75.440],
-  ["M9", 83.652, 79.440],
-  ["M9", 83.652, 83.440],
-  ["M9", 83.652, 87.440],
-  ["M9", 93.652, 175.440],
-  ["M9", 93.652, 179.440],
-  ["M9", 93.652, 183.440],
-  ["M9", 93.652, 187.440],
-  ["M9", 83.652, 175.440],
-  ["M9", 83.652, 179.440],
-  ["M9", 83.652, 183.440],
-  ["M9", 83.652, 187.440],
-  ["M9", 93.652, 275.440],
-  ["M9", 93.652, 279.440],
-  ["M9", 93.652, 283.440],
-  ["M9", 93.652, 287.440],
-  ["M9", 83.652, 275.440],
-  ["M9", 83.652, 279.440],
-  ["M9", 83.652, 283.440],
-  ["M9", 83.652, 287.440],
-  ["M9", 143.652, 25.440],
-  ["M9", 143.652, 29.440],
-  ["M9", 143.652, 33.440],
-  ["M9", 143.652, 37.440],
-  ["M9", 133.652, 25.440],
-  ["M9", 133.652, 29.440],
-  ["M9", 133.652, 33.440],
-  ["M9", 133.652, 37.440],
-  ["M9", 143.652, 125.440],
-  ["M9", 143.652, 129.440],
-  ["M9", 143.652, 133.440],
-  ["M9", 143.652, 137.440],
-  ["M9", 133.652, 125.440],
-  ["M9", 133.652, 129.440],
-  ["M9", 133.652, 133.440],
-  ["M9", 133.652, 137.440],
-  ["M9", 143.652, 225.440],
-  ["M9", 143.652, 229.440],
-  ["M9", 143.652, 233.440],
-  ["M9", 143.652, 237.440],
-  ["M9", 133.652, 225.440],
-  ["M9", 133.652, 229.440],
-  ["M9", 133.652, 233.440],
-  ["M9", 133.652, 237.440],
-  ["M9", 143.652, 325.440],
-  ["M9", 143.652, 329.440],
-  ["M9", 143.652, 333.440],
-  ["M9", 143.652, 337.440],
-  ["M9", 133.652, 325.440],
-  ["M9", 133.652, 329.440],
-  ["M9", 133.652, 333.440],
-  ["M9", 133.652, 337.440],
-  ["M9", 193.652, 75.440],
-  ["M9", 193.652, 79.440],
-  ["M9", 193.652, 83.440],
-  ["M9", 193.652, 87.440],
-  ["M9", 183.652, 75.440],
-  ["M9", 183.652, 79.440],
-  ["M9", 183.652, 83.440],
-  ["M9", 183.652, 87.440],
-  ["M9", 193.652, 175.440],
-  ["M9", 193.652, 179.440],
-  ["M9", 193.652, 183.440],
-  ["M9", 193.652, 187.440],
-  ["M9", 183.652, 175.440],
-  ["M9", 183.652, 179.440],
-  ["M9", 183.652, 183.440],
-  ["M9", 183.652, 187.440],
-  ["M9", 193.652, 275.440],
-  ["M9", 193.652, 279.440],
-  ["M9", 193.652, 283.440],
-  ["M9", 193.652, 287.440],
-  ["M9", 183.652, 275.440],
-  ["M9", 183.652, 279.440],
-  ["M9", 183.652, 283.440],
-  ["M9", 183.652, 287.440],
-  ["M9", 243.652, 25.440],
-  ["M9", 243.652, 29.440],
-  ["M9", 243.652, 33.440],
-  ["M9", 243.652, 37.440],
-  ["M9", 233.652, 25.440],
-  ["M9", 233.652, 29.440],
-  ["M9", 233.652, 33.440],
-  ["M9", 233.652, 37.440],
-  ["M9", 243.652, 125.440],
-  ["M9", 243.652, 129.440],
-  ["M9", 243.652, 133.440],
-  ["M9", 243.652, 137.440],
-  ["M9", 233.652, 125.440],
-  ["M9", 233.652, 129.440],
-  ["M9", 233.652, 133.440],
-  ["M9", 233.652, 137.440],
-  ["M9", 243.652, 225.440],
-  ["M9", 243.652, 229.440],
-  ["M9", 243.652, 233.440],
-  ["M9", 243.652, 237.440],
-  ["M9", 233.652, 225.440],
-  ["M9", 233.652, 229.440],
-  ["M9", 233.652, 233.440],
-  ["M9", 233.652, 237.440],
-  ["M9", 243.652, 325.440],
-  ["M9", 243.652, 329.440],
-  ["M9", 243.652, 333.440],
-  ["M9", 243.652, 337.440],
-  ["M9", 233.652, 325.440],
-  ["M9", 233.652, 329.440],
-  ["M9", 233.652, 333.440],
-  ["M9", 233.652, 337.440],
-  ["M9", 293.652, 75.440],
-  ["M9", 293.652, 79.440],
-  ["M9", 293.652, 83.440],
-  ["M9", 293.652, 87.440],
-  ["M9", 283.652, 75.440],
-  ["M9", 283.652, 79.440],
-  ["M9", 283.652, 83.440],
-  ["M9", 283.652, 87.440],
-  ["M9", 293.652, 175.440],
-  ["M9", 293.652, 179.440],
-  ["M9", 293.652, 183.440],
-  ["M9", 293.652, 187.440],
-  ["M9", 283.652, 175.440],
-  ["M9", 283.652, 179.440],
-  ["M9", 283.652, 183.440],
-  ["M9", 283.652, 187.440],
-  ["M9", 293.652, 275.440],
-  ["M9", 293.652, 279.440],
-  ["M9", 293.652, 283.440],
-  ["M9", 293.652, 287.440],
-  ["M9", 283.652, 275.440],
-  ["M9", 283.652, 279.440],
-  ["M9", 283.652, 283.440],
-  ["M9", 283.652, 287.440],
-  ["M9", 343.652, 25.440],
-  ["M9", 343.652, 29.440],
-  ["M9", 343.652, 33.440],
-  ["M9", 343.652, 37.440],
-  ["M9", 333.652, 25.440],
-  ["M9", 333.652, 29.440],
-  ["M9", 333.652, 33.440],
-  ["M9", 333.652, 37.440],
-  ["M9", 343.652, 125.440],
-  ["M9", 343.652, 129.440],
-  ["M9", 343.652, 133.440],
-  ["M9", 343.652, 137.440],
-  ["M9", 333.652, 125.440],
-  ["M9", 333.652, 129.440],
-  ["M9", 333.652, 133.440],
-  ["M9", 333.652, 137.440],
-  ["M9", 343.652, 225.440],
-  ["M9", 343.652, 229.440],
-  ["M9", 343.652, 233.440],
-  ["M9", 343.652, 237.440],
-  ["M9", 333.652, 225.440],
-  ["M9", 333.652, 229.440],
-  ["M9", 333.652, 233.440],
-  ["M9", 333.652, 237.440],
-  ["M9", 343.652, 325.440],
-  ["M9", 343.652, 329.440],
-  ["M9", 343.652, 333.440],
-  ["M9", 343.652, 337.440],
-  ["M9", 333.652, 325.440],
-  ["M9", 333.652, 329.440],
-  ["M9", 333.652, 333.440],
-  ["M9", 333.652, 337.440],
-  ["M9", 393.652, 75.440],
-  ["M9", 393.652, 79.440],
-  ["M9", 393.652, 83.440],
-  ["M9", 393.652, 87.440],
-  ["M9", 383.652, 75.440],
-  ["M9", 383.652, 79.440],
-  ["M9", 383.652, 83.440],
-  ["M9", 383.652, 87.440],
-  ["M9", 393.652, 175.440],
-  ["M9", 393.652, 179.440],
-  ["M9", 393.652, 183.440],
-  ["M9", 393.652, 187.440],
-  ["M9", 383.652, 175.440],
-  ["M9", 383.652, 179.440],
-  ["M9", 383.652, 183.440],
-  ["M9", 383.652, 187.440],
-  ["M9", 393.652, 275.440],
-  ["M9", 393.652, 279.440],
-  ["M9", 393.652, 283.440],
-  ["M9", 393.652, 287.440],
-  ["M9", 383.652, 275.440],
-  ["M9", 383.652, 279.440],
-  ["M9", 383.652, 283.440],
-  ["M9", 383.652, 287.440],
-  ["M9", 443.652, 25.440],
-  ["M9", 443.652, 29.440],
-  ["M9", 443.652, 33.440],
-  ["M9", 443.652, 37.440],
-  ["M9", 433.652, 25.440],
-  ["M9", 433.652, 29.440],
-  ["M9", 433.652, 33.440],
-  ["M9", 433.652, 37.440],
-  ["M9", 443.652, 125.440],
-  ["M9", 443.652, 129.440],
-  ["M9", 443.652, 133.440],
-  ["M9", 443.652, 137.440],
-  ["M9", 433.652, 125.440],
-  ["M9", 433.652, 129.440],
-  ["M9", 433.652, 133.440],
-  ["M9", 433.652, 137.440],
-  ["M9", 443.652, 225.440],
-  ["M9", 443.652, 229.440],
-  ["M9", 443.652, 233.440],
-  ["M9", 443.652, 237.440],
-  ["M9", 433.652, 225.440],
-  ["M9", 433.652, 229.440],
-  ["M9", 433.652, 233.440],
-  ["M9", 433.652, 237.440],
-  ["M9", 443.652, 325.440],
-  ["M9", 443.652, 329.440],
-  ["M9", 443.652, 333.440],
-  ["M9", 443.652, 337.440],
-  ["M9", 433.652, 325.440],
-  ["M9", 433.652, 329.440],
-  ["M9", 433.652, 333.440],
-  ["M9", 433.652, 337.440],
-  ["M9", 493.652, 75.440],
-  ["M9", 493.652, 79.440],
-  ["M9", 493.652, 83.440],
-  ["M9", 493.652, 87.440],
-  ["M9", 483.652, 75.440],
-  ["M9", 483.652, 79.440],
-  ["M9", 483.652, 83.440],
-  ["M9", 483.652, 87.440],
-  ["M9", 493.652, 175.440],
-  ["M9", 493.652, 179.440],
-  ["M9", 493.652, 183.440],
-  ["M9", 493.652, 187.440],
-  ["M9", 483.652, 175.440],
-  ["M9", 483.652, 179.440],
-  ["M9", 483.652, 183.440],
-  ["M9", 483.652, 187.440],
-  ["M9", 493.652, 275.440],
-  ["M9", 493.652, 279.440],
-  ["M9", 493.652, 283.440],
-  ["M9", 493.652, 287.440],
-  ["M9", 483.652, 275.440],
-  ["M9", 483.652, 279.440],
-  ["M9", 483.652, 283.440],
-  ["M9", 483.652, 287.440],
-  ["M9", 543.652, 25.440],
-  ["M9", 543.652, 29.440],
-  ["M9", 543.652, 33.440],
-  ["M9", 543.652, 37.440],
-  ["M9", 533.652, 25.440],
-  ["M9", 533.652, 29.440],
-  ["M9", 533.652, 33.440],
-  ["M9", 533.652, 37.440],
-  ["M9", 543.652, 125.440],
-  ["M9", 543.652, 129.440],
-  ["M9", 543.652, 133.440],
-  ["M9", 543.652, 137.440],
-  ["M9", 533.652, 125.440],
-  ["M9", 533.652, 129.440],
-  ["M9", 533.652, 133.440],
-  ["M9", 533.652, 137.440],
-  ["M9", 543.652, 225.440],
-  ["M9", 543.652, 229.440],
-  ["M9", 543.652, 233.440],
-  ["M9", 543.652, 237.440],
-  ["M9", 533.652, 225.440],
-  ["M9", 533.652, 229.440],
-  ["M9", 533.652, 233.440],
-  ["M9", 533.652, 237.440],
-  ["M9", 543.652, 325.440],
-  ["M9", 543.652, 329.440],
-  ["M9", 543.652, 333.440],
-  ["M9", 543.652, 337.440],
-  ["M9", 533.652, 325.440],
-  ["M9", 533.652, 329.440],
-  ["M9", 533.652, 333.440],
-  ["M9", 533.652, 337.440],
-  ["M9", 593.652, 75.440],
-  ["M9", 593.652, 79.440],
-  ["M9", 593.652, 83.440],
-  ["M9", 593.652, 87.440],
-  ["M9", 583.652, 75.440],
-  ["M9", 583.652, 79.440],
-  ["M9", 583.652, 83.440],
-  ["M9", 583.652, 87.440],
-  ["M9", 593.652, 175.440],
-  ["M9", 593.652, 179.440],
-  ["M9", 593.652, 183.440],
-  ["M9", 593.652, 187.440],
-  ["M9", 583.652, 175.440],
-  ["M9", 583.652, 179.440],
-  ["M9", 583.652, 183.440],
-  ["M9", 583.652, 187.440],
-  ["M9", 593.652, 275.440],
-  ["M9", 593.652, 279.440],
-  ["M9", 593.652, 283.440],
-  ["M9", 593.652, 287.440],
-  ["M9", 583.652, 275.440],
-  ["M9", 583.652, 279.440],
-  ["M9", 583.652, 283.440],
-  ["M9", 583.652, 287.440],
-  ["M9", 643.652, 25.440],
-  ["M9", 643.652, 29.440],
-  ["M9", 643.652, 33.440],
-  ["M9", 643.652, 37.440],
-  ["M9", 633.652, 25.440],
-  ["M9", 633.652, 29.440],
-  ["M9", 633.652, 33.440],
-  ["M9", 633.652, 37.440],
-  ["M9", 643.652, 125.440],
-  ["M9", 643.652, 129.440],
-  ["M9", 643.652, 133.440],
-  ["M9", 643.652, 137.440],
-  ["M9", 633.652, 125.440],
-  ["M9", 633.652, 129.440],
-  ["M9", 633.652, 133.440],
-  ["M9", 633.652, 137.440],
-  ["M9", 643.652, 225.440],
-  ["M9", 643.652, 229.440],
-  ["M9", 643.652, 233.440],
-  ["M9", 643.652, 237.440],
-  ["M9", 633.652, 225.440],
-  ["M9", 633.652, 229.440],
-  ["M9", 633.652, 233.440],
-  ["M9", 633.652, 237.440],
-  ["M9", 643.652, 325.440],
-  ["M9", 643.652, 329.440],
-  ["M9", 643.652, 333.440],
-  ["M9", 643.652, 337.440],
-  ["M9", 633.652, 325.440],
-  ["M9", 633.652, 329.440],
-  ["M9", 633.652, 333.440],
-  ["M9", 633.652, 337.440],
-  ["M9", 693.652, 75.440],
-  ["M9", 693.652, 79.440],
-  ["M9", 693.652, 83.440],
-  ["M9", 693.652, 87.440],
-  ["M9", 683.652, 75.440],
-  ["M9", 683.652, 79.440],
-  ["M9", 683.652, 83.440],
-  ["M9", 683.652, 87.440],
-  ["M9", 693.652, 175.440],
-  ["M9", 693.652, 179.440],
-  ["M9", 693.652, 183.440],
-  ["M9", 693.652, 187.440],
-  ["M9", 683.652, 175.440],
-  ["M9", 683.652, 179.440],
-  ["M9", 683.652, 183.440],
-  ["M9", 683.652, 187.440],
-  ["M9", 693.652, 275.440],
-  ["M9", 693.652, 279.440],
-  ["M9", 693.652, 283.440],
-  ["M9", 693.652, 287.440],
-  ["M9", 683.652, 275.440],
-  ["M9", 683.652, 279.440],
-  ["M9", 683.652, 283.440],
-  ["M9", 683.652, 287.440],
-]
-sources.VSS = [
-  ["M9", 38.652, 75.440],
-  ["M9", 38.652, 79.440],
-  ["M9", 38.652, 83.440],
-  ["M9", 38.652, 87.440],
-  ["M9", 28.652, 75.440],
-  ["M9", 28.652, 79.440],
-  ["M9", 28.652, 83.440],
-  ["M9", 28.652, 87.440],
-  ["M9", 38.652, 175.440],
-  ["M9", 38.652, 179.440],
-  ["M9", 38.652, 183.440],
-  ["M9", 38.652, 187.440],
-  ["M9", 28.652, 175.440],
-  ["M9", 28.652, 179.440],
-  ["M9", 28.652, 183.440],
-  ["M9", 28.652, 187.440],
-  ["M9", 38.652, 275.440],
-  ["M9", 38.652, 279.440],
-  ["M9", 38.652, 283.440],
-  ["M9", 38.652, 287.440],
-  ["M9", 28.652, 275.440],
-  ["M9", 28.652, 279.440],
-  ["M9", 28.652, 283.440],
-  ["M9", 28.652, 287.440],
-  ["M9", 88.652, 25.440],
-  ["M9", 88.652, 29.440],
-  ["M9", 88.652, 33.440],
-  ["M9", 88.652, 37.440],
-  ["M9", 78.652, 25.440],
-  ["M9", 78.652, 29.440],
-  ["M9", 78.652, 33.440],
-  ["M9", 78.652, 37.440],
-  ["M9", 88.652, 125.440],
-  ["M9", 88.652, 129.440],
-  ["M9", 88.652, 133.440],
-  ["M9", 88.652, 137.440],
-  ["M9", 78.652, 125.440],
-  ["M9", 78.652, 129.440],
-  ["M9", 78.652, 133.440],
-  ["M9", 78.652, 137.440],
-  ["M9", 88.652, 225.440],
-  ["M9", 88.652, 229.440],
-  ["M9", 88.652, 233.440],
-  ["M9", 88.652, 237.440],
-  ["M9", 78.652, 225.440],
-  ["M9", 78.652, 229.440],
-  ["M9", 78.652, 233.440],
-  ["M9", 78.652, 237.440],
-  ["M9", 88.652, 325.440],
-  ["M9", 88.652, 329.440],
-  ["M9", 88.652, 333.440],
-  ["M9", 88.652, 337.440],
-  ["M9", 78.652, 325.440],
-  ["M9", 78.652, 329.440],
-  ["M9", 78.652, 333.440],
-  ["M9", 78.652, 337.440],
-  ["M9", 138.652, 75.440],
-  ["M9", 138.652, 79.440],
-  ["M9", 138.652, 83.440],
-  ["M9", 138.652, 87.440],
-  ["M9", 128.652, 75.440],
-  ["M9", 128.652, 79.440],
-  ["M9", 128.652, 83.440],
-  ["M9", 128.652, 87.440],
-  ["M9", 138.652, 175.440],
-  ["M9", 138.652, 179.440],
-  ["M9", 138.652, 183.440],
-  ["M9", 138.652, 187.440],
-  ["M9", 128.652, 175.440],
-  ["M9", 128.652, 179.440],
-  ["M9", 128.652, 183.440],
-  ["M9", 128.652, 187.440],
-  ["M9", 138.652, 275.440],
-  ["M9", 138.652, 279.440],
-  ["M9", 138.652, 283.440],
-  ["M9", 138.652, 287.440],
-  ["M9", 128.652, 275.440],
-  ["M9", 128.652, 279.440],
-  ["M9", 128.652, 283.440],
-  ["M9", 128.652, 287.440],
-  ["M9", 188.652, 25.440],
-  ["M9", 188.652, 29.440],
-  ["M9", 188.652, 33.440],
-  ["M9", 188.652, 37.440],
-  ["M9", 178.652, 25.440],
-  ["M9", 178.652, 29.440],
-  ["M9", 178.652, 33.440],
-  ["M9", 178.652, 37.440],
-  ["M9", 188.652, 125.440],
-  ["M9", 188.652, 129.440],
-  ["M9", 188.652, 133.440],
-  ["M9", 188.652, 137.440],
-  ["M9", 178.652, 125.440],
-  ["M9", 178.652, 129.440],
-  ["M9", 178.652, 133.440],
-  ["M9", 178.652, 137.440],
-  ["M9", 188.652, 225.440],
-  ["M9", 188.652, 229.440],
-  ["M9", 188.652, 233.440],
-  ["M9", 188.652, 237.440],
-  ["M9", 178.652, 225.440],
-  ["M9", 178.652, 229.440],
-  ["M9", 178.652, 233.440],
-  ["M9", 178.652, 237.440],
-  ["M9", 188.652, 325.440],
-  ["M9", 188.652, 329.440],
-  ["M9", 188.652, 333.440],
-  ["M9", 188.652, 337.440],
-  ["M9", 178.652, 325.440],
-  ["M9", 178.652, 329.440],
-  ["M9", 178.652, 333.440],
-  ["M9", 178.652, 337.440],
-  ["M9", 238.652, 75.440],
-  ["M9", 238.652, 79.440],
-  ["M9", 238.652, 83.440],
-  ["M9", 238.652, 87.440],
-  ["M9", 228.652, 75.440],
-  ["M9", 228.652, 79.440],
-  ["M9", 228.652, 83.440],
-  ["M9", 228.652, 87.440],
-  ["M9", 238.652, 175.440],
-  ["M9", 238.652, 179.440],
-  ["M9", 238.652, 183.440],
-  ["M9", 238.652, 187.440],
-  ["M9", 228.652, 175.440],
-  ["M9", 228.652, 179.440],
-  ["M9", 228.652, 183.440],
-  ["M9", 228.652, 187.440],
-  ["M9", 238.652, 275.440],
-  ["M9", 238.652, 279.440],
-  ["M9", 238.652, 283.440],
-  ["M9", 238.652, 287.440],
-  ["M9", 228.652, 275.440],
-  ["M9", 228.652, 279.440],
-  ["M9", 228.652, 283.440],
-  ["M9", 228.652, 287.440],
-  ["M9", 288.652, 25.440],
-  ["M9", 288.652, 29.440],
-  ["M9", 288.652, 33.440],
-  ["M9", 288.652, 37.440],
-  ["M9", 278.652, 25.440],
-  ["M9", 278.652, 29.440],
-  ["M9", 278.652, 33.440],
-  ["M9", 278.652, 37.440],
-  ["M9", 288.652, 125.440],
-  ["M9", 288.652, 129.440],
-  ["M9", 288.652, 133.440],
-  ["M9", 288.652, 137.440],
-  ["M9", 278.652, 125.440],
-  ["M9", 278.652, 129.440],
-  ["M9", 278.652, 133.440],
-  ["M9", 278.652, 137.440],
-  ["M9", 288.652, 225.440],
-  ["M9", 288.652, 229.440],
-  ["M9", 288.652, 233.440],
-  ["M9", 288.652, 237.440],
-  ["M9", 278.652, 225.440],
-  ["M9", 278.652, 229.440],
-  ["M9", 278.652, 233.440],
-  ["M9", 278.652, 237.440],
-  ["M9", 288.652, 325.440],
-  ["M9", 288.652, 329.440],
-  ["M9", 288.652, 333.440],
-  ["M9", 288.652, 337.440],
-  ["M9", 278.652, 325.440],
-  ["M9", 278.652, 329.440],
-  ["M9", 278.652, 333.440],
-  ["M9", 278.652, 337.440],
-  ["M9", 338.652, 75.440],
-  ["M9", 338.652, 79.440],
-  ["M9", 338.652, 83.440],
-  ["M9", 338.652, 87.440],
-  ["M9", 328.652, 75.440],
-  ["M9", 328.652, 79.440],
-  ["M9", 328.652, 83.440],
-  ["M9", 328.652, 87.440],
-  ["M9", 338.652, 175.440],
-  ["M9", 338.652, 179.440],
-  ["M9", 338.652, 183.440],
-  ["M9", 338.652, 187.440],
-  ["M9", 328.652, 175.440],
-  ["M9", 328.652, 179.440],
-  ["M9", 328.652, 183.440],
-  ["M9", 328.652, 187.440],
-  ["M9", 338.652, 275.440],
-  ["M9", 338.652, 279.440],
-  ["M9", 338.652, 283.440],
-  ["M9", 338.652, 287.440],
-  ["M9", 328.652, 275.440],
-  ["M9", 328.652, 279.440],
-  ["M9", 328.652, 283.440],
-  ["M9", 328.652, 287.440],
-  ["M9", 388.652, 25.440],
-  ["M9", 388.652, 29.440],
-  ["M9", 388.652, 33.440],
-  ["M9", 388.652, 37.440],
-  ["M9", 378.652, 25.440],
-  ["M9", 378.652, 29.440],
-  ["M9", 378.652, 33.440],
-  ["M9", 378.652, 37.440],
-  ["M9", 388.652, 125.440],
-  ["M9", 388.652, 129.440],
-  ["M9", 388.652, 133.440],
-  ["M9", 388.652, 137.440],
-  ["M9", 378.652, 125.440],
-  ["M9", 378.652, 129.440],
-  ["M9", 378.652, 133.440],
-  ["M9", 378.652, 137.440],
-  ["M9", 388.652, 225.440],
-  ["M9", 388.652, 229.440],
-  ["M9", 388.652, 233.440],
-  ["M9", 388.652, 237.440],
-  ["M9", 378.652, 225.440],
-  ["M9", 378.652, 229.440],
-  ["M9", 378.652, 233.440],
-  ["M9", 378.652, 237.440],
-  ["M9", 388.652, 325.440],
-  ["M9", 388.652, 329.440],
-  ["M9", 388.652, 333.440],
-  ["M9", 388.652, 337.440],
-  ["M9", 378.652, 325.440],
-  ["M9", 378.652, 329.440],
-  ["M9", 378.652, 333.440],
-  ["M9", 378.652, 337.440],
-  ["M9", 438.652, 75.440],
-  ["M9", 438.652, 79.440],
-  ["M9", 438.652, 83.440],
-  ["M9", 438.652, 87.440],
-  ["M9", 428.652, 75.440],
-  ["M9", 428.652, 79.440],
-  ["M9", 428.652, 83.440],
-  ["M9", 428.652, 87.440],
-  ["M9", 438.652, 175.440],
-  ["M9", 438.652, 179.440],
-  ["M9", 438.652, 183.440],
-  ["M9", 438.652, 187.440],
-  ["M9", 428.652, 175.440],
-  ["M9", 428.652, 179.440],
-  ["M9", 428.652, 183.440],
-  ["M9", 428.652, 187.440],
-  ["M9", 438.652, 275.440],
-  ["M9", 438.652, 279.440],
-  ["M9", 438.652, 283.440],
-  ["M9", 438.652, 287.440],
-  ["M9", 428.652, 275.440],
-  ["M9", 428.652, 279.440],
-  ["M9", 428.652, 283.440],
-  ["M9", 428.652, 287.440],
-  ["M9", 488.652, 25.440],
-  ["M9", 488.652, 29.440],
-  ["M9", 488.652, 33.440],
-  ["M9", 488.652, 37.440],
-  ["M9", 478.652, 25.440],
-  ["M9", 478.652, 29.440],
-  ["M9", 478.652, 33.440],
-  ["M9", 478.652, 37.440],
-  ["M9", 488.652, 125.440],
-  ["M9", 488.652, 129.440],
-  ["M9", 488.652, 133.440],
-  ["M9", 488.652, 137.440],
-  ["M9", 478.652, 125.440],
-  ["M9", 478.652, 129.440],
-  ["M9", 478.652, 133.440],
-  ["M9", 478.652, 137.440],
-  ["M9", 488.652, 225.440],
-  ["M9", 488.652, 229.440],
-  ["M9", 488.652, 233.440],
-  ["M9", 488.652, 237.440],
-  ["M9", 478.652, 225.440],
-  ["M9", 478.652, 229.440],
-  ["M9", 478.652, 233.440],
-  ["M9", 478.652, 237.440],
-  ["M9", 488.652, 325.440],
-  ["M9", 488.652, 329.440],
-  ["M9", 488.652, 333.440],
-  ["M9", 488.652, 337.440],
-  ["M9", 478.652, 325.440],
-  ["M9", 478.652, 329.440],
-  ["M9", 478.652, 333.440],
-  ["M9", 478.652, 337.440],
-  ["M9", 538.652, 75.440],
-  ["M9", 538.652, 79.440],
-  ["M9", 538.652, 83.440],
-  ["M9", 538.652, 87.440],
-  ["M9", 528.652, 75.440],
-  ["M9", 528.652, 79.440],
-  ["M9", 528.652, 83.440],
-  ["M9", 528.652, 87.440],
-  ["M9", 538.652, 175.440],
-  ["M9", 538.652, 179.440],
-  ["M9", 538.652, 183.440],
-  ["M9", 538.652, 187.440],
-  ["M9", 528.652, 175.440],
-  ["M9", 528.652, 179.440],
-  ["M9", 528.652, 183.440],
-  ["M9", 528.652, 187.440],
-  ["M9", 538.652, 275.440],
-  ["M9", 538.652, 279.440],
-  ["M9", 538.652, 283.440],
-  ["M9", 538.652, 287.440],
-  ["M9", 528.652, 275.440],
-  ["M9", 528.652, 279.440],
-  ["M9", 528.652, 283.440],
-  ["M9", 528.652, 287.440],
-  ["M9", 588.652, 25.440],
-  ["M9", 588.652, 29.440],
-  ["M9", 588.652, 33.440],
-  ["M9", 588.652, 37.440],
-  ["M9", 578.652, 25.440],
-  ["M9", 578.652, 29.440],
-  ["M9", 578.652, 33.440],
-  ["M9", 578.652, 37.440],
-  ["M9", 588.652, 125.440],
-  ["M9", 588.652, 129.440],
-  ["M9", 588.652, 133.440],
-  ["M9", 588.652, 137.440],
-  ["M9", 578.652, 125.440],
-  ["M9", 578.652, 129.440],
-  ["M9", 578.652, 133.440],
-  ["M9", 578.652, 137.440],
-  ["M9", 588.652, 225.440],
-  ["M9", 588.652, 229.440],
-  ["M9", 588.652, 233.440],
-  ["M9", 588.652, 237.440],
-  ["M9", 578.652, 225.440],
-  ["M9", 578.652, 229.440],
-  ["M9", 578.652, 233.440],
-  ["M9", 578.652, 237.440],
-  ["M9", 588.652, 325.440],
-  ["M9", 588.652, 329.440],
-  ["M9", 588.652, 333.440],
-  ["M9", 588.652, 337.440],
-  ["M9", 578.652, 325.440],
-  ["M9", 578.652, 329.440],
-  ["M9", 578.652, 333.440],
-  ["M9", 578.652, 337.440],
-  ["M9", 638.652, 75.440],
-  ["M9", 638.652, 79.440],
-  ["M9", 638.652, 83.440],
-  ["M9", 638.652, 87.440],
-  ["M9", 628.652, 75.440],
-  ["M9", 628.652, 79.440],
-  ["M9", 628.652, 83.440],
-  ["M9", 628.652, 87.440],
-  ["M9", 638.652, 175.440],
-  ["M9", 638.652, 179.440],
-  ["M9", 638.652, 183.440],
-  ["M9", 638.652, 187.440],
-  ["M9", 628.652, 175.440],
-  ["M9", 628.652, 179.440],
-  ["M9", 628.652, 183.440],
-  ["M9", 628.652, 187.440],
-  ["M9", 638.652, 275.440],
-  ["M9", 638.652, 279.440],
-  ["M9", 638.652, 283.440],
-  ["M9", 638.652, 287.440],
-  ["M9", 628.652, 275.440],
-  ["M9", 628.652, 279.440],
-  ["M9", 628.652, 283.440],
-  ["M9", 628.652, 287.440],
-  ["M9", 688.652, 25.440],
-  ["M9", 688.652, 29.440],
-  ["M9", 688.652, 33.440],
-  ["M9", 688.652, 37.440],
-  ["M9", 678.652, 25.440],
-  ["M9", 678.652, 29.440],
-  ["M9", 678.652, 33.440],
-  ["M9", 678.652, 37.440],
-  ["M9", 688.652, 125.440],
-  ["M9", 688.652, 129.440],
-  ["M9", 688.652, 133.440],
-  ["M9", 688.652, 137.440],
-  ["M9", 678.652, 125.440],
-  ["M9", 678.652, 129.440],
-  ["M9", 678.652, 133.440],
-  ["M9", 678.652, 137.440],
-  ["M9", 688.652, 225.440],
-  ["M9", 688.652, 229.440],
-  ["M9", 688.652, 233.440],
-  ["M9", 688.652, 237.440],
-  ["M9", 678.652, 225.440],
-  ["M9", 678.652, 229.440],
-  ["M9", 678.652, 233.440],
-  ["M9", 678.652, 237.440],
-  ["M9", 688.652, 325.440],
-  ["M9", 688.652, 329.440],
-  ["M9", 688.652, 333.440],
-  ["M9", 688.652, 337.440],
-  ["M9", 678.652, 325.440],
-  ["M9", 678.652, 329.440],
-  ["M9", 678.652, 333.440],
-  ["M9", 678.652, 337.440],
-]
-
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, transparent while clk is low, at each bank hand-off and clock-domain change"
+
+# ---------------------------------------------------------------------------
+# Supply bumps
+# ---------------------------------------------------------------------------
+# Written by flow/whelk_l1d/bump_sources.tcl (make top-bumps) from the layout's
+# M9 straps: 91 bumps on a 50.0 um grid, points across each 16.0 um pad.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+sources.VDD = [
+  ["M9", 54.828, 25.440],
+  ["M9", 54.828, 29.440],
+  ["M9", 54.828, 33.440],
+  ["M9", 54.828, 37.440],
+  ["M9", 44.828, 25.440],
+  ["M9", 44.828, 29.440],
+  ["M9", 44.828, 33.440],
+  ["M9", 44.828, 37.440],
+  ["M9", 54.828, 125.440],
+  ["M9", 54.828, 129.440],
+  ["M9", 54.828, 133.440],
+  ["M9", 54.828, 137.440],
+  ["M9", 44.828, 125.440],
+  ["M9", 44.828, 129.440],
+  ["M9", 44.828, 133.440],
+  ["M9", 44.828, 137.440],
+  ["M9", 54.828, 225.440],
+  ["M9", 54.828, 229.440],
+  ["M9", 54.828, 233.440],
+  ["M9", 54.828, 237.440],
+  ["M9", 44.828, 225.440],
+  ["M9", 44.828, 229.440],
+  ["M9", 44.828, 233.440],
+  ["M9", 44.828, 237.440],
+  ["M9", 54.828, 325.440],
+  ["M9", 54.828, 329.440],
+  ["M9", 54.828, 333.440],
+  ["M9", 54.828, 337.440],
+  ["M9", 44.828, 325.440],
+  ["M9", 44.828, 329.440],
+  ["M9", 44.828, 333.440],
+  ["M9", 44.828, 337.440],
+  ["M9", 104.828, 75.440],
+  ["M9", 104.828, 79.440],
+  ["M9", 104.828, 83.440],
+  ["M9", 104.828, 87.440],
+  ["M9", 94.828, 75.440],
+  ["M9", 94.828, 79.440],
+  ["M9", 94.828, 83.440],
+  ["M9", 94.828, 87.440],
+  ["M9", 104.828, 175.440],
+  ["M9", 104.828, 179.440],
+  ["M9", 104.828, 183.440],
+  ["M9", 104.828, 187.440],
+  ["M9", 94.828, 175.440],
+  ["M9", 94.828, 179.440],
+  ["M9", 94.828, 183.440],
+  ["M9", 94.828, 187.440],
+  ["M9", 104.828, 275.440],
+  ["M9", 104.828, 279.440],
+  ["M9", 104.828, 283.440],
+  ["M9", 104.828, 287.440],
+  ["M9", 94.828, 275.440],
+  ["M9", 94.828, 279.440],
+  ["M9", 94.828, 283.440],
+  ["M9", 94.828, 287.440],
+  ["M9", 154.828, 25.440],
+  ["M9", 154.828, 29.440],
+  ["M9", 154.828, 33.440],
+  ["M9", 154.828, 37.440],
+  ["M9", 144.828, 25.440],
+  ["M9", 144.828, 29.440],
+  ["M9", 144.828, 33.440],
+  ["M9", 144.828, 37.440],
+  ["M9", 154.828, 125.440],
+  ["M9", 154.828, 129.440],
+  ["M9", 154.828, 133.440],
+  ["M9", 154.828, 137.440],
+  ["M9", 144.828, 125.440],
+  ["M9", 144.828, 129.440],
+  ["M9", 144.828, 133.440],
+  ["M9", 144.828, 137.440],
+  ["M9", 154.828, 225.440],
+  ["M9", 154.828, 229.440],
+  ["M9", 154.828, 233.440],
+  ["M9", 154.828, 237.440],
+  ["M9", 144.828, 225.440],
+  ["M9", 144.828, 229.440],
+  ["M9", 144.828, 233.440],
+  ["M9", 144.828, 237.440],
+  ["M9", 154.828, 325.440],
+  ["M9", 154.828, 329.440],
+  ["M9", 154.828, 333.440],
+  ["M9", 154.828, 337.440],
+  ["M9", 144.828, 325.440],
+  ["M9", 144.828, 329.440],
+  ["M9", 144.828, 333.440],
+  ["M9", 144.828, 337.440],
+  ["M9", 204.828, 75.440],
+  ["M9", 204.828, 79.440],
+  ["M9", 204.828, 83.440],
+  ["M9", 204.828, 87.440],
+  ["M9", 194.828, 75.440],
+  ["M9", 194.828, 79.440],
+  ["M9", 194.828, 83.440],
+  ["M9", 194.828, 87.440],
+  ["M9", 204.828, 175.440],
+  ["M9", 204.828, 179.440],
+  ["M9", 204.828, 183.440],
+  ["M9", 204.828, 187.440],
+  ["M9", 194.828, 175.440],
+  ["M9", 194.828, 179.440],
+  ["M9", 194.828, 183.440],
+  ["M9", 194.828, 187.440],
+  ["M9", 204.828, 275.440],
+  ["M9", 204.828, 279.440],
+  ["M9", 204.828, 283.440],
+  ["M9", 204.828, 287.440],
+  ["M9", 194.828, 275.440],
+  ["M9", 194.828, 279.440],
+  ["M9", 194.828, 283.440],
+  ["M9", 194.828, 287.440],
+  ["M9", 254.828, 25.440],
+  ["M9", 254.828, 29.440],
+  ["M9", 254.828, 33.440],
+  ["M9", 254.828, 37.440],
+  ["M9", 244.828, 25.440],
+  ["M9", 244.828, 29.440],
+  ["M9", 244.828, 33.440],
+  ["M9", 244.828, 37.440],
+  ["M9", 254.828, 125.440],
+  ["M9", 254.828, 129.440],
+  ["M9", 254.828, 133.440],
+  ["M9", 254.828, 137.440],
+  ["M9", 244.828, 125.440],
+  ["M9", 244.828, 129.440],
+  ["M9", 244.828, 133.440],
+  ["M9", 244.828, 137.440],
+  ["M9", 254.828, 225.440],
+  ["M9", 254.828, 229.440],
+  ["M9", 254.828, 233.440],
+  ["M9", 254.828, 237.440],
+  ["M9", 244.828, 225.440],
+  ["M9", 244.828, 229.440],
+  ["M9", 244.828, 233.440],
+  ["M9", 244.828, 237.440],
+  ["M9", 254.828, 325.440],
+  ["M9", 254.828, 329.440],
+  ["M9", 254.828, 333.440],
+  ["M9", 254.828, 337.440],
+  ["M9", 244.828, 325.440],
+  ["M9", 244.828, 329.440],
+  ["M9", 244.828, 333.440],
+  ["M9", 244.828, 337.440],
+  ["M9", 304.828, 75.440],
+  ["M9", 304.828, 79.440],
+  ["M9", 304.828, 83.440],
+  ["M9", 304.828, 87.440],
+  ["M9", 294.828, 75.440],
+  ["M9", 294.828, 79.440],
+  ["M9", 294.828, 83.440],
+  ["M9", 294.828, 87.440],
+  ["M9", 304.828, 175.440],
+  ["M9", 304.828, 179.440],
+  ["M9", 304.828, 183.440],
+  ["M9", 304.828, 187.440],
+  ["M9", 294.828, 175.440],
+  ["M9", 294.828, 179.440],
+  ["M9", 294.828, 183.440],
+  ["M9", 294.828, 187.440],
+  ["M9", 304.828, 275.440],
+  ["M9", 304.828, 279.440],
+  ["M9", 304.828, 283.440],
+  ["M9", 304.828, 287.440],
+  ["M9", 294.828, 275.440],
+  ["M9", 294.828, 279.440],
+  ["M9", 294.828, 283.440],
+  ["M9", 294.828, 287.440],
+  ["M9", 354.828, 25.440],
+  ["M9", 354.828, 29.440],
+  ["M9", 354.828, 33.440],
+  ["M9", 354.828, 37.440],
+  ["M9", 344.828, 25.440],
+  ["M9", 344.828, 29.440],
+  ["M9", 344.828, 33.440],
+  ["M9", 344.828, 37.440],
+  ["M9", 354.828, 125.440],
+  ["M9", 354.828, 129.440],
+  ["M9", 354.828, 133.440],
+  ["M9", 354.828, 137.440],
+  ["M9", 344.828, 125.440],
+  ["M9", 344.828, 129.440],
+  ["M9", 344.828, 133.440],
+  ["M9", 344.828, 137.440],
+  ["M9", 354.828, 225.440],
+  ["M9", 354.828, 229.440],
+  ["M9", 354.828, 233.440],
+  ["M9", 354.828, 237.440],
+  ["M9", 344.828, 225.440],
+  ["M9", 344.828, 229.440],
+  ["M9", 344.828, 233.440],
+  ["M9", 344.828, 237.440],
+  ["M9", 354.828, 325.440],
+  ["M9", 354.828, 329.440],
+  ["M9", 354.828, 333.440],
+  ["M9", 354.828, 337.440],
+  ["M9", 344.828, 325.440],
+  ["M9", 344.828, 329.440],
+  ["M9", 344.828, 333.440],
+  ["M9", 344.828, 337.440],
+  ["M9", 404.828, 75.440],
+  ["M9", 404.828, 79.440],
+  ["M9", 404.828, 83.440],
+  ["M9", 404.828, 87.440],
+  ["M9", 394.828, 75.440],
+  ["M9", 394.828, 79.440],
+  ["M9", 394.828, 83.440],
+  ["M9", 394.828, 87.440],
+  ["M9", 404.828, 175.440],
+  ["M9", 404.828, 179.440],
+  ["M9", 404.828, 183.440],
+  ["M9", 404.828, 187.440],
+  ["M9", 394.828, 175.440],
+  ["M9", 394.828, 179.440],
+  ["M9", 394.828, 183.440],
+  ["M9", 394.828, 187.440],
+  ["M9", 404.828, 275.440],
+  ["M9", 404.828, 279.440],
+  ["M9", 404.828, 283.440],
+  ["M9", 404.828, 287.440],
+  ["M9", 394.828, 275.440],
+  ["M9", 394.828, 279.440],
+  ["M9", 394.828, 283.440],
+  ["M9", 394.828, 287.440],
+  ["M9", 454.828, 25.440],
+  ["M9", 454.828, 29.440],
+  ["M9", 454.828, 33.440],
+  ["M9", 454.828, 37.440],
+  ["M9", 444.828, 25.440],
+  ["M9", 444.828, 29.440],
+  ["M9", 444.828, 33.440],
+  ["M9", 444.828, 37.440],
+  ["M9", 454.828, 125.440],
+  ["M9", 454.828, 129.440],
+  ["M9", 454.828, 133.440],
+  ["M9", 454.828, 137.440],
+  ["M9", 444.828, 125.440],
+  ["M9", 444.828, 129.440],
+  ["M9", 444.828, 133.440],
+  ["M9", 444.828, 137.440],
+  ["M9", 454.828, 225.440],
+  ["M9", 454.828, 229.440],
+  ["M9", 454.828, 233.440],
+  ["M9", 454.828, 237.440],
+  ["M9", 444.828, 225.440],
+  ["M9", 444.828, 229.440],
+  ["M9", 444.828, 233.440],
+  ["M9", 444.828, 237.440],
+  ["M9", 454.828, 325.440],
+  ["M9", 454.828, 329.440],
+  ["M9", 454.828, 333.440],
+  ["M9", 454.828, 337.440],
+  ["M9", 444.828, 325.440],
+  ["M9", 444.828, 329.440],
+  ["M9", 444.828, 333.440],
+  ["M9", 444.828, 337.440],
+  ["M9", 504.828, 75.440],
+  ["M9", 504.828, 79.440],
+  ["M9", 504.828, 83.440],
+  ["M9", 504.828, 87.440],
+  ["M9", 494.828, 75.440],
+  ["M9", 494.828, 79.440],
+  ["M9", 494.828, 83.440],
+  ["M9", 494.828, 87.440],
+  ["M9", 504.828, 175.440],
+  ["M9", 504.828, 179.440],
+  ["M9", 504.828, 183.440],
+  ["M9", 504.828, 187.440],
+  ["M9", 494.828, 175.440],
+  ["M9", 494.828, 179.440],
+  ["M9", 494.828, 183.440],
+  ["M9", 494.828, 187.440],
+  ["M9", 504.828, 275.440],
+  ["M9", 504.828, 279.440],
+  ["M9", 504.828, 283.440],
+  ["M9", 504.828, 287.440],
+  ["M9", 494.828, 275.440],
+  ["M9", 494.828, 279.440],
+  ["M9", 494.828, 283.440],
+  ["M9", 494.828, 287.440],
+  ["M9", 554.828, 25.440],
+  ["M9", 554.828, 29.440],
+  ["M9", 554.828, 33.440],
+  ["M9", 554.828, 37.440],
+  ["M9", 544.828, 25.440],
+  ["M9", 544.828, 29.440],
+  ["M9", 544.828, 33.440],
+  ["M9", 544.828, 37.440],
+  ["M9", 554.828, 125.440],
+  ["M9", 554.828, 129.440],
+  ["M9", 554.828, 133.440],
+  ["M9", 554.828, 137.440],
+  ["M9", 544.828, 125.440],
+  ["M9", 544.828, 129.440],
+  ["M9", 544.828, 133.440],
+  ["M9", 544.828, 137.440],
+  ["M9", 554.828, 225.440],
+  ["M9", 554.828, 229.440],
+  ["M9", 554.828, 233.440],
+  ["M9", 554.828, 237.440],
+  ["M9", 544.828, 225.440],
+  ["M9", 544.828, 229.440],
+  ["M9", 544.828, 233.440],
+  ["M9", 544.828, 237.440],
+  ["M9", 554.828, 325.440],
+  ["M9", 554.828, 329.440],
+  ["M9", 554.828, 333.440],
+  ["M9", 554.828, 337.440],
+  ["M9", 544.828, 325.440],
+  ["M9", 544.828, 329.440],
+  ["M9", 544.828, 333.440],
+  ["M9", 544.828, 337.440],
+  ["M9", 604.828, 75.440],
+  ["M9", 604.828, 79.440],
+  ["M9", 604.828, 83.440],
+  ["M9", 604.828, 87.440],
+  ["M9", 594.828, 75.440],
+  ["M9", 594.828, 79.440],
+  ["M9", 594.828, 83.440],
+  ["M9", 594.828, 87.440],
+  ["M9", 604.828, 175.440],
+  ["M9", 604.828, 179.440],
+  ["M9", 604.828, 183.440],
+  ["M9", 604.828, 187.440],
+  ["M9", 594.828, 175.440],
+  ["M9", 594.828, 179.440],
+  ["M9", 594.828, 183.440],
+  ["M9", 594.828, 187.440],
+  ["M9", 604.828, 275.440],
+  ["M9", 604.828, 279.440],
+  ["M9", 604.828, 283.440],
+  ["M9", 604.828, 287.440],
+  ["M9", 594.828, 275.440],
+  ["M9", 594.828, 279.440],
+  ["M9", 594.828, 283.440],
+  ["M9", 594.828, 287.440],
+  ["M9", 654.828, 25.440],
+  ["M9", 654.828, 29.440],
+  ["M9", 654.828, 33.440],
+  ["M9", 654.828, 37.440],
+  ["M9", 644.828, 25.440],
+  ["M9", 644.828, 29.440],
+  ["M9", 644.828, 33.440],
+  ["M9", 644.828, 37.440],
+  ["M9", 654.828, 125.440],
+  ["M9", 654.828, 129.440],
+  ["M9", 654.828, 133.440],
+  ["M9", 654.828, 137.440],
+  ["M9", 644.828, 125.440],
+  ["M9", 644.828, 129.440],
+  ["M9", 644.828, 133.440],
+  ["M9", 644.828, 137.440],
+  ["M9", 654.828, 225.440],
+  ["M9", 654.828, 229.440],
+  ["M9", 654.828, 233.440],
+  ["M9", 654.828, 237.440],
+  ["M9", 644.828, 225.440],
+  ["M9", 644.828, 229.440],
+  ["M9", 644.828, 233.440],
+  ["M9", 644.828, 237.440],
+  ["M9", 654.828, 325.440],
+  ["M9", 654.828, 329.440],
+  ["M9", 654.828, 333.440],
+  ["M9", 654.828, 337.440],
+  ["M9", 644.828, 325.440],
+  ["M9", 644.828, 329.440],
+  ["M9", 644.828, 333.440],
+  ["M9", 644.828, 337.440],
+]
+sources.VSS = [
+  ["M9", 49.828, 75.440],
+  ["M9", 49.828, 79.440],
+  ["M9", 49.828, 83.440],
+  ["M9", 49.828, 87.440],
+  ["M9", 39.828, 75.440],
+  ["M9", 39.828, 79.440],
+  ["M9", 39.828, 83.440],
+  ["M9", 39.828, 87.440],
+  ["M9", 49.828, 175.440],
+  ["M9", 49.828, 179.440],
+  ["M9", 49.828, 183.440],
+  ["M9", 49.828, 187.440],
+  ["M9", 39.828, 175.440],
+  ["M9", 39.828, 179.440],
+  ["M9", 39.828, 183.440],
+  ["M9", 39.828, 187.440],
+  ["M9", 49.828, 275.440],
+  ["M9", 49.828, 279.440],
+  ["M9", 49.828, 283.440],
+  ["M9", 49.828, 287.440],
+  ["M9", 39.828, 275.440],
+  ["M9", 39.828, 279.440],
+  ["M9", 39.828, 283.440],
+  ["M9", 39.828, 287.440],
+  ["M9", 99.828, 25.440],
+  ["M9", 99.828, 29.440],
+  ["M9", 99.828, 33.440],
+  ["M9", 99.828, 37.440],
+  ["M9", 89.828, 25.440],
+  ["M9", 89.828, 29.440],
+  ["M9", 89.828, 33.440],
+  ["M9", 89.828, 37.440],
+  ["M9", 99.828, 125.440],
+  ["M9", 99.828, 129.440],
+  ["M9", 99.828, 133.440],
+  ["M9", 99.828, 137.440],
+  ["M9", 89.828, 125.440],
+  ["M9", 89.828, 129.440],
+  ["M9", 89.828, 133.440],
+  ["M9", 89.828, 137.440],
+  ["M9", 99.828, 225.440],
+  ["M9", 99.828, 229.440],
+  ["M9", 99.828, 233.440],
+  ["M9", 99.828, 237.440],
+  ["M9", 89.828, 225.440],
+  ["M9", 89.828, 229.440],
+  ["M9", 89.828, 233.440],
+  ["M9", 89.828, 237.440],
+  ["M9", 99.828, 325.440],
+  ["M9", 99.828, 329.440],
+  ["M9", 99.828, 333.440],
+  ["M9", 99.828, 337.440],
+  ["M9", 89.828, 325.440],
+  ["M9", 89.828, 329.440],
+  ["M9", 89.828, 333.440],
+  ["M9", 89.828, 337.440],
+  ["M9", 149.828, 75.440],
+  ["M9", 149.828, 79.440],
+  ["M9", 149.828, 83.440],
+  ["M9", 149.828, 87.440],
+  ["M9", 139.828, 75.440],
+  ["M9", 139.828, 79.440],
+  ["M9", 139.828, 83.440],
+  ["M9", 139.828, 87.440],
+  ["M9", 149.828, 175.440],
+  ["M9", 149.828, 179.440],
+  ["M9", 149.828, 183.440],
+  ["M9", 149.828, 187.440],
+  ["M9", 139.828, 175.440],
+  ["M9", 139.828, 179.440],
+  ["M9", 139.828, 183.440],
+  ["M9", 139.828, 187.440],
+  ["M9", 149.828, 275.440],
+  ["M9", 149.828, 279.440],
+  ["M9", 149.828, 283.440],
+  ["M9", 149.828, 287.440],
+  ["M9", 139.828, 275.440],
+  ["M9", 139.828, 279.440],
+  ["M9", 139.828, 283.440],
+  ["M9", 139.828, 287.440],
+  ["M9", 199.828, 25.440],
+  ["M9", 199.828, 29.440],
+  ["M9", 199.828, 33.440],
+  ["M9", 199.828, 37.440],
+  ["M9", 189.828, 25.440],
+  ["M9", 189.828, 29.440],
+  ["M9", 189.828, 33.440],
+  ["M9", 189.828, 37.440],
+  ["M9", 199.828, 125.440],
+  ["M9", 199.828, 129.440],
+  ["M9", 199.828, 133.440],
+  ["M9", 199.828, 137.440],
+  ["M9", 189.828, 125.440],
+  ["M9", 189.828, 129.440],
+  ["M9", 189.828, 133.440],
+  ["M9", 189.828, 137.440],
+  ["M9", 199.828, 225.440],
+  ["M9", 199.828, 229.440],
+  ["M9", 199.828, 233.440],
+  ["M9", 199.828, 237.440],
+  ["M9", 189.828, 225.440],
+  ["M9", 189.828, 229.440],
+  ["M9", 189.828, 233.440],
+  ["M9", 189.828, 237.440],
+  ["M9", 199.828, 325.440],
+  ["M9", 199.828, 329.440],
+  ["M9", 199.828, 333.440],
+  ["M9", 199.828, 337.440],
+  ["M9", 189.828, 325.440],
+  ["M9", 189.828, 329.440],
+  ["M9", 189.828, 333.440],
+  ["M9", 189.828, 337.440],
+  ["M9", 249.828, 75.440],
+  ["M9", 249.828, 79.440],
+  ["M9", 249.828, 83.440],
+  ["M9", 249.828, 87.440],
+  ["M9", 239.828, 75.440],
+  ["M9", 239.828, 79.440],
+  ["M9", 239.828, 83.440],
+  ["M9", 239.828, 87.440],
+  ["M9", 249.828, 175.440],
+  ["M9", 249.828, 179.440],
+  ["M9", 249.828, 183.440],
+  ["M9", 249.828, 187.440],
+  ["M9", 239.828, 175.440],
+  ["M9", 239.828, 179.440],
+  ["M9", 239.828, 183.440],
+  ["M9", 239.828, 187.440],
+  ["M9", 249.828, 275.440],
+  ["M9", 249.828, 279.440],
+  ["M9", 249.828, 283.440],
+  ["M9", 249.828, 287.440],
+  ["M9", 239.828, 275.440],
+  ["M9", 239.828, 279.440],
+  ["M9", 239.828, 283.440],
+  ["M9", 239.828, 287.440],
+  ["M9", 299.828, 25.440],
+  ["M9", 299.828, 29.440],
+  ["M9", 299.828, 33.440],
+  ["M9", 299.828, 37.440],
+  ["M9", 289.828, 25.440],
+  ["M9", 289.828, 29.440],
+  ["M9", 289.828, 33.440],
+  ["M9", 289.828, 37.440],
+  ["M9", 299.828, 125.440],
+  ["M9", 299.828, 129.440],
+  ["M9", 299.828, 133.440],
+  ["M9", 299.828, 137.440],
+  ["M9", 289.828, 125.440],
+  ["M9", 289.828, 129.440],
+  ["M9", 289.828, 133.440],
+  ["M9", 289.828, 137.440],
+  ["M9", 299.828, 225.440],
+  ["M9", 299.828, 229.440],
+  ["M9", 299.828, 233.440],
+  ["M9", 299.828, 237.440],
+  ["M9", 289.828, 225.440],
+  ["M9", 289.828, 229.440],
+  ["M9", 289.828, 233.440],
+  ["M9", 289.828, 237.440],
+  ["M9", 299.828, 325.440],
+  ["M9", 299.828, 329.440],
+  ["M9", 299.828, 333.440],
+  ["M9", 299.828, 337.440],
+  ["M9", 289.828, 325.440],
+  ["M9", 289.828, 329.440],
+  ["M9", 289.828, 333.440],
+  ["M9", 289.828, 337.440],
+  ["M9", 349.828, 75.440],
+  ["M9", 349.828, 79.440],
+  ["M9", 349.828, 83.440],
+  ["M9", 349.828, 87.440],
+  ["M9", 339.828, 75.440],
+  ["M9", 339.828, 79.440],
+  ["M9", 339.828, 83.440],
+  ["M9", 339.828, 87.440],
+  ["M9", 349.828, 175.440],
+  ["M9", 349.828, 179.440],
+  ["M9", 349.828, 183.440],
+  ["M9", 349.828, 187.440],
+  ["M9", 339.828, 175.440],
+  ["M9", 339.828, 179.440],
+  ["M9", 339.828, 183.440],
+  ["M9", 339.828, 187.440],
+  ["M9", 349.828, 275.440],
+  ["M9", 349.828, 279.440],
+  ["M9", 349.828, 283.440],
+  ["M9", 349.828, 287.440],
+  ["M9", 339.828, 275.440],
+  ["M9", 339.828, 279.440],
+  ["M9", 339.828, 283.440],
+  ["M9", 339.828, 287.440],
+  ["M9", 399.828, 25.440],
+  ["M9", 399.828, 29.440],
+  ["M9", 399.828, 33.440],
+  ["M9", 399.828, 37.440],
+  ["M9", 389.828, 25.440],
+  ["M9", 389.828, 29.440],
+  ["M9", 389.828, 33.440],
+  ["M9", 389.828, 37.440],
+  ["M9", 399.828, 125.440],
+  ["M9", 399.828, 129.440],
+  ["M9", 399.828, 133.440],
+  ["M9", 399.828, 137.440],
+  ["M9", 389.828, 125.440],
+  ["M9", 389.828, 129.440],
+  ["M9", 389.828, 133.440],
+  ["M9", 389.828, 137.440],
+  ["M9", 399.828, 225.440],
+  ["M9", 399.828, 229.440],
+  ["M9", 399.828, 233.440],
+  ["M9", 399.828, 237.440],
+  ["M9", 389.828, 225.440],
+  ["M9", 389.828, 229.440],
+  ["M9", 389.828, 233.440],
+  ["M9", 389.828, 237.440],
+  ["M9", 399.828, 325.440],
+  ["M9", 399.828, 329.440],
+  ["M9", 399.828, 333.440],
+  ["M9", 399.828, 337.440],
+  ["M9", 389.828, 325.440],
+  ["M9", 389.828, 329.440],
+  ["M9", 389.828, 333.440],
+  ["M9", 389.828, 337.440],
+  ["M9", 449.828, 75.440],
+  ["M9", 449.828, 79.440],
+  ["M9", 449.828, 83.440],
+  ["M9", 449.828, 87.440],
+  ["M9", 439.828, 75.440],
+  ["M9", 439.828, 79.440],
+  ["M9", 439.828, 83.440],
+  ["M9", 439.828, 87.440],
+  ["M9", 449.828, 175.440],
+  ["M9", 449.828, 179.440],
+  ["M9", 449.828, 183.440],
+  ["M9", 449.828, 187.440],
+  ["M9", 439.828, 175.440],
+  ["M9", 439.828, 179.440],
+  ["M9", 439.828, 183.440],
+  ["M9", 439.828, 187.440],
+  ["M9", 449.828, 275.440],
+  ["M9", 449.828, 279.440],
+  ["M9", 449.828, 283.440],
+  ["M9", 449.828, 287.440],
+  ["M9", 439.828, 275.440],
+  ["M9", 439.828, 279.440],
+  ["M9", 439.828, 283.440],
+  ["M9", 439.828, 287.440],
+  ["M9", 499.828, 25.440],
+  ["M9", 499.828, 29.440],
+  ["M9", 499.828, 33.440],
+  ["M9", 499.828, 37.440],
+  ["M9", 489.828, 25.440],
+  ["M9", 489.828, 29.440],
+  ["M9", 489.828, 33.440],
+  ["M9", 489.828, 37.440],
+  ["M9", 499.828, 125.440],
+  ["M9", 499.828, 129.440],
+  ["M9", 499.828, 133.440],
+  ["M9", 499.828, 137.440],
+  ["M9", 489.828, 125.440],
+  ["M9", 489.828, 129.440],
+  ["M9", 489.828, 133.440],
+  ["M9", 489.828, 137.440],
+  ["M9", 499.828, 225.440],
+  ["M9", 499.828, 229.440],
+  ["M9", 499.828, 233.440],
+  ["M9", 499.828, 237.440],
+  ["M9", 489.828, 225.440],
+  ["M9", 489.828, 229.440],
+  ["M9", 489.828, 233.440],
+  ["M9", 489.828, 237.440],
+  ["M9", 499.828, 325.440],
+  ["M9", 499.828, 329.440],
+  ["M9", 499.828, 333.440],
+  ["M9", 499.828, 337.440],
+  ["M9", 489.828, 325.440],
+  ["M9", 489.828, 329.440],
+  ["M9", 489.828, 333.440],
+  ["M9", 489.828, 337.440],
+  ["M9", 549.828, 75.440],
+  ["M9", 549.828, 79.440],
+  ["M9", 549.828, 83.440],
+  ["M9", 549.828, 87.440],
+  ["M9", 539.828, 75.440],
+  ["M9", 539.828, 79.440],
+  ["M9", 539.828, 83.440],
+  ["M9", 539.828, 87.440],
+  ["M9", 549.828, 175.440],
+  ["M9", 549.828, 179.440],
+  ["M9", 549.828, 183.440],
+  ["M9", 549.828, 187.440],
+  ["M9", 539.828, 175.440],
+  ["M9", 539.828, 179.440],
+  ["M9", 539.828, 183.440],
+  ["M9", 539.828, 187.440],
+  ["M9", 549.828, 275.440],
+  ["M9", 549.828, 279.440],
+  ["M9", 549.828, 283.440],
+  ["M9", 549.828, 287.440],
+  ["M9", 539.828, 275.440],
+  ["M9", 539.828, 279.440],
+  ["M9", 539.828, 283.440],
+  ["M9", 539.828, 287.440],
+  ["M9", 599.828, 25.440],
+  ["M9", 599.828, 29.440],
+  ["M9", 599.828, 33.440],
+  ["M9", 599.828, 37.440],
+  ["M9", 589.828, 25.440],
+  ["M9", 589.828, 29.440],
+  ["M9", 589.828, 33.440],
+  ["M9", 589.828, 37.440],
+  ["M9", 599.828, 125.440],
+  ["M9", 599.828, 129.440],
+  ["M9", 599.828, 133.440],
+  ["M9", 599.828, 137.440],
+  ["M9", 589.828, 125.440],
+  ["M9", 589.828, 129.440],
+  ["M9", 589.828, 133.440],
+  ["M9", 589.828, 137.440],
+  ["M9", 599.828, 225.440],
+  ["M9", 599.828, 229.440],
+  ["M9", 599.828, 233.440],
+  ["M9", 599.828, 237.440],
+  ["M9", 589.828, 225.440],
+  ["M9", 589.828, 229.440],
+  ["M9", 589.828, 233.440],
+  ["M9", 589.828, 237.440],
+  ["M9", 599.828, 325.440],
+  ["M9", 599.828, 329.440],
+  ["M9", 599.828, 333.440],
+  ["M9", 599.828, 337.440],
+  ["M9", 589.828, 325.440],
+  ["M9", 589.828, 329.440],
+  ["M9", 589.828, 333.440],
+  ["M9", 589.828, 337.440],
+  ["M9", 649.828, 75.440],
+  ["M9", 649.828, 79.440],
+  ["M9", 649.828, 83.440],
+  ["M9", 649.828, 87.440],
+  ["M9", 639.828, 75.440],
+  ["M9", 639.828, 79.440],
+  ["M9", 639.828, 83.440],
+  ["M9", 639.828, 87.440],
+  ["M9", 649.828, 175.440],
+  ["M9", 649.828, 179.440],
+  ["M9", 649.828, 183.440],
+  ["M9", 649.828, 187.440],
+  ["M9", 639.828, 175.440],
+  ["M9", 639.828, 179.440],
+  ["M9", 639.828, 183.440],
+  ["M9", 639.828, 187.440],
+  ["M9", 649.828, 275.440],
+  ["M9", 649.828, 279.440],
+  ["M9", 649.828, 283.440],
+  ["M9", 649.828, 287.440],
+  ["M9", 639.828, 275.440],
+  ["M9", 639.828, 279.440],
+  ["M9", 639.828, 283.440],
+  ["M9", 639.828, 287.440],
+]
