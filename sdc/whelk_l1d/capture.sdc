@@ -30,12 +30,7 @@ set ahb_share     0.50
 source sdc/whelk_l1d/core_ports.sdc
 source sdc/whelk_l1d/fabric_ports.sdc
 
-# The tester changes the bus inputs only while scan_en is high and holds them
-# through the capture pulses, so they are stable at the launch edge. Timing
-# them from that edge still covers the at-speed read of the register map.
-set_input_delay {*}$fabric -max 0 $ahb_in
 source sdc/whelk_l1d/tap_ports.sdc
-set scan_shift  0
 source sdc/whelk_l1d/scan_ports.sdc
 
 # The fabric clock port is idle in test mode and gets the test-port budget

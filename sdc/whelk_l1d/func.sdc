@@ -27,7 +27,6 @@ set ahb_share     0.45
 source sdc/whelk_l1d/core_ports.sdc
 source sdc/whelk_l1d/fabric_ports.sdc
 source sdc/whelk_l1d/tap_ports.sdc
-set scan_shift  0
 source sdc/whelk_l1d/scan_ports.sdc
 
 source sdc/whelk_l1d/fabric_crossing.sdc

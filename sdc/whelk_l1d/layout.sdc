@@ -28,7 +28,6 @@ set ahb_share     0.45
 source sdc/whelk_l1d/core_ports.sdc
 source sdc/whelk_l1d/fabric_ports.sdc
 source sdc/whelk_l1d/tap_ports.sdc
-set scan_shift  0
 source sdc/whelk_l1d/scan_ports.sdc
 
 source sdc/whelk_l1d/fabric_crossing.sdc
@@ -43,8 +42,8 @@ set_max_delay 2500 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks 
 # test_mode into the fabric is static while hclk runs, so no hold check
 set_false_path -hold -from [get_clocks tck] -to [get_clocks hclk]
 
-# In capture mode the AHB ports run on clk: the inputs from its launch edge, the outputs due at half its period. The fabric flops are on hclk here, so the paths at the AHB ports are held to those budgets as well: the port delay on hclk plus the core period, or half of it, less its uncertainty
-set ahb_capture_in  [expr {$ahb_share * $fabric_period + $clk_period - 27}]
+# In capture mode the AHB ports run on clk, with inputs arriving and outputs due at half its period. The fabric flops are on hclk here, so the paths at the AHB ports are held to those budgets as well: the port delay on hclk plus half the core period, less its uncertainty
+set ahb_capture_in  [expr {$ahb_share * $fabric_period + 0.5 * $clk_period - 27}]
 set ahb_capture_out [expr {$ahb_share * $fabric_period + 0.5 * $clk_period - 27}]
 set_max_delay $ahb_capture_in  -from [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set_max_delay $ahb_capture_out -from [get_clocks $fabric_clock] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]

@@ -31,7 +31,6 @@ set ahb_share     0.50
 source sdc/whelk_l1d/core_ports.sdc
 source sdc/whelk_l1d/fabric_ports.sdc
 source sdc/whelk_l1d/tap_ports.sdc
-set scan_shift  1
 source sdc/whelk_l1d/scan_ports.sdc
 
 # The fabric clock port is idle in test mode and gets the test-port budget
