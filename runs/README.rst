@@ -18,6 +18,14 @@ bank r2, tag row +8 um   global route +21.0   0        +9.9   259 edges     n/a 
 bank r3, pins by bit     global route +33.6   0        +9.9   128 edges     n/a   162.4 x 119.2    3d90a8b+wt
 bank r4, M6 reserve 0.10 final (GDS)  +30.4   0        +9.1   3 edges       0     63.6%            3d90a8b+wt
 top, first placement     placement    -361.3  -71,300  -8.5   9 edges       n/a   722.3 x 362.9    4debf57
+bank r5, M5/M6 at 2.7 um final (GDS)  +31.6   0        +6.5   not read      0     63.7%            949a1ba
+top r1, pipelined RTL    placement    -168.8  -15,108  n/a    not read      n/a   694.7 x 362.9    02938c4+wt
+top r2, placement repair placement    -42.3   -93      n/a    not read      n/a   694.7 x 362.9    02938c4+wt
+top r8, first GDS        final (GDS)  -50.6   -10,800  -2.7   40 edges      0     67.8%            f07a8c0+wt
+top r9, response skid    final (GDS)  +31.3   0        +3.7   32 edges      0     67.8%            7d0eafb+wt
+top r10, new bank views  final (GDS)  +32.0   0        +6.9   not read      0     68.1%            bf74c09
+top r11, full budgets    final (GDS)  -6.6    -14      +5.4   not read      0     67.9%            f76ee09
+top r12, 15 ps margin    final (GDS)  -39.5   n/a      +5.0   not read      0     n/a              f76ee09+wt
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -26,8 +34,15 @@ over by one track in r4 each had free tracks, and detailed routing finished
 with no violation. The bank files of r1 to r4 are those of commit 2f676b5
 (3d90a8b+wt means that commit's working tree).
 
-The top was placed on the RTL before the timing changes of the top's merge,
-fill-bus and miss-bus paths. The worst paths there were the response ready
-chain through both merges (-361 ps), the fill bus across the spine (-289 ps)
-and the miss-bus stall (-234 ps). The RTL has been changed at those causes
-and the top has not been placed again.
+The first top placement was made on the RTL before the timing changes of
+the top's merge, fill-bus and miss-bus paths. The worst paths there were the
+response ready chain through both merges (-361 ps), the fill bus across the
+spine (-289 ps) and the miss-bus stall (-234 ps). The RTL was changed at
+those causes. Top r8 and r10 slacks are from the project's flat timing
+across the hierarchy (``make timing-checks``), r9 from the sign-off's slack
+check, and r11 and r12 from the layout gate (``make top-gate``), each in
+the worst mode. Flat timing on r11 reads -33.8 ps setup and +5.4 ps hold.
+Run r12 added 15 ps of setup margin to the repair after the clock tree and
+was not kept. Overflow counts global-route edges over the adjusted capacity, all
+with free tracks left. The top runs are described in ``top_first_route.rst``
+and the bank's sign-off in ``bank_signoff.rst``.
