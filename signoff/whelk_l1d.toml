@@ -99,6 +99,21 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, transparent while clk is low, at each bank hand-off and clock-domain change"
 
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite inputs that the slave needs not read: htrans[0] tells SEQ from NONSEQ, which a zero-wait register slave treats alike, and the write-data bits above every register field of the map"
+
+# Chain 47 ends on a fabric flip-flop. Its scan_out is read by the tester only
+# in shift, where the fabric flops run on clk through the test clock mux; in
+# the other modes the port carries no data.
+[[crossing]]
+scheme = "other"
+from   = ["u_fabric.u_ahb_slave.read_data[29]"]
+to     = ["scan_out"]
+modes  = ["func", "bist"]
+reason = "end of scan chain 47, read only in shift mode, where its flip-flop is clocked by clk"
+
 # ---------------------------------------------------------------------------
 # Supply bumps
 # ---------------------------------------------------------------------------
