@@ -45,4 +45,5 @@ the worst mode. Flat timing on r11 reads -33.8 ps setup and +5.4 ps hold.
 Run r12 added 15 ps of setup margin to the repair after the clock tree and
 was not kept. Overflow counts global-route edges over the adjusted capacity, all
 with free tracks left. The top runs are described in ``top_first_route.rst``
-and the bank's sign-off in ``bank_signoff.rst``.
+the bank's sign-off in ``bank_signoff.rst`` and the top's first whole
+sign-off run in ``top_signoff.rst``.
