@@ -43,7 +43,8 @@ set_max_delay 2500 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks 
 set_false_path -hold -from [get_clocks tck] -to [get_clocks hclk]
 
 # In capture mode the AHB ports run on clk, with inputs arriving and outputs due at half its period. The fabric flops are on hclk here, so the paths at the AHB ports are held to those budgets as well: the port delay on hclk plus half the core period, less its uncertainty
-set ahb_capture_in  [expr {$ahb_share * $fabric_period + 0.5 * $clk_period - 27}]
+# The capture mode counts the inputs from the core's mean clock arrival, while the fabric flops behind the clock mux take clk earlier: 52 ps earlier in the top run of commit f76ee09, where this bound read 15 ps better than sign-off's capture mode (-6.6 against -22.1 ps). The inputs' bound keeps 70 ps for the two.
+set ahb_capture_in  [expr {$ahb_share * $fabric_period + 0.5 * $clk_period - 27 - 70}]
 set ahb_capture_out [expr {$ahb_share * $fabric_period + 0.5 * $clk_period - 27}]
 set_max_delay $ahb_capture_in  -from [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set_max_delay $ahb_capture_out -from [get_clocks $fabric_clock] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
