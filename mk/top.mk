@@ -32,7 +32,7 @@ TOP_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(TOP_BANK_LEF)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-def top-final-def top-picture \
+.PHONY: bank-feeds top-synth top-floorplan top-place top-cts top-grt top-route top-final top-def top-final-def top-picture \
         top-picture-routed top-timing top-cut top-congestion top-bumps top-early top-partial top-clean
 
 # ---------------------------------------------------------------------------
@@ -173,6 +173,12 @@ top-bumps: $(TOP_BUILD)/whelk_l1d_placed.def
 	env LAYOUT_LEF="$(TOP_LEF)" LAYOUT_DEF=$< BUMP_CONFIG=signoff/whelk_l1d.toml \
 	  $(TOP_VIEW) flow/whelk_l1d/bump_sources.tcl > $(TOP_BUILD)/bumps.log 2>&1
 	@tail -1 $(TOP_BUILD)/bumps.log
+
+# The bank's drop sources: where the top's M7 straps cross the bank's M6 pins
+bank-feeds: $(TOP_RESULTS)/2_floorplan.odb
+	env LAYOUT_ODB=$< BANK_CONFIG=signoff/whelk_bank.toml \
+	  $(call layout_script,flow/whelk_l1d/bank_feeds.tcl) > $(TOP_BUILD)/bank_feeds.log 2>&1
+	@tail -1 $(TOP_BUILD)/bank_feeds.log
 
 # ---------------------------------------------------------------------------
 # Sign-off of constraints and taps on the placed top

@@ -125,734 +125,974 @@ from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
 sources.VDD = [
-  ["M9", 54.828, 25.440],
-  ["M9", 54.828, 29.440],
-  ["M9", 54.828, 33.440],
-  ["M9", 54.828, 37.440],
-  ["M9", 44.828, 25.440],
-  ["M9", 44.828, 29.440],
-  ["M9", 44.828, 33.440],
-  ["M9", 44.828, 37.440],
-  ["M9", 54.828, 125.440],
-  ["M9", 54.828, 129.440],
-  ["M9", 54.828, 133.440],
-  ["M9", 54.828, 137.440],
-  ["M9", 44.828, 125.440],
-  ["M9", 44.828, 129.440],
-  ["M9", 44.828, 133.440],
-  ["M9", 44.828, 137.440],
-  ["M9", 54.828, 225.440],
-  ["M9", 54.828, 229.440],
-  ["M9", 54.828, 233.440],
-  ["M9", 54.828, 237.440],
-  ["M9", 44.828, 225.440],
-  ["M9", 44.828, 229.440],
-  ["M9", 44.828, 233.440],
-  ["M9", 44.828, 237.440],
-  ["M9", 54.828, 325.440],
-  ["M9", 54.828, 329.440],
-  ["M9", 54.828, 333.440],
-  ["M9", 54.828, 337.440],
-  ["M9", 44.828, 325.440],
-  ["M9", 44.828, 329.440],
-  ["M9", 44.828, 333.440],
-  ["M9", 44.828, 337.440],
-  ["M9", 104.828, 75.440],
-  ["M9", 104.828, 79.440],
-  ["M9", 104.828, 83.440],
-  ["M9", 104.828, 87.440],
-  ["M9", 94.828, 75.440],
-  ["M9", 94.828, 79.440],
-  ["M9", 94.828, 83.440],
-  ["M9", 94.828, 87.440],
-  ["M9", 104.828, 175.440],
-  ["M9", 104.828, 179.440],
-  ["M9", 104.828, 183.440],
-  ["M9", 104.828, 187.440],
-  ["M9", 94.828, 175.440],
-  ["M9", 94.828, 179.440],
-  ["M9", 94.828, 183.440],
-  ["M9", 94.828, 187.440],
-  ["M9", 104.828, 275.440],
-  ["M9", 104.828, 279.440],
-  ["M9", 104.828, 283.440],
-  ["M9", 104.828, 287.440],
-  ["M9", 94.828, 275.440],
-  ["M9", 94.828, 279.440],
-  ["M9", 94.828, 283.440],
-  ["M9", 94.828, 287.440],
-  ["M9", 154.828, 25.440],
-  ["M9", 154.828, 29.440],
-  ["M9", 154.828, 33.440],
-  ["M9", 154.828, 37.440],
-  ["M9", 144.828, 25.440],
-  ["M9", 144.828, 29.440],
-  ["M9", 144.828, 33.440],
-  ["M9", 144.828, 37.440],
-  ["M9", 154.828, 125.440],
-  ["M9", 154.828, 129.440],
-  ["M9", 154.828, 133.440],
-  ["M9", 154.828, 137.440],
-  ["M9", 144.828, 125.440],
-  ["M9", 144.828, 129.440],
-  ["M9", 144.828, 133.440],
-  ["M9", 144.828, 137.440],
-  ["M9", 154.828, 225.440],
-  ["M9", 154.828, 229.440],
-  ["M9", 154.828, 233.440],
-  ["M9", 154.828, 237.440],
-  ["M9", 144.828, 225.440],
-  ["M9", 144.828, 229.440],
-  ["M9", 144.828, 233.440],
-  ["M9", 144.828, 237.440],
-  ["M9", 154.828, 325.440],
-  ["M9", 154.828, 329.440],
-  ["M9", 154.828, 333.440],
-  ["M9", 154.828, 337.440],
-  ["M9", 144.828, 325.440],
-  ["M9", 144.828, 329.440],
-  ["M9", 144.828, 333.440],
-  ["M9", 144.828, 337.440],
-  ["M9", 204.828, 75.440],
-  ["M9", 204.828, 79.440],
-  ["M9", 204.828, 83.440],
-  ["M9", 204.828, 87.440],
-  ["M9", 194.828, 75.440],
-  ["M9", 194.828, 79.440],
-  ["M9", 194.828, 83.440],
-  ["M9", 194.828, 87.440],
-  ["M9", 204.828, 175.440],
-  ["M9", 204.828, 179.440],
-  ["M9", 204.828, 183.440],
-  ["M9", 204.828, 187.440],
-  ["M9", 194.828, 175.440],
-  ["M9", 194.828, 179.440],
-  ["M9", 194.828, 183.440],
-  ["M9", 194.828, 187.440],
-  ["M9", 204.828, 275.440],
-  ["M9", 204.828, 279.440],
-  ["M9", 204.828, 283.440],
-  ["M9", 204.828, 287.440],
-  ["M9", 194.828, 275.440],
-  ["M9", 194.828, 279.440],
-  ["M9", 194.828, 283.440],
-  ["M9", 194.828, 287.440],
-  ["M9", 254.828, 25.440],
-  ["M9", 254.828, 29.440],
-  ["M9", 254.828, 33.440],
-  ["M9", 254.828, 37.440],
-  ["M9", 244.828, 25.440],
-  ["M9", 244.828, 29.440],
-  ["M9", 244.828, 33.440],
-  ["M9", 244.828, 37.440],
-  ["M9", 254.828, 125.440],
-  ["M9", 254.828, 129.440],
-  ["M9", 254.828, 133.440],
-  ["M9", 254.828, 137.440],
-  ["M9", 244.828, 125.440],
-  ["M9", 244.828, 129.440],
-  ["M9", 244.828, 133.440],
-  ["M9", 244.828, 137.440],
-  ["M9", 254.828, 225.440],
-  ["M9", 254.828, 229.440],
-  ["M9", 254.828, 233.440],
-  ["M9", 254.828, 237.440],
-  ["M9", 244.828, 225.440],
-  ["M9", 244.828, 229.440],
-  ["M9", 244.828, 233.440],
-  ["M9", 244.828, 237.440],
-  ["M9", 254.828, 325.440],
-  ["M9", 254.828, 329.440],
-  ["M9", 254.828, 333.440],
-  ["M9", 254.828, 337.440],
-  ["M9", 244.828, 325.440],
-  ["M9", 244.828, 329.440],
-  ["M9", 244.828, 333.440],
-  ["M9", 244.828, 337.440],
-  ["M9", 304.828, 75.440],
-  ["M9", 304.828, 79.440],
-  ["M9", 304.828, 83.440],
-  ["M9", 304.828, 87.440],
-  ["M9", 294.828, 75.440],
-  ["M9", 294.828, 79.440],
-  ["M9", 294.828, 83.440],
-  ["M9", 294.828, 87.440],
-  ["M9", 304.828, 175.440],
-  ["M9", 304.828, 179.440],
-  ["M9", 304.828, 183.440],
-  ["M9", 304.828, 187.440],
-  ["M9", 294.828, 175.440],
-  ["M9", 294.828, 179.440],
-  ["M9", 294.828, 183.440],
-  ["M9", 294.828, 187.440],
-  ["M9", 304.828, 275.440],
-  ["M9", 304.828, 279.440],
-  ["M9", 304.828, 283.440],
-  ["M9", 304.828, 287.440],
-  ["M9", 294.828, 275.440],
-  ["M9", 294.828, 279.440],
-  ["M9", 294.828, 283.440],
-  ["M9", 294.828, 287.440],
-  ["M9", 354.828, 25.440],
-  ["M9", 354.828, 29.440],
-  ["M9", 354.828, 33.440],
-  ["M9", 354.828, 37.440],
-  ["M9", 344.828, 25.440],
-  ["M9", 344.828, 29.440],
-  ["M9", 344.828, 33.440],
-  ["M9", 344.828, 37.440],
-  ["M9", 354.828, 125.440],
-  ["M9", 354.828, 129.440],
-  ["M9", 354.828, 133.440],
-  ["M9", 354.828, 137.440],
-  ["M9", 344.828, 125.440],
-  ["M9", 344.828, 129.440],
-  ["M9", 344.828, 133.440],
-  ["M9", 344.828, 137.440],
-  ["M9", 354.828, 225.440],
-  ["M9", 354.828, 229.440],
-  ["M9", 354.828, 233.440],
-  ["M9", 354.828, 237.440],
-  ["M9", 344.828, 225.440],
-  ["M9", 344.828, 229.440],
-  ["M9", 344.828, 233.440],
-  ["M9", 344.828, 237.440],
-  ["M9", 354.828, 325.440],
-  ["M9", 354.828, 329.440],
-  ["M9", 354.828, 333.440],
-  ["M9", 354.828, 337.440],
-  ["M9", 344.828, 325.440],
-  ["M9", 344.828, 329.440],
-  ["M9", 344.828, 333.440],
-  ["M9", 344.828, 337.440],
-  ["M9", 404.828, 75.440],
-  ["M9", 404.828, 79.440],
-  ["M9", 404.828, 83.440],
-  ["M9", 404.828, 87.440],
-  ["M9", 394.828, 75.440],
-  ["M9", 394.828, 79.440],
-  ["M9", 394.828, 83.440],
-  ["M9", 394.828, 87.440],
-  ["M9", 404.828, 175.440],
-  ["M9", 404.828, 179.440],
-  ["M9", 404.828, 183.440],
-  ["M9", 404.828, 187.440],
-  ["M9", 394.828, 175.440],
-  ["M9", 394.828, 179.440],
-  ["M9", 394.828, 183.440],
-  ["M9", 394.828, 187.440],
-  ["M9", 404.828, 275.440],
-  ["M9", 404.828, 279.440],
-  ["M9", 404.828, 283.440],
-  ["M9", 404.828, 287.440],
-  ["M9", 394.828, 275.440],
-  ["M9", 394.828, 279.440],
-  ["M9", 394.828, 283.440],
-  ["M9", 394.828, 287.440],
-  ["M9", 454.828, 25.440],
-  ["M9", 454.828, 29.440],
-  ["M9", 454.828, 33.440],
-  ["M9", 454.828, 37.440],
-  ["M9", 444.828, 25.440],
-  ["M9", 444.828, 29.440],
-  ["M9", 444.828, 33.440],
-  ["M9", 444.828, 37.440],
-  ["M9", 454.828, 125.440],
-  ["M9", 454.828, 129.440],
-  ["M9", 454.828, 133.440],
-  ["M9", 454.828, 137.440],
-  ["M9", 444.828, 125.440],
-  ["M9", 444.828, 129.440],
-  ["M9", 444.828, 133.440],
-  ["M9", 444.828, 137.440],
-  ["M9", 454.828, 225.440],
-  ["M9", 454.828, 229.440],
-  ["M9", 454.828, 233.440],
-  ["M9", 454.828, 237.440],
-  ["M9", 444.828, 225.440],
-  ["M9", 444.828, 229.440],
-  ["M9", 444.828, 233.440],
-  ["M9", 444.828, 237.440],
-  ["M9", 454.828, 325.440],
-  ["M9", 454.828, 329.440],
-  ["M9", 454.828, 333.440],
-  ["M9", 454.828, 337.440],
-  ["M9", 444.828, 325.440],
-  ["M9", 444.828, 329.440],
-  ["M9", 444.828, 333.440],
-  ["M9", 444.828, 337.440],
-  ["M9", 504.828, 75.440],
-  ["M9", 504.828, 79.440],
-  ["M9", 504.828, 83.440],
-  ["M9", 504.828, 87.440],
-  ["M9", 494.828, 75.440],
-  ["M9", 494.828, 79.440],
-  ["M9", 494.828, 83.440],
-  ["M9", 494.828, 87.440],
-  ["M9", 504.828, 175.440],
-  ["M9", 504.828, 179.440],
-  ["M9", 504.828, 183.440],
-  ["M9", 504.828, 187.440],
-  ["M9", 494.828, 175.440],
-  ["M9", 494.828, 179.440],
-  ["M9", 494.828, 183.440],
-  ["M9", 494.828, 187.440],
-  ["M9", 504.828, 275.440],
-  ["M9", 504.828, 279.440],
-  ["M9", 504.828, 283.440],
-  ["M9", 504.828, 287.440],
-  ["M9", 494.828, 275.440],
-  ["M9", 494.828, 279.440],
-  ["M9", 494.828, 283.440],
-  ["M9", 494.828, 287.440],
-  ["M9", 554.828, 25.440],
-  ["M9", 554.828, 29.440],
-  ["M9", 554.828, 33.440],
-  ["M9", 554.828, 37.440],
-  ["M9", 544.828, 25.440],
-  ["M9", 544.828, 29.440],
-  ["M9", 544.828, 33.440],
-  ["M9", 544.828, 37.440],
-  ["M9", 554.828, 125.440],
-  ["M9", 554.828, 129.440],
-  ["M9", 554.828, 133.440],
-  ["M9", 554.828, 137.440],
-  ["M9", 544.828, 125.440],
-  ["M9", 544.828, 129.440],
-  ["M9", 544.828, 133.440],
-  ["M9", 544.828, 137.440],
-  ["M9", 554.828, 225.440],
-  ["M9", 554.828, 229.440],
-  ["M9", 554.828, 233.440],
-  ["M9", 554.828, 237.440],
-  ["M9", 544.828, 225.440],
-  ["M9", 544.828, 229.440],
-  ["M9", 544.828, 233.440],
-  ["M9", 544.828, 237.440],
-  ["M9", 554.828, 325.440],
-  ["M9", 554.828, 329.440],
-  ["M9", 554.828, 333.440],
-  ["M9", 554.828, 337.440],
-  ["M9", 544.828, 325.440],
-  ["M9", 544.828, 329.440],
-  ["M9", 544.828, 333.440],
-  ["M9", 544.828, 337.440],
-  ["M9", 604.828, 75.440],
-  ["M9", 604.828, 79.440],
-  ["M9", 604.828, 83.440],
-  ["M9", 604.828, 87.440],
-  ["M9", 594.828, 75.440],
-  ["M9", 594.828, 79.440],
-  ["M9", 594.828, 83.440],
-  ["M9", 594.828, 87.440],
-  ["M9", 604.828, 175.440],
-  ["M9", 604.828, 179.440],
-  ["M9", 604.828, 183.440],
-  ["M9", 604.828, 187.440],
-  ["M9", 594.828, 175.440],
-  ["M9", 594.828, 179.440],
-  ["M9", 594.828, 183.440],
-  ["M9", 594.828, 187.440],
-  ["M9", 604.828, 275.440],
-  ["M9", 604.828, 279.440],
-  ["M9", 604.828, 283.440],
-  ["M9", 604.828, 287.440],
-  ["M9", 594.828, 275.440],
-  ["M9", 594.828, 279.440],
-  ["M9", 594.828, 283.440],
-  ["M9", 594.828, 287.440],
-  ["M9", 654.828, 25.440],
-  ["M9", 654.828, 29.440],
-  ["M9", 654.828, 33.440],
-  ["M9", 654.828, 37.440],
-  ["M9", 644.828, 25.440],
-  ["M9", 644.828, 29.440],
-  ["M9", 644.828, 33.440],
-  ["M9", 644.828, 37.440],
-  ["M9", 654.828, 125.440],
-  ["M9", 654.828, 129.440],
-  ["M9", 654.828, 133.440],
-  ["M9", 654.828, 137.440],
-  ["M9", 644.828, 125.440],
-  ["M9", 644.828, 129.440],
-  ["M9", 644.828, 133.440],
-  ["M9", 644.828, 137.440],
-  ["M9", 654.828, 225.440],
-  ["M9", 654.828, 229.440],
-  ["M9", 654.828, 233.440],
-  ["M9", 654.828, 237.440],
-  ["M9", 644.828, 225.440],
-  ["M9", 644.828, 229.440],
-  ["M9", 644.828, 233.440],
-  ["M9", 644.828, 237.440],
-  ["M9", 654.828, 325.440],
-  ["M9", 654.828, 329.440],
-  ["M9", 654.828, 333.440],
-  ["M9", 654.828, 337.440],
-  ["M9", 644.828, 325.440],
-  ["M9", 644.828, 329.440],
-  ["M9", 644.828, 333.440],
-  ["M9", 644.828, 337.440],
+  ["M9", 52.378, 25.440],
+  ["M9", 52.378, 29.440],
+  ["M9", 52.378, 33.440],
+  ["M9", 52.378, 37.440],
+  ["M9", 46.378, 25.440],
+  ["M9", 46.378, 29.440],
+  ["M9", 46.378, 33.440],
+  ["M9", 46.378, 37.440],
+  ["M9", 40.378, 25.440],
+  ["M9", 40.378, 29.440],
+  ["M9", 40.378, 33.440],
+  ["M9", 40.378, 37.440],
+  ["M9", 52.378, 125.440],
+  ["M9", 52.378, 129.440],
+  ["M9", 52.378, 133.440],
+  ["M9", 52.378, 137.440],
+  ["M9", 46.378, 125.440],
+  ["M9", 46.378, 129.440],
+  ["M9", 46.378, 133.440],
+  ["M9", 46.378, 137.440],
+  ["M9", 40.378, 125.440],
+  ["M9", 40.378, 129.440],
+  ["M9", 40.378, 133.440],
+  ["M9", 40.378, 137.440],
+  ["M9", 52.378, 225.440],
+  ["M9", 52.378, 229.440],
+  ["M9", 52.378, 233.440],
+  ["M9", 52.378, 237.440],
+  ["M9", 46.378, 225.440],
+  ["M9", 46.378, 229.440],
+  ["M9", 46.378, 233.440],
+  ["M9", 46.378, 237.440],
+  ["M9", 40.378, 225.440],
+  ["M9", 40.378, 229.440],
+  ["M9", 40.378, 233.440],
+  ["M9", 40.378, 237.440],
+  ["M9", 52.378, 325.440],
+  ["M9", 52.378, 329.440],
+  ["M9", 52.378, 333.440],
+  ["M9", 52.378, 337.440],
+  ["M9", 46.378, 325.440],
+  ["M9", 46.378, 329.440],
+  ["M9", 46.378, 333.440],
+  ["M9", 46.378, 337.440],
+  ["M9", 40.378, 325.440],
+  ["M9", 40.378, 329.440],
+  ["M9", 40.378, 333.440],
+  ["M9", 40.378, 337.440],
+  ["M9", 100.378, 75.440],
+  ["M9", 100.378, 79.440],
+  ["M9", 100.378, 83.440],
+  ["M9", 100.378, 87.440],
+  ["M9", 94.378, 75.440],
+  ["M9", 94.378, 79.440],
+  ["M9", 94.378, 83.440],
+  ["M9", 94.378, 87.440],
+  ["M9", 100.378, 175.440],
+  ["M9", 100.378, 179.440],
+  ["M9", 100.378, 183.440],
+  ["M9", 100.378, 187.440],
+  ["M9", 94.378, 175.440],
+  ["M9", 94.378, 179.440],
+  ["M9", 94.378, 183.440],
+  ["M9", 94.378, 187.440],
+  ["M9", 100.378, 275.440],
+  ["M9", 100.378, 279.440],
+  ["M9", 100.378, 283.440],
+  ["M9", 100.378, 287.440],
+  ["M9", 94.378, 275.440],
+  ["M9", 94.378, 279.440],
+  ["M9", 94.378, 283.440],
+  ["M9", 94.378, 287.440],
+  ["M9", 154.378, 25.440],
+  ["M9", 154.378, 29.440],
+  ["M9", 154.378, 33.440],
+  ["M9", 154.378, 37.440],
+  ["M9", 148.378, 25.440],
+  ["M9", 148.378, 29.440],
+  ["M9", 148.378, 33.440],
+  ["M9", 148.378, 37.440],
+  ["M9", 142.378, 25.440],
+  ["M9", 142.378, 29.440],
+  ["M9", 142.378, 33.440],
+  ["M9", 142.378, 37.440],
+  ["M9", 154.378, 125.440],
+  ["M9", 154.378, 129.440],
+  ["M9", 154.378, 133.440],
+  ["M9", 154.378, 137.440],
+  ["M9", 148.378, 125.440],
+  ["M9", 148.378, 129.440],
+  ["M9", 148.378, 133.440],
+  ["M9", 148.378, 137.440],
+  ["M9", 142.378, 125.440],
+  ["M9", 142.378, 129.440],
+  ["M9", 142.378, 133.440],
+  ["M9", 142.378, 137.440],
+  ["M9", 154.378, 225.440],
+  ["M9", 154.378, 229.440],
+  ["M9", 154.378, 233.440],
+  ["M9", 154.378, 237.440],
+  ["M9", 148.378, 225.440],
+  ["M9", 148.378, 229.440],
+  ["M9", 148.378, 233.440],
+  ["M9", 148.378, 237.440],
+  ["M9", 142.378, 225.440],
+  ["M9", 142.378, 229.440],
+  ["M9", 142.378, 233.440],
+  ["M9", 142.378, 237.440],
+  ["M9", 154.378, 325.440],
+  ["M9", 154.378, 329.440],
+  ["M9", 154.378, 333.440],
+  ["M9", 154.378, 337.440],
+  ["M9", 148.378, 325.440],
+  ["M9", 148.378, 329.440],
+  ["M9", 148.378, 333.440],
+  ["M9", 148.378, 337.440],
+  ["M9", 142.378, 325.440],
+  ["M9", 142.378, 329.440],
+  ["M9", 142.378, 333.440],
+  ["M9", 142.378, 337.440],
+  ["M9", 202.378, 75.440],
+  ["M9", 202.378, 79.440],
+  ["M9", 202.378, 83.440],
+  ["M9", 202.378, 87.440],
+  ["M9", 196.378, 75.440],
+  ["M9", 196.378, 79.440],
+  ["M9", 196.378, 83.440],
+  ["M9", 196.378, 87.440],
+  ["M9", 190.378, 75.440],
+  ["M9", 190.378, 79.440],
+  ["M9", 190.378, 83.440],
+  ["M9", 190.378, 87.440],
+  ["M9", 202.378, 175.440],
+  ["M9", 202.378, 179.440],
+  ["M9", 202.378, 183.440],
+  ["M9", 202.378, 187.440],
+  ["M9", 196.378, 175.440],
+  ["M9", 196.378, 179.440],
+  ["M9", 196.378, 183.440],
+  ["M9", 196.378, 187.440],
+  ["M9", 190.378, 175.440],
+  ["M9", 190.378, 179.440],
+  ["M9", 190.378, 183.440],
+  ["M9", 190.378, 187.440],
+  ["M9", 202.378, 275.440],
+  ["M9", 202.378, 279.440],
+  ["M9", 202.378, 283.440],
+  ["M9", 202.378, 287.440],
+  ["M9", 196.378, 275.440],
+  ["M9", 196.378, 279.440],
+  ["M9", 196.378, 283.440],
+  ["M9", 196.378, 287.440],
+  ["M9", 190.378, 275.440],
+  ["M9", 190.378, 279.440],
+  ["M9", 190.378, 283.440],
+  ["M9", 190.378, 287.440],
+  ["M9", 250.378, 25.440],
+  ["M9", 250.378, 29.440],
+  ["M9", 250.378, 33.440],
+  ["M9", 250.378, 37.440],
+  ["M9", 244.378, 25.440],
+  ["M9", 244.378, 29.440],
+  ["M9", 244.378, 33.440],
+  ["M9", 244.378, 37.440],
+  ["M9", 250.378, 125.440],
+  ["M9", 250.378, 129.440],
+  ["M9", 250.378, 133.440],
+  ["M9", 250.378, 137.440],
+  ["M9", 244.378, 125.440],
+  ["M9", 244.378, 129.440],
+  ["M9", 244.378, 133.440],
+  ["M9", 244.378, 137.440],
+  ["M9", 250.378, 225.440],
+  ["M9", 250.378, 229.440],
+  ["M9", 250.378, 233.440],
+  ["M9", 250.378, 237.440],
+  ["M9", 244.378, 225.440],
+  ["M9", 244.378, 229.440],
+  ["M9", 244.378, 233.440],
+  ["M9", 244.378, 237.440],
+  ["M9", 250.378, 325.440],
+  ["M9", 250.378, 329.440],
+  ["M9", 250.378, 333.440],
+  ["M9", 250.378, 337.440],
+  ["M9", 244.378, 325.440],
+  ["M9", 244.378, 329.440],
+  ["M9", 244.378, 333.440],
+  ["M9", 244.378, 337.440],
+  ["M9", 304.378, 75.440],
+  ["M9", 304.378, 79.440],
+  ["M9", 304.378, 83.440],
+  ["M9", 304.378, 87.440],
+  ["M9", 298.378, 75.440],
+  ["M9", 298.378, 79.440],
+  ["M9", 298.378, 83.440],
+  ["M9", 298.378, 87.440],
+  ["M9", 292.378, 75.440],
+  ["M9", 292.378, 79.440],
+  ["M9", 292.378, 83.440],
+  ["M9", 292.378, 87.440],
+  ["M9", 304.378, 175.440],
+  ["M9", 304.378, 179.440],
+  ["M9", 304.378, 183.440],
+  ["M9", 304.378, 187.440],
+  ["M9", 298.378, 175.440],
+  ["M9", 298.378, 179.440],
+  ["M9", 298.378, 183.440],
+  ["M9", 298.378, 187.440],
+  ["M9", 292.378, 175.440],
+  ["M9", 292.378, 179.440],
+  ["M9", 292.378, 183.440],
+  ["M9", 292.378, 187.440],
+  ["M9", 304.378, 275.440],
+  ["M9", 304.378, 279.440],
+  ["M9", 304.378, 283.440],
+  ["M9", 304.378, 287.440],
+  ["M9", 298.378, 275.440],
+  ["M9", 298.378, 279.440],
+  ["M9", 298.378, 283.440],
+  ["M9", 298.378, 287.440],
+  ["M9", 292.378, 275.440],
+  ["M9", 292.378, 279.440],
+  ["M9", 292.378, 283.440],
+  ["M9", 292.378, 287.440],
+  ["M9", 352.378, 25.440],
+  ["M9", 352.378, 29.440],
+  ["M9", 352.378, 33.440],
+  ["M9", 352.378, 37.440],
+  ["M9", 346.378, 25.440],
+  ["M9", 346.378, 29.440],
+  ["M9", 346.378, 33.440],
+  ["M9", 346.378, 37.440],
+  ["M9", 340.378, 25.440],
+  ["M9", 340.378, 29.440],
+  ["M9", 340.378, 33.440],
+  ["M9", 340.378, 37.440],
+  ["M9", 352.378, 125.440],
+  ["M9", 352.378, 129.440],
+  ["M9", 352.378, 133.440],
+  ["M9", 352.378, 137.440],
+  ["M9", 346.378, 125.440],
+  ["M9", 346.378, 129.440],
+  ["M9", 346.378, 133.440],
+  ["M9", 346.378, 137.440],
+  ["M9", 340.378, 125.440],
+  ["M9", 340.378, 129.440],
+  ["M9", 340.378, 133.440],
+  ["M9", 340.378, 137.440],
+  ["M9", 352.378, 225.440],
+  ["M9", 352.378, 229.440],
+  ["M9", 352.378, 233.440],
+  ["M9", 352.378, 237.440],
+  ["M9", 346.378, 225.440],
+  ["M9", 346.378, 229.440],
+  ["M9", 346.378, 233.440],
+  ["M9", 346.378, 237.440],
+  ["M9", 340.378, 225.440],
+  ["M9", 340.378, 229.440],
+  ["M9", 340.378, 233.440],
+  ["M9", 340.378, 237.440],
+  ["M9", 352.378, 325.440],
+  ["M9", 352.378, 329.440],
+  ["M9", 352.378, 333.440],
+  ["M9", 352.378, 337.440],
+  ["M9", 346.378, 325.440],
+  ["M9", 346.378, 329.440],
+  ["M9", 346.378, 333.440],
+  ["M9", 346.378, 337.440],
+  ["M9", 340.378, 325.440],
+  ["M9", 340.378, 329.440],
+  ["M9", 340.378, 333.440],
+  ["M9", 340.378, 337.440],
+  ["M9", 400.378, 75.440],
+  ["M9", 400.378, 79.440],
+  ["M9", 400.378, 83.440],
+  ["M9", 400.378, 87.440],
+  ["M9", 394.378, 75.440],
+  ["M9", 394.378, 79.440],
+  ["M9", 394.378, 83.440],
+  ["M9", 394.378, 87.440],
+  ["M9", 400.378, 175.440],
+  ["M9", 400.378, 179.440],
+  ["M9", 400.378, 183.440],
+  ["M9", 400.378, 187.440],
+  ["M9", 394.378, 175.440],
+  ["M9", 394.378, 179.440],
+  ["M9", 394.378, 183.440],
+  ["M9", 394.378, 187.440],
+  ["M9", 400.378, 275.440],
+  ["M9", 400.378, 279.440],
+  ["M9", 400.378, 283.440],
+  ["M9", 400.378, 287.440],
+  ["M9", 394.378, 275.440],
+  ["M9", 394.378, 279.440],
+  ["M9", 394.378, 283.440],
+  ["M9", 394.378, 287.440],
+  ["M9", 454.378, 25.440],
+  ["M9", 454.378, 29.440],
+  ["M9", 454.378, 33.440],
+  ["M9", 454.378, 37.440],
+  ["M9", 448.378, 25.440],
+  ["M9", 448.378, 29.440],
+  ["M9", 448.378, 33.440],
+  ["M9", 448.378, 37.440],
+  ["M9", 442.378, 25.440],
+  ["M9", 442.378, 29.440],
+  ["M9", 442.378, 33.440],
+  ["M9", 442.378, 37.440],
+  ["M9", 454.378, 125.440],
+  ["M9", 454.378, 129.440],
+  ["M9", 454.378, 133.440],
+  ["M9", 454.378, 137.440],
+  ["M9", 448.378, 125.440],
+  ["M9", 448.378, 129.440],
+  ["M9", 448.378, 133.440],
+  ["M9", 448.378, 137.440],
+  ["M9", 442.378, 125.440],
+  ["M9", 442.378, 129.440],
+  ["M9", 442.378, 133.440],
+  ["M9", 442.378, 137.440],
+  ["M9", 454.378, 225.440],
+  ["M9", 454.378, 229.440],
+  ["M9", 454.378, 233.440],
+  ["M9", 454.378, 237.440],
+  ["M9", 448.378, 225.440],
+  ["M9", 448.378, 229.440],
+  ["M9", 448.378, 233.440],
+  ["M9", 448.378, 237.440],
+  ["M9", 442.378, 225.440],
+  ["M9", 442.378, 229.440],
+  ["M9", 442.378, 233.440],
+  ["M9", 442.378, 237.440],
+  ["M9", 454.378, 325.440],
+  ["M9", 454.378, 329.440],
+  ["M9", 454.378, 333.440],
+  ["M9", 454.378, 337.440],
+  ["M9", 448.378, 325.440],
+  ["M9", 448.378, 329.440],
+  ["M9", 448.378, 333.440],
+  ["M9", 448.378, 337.440],
+  ["M9", 442.378, 325.440],
+  ["M9", 442.378, 329.440],
+  ["M9", 442.378, 333.440],
+  ["M9", 442.378, 337.440],
+  ["M9", 502.378, 75.440],
+  ["M9", 502.378, 79.440],
+  ["M9", 502.378, 83.440],
+  ["M9", 502.378, 87.440],
+  ["M9", 496.378, 75.440],
+  ["M9", 496.378, 79.440],
+  ["M9", 496.378, 83.440],
+  ["M9", 496.378, 87.440],
+  ["M9", 490.378, 75.440],
+  ["M9", 490.378, 79.440],
+  ["M9", 490.378, 83.440],
+  ["M9", 490.378, 87.440],
+  ["M9", 502.378, 175.440],
+  ["M9", 502.378, 179.440],
+  ["M9", 502.378, 183.440],
+  ["M9", 502.378, 187.440],
+  ["M9", 496.378, 175.440],
+  ["M9", 496.378, 179.440],
+  ["M9", 496.378, 183.440],
+  ["M9", 496.378, 187.440],
+  ["M9", 490.378, 175.440],
+  ["M9", 490.378, 179.440],
+  ["M9", 490.378, 183.440],
+  ["M9", 490.378, 187.440],
+  ["M9", 502.378, 275.440],
+  ["M9", 502.378, 279.440],
+  ["M9", 502.378, 283.440],
+  ["M9", 502.378, 287.440],
+  ["M9", 496.378, 275.440],
+  ["M9", 496.378, 279.440],
+  ["M9", 496.378, 283.440],
+  ["M9", 496.378, 287.440],
+  ["M9", 490.378, 275.440],
+  ["M9", 490.378, 279.440],
+  ["M9", 490.378, 283.440],
+  ["M9", 490.378, 287.440],
+  ["M9", 550.378, 25.440],
+  ["M9", 550.378, 29.440],
+  ["M9", 550.378, 33.440],
+  ["M9", 550.378, 37.440],
+  ["M9", 544.378, 25.440],
+  ["M9", 544.378, 29.440],
+  ["M9", 544.378, 33.440],
+  ["M9", 544.378, 37.440],
+  ["M9", 550.378, 125.440],
+  ["M9", 550.378, 129.440],
+  ["M9", 550.378, 133.440],
+  ["M9", 550.378, 137.440],
+  ["M9", 544.378, 125.440],
+  ["M9", 544.378, 129.440],
+  ["M9", 544.378, 133.440],
+  ["M9", 544.378, 137.440],
+  ["M9", 550.378, 225.440],
+  ["M9", 550.378, 229.440],
+  ["M9", 550.378, 233.440],
+  ["M9", 550.378, 237.440],
+  ["M9", 544.378, 225.440],
+  ["M9", 544.378, 229.440],
+  ["M9", 544.378, 233.440],
+  ["M9", 544.378, 237.440],
+  ["M9", 550.378, 325.440],
+  ["M9", 550.378, 329.440],
+  ["M9", 550.378, 333.440],
+  ["M9", 550.378, 337.440],
+  ["M9", 544.378, 325.440],
+  ["M9", 544.378, 329.440],
+  ["M9", 544.378, 333.440],
+  ["M9", 544.378, 337.440],
+  ["M9", 604.378, 75.440],
+  ["M9", 604.378, 79.440],
+  ["M9", 604.378, 83.440],
+  ["M9", 604.378, 87.440],
+  ["M9", 598.378, 75.440],
+  ["M9", 598.378, 79.440],
+  ["M9", 598.378, 83.440],
+  ["M9", 598.378, 87.440],
+  ["M9", 592.378, 75.440],
+  ["M9", 592.378, 79.440],
+  ["M9", 592.378, 83.440],
+  ["M9", 592.378, 87.440],
+  ["M9", 604.378, 175.440],
+  ["M9", 604.378, 179.440],
+  ["M9", 604.378, 183.440],
+  ["M9", 604.378, 187.440],
+  ["M9", 598.378, 175.440],
+  ["M9", 598.378, 179.440],
+  ["M9", 598.378, 183.440],
+  ["M9", 598.378, 187.440],
+  ["M9", 592.378, 175.440],
+  ["M9", 592.378, 179.440],
+  ["M9", 592.378, 183.440],
+  ["M9", 592.378, 187.440],
+  ["M9", 604.378, 275.440],
+  ["M9", 604.378, 279.440],
+  ["M9", 604.378, 283.440],
+  ["M9", 604.378, 287.440],
+  ["M9", 598.378, 275.440],
+  ["M9", 598.378, 279.440],
+  ["M9", 598.378, 283.440],
+  ["M9", 598.378, 287.440],
+  ["M9", 592.378, 275.440],
+  ["M9", 592.378, 279.440],
+  ["M9", 592.378, 283.440],
+  ["M9", 592.378, 287.440],
+  ["M9", 652.378, 25.440],
+  ["M9", 652.378, 29.440],
+  ["M9", 652.378, 33.440],
+  ["M9", 652.378, 37.440],
+  ["M9", 646.378, 25.440],
+  ["M9", 646.378, 29.440],
+  ["M9", 646.378, 33.440],
+  ["M9", 646.378, 37.440],
+  ["M9", 640.378, 25.440],
+  ["M9", 640.378, 29.440],
+  ["M9", 640.378, 33.440],
+  ["M9", 640.378, 37.440],
+  ["M9", 652.378, 125.440],
+  ["M9", 652.378, 129.440],
+  ["M9", 652.378, 133.440],
+  ["M9", 652.378, 137.440],
+  ["M9", 646.378, 125.440],
+  ["M9", 646.378, 129.440],
+  ["M9", 646.378, 133.440],
+  ["M9", 646.378, 137.440],
+  ["M9", 640.378, 125.440],
+  ["M9", 640.378, 129.440],
+  ["M9", 640.378, 133.440],
+  ["M9", 640.378, 137.440],
+  ["M9", 652.378, 225.440],
+  ["M9", 652.378, 229.440],
+  ["M9", 652.378, 233.440],
+  ["M9", 652.378, 237.440],
+  ["M9", 646.378, 225.440],
+  ["M9", 646.378, 229.440],
+  ["M9", 646.378, 233.440],
+  ["M9", 646.378, 237.440],
+  ["M9", 640.378, 225.440],
+  ["M9", 640.378, 229.440],
+  ["M9", 640.378, 233.440],
+  ["M9", 640.378, 237.440],
+  ["M9", 652.378, 325.440],
+  ["M9", 652.378, 329.440],
+  ["M9", 652.378, 333.440],
+  ["M9", 652.378, 337.440],
+  ["M9", 646.378, 325.440],
+  ["M9", 646.378, 329.440],
+  ["M9", 646.378, 333.440],
+  ["M9", 646.378, 337.440],
+  ["M9", 640.378, 325.440],
+  ["M9", 640.378, 329.440],
+  ["M9", 640.378, 333.440],
+  ["M9", 640.378, 337.440],
 ]
 sources.VSS = [
-  ["M9", 49.828, 75.440],
-  ["M9", 49.828, 79.440],
-  ["M9", 49.828, 83.440],
-  ["M9", 49.828, 87.440],
-  ["M9", 39.828, 75.440],
-  ["M9", 39.828, 79.440],
-  ["M9", 39.828, 83.440],
-  ["M9", 39.828, 87.440],
-  ["M9", 49.828, 175.440],
-  ["M9", 49.828, 179.440],
-  ["M9", 49.828, 183.440],
-  ["M9", 49.828, 187.440],
-  ["M9", 39.828, 175.440],
-  ["M9", 39.828, 179.440],
-  ["M9", 39.828, 183.440],
-  ["M9", 39.828, 187.440],
-  ["M9", 49.828, 275.440],
-  ["M9", 49.828, 279.440],
-  ["M9", 49.828, 283.440],
-  ["M9", 49.828, 287.440],
-  ["M9", 39.828, 275.440],
-  ["M9", 39.828, 279.440],
-  ["M9", 39.828, 283.440],
-  ["M9", 39.828, 287.440],
-  ["M9", 99.828, 25.440],
-  ["M9", 99.828, 29.440],
-  ["M9", 99.828, 33.440],
-  ["M9", 99.828, 37.440],
-  ["M9", 89.828, 25.440],
-  ["M9", 89.828, 29.440],
-  ["M9", 89.828, 33.440],
-  ["M9", 89.828, 37.440],
-  ["M9", 99.828, 125.440],
-  ["M9", 99.828, 129.440],
-  ["M9", 99.828, 133.440],
-  ["M9", 99.828, 137.440],
-  ["M9", 89.828, 125.440],
-  ["M9", 89.828, 129.440],
-  ["M9", 89.828, 133.440],
-  ["M9", 89.828, 137.440],
-  ["M9", 99.828, 225.440],
-  ["M9", 99.828, 229.440],
-  ["M9", 99.828, 233.440],
-  ["M9", 99.828, 237.440],
-  ["M9", 89.828, 225.440],
-  ["M9", 89.828, 229.440],
-  ["M9", 89.828, 233.440],
-  ["M9", 89.828, 237.440],
-  ["M9", 99.828, 325.440],
-  ["M9", 99.828, 329.440],
-  ["M9", 99.828, 333.440],
-  ["M9", 99.828, 337.440],
-  ["M9", 89.828, 325.440],
-  ["M9", 89.828, 329.440],
-  ["M9", 89.828, 333.440],
-  ["M9", 89.828, 337.440],
-  ["M9", 149.828, 75.440],
-  ["M9", 149.828, 79.440],
-  ["M9", 149.828, 83.440],
-  ["M9", 149.828, 87.440],
-  ["M9", 139.828, 75.440],
-  ["M9", 139.828, 79.440],
-  ["M9", 139.828, 83.440],
-  ["M9", 139.828, 87.440],
-  ["M9", 149.828, 175.440],
-  ["M9", 149.828, 179.440],
-  ["M9", 149.828, 183.440],
-  ["M9", 149.828, 187.440],
-  ["M9", 139.828, 175.440],
-  ["M9", 139.828, 179.440],
-  ["M9", 139.828, 183.440],
-  ["M9", 139.828, 187.440],
-  ["M9", 149.828, 275.440],
-  ["M9", 149.828, 279.440],
-  ["M9", 149.828, 283.440],
-  ["M9", 149.828, 287.440],
-  ["M9", 139.828, 275.440],
-  ["M9", 139.828, 279.440],
-  ["M9", 139.828, 283.440],
-  ["M9", 139.828, 287.440],
-  ["M9", 199.828, 25.440],
-  ["M9", 199.828, 29.440],
-  ["M9", 199.828, 33.440],
-  ["M9", 199.828, 37.440],
-  ["M9", 189.828, 25.440],
-  ["M9", 189.828, 29.440],
-  ["M9", 189.828, 33.440],
-  ["M9", 189.828, 37.440],
-  ["M9", 199.828, 125.440],
-  ["M9", 199.828, 129.440],
-  ["M9", 199.828, 133.440],
-  ["M9", 199.828, 137.440],
-  ["M9", 189.828, 125.440],
-  ["M9", 189.828, 129.440],
-  ["M9", 189.828, 133.440],
-  ["M9", 189.828, 137.440],
-  ["M9", 199.828, 225.440],
-  ["M9", 199.828, 229.440],
-  ["M9", 199.828, 233.440],
-  ["M9", 199.828, 237.440],
-  ["M9", 189.828, 225.440],
-  ["M9", 189.828, 229.440],
-  ["M9", 189.828, 233.440],
-  ["M9", 189.828, 237.440],
-  ["M9", 199.828, 325.440],
-  ["M9", 199.828, 329.440],
-  ["M9", 199.828, 333.440],
-  ["M9", 199.828, 337.440],
-  ["M9", 189.828, 325.440],
-  ["M9", 189.828, 329.440],
-  ["M9", 189.828, 333.440],
-  ["M9", 189.828, 337.440],
-  ["M9", 249.828, 75.440],
-  ["M9", 249.828, 79.440],
-  ["M9", 249.828, 83.440],
-  ["M9", 249.828, 87.440],
-  ["M9", 239.828, 75.440],
-  ["M9", 239.828, 79.440],
-  ["M9", 239.828, 83.440],
-  ["M9", 239.828, 87.440],
-  ["M9", 249.828, 175.440],
-  ["M9", 249.828, 179.440],
-  ["M9", 249.828, 183.440],
-  ["M9", 249.828, 187.440],
-  ["M9", 239.828, 175.440],
-  ["M9", 239.828, 179.440],
-  ["M9", 239.828, 183.440],
-  ["M9", 239.828, 187.440],
-  ["M9", 249.828, 275.440],
-  ["M9", 249.828, 279.440],
-  ["M9", 249.828, 283.440],
-  ["M9", 249.828, 287.440],
-  ["M9", 239.828, 275.440],
-  ["M9", 239.828, 279.440],
-  ["M9", 239.828, 283.440],
-  ["M9", 239.828, 287.440],
-  ["M9", 299.828, 25.440],
-  ["M9", 299.828, 29.440],
-  ["M9", 299.828, 33.440],
-  ["M9", 299.828, 37.440],
-  ["M9", 289.828, 25.440],
-  ["M9", 289.828, 29.440],
-  ["M9", 289.828, 33.440],
-  ["M9", 289.828, 37.440],
-  ["M9", 299.828, 125.440],
-  ["M9", 299.828, 129.440],
-  ["M9", 299.828, 133.440],
-  ["M9", 299.828, 137.440],
-  ["M9", 289.828, 125.440],
-  ["M9", 289.828, 129.440],
-  ["M9", 289.828, 133.440],
-  ["M9", 289.828, 137.440],
-  ["M9", 299.828, 225.440],
-  ["M9", 299.828, 229.440],
-  ["M9", 299.828, 233.440],
-  ["M9", 299.828, 237.440],
-  ["M9", 289.828, 225.440],
-  ["M9", 289.828, 229.440],
-  ["M9", 289.828, 233.440],
-  ["M9", 289.828, 237.440],
-  ["M9", 299.828, 325.440],
-  ["M9", 299.828, 329.440],
-  ["M9", 299.828, 333.440],
-  ["M9", 299.828, 337.440],
-  ["M9", 289.828, 325.440],
-  ["M9", 289.828, 329.440],
-  ["M9", 289.828, 333.440],
-  ["M9", 289.828, 337.440],
-  ["M9", 349.828, 75.440],
-  ["M9", 349.828, 79.440],
-  ["M9", 349.828, 83.440],
-  ["M9", 349.828, 87.440],
-  ["M9", 339.828, 75.440],
-  ["M9", 339.828, 79.440],
-  ["M9", 339.828, 83.440],
-  ["M9", 339.828, 87.440],
-  ["M9", 349.828, 175.440],
-  ["M9", 349.828, 179.440],
-  ["M9", 349.828, 183.440],
-  ["M9", 349.828, 187.440],
-  ["M9", 339.828, 175.440],
-  ["M9", 339.828, 179.440],
-  ["M9", 339.828, 183.440],
-  ["M9", 339.828, 187.440],
-  ["M9", 349.828, 275.440],
-  ["M9", 349.828, 279.440],
-  ["M9", 349.828, 283.440],
-  ["M9", 349.828, 287.440],
-  ["M9", 339.828, 275.440],
-  ["M9", 339.828, 279.440],
-  ["M9", 339.828, 283.440],
-  ["M9", 339.828, 287.440],
-  ["M9", 399.828, 25.440],
-  ["M9", 399.828, 29.440],
-  ["M9", 399.828, 33.440],
-  ["M9", 399.828, 37.440],
-  ["M9", 389.828, 25.440],
-  ["M9", 389.828, 29.440],
-  ["M9", 389.828, 33.440],
-  ["M9", 389.828, 37.440],
-  ["M9", 399.828, 125.440],
-  ["M9", 399.828, 129.440],
-  ["M9", 399.828, 133.440],
-  ["M9", 399.828, 137.440],
-  ["M9", 389.828, 125.440],
-  ["M9", 389.828, 129.440],
-  ["M9", 389.828, 133.440],
-  ["M9", 389.828, 137.440],
-  ["M9", 399.828, 225.440],
-  ["M9", 399.828, 229.440],
-  ["M9", 399.828, 233.440],
-  ["M9", 399.828, 237.440],
-  ["M9", 389.828, 225.440],
-  ["M9", 389.828, 229.440],
-  ["M9", 389.828, 233.440],
-  ["M9", 389.828, 237.440],
-  ["M9", 399.828, 325.440],
-  ["M9", 399.828, 329.440],
-  ["M9", 399.828, 333.440],
-  ["M9", 399.828, 337.440],
-  ["M9", 389.828, 325.440],
-  ["M9", 389.828, 329.440],
-  ["M9", 389.828, 333.440],
-  ["M9", 389.828, 337.440],
-  ["M9", 449.828, 75.440],
-  ["M9", 449.828, 79.440],
-  ["M9", 449.828, 83.440],
-  ["M9", 449.828, 87.440],
-  ["M9", 439.828, 75.440],
-  ["M9", 439.828, 79.440],
-  ["M9", 439.828, 83.440],
-  ["M9", 439.828, 87.440],
-  ["M9", 449.828, 175.440],
-  ["M9", 449.828, 179.440],
-  ["M9", 449.828, 183.440],
-  ["M9", 449.828, 187.440],
-  ["M9", 439.828, 175.440],
-  ["M9", 439.828, 179.440],
-  ["M9", 439.828, 183.440],
-  ["M9", 439.828, 187.440],
-  ["M9", 449.828, 275.440],
-  ["M9", 449.828, 279.440],
-  ["M9", 449.828, 283.440],
-  ["M9", 449.828, 287.440],
-  ["M9", 439.828, 275.440],
-  ["M9", 439.828, 279.440],
-  ["M9", 439.828, 283.440],
-  ["M9", 439.828, 287.440],
-  ["M9", 499.828, 25.440],
-  ["M9", 499.828, 29.440],
-  ["M9", 499.828, 33.440],
-  ["M9", 499.828, 37.440],
-  ["M9", 489.828, 25.440],
-  ["M9", 489.828, 29.440],
-  ["M9", 489.828, 33.440],
-  ["M9", 489.828, 37.440],
-  ["M9", 499.828, 125.440],
-  ["M9", 499.828, 129.440],
-  ["M9", 499.828, 133.440],
-  ["M9", 499.828, 137.440],
-  ["M9", 489.828, 125.440],
-  ["M9", 489.828, 129.440],
-  ["M9", 489.828, 133.440],
-  ["M9", 489.828, 137.440],
-  ["M9", 499.828, 225.440],
-  ["M9", 499.828, 229.440],
-  ["M9", 499.828, 233.440],
-  ["M9", 499.828, 237.440],
-  ["M9", 489.828, 225.440],
-  ["M9", 489.828, 229.440],
-  ["M9", 489.828, 233.440],
-  ["M9", 489.828, 237.440],
-  ["M9", 499.828, 325.440],
-  ["M9", 499.828, 329.440],
-  ["M9", 499.828, 333.440],
-  ["M9", 499.828, 337.440],
-  ["M9", 489.828, 325.440],
-  ["M9", 489.828, 329.440],
-  ["M9", 489.828, 333.440],
-  ["M9", 489.828, 337.440],
-  ["M9", 549.828, 75.440],
-  ["M9", 549.828, 79.440],
-  ["M9", 549.828, 83.440],
-  ["M9", 549.828, 87.440],
-  ["M9", 539.828, 75.440],
-  ["M9", 539.828, 79.440],
-  ["M9", 539.828, 83.440],
-  ["M9", 539.828, 87.440],
-  ["M9", 549.828, 175.440],
-  ["M9", 549.828, 179.440],
-  ["M9", 549.828, 183.440],
-  ["M9", 549.828, 187.440],
-  ["M9", 539.828, 175.440],
-  ["M9", 539.828, 179.440],
-  ["M9", 539.828, 183.440],
-  ["M9", 539.828, 187.440],
-  ["M9", 549.828, 275.440],
-  ["M9", 549.828, 279.440],
-  ["M9", 549.828, 283.440],
-  ["M9", 549.828, 287.440],
-  ["M9", 539.828, 275.440],
-  ["M9", 539.828, 279.440],
-  ["M9", 539.828, 283.440],
-  ["M9", 539.828, 287.440],
-  ["M9", 599.828, 25.440],
-  ["M9", 599.828, 29.440],
-  ["M9", 599.828, 33.440],
-  ["M9", 599.828, 37.440],
-  ["M9", 589.828, 25.440],
-  ["M9", 589.828, 29.440],
-  ["M9", 589.828, 33.440],
-  ["M9", 589.828, 37.440],
-  ["M9", 599.828, 125.440],
-  ["M9", 599.828, 129.440],
-  ["M9", 599.828, 133.440],
-  ["M9", 599.828, 137.440],
-  ["M9", 589.828, 125.440],
-  ["M9", 589.828, 129.440],
-  ["M9", 589.828, 133.440],
-  ["M9", 589.828, 137.440],
-  ["M9", 599.828, 225.440],
-  ["M9", 599.828, 229.440],
-  ["M9", 599.828, 233.440],
-  ["M9", 599.828, 237.440],
-  ["M9", 589.828, 225.440],
-  ["M9", 589.828, 229.440],
-  ["M9", 589.828, 233.440],
-  ["M9", 589.828, 237.440],
-  ["M9", 599.828, 325.440],
-  ["M9", 599.828, 329.440],
-  ["M9", 599.828, 333.440],
-  ["M9", 599.828, 337.440],
-  ["M9", 589.828, 325.440],
-  ["M9", 589.828, 329.440],
-  ["M9", 589.828, 333.440],
-  ["M9", 589.828, 337.440],
-  ["M9", 649.828, 75.440],
-  ["M9", 649.828, 79.440],
-  ["M9", 649.828, 83.440],
-  ["M9", 649.828, 87.440],
-  ["M9", 639.828, 75.440],
-  ["M9", 639.828, 79.440],
-  ["M9", 639.828, 83.440],
-  ["M9", 639.828, 87.440],
-  ["M9", 649.828, 175.440],
-  ["M9", 649.828, 179.440],
-  ["M9", 649.828, 183.440],
-  ["M9", 649.828, 187.440],
-  ["M9", 639.828, 175.440],
-  ["M9", 639.828, 179.440],
-  ["M9", 639.828, 183.440],
-  ["M9", 639.828, 187.440],
-  ["M9", 649.828, 275.440],
-  ["M9", 649.828, 279.440],
-  ["M9", 649.828, 283.440],
-  ["M9", 649.828, 287.440],
-  ["M9", 639.828, 275.440],
-  ["M9", 639.828, 279.440],
-  ["M9", 639.828, 283.440],
-  ["M9", 639.828, 287.440],
+  ["M9", 49.378, 75.440],
+  ["M9", 49.378, 79.440],
+  ["M9", 49.378, 83.440],
+  ["M9", 49.378, 87.440],
+  ["M9", 43.378, 75.440],
+  ["M9", 43.378, 79.440],
+  ["M9", 43.378, 83.440],
+  ["M9", 43.378, 87.440],
+  ["M9", 49.378, 175.440],
+  ["M9", 49.378, 179.440],
+  ["M9", 49.378, 183.440],
+  ["M9", 49.378, 187.440],
+  ["M9", 43.378, 175.440],
+  ["M9", 43.378, 179.440],
+  ["M9", 43.378, 183.440],
+  ["M9", 43.378, 187.440],
+  ["M9", 49.378, 275.440],
+  ["M9", 49.378, 279.440],
+  ["M9", 49.378, 283.440],
+  ["M9", 49.378, 287.440],
+  ["M9", 43.378, 275.440],
+  ["M9", 43.378, 279.440],
+  ["M9", 43.378, 283.440],
+  ["M9", 43.378, 287.440],
+  ["M9", 103.378, 25.440],
+  ["M9", 103.378, 29.440],
+  ["M9", 103.378, 33.440],
+  ["M9", 103.378, 37.440],
+  ["M9", 97.378, 25.440],
+  ["M9", 97.378, 29.440],
+  ["M9", 97.378, 33.440],
+  ["M9", 97.378, 37.440],
+  ["M9", 91.378, 25.440],
+  ["M9", 91.378, 29.440],
+  ["M9", 91.378, 33.440],
+  ["M9", 91.378, 37.440],
+  ["M9", 103.378, 125.440],
+  ["M9", 103.378, 129.440],
+  ["M9", 103.378, 133.440],
+  ["M9", 103.378, 137.440],
+  ["M9", 97.378, 125.440],
+  ["M9", 97.378, 129.440],
+  ["M9", 97.378, 133.440],
+  ["M9", 97.378, 137.440],
+  ["M9", 91.378, 125.440],
+  ["M9", 91.378, 129.440],
+  ["M9", 91.378, 133.440],
+  ["M9", 91.378, 137.440],
+  ["M9", 103.378, 225.440],
+  ["M9", 103.378, 229.440],
+  ["M9", 103.378, 233.440],
+  ["M9", 103.378, 237.440],
+  ["M9", 97.378, 225.440],
+  ["M9", 97.378, 229.440],
+  ["M9", 97.378, 233.440],
+  ["M9", 97.378, 237.440],
+  ["M9", 91.378, 225.440],
+  ["M9", 91.378, 229.440],
+  ["M9", 91.378, 233.440],
+  ["M9", 91.378, 237.440],
+  ["M9", 103.378, 325.440],
+  ["M9", 103.378, 329.440],
+  ["M9", 103.378, 333.440],
+  ["M9", 103.378, 337.440],
+  ["M9", 97.378, 325.440],
+  ["M9", 97.378, 329.440],
+  ["M9", 97.378, 333.440],
+  ["M9", 97.378, 337.440],
+  ["M9", 91.378, 325.440],
+  ["M9", 91.378, 329.440],
+  ["M9", 91.378, 333.440],
+  ["M9", 91.378, 337.440],
+  ["M9", 151.378, 75.440],
+  ["M9", 151.378, 79.440],
+  ["M9", 151.378, 83.440],
+  ["M9", 151.378, 87.440],
+  ["M9", 145.378, 75.440],
+  ["M9", 145.378, 79.440],
+  ["M9", 145.378, 83.440],
+  ["M9", 145.378, 87.440],
+  ["M9", 139.378, 75.440],
+  ["M9", 139.378, 79.440],
+  ["M9", 139.378, 83.440],
+  ["M9", 139.378, 87.440],
+  ["M9", 151.378, 175.440],
+  ["M9", 151.378, 179.440],
+  ["M9", 151.378, 183.440],
+  ["M9", 151.378, 187.440],
+  ["M9", 145.378, 175.440],
+  ["M9", 145.378, 179.440],
+  ["M9", 145.378, 183.440],
+  ["M9", 145.378, 187.440],
+  ["M9", 139.378, 175.440],
+  ["M9", 139.378, 179.440],
+  ["M9", 139.378, 183.440],
+  ["M9", 139.378, 187.440],
+  ["M9", 151.378, 275.440],
+  ["M9", 151.378, 279.440],
+  ["M9", 151.378, 283.440],
+  ["M9", 151.378, 287.440],
+  ["M9", 145.378, 275.440],
+  ["M9", 145.378, 279.440],
+  ["M9", 145.378, 283.440],
+  ["M9", 145.378, 287.440],
+  ["M9", 139.378, 275.440],
+  ["M9", 139.378, 279.440],
+  ["M9", 139.378, 283.440],
+  ["M9", 139.378, 287.440],
+  ["M9", 199.378, 25.440],
+  ["M9", 199.378, 29.440],
+  ["M9", 199.378, 33.440],
+  ["M9", 199.378, 37.440],
+  ["M9", 193.378, 25.440],
+  ["M9", 193.378, 29.440],
+  ["M9", 193.378, 33.440],
+  ["M9", 193.378, 37.440],
+  ["M9", 199.378, 125.440],
+  ["M9", 199.378, 129.440],
+  ["M9", 199.378, 133.440],
+  ["M9", 199.378, 137.440],
+  ["M9", 193.378, 125.440],
+  ["M9", 193.378, 129.440],
+  ["M9", 193.378, 133.440],
+  ["M9", 193.378, 137.440],
+  ["M9", 199.378, 225.440],
+  ["M9", 199.378, 229.440],
+  ["M9", 199.378, 233.440],
+  ["M9", 199.378, 237.440],
+  ["M9", 193.378, 225.440],
+  ["M9", 193.378, 229.440],
+  ["M9", 193.378, 233.440],
+  ["M9", 193.378, 237.440],
+  ["M9", 199.378, 325.440],
+  ["M9", 199.378, 329.440],
+  ["M9", 199.378, 333.440],
+  ["M9", 199.378, 337.440],
+  ["M9", 193.378, 325.440],
+  ["M9", 193.378, 329.440],
+  ["M9", 193.378, 333.440],
+  ["M9", 193.378, 337.440],
+  ["M9", 253.378, 75.440],
+  ["M9", 253.378, 79.440],
+  ["M9", 253.378, 83.440],
+  ["M9", 253.378, 87.440],
+  ["M9", 247.378, 75.440],
+  ["M9", 247.378, 79.440],
+  ["M9", 247.378, 83.440],
+  ["M9", 247.378, 87.440],
+  ["M9", 241.378, 75.440],
+  ["M9", 241.378, 79.440],
+  ["M9", 241.378, 83.440],
+  ["M9", 241.378, 87.440],
+  ["M9", 253.378, 175.440],
+  ["M9", 253.378, 179.440],
+  ["M9", 253.378, 183.440],
+  ["M9", 253.378, 187.440],
+  ["M9", 247.378, 175.440],
+  ["M9", 247.378, 179.440],
+  ["M9", 247.378, 183.440],
+  ["M9", 247.378, 187.440],
+  ["M9", 241.378, 175.440],
+  ["M9", 241.378, 179.440],
+  ["M9", 241.378, 183.440],
+  ["M9", 241.378, 187.440],
+  ["M9", 253.378, 275.440],
+  ["M9", 253.378, 279.440],
+  ["M9", 253.378, 283.440],
+  ["M9", 253.378, 287.440],
+  ["M9", 247.378, 275.440],
+  ["M9", 247.378, 279.440],
+  ["M9", 247.378, 283.440],
+  ["M9", 247.378, 287.440],
+  ["M9", 241.378, 275.440],
+  ["M9", 241.378, 279.440],
+  ["M9", 241.378, 283.440],
+  ["M9", 241.378, 287.440],
+  ["M9", 301.378, 25.440],
+  ["M9", 301.378, 29.440],
+  ["M9", 301.378, 33.440],
+  ["M9", 301.378, 37.440],
+  ["M9", 295.378, 25.440],
+  ["M9", 295.378, 29.440],
+  ["M9", 295.378, 33.440],
+  ["M9", 295.378, 37.440],
+  ["M9", 289.378, 25.440],
+  ["M9", 289.378, 29.440],
+  ["M9", 289.378, 33.440],
+  ["M9", 289.378, 37.440],
+  ["M9", 301.378, 125.440],
+  ["M9", 301.378, 129.440],
+  ["M9", 301.378, 133.440],
+  ["M9", 301.378, 137.440],
+  ["M9", 295.378, 125.440],
+  ["M9", 295.378, 129.440],
+  ["M9", 295.378, 133.440],
+  ["M9", 295.378, 137.440],
+  ["M9", 289.378, 125.440],
+  ["M9", 289.378, 129.440],
+  ["M9", 289.378, 133.440],
+  ["M9", 289.378, 137.440],
+  ["M9", 301.378, 225.440],
+  ["M9", 301.378, 229.440],
+  ["M9", 301.378, 233.440],
+  ["M9", 301.378, 237.440],
+  ["M9", 295.378, 225.440],
+  ["M9", 295.378, 229.440],
+  ["M9", 295.378, 233.440],
+  ["M9", 295.378, 237.440],
+  ["M9", 289.378, 225.440],
+  ["M9", 289.378, 229.440],
+  ["M9", 289.378, 233.440],
+  ["M9", 289.378, 237.440],
+  ["M9", 301.378, 325.440],
+  ["M9", 301.378, 329.440],
+  ["M9", 301.378, 333.440],
+  ["M9", 301.378, 337.440],
+  ["M9", 295.378, 325.440],
+  ["M9", 295.378, 329.440],
+  ["M9", 295.378, 333.440],
+  ["M9", 295.378, 337.440],
+  ["M9", 289.378, 325.440],
+  ["M9", 289.378, 329.440],
+  ["M9", 289.378, 333.440],
+  ["M9", 289.378, 337.440],
+  ["M9", 349.378, 75.440],
+  ["M9", 349.378, 79.440],
+  ["M9", 349.378, 83.440],
+  ["M9", 349.378, 87.440],
+  ["M9", 343.378, 75.440],
+  ["M9", 343.378, 79.440],
+  ["M9", 343.378, 83.440],
+  ["M9", 343.378, 87.440],
+  ["M9", 349.378, 175.440],
+  ["M9", 349.378, 179.440],
+  ["M9", 349.378, 183.440],
+  ["M9", 349.378, 187.440],
+  ["M9", 343.378, 175.440],
+  ["M9", 343.378, 179.440],
+  ["M9", 343.378, 183.440],
+  ["M9", 343.378, 187.440],
+  ["M9", 349.378, 275.440],
+  ["M9", 349.378, 279.440],
+  ["M9", 349.378, 283.440],
+  ["M9", 349.378, 287.440],
+  ["M9", 343.378, 275.440],
+  ["M9", 343.378, 279.440],
+  ["M9", 343.378, 283.440],
+  ["M9", 343.378, 287.440],
+  ["M9", 403.378, 25.440],
+  ["M9", 403.378, 29.440],
+  ["M9", 403.378, 33.440],
+  ["M9", 403.378, 37.440],
+  ["M9", 397.378, 25.440],
+  ["M9", 397.378, 29.440],
+  ["M9", 397.378, 33.440],
+  ["M9", 397.378, 37.440],
+  ["M9", 391.378, 25.440],
+  ["M9", 391.378, 29.440],
+  ["M9", 391.378, 33.440],
+  ["M9", 391.378, 37.440],
+  ["M9", 403.378, 125.440],
+  ["M9", 403.378, 129.440],
+  ["M9", 403.378, 133.440],
+  ["M9", 403.378, 137.440],
+  ["M9", 397.378, 125.440],
+  ["M9", 397.378, 129.440],
+  ["M9", 397.378, 133.440],
+  ["M9", 397.378, 137.440],
+  ["M9", 391.378, 125.440],
+  ["M9", 391.378, 129.440],
+  ["M9", 391.378, 133.440],
+  ["M9", 391.378, 137.440],
+  ["M9", 403.378, 225.440],
+  ["M9", 403.378, 229.440],
+  ["M9", 403.378, 233.440],
+  ["M9", 403.378, 237.440],
+  ["M9", 397.378, 225.440],
+  ["M9", 397.378, 229.440],
+  ["M9", 397.378, 233.440],
+  ["M9", 397.378, 237.440],
+  ["M9", 391.378, 225.440],
+  ["M9", 391.378, 229.440],
+  ["M9", 391.378, 233.440],
+  ["M9", 391.378, 237.440],
+  ["M9", 403.378, 325.440],
+  ["M9", 403.378, 329.440],
+  ["M9", 403.378, 333.440],
+  ["M9", 403.378, 337.440],
+  ["M9", 397.378, 325.440],
+  ["M9", 397.378, 329.440],
+  ["M9", 397.378, 333.440],
+  ["M9", 397.378, 337.440],
+  ["M9", 391.378, 325.440],
+  ["M9", 391.378, 329.440],
+  ["M9", 391.378, 333.440],
+  ["M9", 391.378, 337.440],
+  ["M9", 451.378, 75.440],
+  ["M9", 451.378, 79.440],
+  ["M9", 451.378, 83.440],
+  ["M9", 451.378, 87.440],
+  ["M9", 445.378, 75.440],
+  ["M9", 445.378, 79.440],
+  ["M9", 445.378, 83.440],
+  ["M9", 445.378, 87.440],
+  ["M9", 439.378, 75.440],
+  ["M9", 439.378, 79.440],
+  ["M9", 439.378, 83.440],
+  ["M9", 439.378, 87.440],
+  ["M9", 451.378, 175.440],
+  ["M9", 451.378, 179.440],
+  ["M9", 451.378, 183.440],
+  ["M9", 451.378, 187.440],
+  ["M9", 445.378, 175.440],
+  ["M9", 445.378, 179.440],
+  ["M9", 445.378, 183.440],
+  ["M9", 445.378, 187.440],
+  ["M9", 439.378, 175.440],
+  ["M9", 439.378, 179.440],
+  ["M9", 439.378, 183.440],
+  ["M9", 439.378, 187.440],
+  ["M9", 451.378, 275.440],
+  ["M9", 451.378, 279.440],
+  ["M9", 451.378, 283.440],
+  ["M9", 451.378, 287.440],
+  ["M9", 445.378, 275.440],
+  ["M9", 445.378, 279.440],
+  ["M9", 445.378, 283.440],
+  ["M9", 445.378, 287.440],
+  ["M9", 439.378, 275.440],
+  ["M9", 439.378, 279.440],
+  ["M9", 439.378, 283.440],
+  ["M9", 439.378, 287.440],
+  ["M9", 499.378, 25.440],
+  ["M9", 499.378, 29.440],
+  ["M9", 499.378, 33.440],
+  ["M9", 499.378, 37.440],
+  ["M9", 493.378, 25.440],
+  ["M9", 493.378, 29.440],
+  ["M9", 493.378, 33.440],
+  ["M9", 493.378, 37.440],
+  ["M9", 499.378, 125.440],
+  ["M9", 499.378, 129.440],
+  ["M9", 499.378, 133.440],
+  ["M9", 499.378, 137.440],
+  ["M9", 493.378, 125.440],
+  ["M9", 493.378, 129.440],
+  ["M9", 493.378, 133.440],
+  ["M9", 493.378, 137.440],
+  ["M9", 499.378, 225.440],
+  ["M9", 499.378, 229.440],
+  ["M9", 499.378, 233.440],
+  ["M9", 499.378, 237.440],
+  ["M9", 493.378, 225.440],
+  ["M9", 493.378, 229.440],
+  ["M9", 493.378, 233.440],
+  ["M9", 493.378, 237.440],
+  ["M9", 499.378, 325.440],
+  ["M9", 499.378, 329.440],
+  ["M9", 499.378, 333.440],
+  ["M9", 499.378, 337.440],
+  ["M9", 493.378, 325.440],
+  ["M9", 493.378, 329.440],
+  ["M9", 493.378, 333.440],
+  ["M9", 493.378, 337.440],
+  ["M9", 553.378, 75.440],
+  ["M9", 553.378, 79.440],
+  ["M9", 553.378, 83.440],
+  ["M9", 553.378, 87.440],
+  ["M9", 547.378, 75.440],
+  ["M9", 547.378, 79.440],
+  ["M9", 547.378, 83.440],
+  ["M9", 547.378, 87.440],
+  ["M9", 541.378, 75.440],
+  ["M9", 541.378, 79.440],
+  ["M9", 541.378, 83.440],
+  ["M9", 541.378, 87.440],
+  ["M9", 553.378, 175.440],
+  ["M9", 553.378, 179.440],
+  ["M9", 553.378, 183.440],
+  ["M9", 553.378, 187.440],
+  ["M9", 547.378, 175.440],
+  ["M9", 547.378, 179.440],
+  ["M9", 547.378, 183.440],
+  ["M9", 547.378, 187.440],
+  ["M9", 541.378, 175.440],
+  ["M9", 541.378, 179.440],
+  ["M9", 541.378, 183.440],
+  ["M9", 541.378, 187.440],
+  ["M9", 553.378, 275.440],
+  ["M9", 553.378, 279.440],
+  ["M9", 553.378, 283.440],
+  ["M9", 553.378, 287.440],
+  ["M9", 547.378, 275.440],
+  ["M9", 547.378, 279.440],
+  ["M9", 547.378, 283.440],
+  ["M9", 547.378, 287.440],
+  ["M9", 541.378, 275.440],
+  ["M9", 541.378, 279.440],
+  ["M9", 541.378, 283.440],
+  ["M9", 541.378, 287.440],
+  ["M9", 601.378, 25.440],
+  ["M9", 601.378, 29.440],
+  ["M9", 601.378, 33.440],
+  ["M9", 601.378, 37.440],
+  ["M9", 595.378, 25.440],
+  ["M9", 595.378, 29.440],
+  ["M9", 595.378, 33.440],
+  ["M9", 595.378, 37.440],
+  ["M9", 589.378, 25.440],
+  ["M9", 589.378, 29.440],
+  ["M9", 589.378, 33.440],
+  ["M9", 589.378, 37.440],
+  ["M9", 601.378, 125.440],
+  ["M9", 601.378, 129.440],
+  ["M9", 601.378, 133.440],
+  ["M9", 601.378, 137.440],
+  ["M9", 595.378, 125.440],
+  ["M9", 595.378, 129.440],
+  ["M9", 595.378, 133.440],
+  ["M9", 595.378, 137.440],
+  ["M9", 589.378, 125.440],
+  ["M9", 589.378, 129.440],
+  ["M9", 589.378, 133.440],
+  ["M9", 589.378, 137.440],
+  ["M9", 601.378, 225.440],
+  ["M9", 601.378, 229.440],
+  ["M9", 601.378, 233.440],
+  ["M9", 601.378, 237.440],
+  ["M9", 595.378, 225.440],
+  ["M9", 595.378, 229.440],
+  ["M9", 595.378, 233.440],
+  ["M9", 595.378, 237.440],
+  ["M9", 589.378, 225.440],
+  ["M9", 589.378, 229.440],
+  ["M9", 589.378, 233.440],
+  ["M9", 589.378, 237.440],
+  ["M9", 601.378, 325.440],
+  ["M9", 601.378, 329.440],
+  ["M9", 601.378, 333.440],
+  ["M9", 601.378, 337.440],
+  ["M9", 595.378, 325.440],
+  ["M9", 595.378, 329.440],
+  ["M9", 595.378, 333.440],
+  ["M9", 595.378, 337.440],
+  ["M9", 589.378, 325.440],
+  ["M9", 589.378, 329.440],
+  ["M9", 589.378, 333.440],
+  ["M9", 589.378, 337.440],
+  ["M9", 649.378, 75.440],
+  ["M9", 649.378, 79.440],
+  ["M9", 649.378, 83.440],
+  ["M9", 649.378, 87.440],
+  ["M9", 643.378, 75.440],
+  ["M9", 643.378, 79.440],
+  ["M9", 643.378, 83.440],
+  ["M9", 643.378, 87.440],
+  ["M9", 649.378, 175.440],
+  ["M9", 649.378, 179.440],
+  ["M9", 649.378, 183.440],
+  ["M9", 649.378, 187.440],
+  ["M9", 643.378, 175.440],
+  ["M9", 643.378, 179.440],
+  ["M9", 643.378, 183.440],
+  ["M9", 643.378, 187.440],
+  ["M9", 649.378, 275.440],
+  ["M9", 649.378, 279.440],
+  ["M9", 649.378, 283.440],
+  ["M9", 649.378, 287.440],
+  ["M9", 643.378, 275.440],
+  ["M9", 643.378, 279.440],
+  ["M9", 643.378, 283.440],
+  ["M9", 643.378, 287.440],
 ]

@@ -16,18 +16,28 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 straps run over the banks and pick up their M6 supply pins, one every
-# 10.8 um, which leaves the M7 tracks over the banks to the north-south nets
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 2.0
+# M7 straps run over the banks and pick up their M6 supply pins, a strap of
+# each net every 10.8 um, 5.4 um apart. At 21.6 um the top's drop analysis
+# of commit f76ee09 read 2.6%, with the banks' nodes some 10 mV below the
+# top's cells beside them. Each strap blocks about 8 of the 67 M7 tracks in
+# its 5.4 um, which leaves 88% of them over the banks to the north-south
+# nets.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# M8 and M9 mesh under the bumps. Each net has a strap every 10 um, so every
-# 16 um pad covers two straps of its own net.
-set core    [[ord::get_db_block] getCoreArea]
-set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
-set first_x [lindex [lindex [bump_sites] 0] 1]
-set m9_offset [expr {fmod($first_x - 2.5 - double([$core xMin]) / $dbu + 100.0, 10.0)}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m9_offset -starts_with POWER
+# M8 and M9 mesh under the bumps. The deck allows 2 um of width at most and
+# wants 1 um between wide straps, so each net has a 1.9 um strap every 6 um:
+# twice the metal of 1.6 um every 10 um, where the drop between the bumps
+# alone reached 14 mV. Every 16 um pad covers two or three straps of its own
+# net, and the first bump sits over a VDD strap.
+set core      [[ord::get_db_block] getCoreArea]
+set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
+set first_x   [lindex [lindex [bump_sites] 0] 1]
+set mesh_width 1.9
+set mesh_pitch 6.0
+set mesh_space [expr {0.5 * $mesh_pitch - $mesh_width}]
+set m9_offset [expr {fmod($first_x - 0.5 * $mesh_width - double([$core xMin]) / $dbu + 100.0 * $mesh_pitch, $mesh_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_space -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
 
 # Vias. The kit's V6 and V8 spacing rules need wider cut pitches than pdngen's
 # defaults.
