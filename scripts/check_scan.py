@@ -13,7 +13,7 @@ import re
 import sys
 
 BUFFERS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^INV")
+INVERTERS = re.compile(r"^(INV|CKINVDC)")
 SCAN_FLOPS = re.compile(r"^SDF")
 PLAIN_FLOPS = re.compile(r"^(DFF|ASYNC)")
 LATCHES = re.compile(r"^D[HL]Lx")

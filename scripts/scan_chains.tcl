@@ -60,8 +60,8 @@ proc scan_view_clock { net } {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
-      if {[string match INV* $master]} { set parity [expr {1 - $parity}] }
+    if {[regexp {^(BUF|HB|INV|CKINVDC)} $master]} {
+      if {[regexp {^(INV|CKINVDC)} $master]} { set parity [expr {1 - $parity}] }
       set net [[$inst findITerm A] getNet]
     } elseif {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
@@ -100,10 +100,10 @@ proc scan_view_next { net } {
           lappend found [list flop $iterm $parity]
         } elseif {[regexp {^D[LH]Lx} $name] && $pin eq "D"} {
           lappend found [list lockup $iterm $parity]
-        } elseif {[regexp {^(BUF|HB|INV)} $name] && $pin eq "A"} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINVDC)} $name] && $pin eq "A"} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
-            lappend next [list $output [expr {[string match INV* $name] ? 1 - $parity : $parity}]]
+            lappend next [list $output [expr {[regexp {^(INV|CKINVDC)} $name] ? 1 - $parity : $parity}]]
           }
         }
       }

@@ -211,7 +211,7 @@ for { set chain 0 } { $chain < $count } { incr chain } {
       set net [dict get $pins SI]
     } elseif { [regexp {^(BUF|HB)} $master] } {
       set net [dict get $pins A]
-    } elseif { [regexp {^INV} $master] } {
+    } elseif { [regexp {^(INV|CKINVDC)} $master] } {
       incr inversions
       set net [dict get $pins A]
     } elseif { [regexp {^DLL} $master] && $pin eq "Q" } {
