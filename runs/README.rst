@@ -26,6 +26,8 @@ top r9, response skid    final (GDS)  +31.3   0        +3.7   32 edges      0   
 top r10, new bank views  final (GDS)  +32.0   0        +6.9   not read      0     68.1%            bf74c09
 top r11, full budgets    final (GDS)  -6.6    -14      +5.4   not read      0     67.9%            f76ee09
 top r12, 15 ps margin    final (GDS)  -39.5   n/a      +5.0   not read      0     n/a              f76ee09+wt
+bank r6, scan input rep. final (GDS)  +30.8   0        +4.9   9 edges       0     63.5%            4b03fd9
+top r13, grid and margin final (GDS)  +22.6   0        +7.1   37 edges      0     see README       f6d4b03
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -42,6 +44,14 @@ those causes. Top r8 and r10 slacks are from the project's flat timing
 across the hierarchy (``make timing-checks``), r9 from the sign-off's slack
 check, and r11 and r12 from the layout gate (``make top-gate``), each in
 the worst mode. Flat timing on r11 reads -33.8 ps setup and +5.4 ps hold.
+Bank r6 slack is from its whole sign-off run, which ended SIGNOFF PASS
+(``bank_signoff.rst``). Its layout repairs the scan inputs 150 ps inside
+the port budget, because at the top that budget holds the whole path from
+the die's scan_in port to the chain's first flip-flop. Top r13 slack is from
+the layout gate; the sign-off's own slack check on r13 reads +32.7 ps setup
+and +7.0 ps hold in the worst mode and corner, and flat timing +14.7 ps
+setup and +7.1 ps hold. Its grid has twice the M7 straps over the banks and
+twice the M8 and M9 metal of r11, which took the drop from 2.64% to 1.07%.
 Run r12 added 15 ps of setup margin to the repair after the clock tree and
 was not kept. Overflow counts global-route edges over the adjusted capacity, all
 with free tracks left. The top runs are described in ``top_first_route.rst``

@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------------------
-.. bank_signoff.rst  First whole sign-off runs of the bank
+.. bank_signoff.rst  Whole sign-off runs of the bank
 .. ---------------------------------------------------------------------------
 
 Bank sign-off of the routed 12-entry bank
@@ -149,3 +149,39 @@ bank-lef bank-views`` builds from commit 949a1ba, byte for byte (DEF, LEF and
 views compared). The top has to take the new abstract (M6 pins every 2.7 um)
 and timing views. Hold inside the bank fell from 9.1 to 6.5 ps, which leaves
 less of the margin that flat timing across the levels takes.
+
+7 Third run: SIGNOFF PASS
+-------------------------
+
+The bank was laid out again (run r6 in ``README.rst``) from the same
+netlist, with one change in its layout constraints (commit 4b03fd9): the
+scan inputs are repaired 150 ps inside the port budget, and their hold 20 ps
+early. At the top, the test-port budget of half the period holds the whole
+path from a ``scan_in`` port on the die's south edge to the chain's first
+flip-flop, and the top's wire to a north bank took about 130 ps of it; the
+bank's own input path had taken 230 ps. The bank's views now ask the scan
+inputs 54 to 21 ps before the clock at the bank's pin, where they asked 111
+to 16 ps after it. A first try with 230 ps left the short input paths no
+room for hold at the fast corner (-7.1 ps on the routed bank) and was not
+kept.
+
+The drop sources were written anew by ``make bank-feeds`` from the top's
+floorplan of commit f6d4b03, whose M7 straps stand every 10.8 um per net:
+645 VDD and 660 VSS points, the same in all eight copies. The command::
+
+    signoff run signoff/whelk_bank.toml -j 6 --out build/signoff/whelk_bank --record
+
+ended ``SIGNOFF PASS whelk_bank: 27 passed; not applicable: frozen, antenna,
+rebuilt, levels, goals, faults, record`` in 1,654 s. Its lines::
+
+    PASS  slack        72 of 72 items passed, 606 s
+    setup/func/SS  0.030805 ns (at least 0), req_op[0] to u_miss_queue.used_q[2]$_SDFFE_PP0P_/D
+    PASS  ir           2 of 2 items passed, 1244 s
+    drop/VDD  0.29929 % (at most 0.4), 2.09 mV at clkbuf_4_8__f_clk (103.194, 12.69)
+    drop/VSS  0.33229 % (at most 0.4), 2.33 mV at clkbuf_leaf_94_clk (89.262, 13.5)
+    PASS  drc          3 of 3 items passed, 1222 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+Setup is +30.8 ps, hold +4.9 ps, workload power 36.7 mW and cell area
+5,886 um2. Bank mutants 2, 14, 19, 25 and 93 survive, as in the second run,
+and the mutants check passed.
