@@ -183,5 +183,5 @@ rebuilt, levels, goals, faults, record`` in 1,654 s. Its lines::
     N/A   record       17 figures were written to runs/signoff.csv, not compared
 
 Setup is +30.8 ps, hold +4.9 ps, workload power 36.7 mW and cell area
-5,886 um2. Bank mutants 2, 14, 19, 25 and 93 survive, as in the second run,
-and the mutants check passed.
+5,886 um2. Bank mutants 2, 14, 25 and 93 survive, the ones that
+``doc/testbench.rst`` lists, and the mutants check passed.
