@@ -32,6 +32,7 @@ help:
 	@echo "make xprop    four-state reset check of the RTL"
 	@echo "make netlist-sims  scan shift, scan capture and BIST simulations of the routed netlists"
 	@echo "make timing-checks timing-checks-bank  flat timing, clock tree, clock slew and area checks"
+	@echo "make handoff  views of both routed levels for integration, in build/handoff"
 
 bench:
 	@set -e; for level in $(LEVELS); do \
@@ -75,7 +76,8 @@ ci-top:
 # Sign-off
 # ---------------------------------------------------------------------------
 # Every level from its RTL to GDS and views, the whole sign-off of the bank
-# and then of the top, and the project's own checks on the routed netlists.
+# and then of the top, the project's own checks on the routed netlists, and
+# the hand-off views.
 # Every step runs; the target fails at the end if any of them failed.
 SIGNOFF_BUILD := $(BUILD)/signoff
 
@@ -92,4 +94,5 @@ signoff:
 	$(MAKE) top-final top-final-def top-chain-view || exit 1; \
 	signoff run signoff/whelk_l1d.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_BUILD)/whelk_l1d $(TOP_SIGNOFF_VARS) || status=1; \
 	$(MAKE) -k top-gate top-equiv top-check-scan timing-checks top-scan-sim top-bist-sim xprop || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
