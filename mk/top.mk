@@ -54,7 +54,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(wildcard sdc/whelk_l1d/*.sdc) tools/synth.tcl $(TOP
 # later stage's own script starts it again from the stage before, whose
 # database stays. The scripts that only read a layout start nothing.
 TOP_READERS := $(addprefix flow/whelk_l1d/,report_timing.tcl picture.tcl congestion.tcl congestion_picture.tcl \
-                 spine_cut.tcl bump_sources.tcl)
+                 spine_cut.tcl bump_sources.tcl bank_feeds.tcl)
 TOP_LATER   := $(addprefix flow/whelk_l1d/,cts_repair.tcl fastroute.tcl final_layers.tcl)
 TOP_PLACERS := $(filter-out $(TOP_READERS) $(TOP_LATER),$(wildcard flow/whelk_l1d/*))
 

@@ -259,7 +259,7 @@ proc scan_successors { net } {
       set master [[$inst getMaster] getName]
       if { [string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI" } {
         lappend found [list flop $inst]
-      } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+      } elseif { [regexp {^(BUF|HB|INV|CKINVDC)} $master] } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } { lappend pending [$output getNet] }
         }

@@ -59,7 +59,7 @@ proc clock_walk {clock_name} {
 
       # Buffers, inverters, clock gates and muxes pass the clock on
       set cell [get_property [get_property $pin instance] liberty_cell]
-      set invert [string match -nocase {INV*} [get_property $cell name]]
+      set invert [regexp -nocase {^(INV|CKINVDC)} [get_property $cell name]]
       foreach output [get_pins -of_objects [get_property $pin instance] -filter "direction == output"] {
         set output_name [get_full_name $output]
         if {[info exists visited($output_name)] || ![reaches $output $clock_name]} {
