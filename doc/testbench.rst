@@ -179,11 +179,13 @@ Plusargs                               Cycles   Checks                          
 ``+test=reset_all`` (random start)     11,000   Power-on from the simulator's random state; all      R8, C4
                                                 three resets together at minimum length in
                                                 mid-traffic, first access on every port after
-``+test=bist``                         47,200   BIST started through the TAP in mid-traffic with     R7, C5
+``+test=bist`` with stuck bits         83,700   BIST started through the TAP in mid-traffic with     R7, C5
                                                 misses in flight, ready held low, aborted by
                                                 ``trst_n``; a full run from mid-traffic read back
                                                 (done, no failing macro, register length); traffic
-                                                after
+                                                after; then a stuck bit in every macro and a full
+                                                run on the idle cache, which must flag all 64
+                                                macros, each at the stuck word, and set fail any
 ``+test=ahb_tap``                      13,200   Register reset values, masks, write then read in     C4
                                                 overlapping phases, ERROR for unmapped addresses,
                                                 sizes and read-only writes, ignored IDLE, BUSY and
@@ -197,8 +199,27 @@ Every run starts with all three resets together at their minimum lengths (8
 ``clk``, 4 ``hclk`` and 1 ``tck`` cycles), each from a falling edge. The
 ``reset_all`` run adds the simulator's random-start options
 (``+verilator+rand+reset+2 +verilator+seed+7``). All twelve runs take about
-7 s together on the RTL with the sign-off's simulator. Each run has a watchdog of
+10 s together on the RTL with the sign-off's simulator. Each run has a watchdog of
 about three times its own simulated length.
+
+The ``bist`` run is given the stuck bits below (section 5 gives the plusargs).
+They act from 50,000 ns on, after the fault-free part of the run, and the bench
+fails if that part is still running then. A bit stuck at 1 first fails the r0
+of its word in the second March C- element, and a bit stuck at 0 fails the r1
+in the third, so in both cases the first failing address is the stuck word.
+
+==========  ====  ===  =====  ============================================
+Macros      Word  Bit  Value  Plusargs
+==========  ====  ===  =====  ============================================
+Tag, all    21    40   1      ``+tag_fault_word=21 +tag_fault_bit=40
+                              +tag_fault_value=1``
+Data, all   156   77   0      ``+data_fault_word=156 +data_fault_bit=77
+                              +data_fault_value=0``
+==========  ====  ===  =====  ============================================
+
+The sign-off accepts at most twelve runs, so the stuck-bit run is part of the
+``bist`` run. With ``+test=bist_stuck`` and the same plusargs it can also be made
+alone from the first ready cycle, and then needs no ``+fault_from_ns``.
 
 4 Figures
 =========
@@ -221,15 +242,25 @@ Figure                         Measured  Definition
 5 Options
 =========
 
-The bench accepts the plusargs below besides ``+test`` and ``+seed``.
+The bench accepts the plusargs below besides ``+test`` and ``+seed``. The macro
+models read the stuck-bit plusargs as well. Each of them forces the bit on the
+word as it is read, in every macro of its kind, and is fault-free without its
+``_fault_word`` plusarg. A word, bit or value out of range stops the run.
 
-====================  ==========================================================
-Plusarg               Effect
-====================  ==========================================================
-``+period_ns=P``      Core clock period in ns
-``+watchdog_ns=T``    Watchdog in simulated ns, in place of the run's own
-``+trace``            Prints every L2 message, credit, fill and link change
-====================  ==========================================================
+========================  ======================================================
+Plusarg                   Effect
+========================  ======================================================
+``+period_ns=P``          Core clock period in ns
+``+watchdog_ns=T``        Watchdog in simulated ns, in place of the run's own
+``+trace``                Prints every L2 message, credit, fill and link change
+``+tag_fault_word=N``     Tag word N (0 to 31) has a stuck bit
+``+tag_fault_bit=B``      Bit B (0 to 45) of that word is stuck, default 0
+``+tag_fault_value=V``    Value V (0 or 1) of the stuck bit, default 0
+``+data_fault_word=N``    Data word N (0 to 255) has a stuck bit
+``+data_fault_bit=B``     Bit B (0 to 127) of that word is stuck, default 0
+``+data_fault_value=V``   Value V (0 or 1) of the stuck bit, default 0
+``+fault_from_ns=T``      Stuck bits act from T ns on, default 0
+========================  ======================================================
 
 6 Limits
 ========
@@ -258,10 +289,11 @@ The runs leave the following unchecked.
   timing can keep them from meeting, and the check then fails.
 * The register reads in test mode are made with ``scan_en`` low, so the AHB
   slave is seen working on ``clk`` only in the capture mode.
-* No BIST run meets a failing macro, so the collars' fail flags and first
-  failing addresses are only seen to stay clear. A run with stuck bits needs
-  the macro models to read a stuck bit from a package of the bench, which
-  they do not yet do.
+* Every macro of a kind has the same stuck bit, because the macro models take
+  it from the plusargs and cannot tell their instances apart. A result that
+  lands in another macro's place in the BIST register, or a fail-any flag that
+  follows only some of the macros, is not seen. Only a bit stuck as it is read
+  is modelled, with one polarity for each kind of macro in the listed run.
 * Three kinds of state cannot be told apart at the ports and are left
   unchecked. The accessed masks and PLRU bits that a tag clear zeroes are
   rewritten before any use, because every way is allocated again before it
@@ -279,17 +311,18 @@ levels, with the results below.
 =========================  ===============  ===============
 Figure                     ``whelk_bank``   ``whelk_l1d``
 =========================  ===============  ===============
-Lines covered              98.98 %          99.42 %
-Branches covered           98.77 %          99.32 %
-Mutants caught, all        27 of 30         28 of 30
+Lines covered              99.59 %          99.67 %
+Branches covered           99.18 %          99.49 %
+Mutants caught, all        29 of 30         28 of 30
 Mutants caught, control    19 of 20         18 of 20
 =========================  ===============  ===============
 
 The lines and branches left uncovered are the reservation case of a new
 request in the cycle of a replay cancel in the miss and response queues,
-which cannot occur because no request issues in a replay cycle, the controller
-state codes that the BIST state machine never takes, and the collar's
-failure path, which needs a failing macro.
+which cannot occur because no request issues in a replay cycle, and the
+controller state codes that the BIST state machine never takes. The mutants
+of the collars' compare and first failing address are caught by the stuck-bit
+part of the ``bist`` run, because no run with good macros can see them.
 
 The surviving mutants are listed below with the reason that no run catches
 them.
@@ -297,8 +330,6 @@ them.
 ===========================================  =================================================
 Surviving mutant                             Reason
 ===========================================  =================================================
-Collar compare of a 0 background, and the    Seen only with a failing macro (section 6)
-first failing address, tag way 0
 PLRU or accessed mask of one set not         Rewritten before any use after a clear
 cleared by a tag clear
 BIST address held outside the March          No collar reads it while the operation is none

@@ -399,7 +399,8 @@ module whelk_tb;
       "reset_fabric": watchdog_ns = 20000;
       "reset_tap":    watchdog_ns = 40000;
       "reset_all":    watchdog_ns = 35000;
-      "bist":         watchdog_ns = 130000;
+      "bist":         watchdog_ns = 250000;
+      "bist_stuck":   watchdog_ns = 100000;
       "ahb_tap":      watchdog_ns = 30000;
       default:        watchdog_ns = 20000;
     endcase
@@ -1832,6 +1833,65 @@ module whelk_tb;
     end
   endtask
 
+  // The macro models read the same plusargs, and every macro of a kind then
+  // has the same stuck bit
+  int  tag_fault_word   = -1;
+  int  tag_fault_bit    = 0;
+  int  tag_fault_value  = 0;
+  int  data_fault_word  = -1;
+  int  data_fault_bit   = 0;
+  int  data_fault_value = 0;
+  real fault_from_ns    = 0.0;
+
+  function automatic void read_faults();
+    void'($value$plusargs("tag_fault_word=%d", tag_fault_word));
+    void'($value$plusargs("tag_fault_bit=%d", tag_fault_bit));
+    void'($value$plusargs("tag_fault_value=%d", tag_fault_value));
+    void'($value$plusargs("data_fault_word=%d", data_fault_word));
+    void'($value$plusargs("data_fault_bit=%d", data_fault_bit));
+    void'($value$plusargs("data_fault_value=%d", data_fault_value));
+    void'($value$plusargs("fault_from_ns=%f", fault_from_ns));
+  endfunction
+
+  function automatic bit faults_given();
+    return tag_fault_word >= 0 || data_fault_word >= 0;
+  endfunction
+
+  // A full run on an idle cache. A bit stuck at 1 first fails the r0 of its
+  // word in the second March element, one stuck at 0 the r1 in the third, so
+  // every faulted collar must report exactly that word.
+  task automatic bist_stuck_bits();
+    logic [BIST_LEN-1:0] status;
+    if ($realtime < fault_from_ns) #(fault_from_ns - $realtime);
+    $display("bist: stuck bits from %0.0f ns, tag word %0d bit %0d at %0d, data word %0d bit %0d at %0d", $realtime,
+             tag_fault_word, tag_fault_bit, tag_fault_value, data_fault_word, data_fault_bit, data_fault_value);
+    tap_instruction(IR_BIST);
+    bist_scan(1'b1, status);
+    bist_ready_drop();
+    cycles(2400);
+    hold_ready_low = 0;
+    wait_ports_ready(8000);
+    bist_status(status);
+    $display("bist: stuck bits, done %0d fail %0d macros failing %016h", status[1], status[2], status[66:3]);
+    if (status[1] !== 1'b1) fail("BIST with stuck bits not done when ready returned");
+    if (status[2] !== 1'b1) fail("BIST with stuck bits: fail any not set");
+
+    // Macro 8 x bank + way for the tags, 8 x bank + 4 + macro for the data
+    for (int m = 0; m < 64; m++) begin
+      int         word    = (m % 8 < 4) ? tag_fault_word : data_fault_word;
+      logic       flagged = status[3 + m];
+      logic [7:0] address = status[67 + 8 * m +: 8];
+      if (word < 0 && (flagged !== 1'b0 || address !== 8'd0))
+        fail($sformatf("BIST with stuck bits: good macro %0d flagged %b at address %0d", m, flagged, address));
+      else if (word >= 0 && flagged !== 1'b1)
+        fail($sformatf("BIST with stuck bits: macro %0d not flagged", m));
+      else if (word >= 0 && address !== 8'(word))
+        fail($sformatf("BIST with stuck bits: macro %0d first failing address %0d, expected %0d", m, address, word));
+    end
+    tap_reset_pulse();
+    u_tap.clock(1'b0);
+  endtask
+
   task automatic run_bist();
     logic [BIST_LEN-1:0] status;
     power_on();
@@ -1882,6 +1942,24 @@ module whelk_tb;
     u_l2.latency_max = 40;
     traffic(GEN_RANDOM, 400);
     wait_quiet();
+
+    // Stuck bits, where the plusargs give them, once the runs above are over
+    if (faults_given()) begin
+      if ($realtime > fault_from_ns)
+        fail($sformatf("bist: fault-free part still running at %0.0f ns, after +fault_from_ns=%0.0f", $realtime,
+                       fault_from_ns));
+      bist_stuck_bits();
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: BIST with stuck bits in the macro models
+  // ==========================================================================
+  task automatic run_bist_stuck();
+    power_on();
+    u_tap.reset_tms();
+    if (!faults_given()) fail("bist_stuck: neither +tag_fault_word nor +data_fault_word given");
+    else bist_stuck_bits();
   endtask
 
   // ==========================================================================
@@ -2033,6 +2111,7 @@ module whelk_tb;
     u_port0.noise = 1;
     u_port1.noise = 1;
     if ($test$plusargs("trace")) u_l2.trace = 1;
+    read_faults();
     $display("run %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload":     run_workload();
@@ -2044,6 +2123,7 @@ module whelk_tb;
       "reset_tap":    run_reset_tap();
       "reset_all":    run_reset_all();
       "bist":         run_bist();
+      "bist_stuck":   run_bist_stuck();
       "ahb_tap":      run_ahb_tap();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
