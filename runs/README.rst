@@ -52,7 +52,7 @@ the layout gate; the sign-off's own slack check on r13 reads +32.7 ps setup
 and +7.0 ps hold in the worst mode and corner, and flat timing +14.7 ps
 setup and +7.1 ps hold. Its grid has twice the M7 straps over the banks and
 twice the M8 and M9 metal of r11, which took the drop from 2.64% to 1.47%
-in the whole sign-off run of r13, which ended SIGNOFF PASS.
+in the whole sign-off run of r13. That run ended SIGNOFF PASS.
 Run r12 added 15 ps of setup margin to the repair after the clock tree and
 was not kept. Overflow counts global-route edges over the adjusted capacity, all
 with free tracks left. The top runs are described in ``top_first_route.rst``

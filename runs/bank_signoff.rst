@@ -185,3 +185,20 @@ rebuilt, levels, goals, faults, record`` in 1,654 s. Its lines::
 Setup is +30.8 ps, hold +4.9 ps, workload power 36.7 mW and cell area
 5,886 um2. Bank mutants 2, 14, 25 and 93 survive, the ones that
 ``doc/testbench.rst`` lists, and the mutants check passed.
+
+8 Fourth run, with the stuck-bit testbench
+------------------------------------------
+
+With the testbench and memory models of commit 2fd4b40, whose ``bist`` run
+ends with a stuck bit in every macro, the same layout was judged again by
+the whole command, without ``--record``::
+
+    signoff run signoff/whelk_bank.toml -j 6 --out build/signoff/whelk_bank_final
+
+It ended ``SIGNOFF PASS whelk_bank: 28 passed`` in 26 minutes. The record
+check now compares the figures with ``runs/signoff.csv`` and passed (19 of
+19 items). Mutants 2 and 25 are caught by the ``bist`` run, and 14 and 93
+survive::
+
+    PASS  mutants      2 of 2 items passed, 1431 s
+    PASS  record       19 of 19 items passed, 0 s
