@@ -15,6 +15,8 @@ PNR_EXE   := /usr/local/bin/laypnr
 SIM_EXE   := poppy
 EQUIV_EXE := eqcheck
 VIEW_EXE  := openroad
+# The open extraction that the routed top's hold repair times with
+EXTRACT_EXE := openroad
 
 # ---------------------------------------------------------------------------
 # Synthesis
