@@ -58,7 +58,8 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_BANK_LIB)
 # database stays. The scripts that only read a layout start nothing.
 TOP_READERS := $(addprefix flow/whelk_l1d/,report_timing.tcl picture.tcl congestion.tcl congestion_picture.tcl \
                  spine_cut.tcl bump_sources.tcl bank_feeds.tcl abstract.tcl views.tcl cell_classes.tcl)
-TOP_LATER   := $(addprefix flow/whelk_l1d/,clock_tree.tcl cts_repair.tcl fastroute.tcl route_settings.tcl final_layers.tcl)
+TOP_LATER   := $(addprefix flow/whelk_l1d/,clock_tree.tcl cts_repair.tcl fastroute.tcl route_settings.tcl final_layers.tcl \
+                 eco_hold.tcl extract.tcl cut_resistance.tcl)
 TOP_PLACERS := $(filter-out $(TOP_READERS) $(TOP_LATER),$(wildcard flow/whelk_l1d/*))
 
 TOP_BANK_FAST_LIB ?= $(wildcard $(BUILD)/bank/whelk_bank_FF.lib)
@@ -67,7 +68,7 @@ TOP_BANK_GDS      ?= $(BUILD)/bank/whelk_bank.gds
 # The bank's views reach the flow's settings from here.
 TOP_LAYOUT = $(TOP_LAYOUT_TUNING) TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_BANK_LIB="$(abspath $(TOP_BANK_LIB))" \
   TOP_BANK_FAST_LIB="$(abspath $(TOP_BANK_FAST_LIB))" TOP_BANK_GDS=$(abspath $(TOP_BANK_GDS)) \
-  $(call layout,$(TOP_CONFIG),$(TOP_WORK),whelk_l1d,$(abspath $(TOP_NETLIST)),$(1)) > $(TOP_BUILD)/$(basename $(1)).log 2>&1
+  ECO_EXTRACT_EXE=$(EXTRACT_EXE) $(call layout,$(TOP_CONFIG),$(TOP_WORK),whelk_l1d,$(abspath $(TOP_NETLIST)),$(1)) > $(TOP_BUILD)/$(basename $(1)).log 2>&1
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_PLACERS) $(TOP_BANK_LEF) $(wildcard tools/top.mk)
 	$(call layout_start,$(TOP_WORK),whelk_l1d,$(TOP_NETLIST),$(TOP_SDC))
@@ -86,13 +87,20 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/whelk_l1d/fastroute.tc
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(call TOP_LAYOUT,5_1_grt.odb)
 
-# Detailed route with fill, then the final report and the GDS, merged with
-# the bank's own
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+# Detailed route, then the hold repair on its extracted wires with the
+# fillers, each restarted by its own scripts, then the final report and the
+# GDS, merged with the bank's own
+TOP_ECO := $(addprefix flow/whelk_l1d/,eco_hold.tcl extract.tcl cut_resistance.tcl)
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
+	$(call TOP_LAYOUT,5_2_route.odb)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_ECO)
+	rm -f $(TOP_RESULTS)/5_2_eco* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
 	$(call TOP_LAYOUT,5_route.odb)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/whelk_l1d/final_layers.tcl $(TOP_BANK_GDS)
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/whelk_l1d/final_layers.tcl flow/whelk_l1d/cut_resistance.tcl $(TOP_BANK_GDS)
 	rm -f $(TOP_RESULTS)/6_*
 	$(call TOP_LAYOUT,6_final.gds)
 

@@ -119,6 +119,12 @@ export HOLD_SLACK_MARGIN    = 20
 # where the layout's own had met it.
 export SLEW_MARGIN          = 10
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_settings.tcl
+
+# Hold is repaired once more on the extracted wires of the detailed route,
+# before the fillers (eco_hold.tcl), with ECO_HOLD_MARGIN ps in hand at
+# each corner.
+export PRE_FILLCELL_TCL     = $(TOP_FLOW)/eco_hold.tcl
+export ECO_HOLD_MARGIN      = 15
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layers.tcl
 
 # The kit's fakeram views inside the bank come with an empty layout.

@@ -1,0 +1,70 @@
+# ---------------------------------------------------------------------------
+# eco_hold.tcl  Hold repair of the routed top on its extracted wires
+# ---------------------------------------------------------------------------
+# Runs on the detailed route's database before the fillers go in. The
+# repair after global routing times hold on estimated wires, and the
+# designed tree's leaves are balanced at SS: at FF the leaves of two bank
+# branches part by up to 80 ps on the extracted clock wires, and scan
+# paths between them read under the sign-off's hold figure that the
+# estimates had met. This stage extracts the routed wires with the kit's
+# rules and via resistances in the open extraction (extract.tcl), whose
+# figures the layout tool's own extraction did not match on the west half
+# of the clock trunk, times hold at both corners with the
+# constraints read afresh, pads the paths that fall short of
+# ECO_HOLD_MARGIN, places the new cells and routes the nets they touched,
+# then extracts again and reports what it reached.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_LAYOUT_SDC)
+set ::whelk_eco_dir [file dirname [file normalize [info script]]]
+
+# Extracts the routed wires into a SPEF of the results folder, by the open
+# extraction on a DEF of the layout (extract.tcl, in ECO_EXTRACT_EXE), and
+# reads it at every corner. A net without wires yet keeps its estimate.
+proc whelk_eco_extract { name } {
+  set base [file join $::env(RESULTS_DIR) 5_2_eco_$name]
+  write_def $base.def
+  exec env EXTRACT_DEF=$base.def EXTRACT_SPEF=$base.spef \
+    $::env(ECO_EXTRACT_EXE) -exit -no_init \
+    [file join $::whelk_eco_dir extract.tcl] >& $base.log
+  if { ![file exists $base.spef] } {
+    error "eco_hold: no parasitics from the extraction, see $base.log"
+  }
+  read_spef $base.spef
+  file delete $base.def
+}
+
+proc whelk_eco_report { name } {
+  puts "eco_hold: $name"
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
+  report_tns -digits 4
+  report_tns -min -digits 4
+  report_checks -path_delay min -group_path_count 5 -format end
+}
+
+set eco_cells_before [llength [get_cells *]]
+whelk_eco_extract before
+whelk_eco_report before
+
+# The pads go in while the global routes are open for edits, so that the
+# routes of the nets that they split and the cells that make way for them
+# are updated at the end of the session.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental
+
+# The detailed route goes on from the wires that stand and writes its
+# report where the routed layout's checks read it.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+if { ![design_is_routed] } {
+  error "eco_hold: nets left unrouted"
+}
+
+set eco_cells_after [llength [get_cells *]]
+puts "eco_hold: [expr { $eco_cells_after - $eco_cells_before }] cells added"
+whelk_eco_extract after
+whelk_eco_report after
+write_db [file join $::env(RESULTS_DIR) 5_2_eco.odb]
