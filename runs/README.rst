@@ -33,6 +33,7 @@ bank r7, designed tree   final (GDS)  +55.0   0        +7.8   not read      0   
 top r15, designed tree   final (GDS)  -3.6    -3.6     -2.1   31 edges      0     see README       f6d4b03+wt
 bank r8, RTL freeze      final (GDS)  +44.3   0        +10.5  not read      0     64.3%            df97fba
 top r16, RTL freeze      final (GDS)  +13.4   0        +2.0   not read      0     262,112 um2 die  27b256d
+top r17, hold on wires   final (GDS)  +14.1   0        +18.7  not read      0     262,112 um2 die  4760105
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -65,7 +66,11 @@ misses hold at FF by 5.8 ps. Bank r8 is the bank of the frozen RTL with its
 designed tree, its slack from flat timing of the bank (``make
 timing-checks-bank``), and top r16 the top of the frozen RTL with both
 designed trees, its slack from the layout gate (flat timing +22.1 ps setup
-and +2.0 ps hold); both are described in ``top_closure.rst``.
+and +2.0 ps hold); both are described in ``top_closure.rst``. Top r17 adds
+the hold repair on the routed wires (``flow/whelk_l1d/eco_hold.tcl``) to
+r16; its slack is from the layout gate, whose extraction now prices the
+vias, and the sign-off's slack check on it reads +12.6 ps setup and +18.2 ps
+hold (``top_closure.rst``, section 3).
 Run r12 added 15 ps of setup margin to the repair after the clock tree and
 was not kept. Overflow counts global-route edges over the adjusted capacity, all
 with free tracks left. Run r14, without the layout tool's crosstalk cures, with its

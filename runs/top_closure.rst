@@ -46,6 +46,7 @@ f    Leaves beyond the bank rows fed through their    +16.0      -0.0       not 
      plain channels, 10% slew margin, bank data
      taps moved off the row ends
 g    Repair after global route keeps 20 ps of hold    +13.4      +2.0       +22.1       +2.0
+h    Hold repair on the routed wires, 15 ps in hand   +14.1      +18.7      not run     not run
 ===  ===============================================  =========  =========  ==========  ==========
 
 Run a missed flat setup at a scan input into bank 3 (``scan_in[25]`` to
@@ -102,18 +103,63 @@ The sign-off's ir check alone on run g reads 1.58% of drop on VDD (11.1 mV
 at ``u_bank_1``) and 1.22% on VSS, against the top's share of 2.0%, with the
 M7 straps at 11.232 um.
 
-3 What is open
+3 Hold repair on the routed wires
+---------------------------------
+
+The miss of run g was traced by timing the same routed database in the
+layout tool twice, once with the layout's own extraction and once with the
+sign-off's SPEF of that run (both with FF views and the functional
+constraints). The second read -6.19 ps on ``g_stop[3].u_stop.out_be[22]``,
+the sign-off's own figure, and the first +6.94 ps, so the timers agree and
+the extractions differ. Stage by stage, the launch clock through the east
+half of the trunk is within 2.4 ps in the two, and the capture clock through
+the west half arrives 14.4 ps later with the sign-off's SPEF, most of it on
+``clock_west_1``, ``clock_west_2``, ``clock_west_column_1_1`` and the first
+pad of ``clock_bank_5``'s leaf 3 (4.5, 2.3, 4.7 and 4.2 ps). The nets'
+totals of resistance and capacitance agree within 1% and 3% in the two
+files, but the layout's extraction splits them into two to three times as
+many resistors, so the difference lies in where the loads tap the wire;
+which of the two is closer to the metal was not found out. The technology
+LEF gives the cut layers no resistance, which both the layout's final
+extraction and the repair's estimates had left at zero.
+
+Run h adds a stage between the detailed route and the fillers
+(``flow/whelk_l1d/eco_hold.tcl``, make restarts it alone when its scripts
+change). It writes a DEF of the routed database, extracts it in the open
+extraction with the kit's rules and the via resistances of the platform's
+RC settings (``extract.tcl``, ``cut_resistance.tcl``), reads the SPEF at both
+corners, repairs hold with 15 ps in hand, places the new cells, updates the
+global routes of the nets they touched and routes them in detail, then
+extracts again. The final report's extraction prices the vias too. On the
+netlist of run g the stage read::
+
+    before  worst setup +5.79 ps, worst hold -6.19 ps, hold TNS -17.05 ps
+            (layout constraints, both corners)
+    repair  1,054 hold buffers, 848 cells resized
+    route   181, 25, 3, 0 violations in four iterations
+    after   worst setup +5.31 ps, worst hold +18.19 ps
+
+Run h is the routed top of commit 4760105. The whole top flow took 5 min 54 s
+at eight threads, the stage 140 s of it. The layout gate reads +14.1 ps of
+setup at SS and +18.7 ps of hold at FF in the worst mode. The sign-off's
+slack and electrical checks on run h (``signoff run signoff/whelk_l1d.toml
+--only slack,electrical,routing -j 4``) read::
+
+    PASS  electrical   25 of 25 items passed, 760 s
+    FAIL  slack        96 of 97 items passed, 762 s
+            fail pending/hold/*/FF: nothing fails under the pending row
+            whelk_l1d:slack:hold/*/FF: remove the row
+
+that is +12.6 ps of setup at SS and +18.2 ps of hold at FF in the worst mode
+(from its reports), and the pending row was removed (commit 270211f).
+
+4 What is open
 --------------
 
-Hold misses by 6.1 ps at sign-off and is met by 2.0 ps in the layout gate
-and flat timing, under the +7.0 ps that the builder's tree gave at sign-off
-on run r13. The miss stands in ``signoff/pending``. The tree pads its
-groups to one arrival at SS, and pads and long wires scale differently at
-FF, so groups balanced at SS part by up to 64 ps at FF. The repair after
-global routing saw these scan paths met with its 20 ps margin, so its
-estimate of the leaf wires differs from the extraction by about as much.
-Balancing the groups at both corners, or a hold repair on the routed
-database as an ECO stage, is the next step. The sign-off's clock check was
-started on run d and had not ended after 36 minutes, so it was stopped; it
-was not run on run g. No whole sign-off run of the top was made on these
-layouts.
+The whole sign-off of run h is recorded in ``signoff_release.rst`` once it
+has run. The layout's own extraction and the sign-off's still differ by up
+to 14 ps on the west half of the clock trunk; the repair after global
+routing and the layout gate read the layout's, and only the hold repair on
+the routed wires reads the sign-off's kind. The designed tree still pads
+its groups to one arrival at SS, so groups part by up to 64 ps at FF, which
+the hold buffers of the routed-wire stage pay for.
