@@ -109,10 +109,10 @@ reason = "AHB-Lite inputs that the slave needs not read: htrans[0] tells SEQ fro
 # the other modes the port carries no data.
 [[crossing]]
 scheme = "other"
-from   = ["u_fabric.u_ahb_slave.read_data[29]"]
+from   = ["u_fabric.u_ahb_slave.pred_index[7]"]
 to     = ["scan_out"]
 modes  = ["func", "bist"]
-reason = "end of scan chain 47, read only in shift mode, where its flip-flop is clocked by clk"
+reason = "end of scan chain 47 (the chain file of the routed top names its last flip-flop), read only in shift mode, where its flip-flop is clocked by clk"
 
 # ---------------------------------------------------------------------------
 # Supply bumps
