@@ -86,12 +86,19 @@ Read message                                Non-zero mask, bank in the tag, tag 
 Miss credits                                No message without a credit
 Fill credits                                At most 8 held, 8 within 12 cycles of link-up,
                                             a fill that answers no read returned as well
+Fill credit loop                            Eight fills that answer no read, sent back to
+                                            back to an idle bank, return the first four
+                                            credits in consecutive cycles and each later
+                                            one exactly 8 cycles after the credit four
+                                            places before it
 Reset state                                 Ready, responses, messages and fill credits
                                             low in ``rst_n``; ``l2_link_up`` falls at once
                                             and rises at the 36th rising ``clk`` edge
                                             after release
 Ready and link                              ``ls*_req_ready`` high only with ``l2_link_up``
 AHB responses                               Zero wait states for OKAY, two-cycle ERROR
+Configuration start order                   The core uses a THRESH write at most 27 cycles
+                                            before ``STATUS[17]`` reads 1
 Isolated hit latency                        Exactly 10 cycles from the edge that takes the
                                             load to the edge that samples its response
                                             (the specification's hit pipeline table), so
@@ -118,6 +125,27 @@ and exit from test mode, through SCAN_SETUP, ``trst_n`` or Test-Logic-Reset,
 is made with both resets asserted, and a release that comes too early after
 the fall of ``test_mode`` fails the run. Reset edges are counted only outside
 test mode, because a reset has no effect inside it.
+
+The fill credit loop follows the specification's loop table. A fill that
+answers no read writes no tag word, so the bank issues the four that reach it
+in consecutive cycles, and each entry frees in the cycle after its S3 because
+it has no response to send. The router spends each returned bank credit on the
+next waiting fill in the following cycle, so each of the last four fills
+leaves the top fill queue, and returns its L2 credit, exactly one loop of 8
+cycles after the fill four places before it. The check is made on every bank.
+
+The configuration start order rests on the crossing's held word, which is
+loaded only when a transfer starts. A write therefore reaches the core in the
+first transfer that starts after it, and the acknowledge of that transfer sets
+``STATUS[17]``. The limit of 27 cycles is made of 4 ``hclk`` cycles for the
+acknowledge's synchronizer, 1 each for the STATUS bit and the read data
+register and 3 for one STATUS read of the bench's register master (22.5 ns, or
+25 core cycles), and 2 core cycles for the core's acknowledge and the probe's
+predictor lookup. Probe loads of one PC miss on new lines, and the first miss
+that fetches the whole line after the line threshold falls from 7 to 0 marks
+the write's arrival in the core. The write is placed in each of 32 ``hclk``
+cycles after a transfer has been seen to end, about two and a half transfer
+periods. On the RTL the write arrives at most 14 cycles before the bit reads 1.
 
 3 Runs
 ======
@@ -156,7 +184,7 @@ Plusargs                               Cycles   Checks                          
                                                 cycle), predictor read back, then the victims
                                                 reloaded; three records for one entry on
                                                 consecutive cycles, up and down
-``+test=ordering``                     19,100   Two misses to one set in consecutive cycles and in   R3, C1, R4,
+``+test=ordering``                     19,400   Two misses to one set in consecutive cycles and in   R3, C1, R4,
                                                 one cycle after reset; tag-0 lines; load after       C2, R1, R2,
                                                 store; store into a pending sector then load;        R15
                                                 five or more loads to one pending sector; a hit
@@ -178,11 +206,13 @@ Plusargs                               Cycles   Checks                          
                                                 answer no read (a free slot, another sector of a
                                                 read the L2 holds, a bank with no read in flight),
                                                 which must complete no load, install nothing and
-                                                return their credits; in a disabled bank, a store
-                                                into a held fetch on each MSHR entry in turn, then
-                                                a load that must not merge into it; one bank's
-                                                sector misses behind a fixed 30-cycle L2 for
-                                                1,200 measured cycles, alone for banks 0 and 5
+                                                return their credits; eight such fills back to
+                                                back to each bank in turn, whose credits must
+                                                follow the fill credit loop; in a disabled bank, a
+                                                store into a held fetch on each MSHR entry in
+                                                turn, then a load that must not merge into it; one
+                                                bank's sector misses behind a fixed 30-cycle L2
+                                                for 1,200 measured cycles, alone for banks 0 and 5
                                                 and then both at once through the shared fill
                                                 queue
 ``+test=reset_core``                   10,000   ``rst_n`` alone at 8 cycles in mid-traffic, first    R8
@@ -223,21 +253,24 @@ Plusargs                               Cycles   Checks                          
                                                 and a full run on the idle cache, which must flag
                                                 all 64 macros, each at its own stuck word, and set
                                                 fail any
-``+test=ahb_tap``                      13,200   Register reset values, masks, write then read in     C4
-                                                overlapping phases, ERROR for unmapped addresses,
-                                                sizes and read-only writes, ignored IDLE, BUSY and
-                                                stalled phases; ``scan_en`` high for 150 cycles
-                                                of traffic outside test mode, without effect;
-                                                IDCODE, IR capture, BYPASS, IR and DR scans held
-                                                in Pause-IR and Pause-DR, captures with no shift
+``+test=ahb_tap``                      24,700   Register reset values, masks, write then read in     C4
+                                                overlapping phases; a THRESH write in each of 32
+                                                ``hclk`` cycles after a configuration transfer, its
+                                                arrival in the core timed by probe misses against
+                                                ``STATUS[17]``; ERROR for unmapped addresses, sizes
+                                                and read-only writes, ignored IDLE, BUSY and
+                                                stalled phases; ``scan_en`` high for 150 cycles of
+                                                traffic outside test mode, without effect; IDCODE,
+                                                IR capture, BYPASS, IR and DR scans held in
+                                                Pause-IR and Pause-DR, captures with no shift
 =====================================  =======  ===================================================  =============
 
 Every run starts with all three resets together at their minimum lengths (8
 ``clk``, 4 ``hclk`` and 1 ``tck`` cycles), each from a falling edge. The
 ``reset_all`` run adds the simulator's random-start options
 (``+verilator+rand+reset+2 +verilator+seed+7``). All twelve runs take about
-9 s together on the RTL with the sign-off's simulator. Each run has a watchdog of
-about three times its own simulated length.
+11 s together on the RTL with the sign-off's simulator. Each run has a
+watchdog of about three times its own simulated length.
 
 The ``bist`` run is given the stuck bits below (section 5 gives the plusargs).
 They act from 50,000 ns on, after the fault-free part of the run, and the bench
@@ -383,20 +416,23 @@ The runs leave the following unchecked.
 * Every macro has one stuck bit in the listed run, so a fail-any flag that
   follows only some of the macros is not seen. Only a bit stuck as it is read
   is modelled.
-* Three kinds of state cannot be told apart at the ports and are left
-  unchecked. The accessed masks and PLRU bits that a tag clear zeroes are
-  rewritten before any use, because every way is allocated again before it
-  can be a victim. The configuration word that the fabric holds during a
-  transfer can change early only in ways that give the core a newer register
-  set, which the specification allows. The BIST address outside the March and
-  the miss-bus data of an empty slot are read by nothing.
+* Some state cannot be told apart at the ports and is left unchecked. The
+  accessed masks and PLRU bits that a tag clear zeroes are rewritten before
+  any use, because every way is allocated again before it can be a victim. A
+  fill-queue entry's count of sent targets is zeroed by each arriving fill
+  before it is read. The BIST address outside the March and the miss-bus data
+  of an empty slot are read by nothing.
+* The configuration start order is checked on THRESH writes only. A write
+  that reaches the core early by less than the gap between the 27-cycle limit
+  and the 9 to 14 cycles seen on the RTL is not seen.
 
 7 Checks on Bad Inputs
 ======================
 
-Each check added for the review rows R14 to R16, case C3 and the test clock
-mux rule was run once on an input that it must reject, as listed below. The
-edits were made in scratch copies of the bench or the RTL and are not kept.
+Each check added for the review rows R14 to R16, case C3, the test clock mux
+rule and the mutants that outlived the earlier runs was run once on an input
+that it must reject, as listed below. The edits were made in scratch copies of
+the bench or the RTL and are not kept.
 
 ============================  ===================================================  ==============================
 Check                         Bad input                                            Seen
@@ -414,6 +450,12 @@ Test clock mux rule           ``test_mode`` set through SCAN_SETUP with both    
 Test clock mux rule           ``rst_n`` released 4 cycles after ``test_mode``      ``reset_tap`` fails
                               fell
 Miss bandwidth                The RTL before the bank's issue turns (review R15)   ``ordering`` fails, see below
+Fill credit loop              Top mutant 0: in bank 6 the fill-queue entry behind  ``ordering`` fails on credits 6
+                              the head never completes in the head's freeing       to 8 of bank 6, 9, 10 and 11
+                              cycle                                                cycles after credits 2 to 4
+Configuration start order     Top mutant 108: the held configuration word loaded   ``ahb_tap`` fails in 7 of the
+                              in every ``hclk`` cycle but the one that starts a    32 phases, the write 36 cycles
+                              transfer                                             ahead of ``STATUS[17]``
 ============================  ===================================================  ==============================
 
 The miss-bandwidth check failed on the RTL of commit 2050f42, before the
@@ -429,14 +471,18 @@ cycle with bank 5 missing at once.
 
 The sign-off's coverage and mutant checks were run on the twelve runs at both
 levels on the RTL of commit 39e9445 (``signoff run ... --only
-lock,design,bench,coverage,mutants``), with the results below.
+lock,design,bench,coverage,mutants``). The mutant check was run again at both
+levels on the same RTL at commit ced3987 with the present bench, which holds
+the checks made for the mutants that had survived (``--only
+lock,design,bench,mutants``). The results are listed below, the mutant
+counts from the later run.
 
 =========================  ===============  ===============
 Figure                     ``whelk_bank``   ``whelk_l1d``
 =========================  ===============  ===============
 Lines covered              99.60 %          99.67 %
 Branches covered           99.22 %          99.50 %
-Mutants caught, all        28 of 30         28 of 30
+Mutants caught, all        28 of 30         29 of 30
 Mutants caught, control    19 of 20         19 of 20
 =========================  ===============  ===============
 
@@ -450,26 +496,41 @@ top's mutant of the ``scan_en`` qualifier in the macro disable is caught by
 the shift in the ``reset_tap`` run, where a data macro is written after
 ``scan_en`` has risen.
 
-The surviving mutants are listed below with the reason that no run catches
-them, found by reasoning from the RTL. No run was written for them yet.
+Top mutants 0 and 108 survived the earlier run and are caught in the later
+one, mutant 0 by the fill credit loop of the ``ordering`` run and mutant 108
+by the configuration start order of the ``ahb_tap`` run (section 7). Mutant 0
+frees the second of two fill-queue entries that complete in consecutive
+cycles one cycle late, which shows only in the fill credits returned while
+fills wait in the top fill queue. Mutant 108 reloads the held configuration
+word in every ``hclk`` cycle except the one that starts a transfer, so a
+write made as a transfer starts reaches the core one transfer early.
+
+Top control mutant 93 (``in_valid`` stuck at 1 in the data load of miss stop
+6, so that the data of an empty slot is copied as well) was proved equivalent
+in the earlier run. In both later runs of the top its proof did not finish
+and left empty logs, so it was counted as a survivor. No run can catch an equivalent mutant,
+and none was written for it.
+
+The mutants that survive are listed below, each with the reason, found by
+reasoning from the RTL, that no stimulus at the ports can show it.
 
 ===========================================  =================================================
 Surviving mutant                             Reason
 ===========================================  =================================================
-Bank: write address of one set's PLRU bits   Not identified in the netlist. A mutant made by
-with bit 4 inverted                          hand that sends one set's updates to the set 16
-                                             away is caught by the ``predictor`` run, so
-                                             this one is likely the clear's write, whose
-                                             bits are rewritten before any use
-Bank: accessed mask of one set not cleared   Rewritten before any use after a clear
-by a tag clear
-Bank: reset value of a fill-queue entry's    An arriving fill sets the count to zero before
-sent-target count                            the entry is read
-Top (bank 6): the fill-queue entry behind    That entry then frees one cycle later, which
-the head never completes in the head's       delays one fill credit and no response, and the
-freeing cycle                                miss-bandwidth limits of the ``ordering`` run
-                                             leave room for it
-Top: BIST address held outside the March     No collar reads it while the operation is none
-Top: fabric held configuration word          The core only receives a newer register set
-reloaded while no transfer is taken
+Bank 14: the tag clear's write of the PLRU   A set's PLRU bits are read only when all four
+bits of set 23 goes to set 7 (bit 4 of its   ways are valid. After a clear the ways are
+address inverted)                            allocated lowest first, and these four
+                                             allocations write every bit, so the value left
+                                             by the clear is never used. Set 7 is cleared
+                                             twice in the same clear, while nothing issues
+Bank 28: the reset value of fill-queue       The count is read only while its entry holds a
+entry 0's sent-target count is 1             fill, and each arriving fill zeroes it
+Bank 93: the accessed mask and PLRU bits of  A way's accessed mask is zeroed when the way is
+set 24 are not cleared by a tag clear        allocated and is read only for a valid victim,
+                                             so it is always rewritten after the clear. The
+                                             PLRU bits are unused as for bank mutant 14
+Top 16: the BIST address follows the March   The operation is none outside the March, so no
+counter outside the March                    collar enables its macro or compares a read,
+                                             and the address reaches only the address pins
+                                             of disabled macros
 ===========================================  =================================================

@@ -52,6 +52,17 @@ module whelk_tb;
   // Rising clk edges from the release of rst_n to the edge that raises l2_link_up
   localparam int          LINK_UP_CYCLES = 36;
 
+  // Cycles that a bank fill credit is away, from the specification's fill
+  // credit loop table
+  localparam int          FILL_LOOP_CYCLES = 8;
+
+  // Cycles by which the core may use a configuration write before STATUS[17]
+  // reads 1: 4 hclk cycles for the acknowledge's synchronizer, 1 for the
+  // STATUS bit, 1 for the read data register and 3 for one STATUS read of
+  // the register master (22.5 ns, 25 cycles), and 2 for the core's
+  // acknowledge and the probe's predictor lookup
+  localparam int          CFG_AHEAD_CYCLES = 27;
+
   localparam real         HCLK_NS      = 2.5;
   localparam real         TCK_NS       = 20.0;
 
@@ -324,6 +335,14 @@ module whelk_tb;
   bit          counting_fills   = 0;
   int          fill_count [8]   = '{default: 0};
 
+  // Cycles of the fill credits returned to the L2
+  bit          timing_credits   = 0;
+  longint      credit_cycles [$];
+
+  // Sector masks of the L2 reads, by line
+  bit          logging_reads    = 0;
+  logic [3:0]  read_mask [logic [32:0]];
+
   initial scoreboard = new();
 
   function automatic void fail(string message);
@@ -351,6 +370,8 @@ module whelk_tb;
       if (l2_miss_valid === 1'b1 && l2_miss_write === 1'b0) window_reads++;
     end
     if (counting_fills && l2_fill_valid === 1'b1) fill_count[l2_fill_tag[7:5]]++;
+    if (timing_credits && l2_fill_credit === 1'b1) credit_cycles.push_back(cycle);
+    if (logging_reads && l2_miss_valid === 1'b1 && l2_miss_write === 1'b0) read_mask[l2_miss_addr] = l2_miss_sectors;
     if (scoreboard.errors > 40 && !finishing) finish_run();
   end
 
@@ -424,7 +445,7 @@ module whelk_tb;
       "reset_all":    watchdog_ns = 35000;
       "bist":         watchdog_ns = 250000;
       "bist_stuck":   watchdog_ns = 100000;
-      "ahb_tap":      watchdog_ns = 30000;
+      "ahb_tap":      watchdog_ns = 65000;
       default:        watchdog_ns = 20000;
     endcase
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
@@ -1559,6 +1580,7 @@ module whelk_tb;
     conflict_alternation(5);
     disable_with_misses();
     stray_fills();
+    stray_credit_loop();
     closed_entries(4);
     miss_bandwidth(0, 5);
   endtask
@@ -1750,6 +1772,42 @@ module whelk_tb;
       load(0, {held[39:7], 2'(sector), 5'd0}, 8'hB8);
     end
     wait_quiet(8);
+  endtask
+
+  // Eight fills that answer no read, sent back to back to one idle bank. Four
+  // leave the top fill queue at once on the bank's credits, and the other
+  // four wait for those credits. A fill that answers no read writes no tag
+  // word, so the bank issues the four in consecutive cycles, and each entry
+  // frees in the cycle after its S3 with no response to send. Each credit
+  // then comes back to the L2 exactly one credit loop after the one four
+  // places before it.
+  task automatic stray_credit_loop();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait_quiet(8);
+      cycles(16);
+      if (u_l2.fill_credits != TOP_FILLQ_DEPTH)
+        fail($sformatf("credit loop: the L2 holds %0d fill credits before the fills to bank %0d",
+                       u_l2.fill_credits, bank));
+      credit_cycles.delete();
+      timing_credits = 1;
+      for (int i = 0; i < TOP_FILLQ_DEPTH; i++) u_l2.stray({3'(bank), 5'(i)}, 2'(i % 4), rng.sector());
+      cycles(TOP_FILLQ_DEPTH + 4 * FILL_LOOP_CYCLES);
+      timing_credits = 0;
+      if (credit_cycles.size() != TOP_FILLQ_DEPTH) begin
+        fail($sformatf("credit loop: %0d of %0d fill credits returned for the fills to bank %0d",
+                       credit_cycles.size(), TOP_FILLQ_DEPTH, bank));
+        continue;
+      end
+      for (int i = 1; i < BANK_FILLQ_DEPTH; i++)
+        if (credit_cycles[i] != credit_cycles[i - 1] + 1)
+          fail($sformatf("credit loop: fill credit %0d for bank %0d %0d cycles after credit %0d, expected 1",
+                         i + 1, bank, credit_cycles[i] - credit_cycles[i - 1], i));
+      for (int i = BANK_FILLQ_DEPTH; i < TOP_FILLQ_DEPTH; i++)
+        if (credit_cycles[i] != credit_cycles[i - BANK_FILLQ_DEPTH] + FILL_LOOP_CYCLES)
+          fail($sformatf("credit loop: fill credit %0d for bank %0d %0d cycles after credit %0d, expected %0d",
+                         i + 1, bank, credit_cycles[i] - credit_cycles[i - BANK_FILLQ_DEPTH],
+                         i - BANK_FILLQ_DEPTH + 1, FILL_LOOP_CYCLES));
+    end
   endtask
 
   // In a disabled bank loads merge into open no-install entries, so only the
@@ -2289,6 +2347,7 @@ module whelk_tb;
     pred_check(8'h33);
     pred_check(8'hC4);
     reg_write(REG_THRESH, THRESH_RESET);
+    cfg_start_order();
 
     // Errors for unmapped addresses, sizes and read-only registers
     for (int i = 0; i < 6; i++) begin
@@ -2385,6 +2444,100 @@ module whelk_tb;
       u_tap.capture_update(1'b0);
       tap_expect_idcode("after a capture with no shift");
     end
+  endtask
+
+  // A THRESH write reaches the core only through a configuration transfer
+  // that starts after it, and STATUS[17] rises once such a transfer has been
+  // acknowledged, so the core cannot show the write much earlier than
+  // STATUS[17]. Misses of one PC show when the line threshold falls from 7
+  // to 0. The write is moved over 32 hclk cycles from the end of a transfer,
+  // about two and a half periods of the repeating transfers.
+  task automatic cfg_start_order();
+    logic [7:0]  pc          = 8'h6B;
+    logic [2:0]  value;
+    logic [31:0] status;
+    int          next        = 0;
+    longint      farthest    = 0;
+    int          latency_min = u_l2.latency_min;
+    int          latency_max = u_l2.latency_max;
+    pred_read(pc, value);
+    if (value == 3'd7) fail($sformatf("start order: predictor entry %0d is 7", pc));
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 8;
+
+    // No record is dense or sparse enough to move the entry
+    scoreboard.cache.dense  = 7;
+    scoreboard.cache.sparse = 0;
+    for (int phase = 0; phase < 32; phase++) begin
+      longint      current;
+      longint      first_whole = -1;
+      logic [11:0] ids [$];
+      int          ports [$];
+      logic [32:0] lines [$];
+      bit          probing = 1;
+      int          count   = 0;
+      reg_write(REG_THRESH, {13'd0, 3'd7, 5'd0, 3'd0, 5'd0, 3'd7});
+      scoreboard.cache.line = 7;
+      do begin
+        reg_read(REG_STATUS, status);
+        count++;
+      end while (status[17] !== 1'b1 && count < 200);
+      if (status[17] !== 1'b1)
+        fail($sformatf("start order: STATUS[17] never set after the THRESH write of 7 in phase %0d", phase));
+      repeat (phase) @(negedge hclk);
+      read_mask.delete();
+      logging_reads = 1;
+      fork
+        while (probing) begin
+          for (int port = 0; port < 2; port++)
+            if (depth(port) == 0) begin
+              logic [39:0] addr = make_addr(25'h1F_0000 + 25'(next / 256), (next / 8) % 32, next % 8, next % 4);
+              ids.push_back(push(port, OP_LOAD, addr, pc, '0, '0));
+              ports.push_back(port);
+              lines.push_back(addr[39:7]);
+              next++;
+            end
+          @(posedge clk);
+        end
+        begin
+          cycles(10);
+          reg_write(REG_THRESH, {13'd0, 3'd0, 5'd0, 3'd0, 5'd0, 3'd7});
+          scoreboard.cache.line = 0;
+          count = 0;
+          do begin
+            reg_read(REG_STATUS, status);
+            count++;
+          end while (status[17] !== 1'b1 && count < 200);
+          current = cycle;
+          cycles(10);
+          probing = 0;
+        end
+      join
+      wait_quiet(8);
+      logging_reads = 0;
+
+      // Earliest probe taken by the port whose read fetched more than its sector
+      foreach (ids[i]) begin
+        longint taken;
+        if (ports[i] == 0 ? !u_port0.answered_at.exists(ids[i]) : !u_port1.answered_at.exists(ids[i])) continue;
+        taken = ports[i] == 0 ? u_port0.answered_at[ids[i]] - u_port0.latency_of[ids[i]]
+                              : u_port1.answered_at[ids[i]] - u_port1.latency_of[ids[i]];
+        if (read_mask.exists(lines[i]) && popcount4(read_mask[lines[i]]) > 1 && (first_whole < 0 || taken < first_whole))
+          first_whole = taken;
+      end
+      if (status[17] !== 1'b1)
+        fail($sformatf("start order: STATUS[17] never set after the THRESH write of 0 in phase %0d", phase));
+      else if (first_whole < 0)
+        fail($sformatf("start order: no miss fetched a whole line after the THRESH write in phase %0d", phase));
+      else if (current - first_whole > CFG_AHEAD_CYCLES)
+        fail($sformatf("start order: the core used the THRESH write %0d cycles before STATUS[17] read 1 (phase %0d), limit %0d",
+                       current - first_whole, phase, CFG_AHEAD_CYCLES));
+      if (first_whole >= 0 && current - first_whole > farthest) farthest = current - first_whole;
+    end
+    $display("start order: the core used a THRESH write at most %0d cycles before STATUS[17] read 1", farthest);
+    u_l2.latency_min = latency_min;
+    u_l2.latency_max = latency_max;
+    set_thresholds(3, 1, 4);
   endtask
 
   // ==========================================================================
