@@ -18,13 +18,10 @@ database, parasitics, LEF abstract, Liberty views at SS, TT and FF, a
 stand-alone SDC of each sign-off mode, the scan chain definitions and the
 TAP register map.
 
-The outline, pins, clock insertion and chains below are from the routed top
-of run r16 (commit 27b256d), with the RTL frozen at commit 39e9445 and the
-bank of run r8 (commit df97fba). The figures that only the top's whole
-sign-off run measures (the port registers' arrivals, power and drop at the
-top) are from run r13 (commit f6d4b03), made before the last RTL changes
-and the designed clock trees, and each says so. They will be updated by the
-release run.
+The figures below are from the release run of release 1.0 (commit
+ced3987, ``runs/signoff_release.rst``): the routed top of run r17 and the
+bank of run r8, with the RTL frozen at commit 39e9445. In that run the bank
+ended SIGNOFF PASS and the top passed every sign-off check but the record.
 
 
 1 Placement, Outline and Pins
@@ -95,7 +92,7 @@ The pins of the north edge and ``clk`` are 0.024 x 0.384 um, the other pins
 of the south edge 0.024 x 0.084 um and those of the east edge
 0.084 x 0.024 um. The block has no supply pins at its edge (section 4).
 
-The tables below are generated from the routed DEF of run r16 by
+The tables below are generated from the routed DEF of run r17 by
 ``scripts/pin_table.py`` (``make integration-pins``). The meaning of each port
 is given in the Whelk-L1D Interface Specification, section "Ports of
 whelk_l1d".
@@ -117,8 +114,8 @@ edge and are asynchronous to ``clk`` and to each other.
 
 The insertion delay from the ``clk`` pin to every register and macro clock
 pin of the block (92,397 sinks, the banks' own trees included) is listed
-below, from the flat clock check on the routed hierarchy of run r16 (``make
-timing-checks``). Skew is the late arrival at one sink less the early
+below, from the flat clock check on the routed hierarchy of the release run
+(``make timing-checks``). Skew is the late arrival at one sink less the early
 arrival at another, less the derate spread on the clock path they share. The
 specification's limits are 650 ps of insertion and 120 ps of skew.
 
@@ -134,20 +131,20 @@ section 3 count from the mean clock arrival at the block's registers, so a
 register of the unit that exchanges data with the block should see its clock
 about the mean insertion delay after the ``clk`` pin. The block's own
 registers that sit on port paths are listed below with their mean arrival,
-as the sign-off's clock check of run r13 measured it, before the designed
-tree.
+as the sign-off's clock check of the release run measured it in the
+functional mode.
 
 ======== =============== =============== ==============================
 Clock    Mean, SS (ps)   Mean, FF (ps)   Port registers
 ======== =============== =============== ==============================
-clk      437.4           302.9           4,565, within 14.4 ps (SS) and
-                                         19.0 ps (FF) of the mean
-hclk     128.9           80.6            69
-tck      270.0           185.5           10
+clk      497.7           351.2           4,563, within 22.4 ps (SS) and
+                                         26.1 ps (FF) of the mean
+hclk     123.5           75.5            69
+tck      299.9           207.0           10
 ======== =============== =============== ==============================
 
-The highest slew in the ``clk`` tree is 81.9 ps at SS, against the Liberty
-limit of each pin. The constraints assume that a BUFx2_ASAP7_75t_R drives
+The highest slew in the ``clk`` tree is 132.9 ps at SS, against the Liberty
+limit of each pin, and the highest at a clock pin 31.8 ps at TT. The constraints assume that a BUFx2_ASAP7_75t_R drives
 each clock pin, as it drives every other input.
 
 
@@ -246,30 +243,30 @@ The spine and the channels also carry M5 and M6 straps of each net every
 4.2 Power and drop
 ------------------
 
-The sign-off's power check of run r13 reads 380.4 mW at the typical corner
-in the steady window of the testbench's workload run, a sustained hit stream
-on both ports, half of it full-sector stores. Of that, the eight banks take
-36.74 mW each from their own run (r6) and the top's own cells 86.5 mW. The
-bank of the frozen RTL (run r8) reads 39.0 mW in its own run.
+The sign-off's power check of the release run reads 396.4 mW at the typical
+corner in the steady window of the testbench's workload run, a sustained hit
+stream on both ports, half of it full-sector stores. Of that, the eight
+banks take 38.97 mW each from their own run and the top's own cells
+84.7 mW.
 
 The static drop of each level is listed below. Each was analysed with ideal
-supplies at points spread over each bump's pad (496 VDD and 472 VSS points at
+supplies at points spread over each bump's pad (520 VDD and 520 VSS points at
 the top) and at the workload's power. The drop from the chip's supply to the
 bumps is not in these figures.
 
 ================ ============ ================== ================== ==========
 Level            Share        VDD                VSS                Run
 ================ ============ ================== ================== ==========
-Top              2.0%         1.47% (10.3 mV)    1.09% (7.65 mV)    top r13
+Top              2.0%         1.58% (11.1 mV)    1.22% (8.57 mV)    top r17
 Bank             0.4%         0.33% (2.29 mV)    0.30% (2.08 mV)    bank r8
-Sum              2.4%         1.80%              1.39%
+Sum              2.4%         1.91%              1.52%
 ================ ============ ================== ================== ==========
 
 The specification's limit is 3% per rail at 1.25 times the workload's power,
 which is 2.4% at that power, and it shares all of it between the two levels
 (Whelk-L1D Specification, section "IR drop"). The share leaves no part of the
-limit to the chip. The measured drops leave 0.63% of VDD and 0.98% of VSS of
-it unused at the workload's power (0.79% and 1.22% at 1.25 times that
+limit to the chip. The measured drops leave 0.49% of VDD and 0.88% of VSS of
+it unused at the workload's power (0.61% and 1.10% at 1.25 times that
 power). That margin rests on the macro power estimates of section 7.
 
 
@@ -328,7 +325,7 @@ credits":
 The block has 64 scan chains. Chain 8b+k starts at ``scan_in[8b+k]``, runs
 through chain k of bank b, passes a lockup latch at the bank's edge and ends
 through top flip-flops near that bank at ``scan_out[8b+k]``. The chains of
-run r16 are listed below. The hand-off holds their definitions in shift
+run r17 are listed below. The hand-off holds their definitions in shift
 order with the lockup latches marked (``whelk_l1d_scan_chains.txt``).
 
 =============================== =============================================

@@ -507,8 +507,9 @@ write made as a transfer starts reaches the core one transfer early.
 
 Top control mutant 93 (``in_valid`` stuck at 1 in the data load of miss stop
 6, so that the data of an empty slot is copied as well) was proved equivalent
-in the earlier run. In both later runs of the top its proof did not finish
-and left empty logs, so it was counted as a survivor. No run can catch an equivalent mutant,
+in the earlier run. In the whole sign-off run of release 1.0 and in both
+later runs of the top, each made while other work loaded the machine, its
+proof did not finish and left empty logs, so it was counted as a survivor. No run can catch an equivalent mutant,
 and none was written for it.
 
 The mutants that survive are listed below, each with the reason, found by

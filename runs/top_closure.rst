@@ -156,8 +156,8 @@ that is +12.6 ps of setup at SS and +18.2 ps of hold at FF in the worst mode
 4 What is open
 --------------
 
-The whole sign-off of run h is recorded in ``signoff_release.rst`` once it
-has run. The layout's own extraction and the sign-off's still differ by up
+The whole sign-off of run h, in the release run of commit ced3987, is
+recorded in ``signoff_release.rst``. The layout's own extraction and the sign-off's still differ by up
 to 14 ps on the west half of the clock trunk; the repair after global
 routing and the layout gate read the layout's, and only the hold repair on
 the routed wires reads the sign-off's kind. The designed tree still pads
