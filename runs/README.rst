@@ -70,7 +70,9 @@ and +2.0 ps hold); both are described in ``top_closure.rst``. Top r17 adds
 the hold repair on the routed wires (``flow/whelk_l1d/eco_hold.tcl``) to
 r16; its slack is from the layout gate, whose extraction now prices the
 vias, and the sign-off's slack check on it reads +12.6 ps setup and +18.2 ps
-hold (``top_closure.rst``, section 3).
+hold (``top_closure.rst``, section 3). The release run of release 1.0,
+which rebuilt bank r8 and top r17 from a clean checkout of commit ced3987,
+is recorded in ``signoff_release.rst``.
 Run r12 added 15 ps of setup margin to the repair after the clock tree and
 was not kept. Overflow counts global-route edges over the adjusted capacity, all
 with free tracks left. Run r14, without the layout tool's crosstalk cures, with its
