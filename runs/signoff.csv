@@ -21,21 +21,26 @@ whelk_bank,setup_slack_ns,0.046744
 whelk_bank,synth_cells,36560
 whelk_bank,timed_endpoints,81783
 whelk_bank,wire_length_um,368334
-whelk_l1d,bench_cycles,3386
+whelk_l1d,bench_cycles,6236
 whelk_l1d,bench_hit_sectors_per_cycle,2
 whelk_l1d,bench_load_hit_latency_cycles,10
-whelk_l1d,bench_workload_end_ns,2848
-whelk_l1d,bench_workload_start_ns,1028
-whelk_l1d,cell_area_um2,15560.4
-whelk_l1d,core_area_um2,250916
-whelk_l1d,die_area_um2,252077
+whelk_l1d,bench_miss_bytes_per_cycle,8
+whelk_l1d,bench_miss_bytes_per_cycle_shared,7.97
+whelk_l1d,bench_miss_latency_cycles,56
+whelk_l1d,bench_miss_round_trip_cycles,46
+whelk_l1d,bench_stream_hit_sectors_per_cycle,2
+whelk_l1d,bench_workload_end_ns,2833
+whelk_l1d,bench_workload_start_ns,1013
+whelk_l1d,cell_area_um2,13695.6
+whelk_l1d,core_area_um2,260919
+whelk_l1d,die_area_um2,262110
 whelk_l1d,excepted_endpoints,12332
 whelk_l1d,exceptions,25
-whelk_l1d,hold_slack_ns,0.00704
+whelk_l1d,hold_slack_ns,0.018189
 whelk_l1d,max_delays_ns,10.909
 whelk_l1d,period_ns,0.909
-whelk_l1d,power_mw,380.429
-whelk_l1d,setup_slack_ns,0.032666
-whelk_l1d,synth_cells,63749
-whelk_l1d,timed_endpoints,161244
-whelk_l1d,wire_length_um,2.299e+06
+whelk_l1d,power_mw,396.448
+whelk_l1d,setup_slack_ns,0.012623
+whelk_l1d,synth_cells,63631
+whelk_l1d,timed_endpoints,161308
+whelk_l1d,wire_length_um,2.36948e+06

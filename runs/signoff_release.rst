@@ -157,9 +157,23 @@ checkout, whose layout is the release layout::
     signoff run signoff/whelk_l1d.toml --only size,placement,bench,slack,constrained,exceptions,power,routing
       -j 4 --record --out build/record_top -D bank_lef=build/bank/whelk_bank.lef
 
-The run was started once the release run had ended. Its result is given
-in the README; until it is there, the top's rows of the record are those of
-run r13.
+It passed its eight checks in 60 minutes and wrote the top's 23 figures
+(commit of this record)::
+
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  placement    4 of 4 items passed, 69 s
+    PASS  bench        17 of 17 items passed, 696 s
+    PASS  power        5 of 5 items passed, 860 s
+    PASS  slack        96 of 96 items passed, 1070 s
+    PASS  routing      6 of 6 items passed, 1298 s
+    PASS  exceptions   3 of 3 items passed, 3591 s
+    PASS  constrained  33 of 33 items passed, 3591 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+
+Every figure it wrote equals the release run's own (die 262,110 um2, power
+396.448 mW, setup +12.623 ps, hold +18.189 ps, wire 2.36948 m, the bench's
+figures), so the record check of the release run would have passed against
+the renewed rows. The miss row was taken out of ``signoff/pending``.
 
 A whole run of the top with the renewed record, which would end SIGNOFF
 PASS if nothing else moved, has not been made. Release 1.0 therefore goes
