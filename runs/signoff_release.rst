@@ -158,7 +158,7 @@ checkout, whose layout is the release layout::
       -j 4 --record --out build/record_top -D bank_lef=build/bank/whelk_bank.lef
 
 It passed its eight checks in 60 minutes and wrote the top's 23 figures
-(commit of this record)::
+XX
 
     PASS  size         2 of 2 items passed, 34 s
     PASS  placement    4 of 4 items passed, 69 s
