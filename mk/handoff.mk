@@ -23,11 +23,23 @@ $(TOP_ABSTRACT): $(TOP_RESULTS)/6_final.gds flow/whelk_l1d/abstract.tcl
 	env LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb ABSTRACT_LEF=$@ $(call layout_script,flow/whelk_l1d/abstract.tcl) \
 	  > $(TOP_BUILD)/lef.log 2>&1 || { tail -5 $(TOP_BUILD)/lef.log; exit 1; }
 
-top-views: $(TOP_VIEWS)
-$(TOP_BUILD)/whelk_l1d_%.lib: $(TOP_RESULTS)/6_final.gds $(BANK_BUILD)/whelk_bank_%.lib flow/whelk_l1d/views.tcl sdc/whelk_l1d/views.sdc
-	env LAYOUT_LIBERTY="$(call bank_liberty,$*) $(abspath $(BANK_BUILD))/whelk_bank_$*.lib" LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb \
-	  LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_CORNER=$* VIEW_LIBERTY=$@ \
-	  $(call layout_script,flow/whelk_l1d/views.tcl) > $(TOP_BUILD)/views_$*.log 2>&1 || { tail -5 $(TOP_BUILD)/views_$*.log; exit 1; }
+# Each corner also in an on-chip-variation view, which holds the sign-off
+# modes' derates in its arcs (doc/integration.rst, timing views).
+TOP_OCV_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/whelk_l1d_$(corner)_ocv.lib)
+
+# $(call top_view,CORNER,OCV,VIEW,LOG[,DERATES])
+top_view = env LAYOUT_LIBERTY="$(call bank_liberty,$(1)) $(abspath $(BANK_BUILD))/whelk_bank_$(1).lib" \
+  LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_OCV=$(2) \
+  VIEW_DERATES=$(or $(5),sdc/whelk_l1d/boundary.sdc) VIEW_LIBRARY=$(basename $(notdir $(3))) VIEW_LIBERTY=$(3) \
+  $(call layout_script,flow/whelk_l1d/views.tcl) > $(4) 2>&1 || { tail -5 $(4); exit 1; }
+
+top-views: $(TOP_VIEWS) $(TOP_OCV_VIEWS)
+$(TOP_VIEWS): $(TOP_BUILD)/whelk_l1d_%.lib: $(TOP_RESULTS)/6_final.gds $(BANK_BUILD)/whelk_bank_%.lib flow/whelk_l1d/views.tcl \
+  sdc/whelk_l1d/views.sdc
+	$(call top_view,$*,0,$@,$(TOP_BUILD)/views_$*.log)
+$(TOP_OCV_VIEWS): $(TOP_BUILD)/whelk_l1d_%_ocv.lib: $(TOP_RESULTS)/6_final.gds $(BANK_BUILD)/whelk_bank_%.lib \
+  flow/whelk_l1d/views.tcl sdc/whelk_l1d/views.sdc sdc/whelk_l1d/boundary.sdc
+	$(call top_view,$*,1,$@,$(TOP_BUILD)/views_$*_ocv.log)
 
 # ---------------------------------------------------------------------------
 # Common steps
@@ -74,9 +86,10 @@ handoff-bank: $(BANK_FINAL_DEF) $(BUILD)/bank/whelk_bank.lef $(BANK_VIEWS) $(BAN
 # chain view, and the TAP register map
 TOP_CHAIN_DEFS := $(HANDOFF)/whelk_l1d/whelk_l1d_scan_chains.txt
 
-handoff-top: $(TOP_FINAL_DEF) $(TOP_ABSTRACT) $(TOP_VIEWS) $(TOP_BUILD)/whelk_l1d.chains $(BANK_BUILD)/whelk_bank.chains
+handoff-top: $(TOP_FINAL_DEF) $(TOP_ABSTRACT) $(TOP_VIEWS) $(TOP_OCV_VIEWS) $(TOP_BUILD)/whelk_l1d.chains \
+  $(BANK_BUILD)/whelk_bank.chains
 	@rm -rf $(HANDOFF)/whelk_l1d && mkdir -p $(HANDOFF)/whelk_l1d
-	cp $(TOP_GDS) $(TOP_ABSTRACT) $(TOP_VIEWS) $(HANDOFF)/whelk_l1d/
+	cp $(TOP_GDS) $(TOP_ABSTRACT) $(TOP_VIEWS) $(TOP_OCV_VIEWS) $(HANDOFF)/whelk_l1d/
 	$(call routed_views,whelk_l1d,$(TOP_RESULTS),$(TOP_FINAL_DEF))
 	@$(call mode_sdcs,whelk_l1d,$(call bank_liberty,SS) $(TOP_BANK_LIB),$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef)
 	python3 scripts/chain_defs.py $(TOP_BUILD)/whelk_l1d.chains $(BANK_BUILD)/whelk_bank.chains --output $(TOP_CHAIN_DEFS)
@@ -129,20 +142,29 @@ COMPARE_PORTS_bist    := in ls1_req_valid clk rise out ls1_rsp_valid clk rise in
                          out l2_miss_data[0] clk rise
 COMPARE_CORNERS       := SS FF
 
-# COMPARE_KEEP=set_timing_derate keeps the modes' derates on both sides
+# COMPARE_KEEP=set_timing_derate keeps the modes' derates on both sides.
+# COMPARE_VIEW=ocv compares the on-chip-variation views, always with the
+# derates on both sides, as a unit that derates its cells would time them.
 COMPARE_KEEP ?=
+COMPARE_VIEW ?=
+ifeq ($(COMPARE_VIEW),ocv)
+compare_view_suffix := _ocv
+override COMPARE_KEEP := set_timing_derate
+else ifneq ($(COMPARE_VIEW),)
+$(error COMPARE_VIEW is '$(COMPARE_VIEW)', neither empty nor ocv)
+endif
 
 # $(call compare_session,SIDE,MODE,CORNER): the routed top, or the wrapper
 # around its view, in one session
 compare_libs_flat  = $(call bank_liberty,$(1)) $(abspath $(BANK_BUILD))/whelk_bank_$(1).lib
-compare_libs_model = $(abspath $(TOP_BUILD))/whelk_l1d_$(1).lib
+compare_libs_model = $(abspath $(TOP_BUILD))/whelk_l1d_$(1)$(compare_view_suffix).lib
 compare_session = env LAYOUT_LIBERTY="$(call compare_libs_$(1),$(3))" LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb \
     LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef COMPARE_WRAPPER=$(COMPARE_BUILD)/wrapper.v COMPARE_SIDE=$(1) \
     COMPARE_MODE=$(2) COMPARE_CORNER=$(3) COMPARE_SDC=$(COMPARE_BUILD)/$(2).$(1).sdc COMPARE_PORTS="$(COMPARE_PORTS_$(2))" \
     COMPARE_REPORT=$(COMPARE_BUILD)/$(2).$(3).$(1).txt $(call layout_script,scripts/views_compare.tcl) \
     > $(COMPARE_BUILD)/$(2).$(3).$(1).log 2>&1 || { tail -5 $(COMPARE_BUILD)/$(2).$(3).$(1).log; exit 1; }
 
-top-views-compare: $(TOP_VIEWS)
+top-views-compare: $(TOP_VIEWS) $(TOP_OCV_VIEWS)
 	@test -f $(HANDOFF)/whelk_l1d/whelk_l1d_func.sdc || { echo "no hand-off constraints: make handoff-top first"; exit 1; }
 	@rm -rf $(COMPARE_BUILD) && mkdir -p $(COMPARE_BUILD)
 	python3 scripts/views_compare.py prepare --netlist $(TOP_RESULTS)/6_final.v --design whelk_l1d --out $(COMPARE_BUILD) \
@@ -160,8 +182,9 @@ top-views-compare: $(TOP_VIEWS)
 # Each case must fail: a TAP whose BIST fields miss a bit, a controller that
 # runs no March C-, constraints that read a file, name a path, hold a
 # variable or an expression, or are missing, constraints that name a port the
-# netlist lacks, a chain view whose bank part has the wrong length, and a
-# comparison with one side's report missing.
+# netlist lacks, a chain view whose bank part has the wrong length, an
+# on-chip-variation view from constraints without derates, and a comparison
+# with one side's report missing.
 HANDOFF_BAD := $(HANDOFF)/bad
 
 # $(call handoff_expect_failure,CASE,COMMANDS)
@@ -194,6 +217,8 @@ handoff-bad:
 	  || { grep -m1 'not found' $(HANDOFF_BAD)/read-unmatched.log; false; }) \
 	$(call handoff_expect_failure,chain-bank-length,python3 scripts/chain_defs.py $(TOP_BUILD)/whelk_l1d.chains \
 	  $(HANDOFF_BAD)/length.chains --output $(HANDOFF_BAD)/chains.txt) \
+	$(call handoff_expect_failure,view-without-derates,$(call top_view,SS,1,$(HANDOFF_BAD)/whelk_l1d_SS_ocv.lib,\
+	  $(HANDOFF_BAD)/view-without-derates.log,sdc/whelk_l1d/views.sdc)) \
 	$(call handoff_expect_failure,compare-one-side,python3 scripts/views_compare.py table --output $(HANDOFF_BAD)/table.rst \
 	  $(COMPARE_BUILD)/func.SS.flat.txt) \
 	exit $$status
