@@ -36,7 +36,7 @@ TOP_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(TOP_BANK_LEF)
 
 .PHONY: bank-feeds top-synth top-floorplan top-place top-cts top-grt top-route top-final top-def top-final-def top-picture \
-        top-picture-routed top-timing top-cells top-cut top-congestion top-bumps top-early top-partial top-clean
+        top-picture-routed top-timing top-clock-power top-cells top-cut top-congestion top-bumps top-early top-partial top-clean
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -163,6 +163,17 @@ top-timing: $(TOP_PLACED)
 	    $(call layout_script,flow/whelk_l1d/report_timing.tcl) > $(TOP_BUILD)/timing_$$mode.log 2>&1; \
 	done
 	@for mode in $(TOP_MODES); do head -3 $(TOP_BUILD)/reports/$(TOP_STAGE)_$(TOP_CORNER)_$$mode.txt; done
+
+# Clock power by part of the tree at TT: the placed stage with placement
+# estimates, the final one with its extraction (TOP_PLACED as for top-timing)
+top-clock-power: $(TOP_PLACED)
+	@mkdir -p $(TOP_BUILD)/reports
+	env LAYOUT_LIBERTY="$(call bank_liberty,TT) $(BUILD)/bank/whelk_bank_TT.lib" LAYOUT_ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAYOUT_SPEF=$(if $(filter 6_%,$(TOP_STAGE)),$(TOP_RESULTS)/6_final.spef) \
+	  LAYOUT_REPORT=$(TOP_BUILD)/reports/$(TOP_STAGE)_clock_power.txt \
+	  $(call layout_script,scripts/clock_power.tcl) > $(TOP_BUILD)/clock_power.log 2>&1 \
+	  || { tail -3 $(TOP_BUILD)/clock_power.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/$(TOP_STAGE)_clock_power.txt; grep -E '^(Clock|Total) ' $(TOP_BUILD)/clock_power.log
 
 # Every cell of each stage by class and net group, then the cells that the
 # layout adds by the step that added them

@@ -149,7 +149,66 @@ every path.
   tree. Of the sign-off's slack, electrical, clocks and routing checks, the
   clocks check had not ended when this record was written.
 * The clock power is a third over the builder's tree and was not brought
-  down.
+  down (section 4).
 * The routed database holds the rule on the designed nets (read back on
   ``clock_trunk_1_net``). Which layers the router used for them was not read
   back.
+
+4 Clock Power of the Release Layout
+-----------------------------------
+
+After the release, the clock power of the routed top of run r17 (commit
+4760105, the layout of release 1.0) was split by the part of the tree that
+each clock cell belongs to, with ``make top-clock-power
+TOP_PLACED=<results>/6_final.odb`` (``scripts/clock_power.tcl``). It reads
+the routed database, its parasitics and the banks' TT views with the
+functional constraints, and sums each cell's internal and switching power
+at TT, the switching power of a net counting to its driver. The flop clock
+pins are loads of the builder's leaves, so their power counts there. On the
+placed top, which has no clock cells, the target fails (``no cell of part
+designed``).
+
+============================== ======= ========= ========= ==========
+Part                           Cells   Internal  Switching Total (mW)
+============================== ======= ========= ========= ==========
+Designed trunk, taps, branches 67      0.722     0.936     1.662
+Designed pads                  112     0.320     0.097     0.419
+Builder's leaf trees           833     5.791     7.382     13.208
+All clock cells (report_power)         6.85      8.42      15.3
+============================== ======= ========= ========= ==========
+
+Against the builder's own tree of run r13 (11.6 mW, 618 cells), the
+designed part costs 2.1 mW, 0.4 mW of it the pads that balance each group
+to the latest arrival, and the leaves 1.5 mW more, because the builder
+grows 35 separate trees (33 leaf nets, the fabric clock and ``tck``) instead
+of one. The trees of the bank branches drive 10 to 22 registers a leaf
+buffer with 15 to 28 ps of slew at the registers, where the region trees
+drive 38 to 46 with 34 to 38 ps, and ``tck`` takes 136 cells for 630
+registers. Three leaf settings were tried at the tree stage alone, from the
+placed top of r17 in a scratch copy of the build (``make top-cts
+CTS_ARGS=...``, four threads), and read with the same target on the tree
+stage's database, with placement estimates (15.2 mW for the release
+layout's own tree stage):
+
+=================================================== ======= ========== ===============================
+Builder's settings added to ``CTS_ARGS``            Leaf    Clock (mW) Largest slew at a
+                                                    trees'             register (ps)
+                                                    cells
+=================================================== ======= ========== ===============================
+none (the release layout)                           833     15.2       39.6
+``-sink_clustering_max_diameter 150``               833     15.5       38.2
+``-sink_clustering_size 40``, diameter 150          822     not read   not read (database overwritten)
+``-sink_clustering_size 40 -max_slew 55``           785     14.9       50.3
+=================================================== ======= ========== ===============================
+
+None changes the bank branches' small clusters, which neither the cluster
+span nor the cluster size limits. The best saves 0.3 mW (2%) at up to 50 ps
+of slew at the registers, and its 48 fewer cells all come from ``tck``,
+whose tree falls from 136 to 67 cells while the others gain 21. The remaining gap is
+the designed structure's own cost: the pads and the wide trunk buy the
+spread of 1.3 ps between the bank clock pins and the skew of 74.0 ps at SS
+against the builder's 94.1 ps. At 0.9% of the top's 396.4 mW, it was not
+judged worth a new closure of the top's hold, and the release keeps its
+settings. Merging each bank's branch cells into one leaf tree would cut the
+separate trees, but the first designed tree, which did so, took 215 ps in
+its slowest leaf (section 2). None of these settings was routed.
