@@ -63,6 +63,22 @@ module scan_shift_check #(
     end
   endtask
 
+  // Chain view named by +chains=FILE
+  task automatic read_view(input string check, output int errors);
+    string path;
+    if (!$value$plusargs("chains=%s", path)) begin
+      $error("%s FAIL: no chain view given (+chains=FILE)", check);
+      $finish;
+    end
+    read_chains(path, errors);
+  endtask
+
+  function automatic int longest_chain();
+    int longest = 0;
+    foreach (length[chain]) if (length[chain] > longest) longest = length[chain];
+    return longest;
+  endfunction
+
   // Shift and compare
   // A pseudo-random pattern of twice the longest chain and 128 bits more is
   // shifted in, one bit a cycle on every chain at once. Bit i, applied before
@@ -79,9 +95,8 @@ module scan_shift_check #(
     int           unknown_until;
 
     errors  = 0;
-    longest = 0;
-    foreach (length[chain]) if (length[chain] > longest) longest = length[chain];
-    cycles = 2 * longest + 128;
+    longest = longest_chain();
+    cycles  = 2 * longest + 128;
 
     foreach (lfsr[chain]) lfsr[chain] = 32'h1D0C_E5A7 ^ (32'(chain) * 32'h9E37_79B9);
 
@@ -122,6 +137,28 @@ module scan_shift_check #(
         errors++;
       end
     end
+  endtask
+
+  // Shift unless the set-up has failed, then the verdict
+  task automatic shift_and_report(input string top_name, input int errors);
+    int shift_errors;
+    if (errors == 0) begin
+      shift(shift_errors);
+      errors += shift_errors;
+    end
+    if (errors == 0) begin
+      $display("SCAN PASS: %0d chains of %s", CHAINS, top_name);
+    end else begin
+      $error("SCAN FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // Time limit, started by the bench at time zero
+  task automatic watchdog();
+    #5ms;
+    $error("SCAN FAIL: time-out");
+    $finish;
   endtask
 
 endmodule

@@ -14,73 +14,23 @@ module tb_bank_capture;
   localparam logic [7:0]  PC     = 8'h5C;
   localparam logic [45:0] WORD   = {1'b1, TAG, 4'b0000, PC, 8'h00};
 
-  logic clk = 1'b0;
-  always #5 clk = ~clk;
+  `include "bank_harness.svh"
 
-  logic              rst_n      = 1'b0;
-  logic              scan_en    = 1'b0;
-  logic [CHAINS-1:0] scan_in    = '0;
-  logic [CHAINS-1:0] scan_out;
-  logic              req_valid  = 1'b0;
-  logic [29:0]       req_line   = '0;
-  logic [1:0]        req_sector = '0;
-  logic [11:0]       req_id     = '0;
-  logic              idle;
-  logic              clearing;
+  // Idle until the reset and the first request
+  initial begin
+    rst_n      = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    req_valid  = 1'b0;
+    req_line   = '0;
+    req_sector = '0;
+    req_id     = '0;
+  end
 
-  whelk_bank u_dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .req_valid      (req_valid),
-    .req_port       (1'b0),
-    .req_line       (req_line),
-    .req_sector     (req_sector),
-    .req_pc         (PC),
-    .req_id         (req_id),
-    .req_op         (2'd0),
-    .req_data       (256'd0),
-    .req_be         (32'hFFFF_FFFF),
-    .req_whole      (1'b0),
-    .req_err        (1'b0),
-    .req_credit     (),
-    .rsp_valid      (),
-    .rsp_port       (),
-    .rsp_id         (),
-    .rsp_op         (),
-    .rsp_err        (),
-    .rsp_data       (),
-    .rsp_ready      (1'b1),
-    .miss_valid     (),
-    .miss_write     (),
-    .miss_line      (),
-    .miss_sectors   (),
-    .miss_data      (),
-    .miss_be        (),
-    .miss_slot      (),
-    .miss_ready     (1'b1),
-    .fill_valid     (1'b0),
-    .fill_slot      (5'd0),
-    .fill_sector    (2'd0),
-    .fill_data      (256'd0),
-    .fill_credit    (),
-    .evict_valid    (),
-    .evict_pc       (),
-    .evict_mask     (),
-    .evict_credit   (1'b0),
-    .cfg_enable     (1'b1),
-    .idle           (idle),
-    .clearing       (clearing),
-    .bist_active    (1'b0),
-    .bist_op        (2'd0),
-    .bist_addr      (8'd0),
-    .bist_data      (1'b0),
-    .bist_clear     (1'b0),
-    .bist_fail      (),
-    .bist_fail_addr (),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  assign req_pc     = PC;
+  assign req_be     = 32'hFFFF_FFFF;
+  assign rsp_ready  = 1'b1;
+  assign miss_ready = 1'b1;
 
   // Chain view only; its shift port is left open
   scan_shift_check #(.CHAINS(CHAINS)) u_chains (
@@ -264,7 +214,6 @@ module tb_bank_capture;
   // ===========================================================================
 
   initial begin
-    string     path;
     int        chain_errors;
     stream_t   none;
     stream_t   write_state;
@@ -277,17 +226,12 @@ module tb_bank_capture;
     int        unknown_reference;
     int        mismatches;
 
-    if (!$value$plusargs("chains=%s", path)) begin
-      $error("C3 FAIL: no chain view given (+chains=FILE)");
-      $finish;
-    end
-    u_chains.read_chains(path, chain_errors);
+    u_chains.read_view("C3", chain_errors);
     if (chain_errors != 0) begin
       $error("C3 FAIL: chain view unreadable");
       $finish;
     end
-    longest = 0;
-    foreach (u_chains.length[chain]) if (u_chains.length[chain] > longest) longest = u_chains.length[chain];
+    longest = u_chains.longest_chain();
 
     // Reference run: a load miss writes the tag word, a second load to
     // another sector of the line reads it

@@ -11,94 +11,15 @@ module tb_top_bist;
   localparam logic [3:0]  IR_BIST   = 4'b1000;
   localparam logic [31:0] IDCODE    = 32'h10D1_1001;
 
-  // Clocks
-  logic clk  = 1'b0;
-  logic hclk = 1'b0;
-  logic tck  = 1'b0;
+  `include "top_harness.svh"
 
+  // Clocks
   always #0.4545 clk = ~clk;
   always #1.25 hclk = ~hclk;
   always #10 tck = ~tck;
 
-  logic rst_n   = 1'b0;
-  logic hresetn = 1'b0;
-  logic trst_n  = 1'b0;
-  logic tap_tms;
-  logic tap_tdi;
-  logic tap_tdo;
-
-  // Functional ports idle, scan off
-  whelk_l1d u_dut (
-    .clk             (clk),
-    .hclk            (hclk),
-    .tck             (tck),
-    .rst_n           (rst_n),
-    .hresetn         (hresetn),
-    .trst_n          (trst_n),
-    .ls0_req_valid   (1'b0),
-    .ls0_req_ready   (),
-    .ls0_req_addr    (40'd0),
-    .ls0_req_pc      (8'd0),
-    .ls0_req_id      (12'd0),
-    .ls0_req_op      (2'd0),
-    .ls0_req_data    (256'd0),
-    .ls0_req_be      (32'd0),
-    .ls1_req_valid   (1'b0),
-    .ls1_req_ready   (),
-    .ls1_req_addr    (40'd0),
-    .ls1_req_pc      (8'd0),
-    .ls1_req_id      (12'd0),
-    .ls1_req_op      (2'd0),
-    .ls1_req_data    (256'd0),
-    .ls1_req_be      (32'd0),
-    .ls0_rsp_valid   (),
-    .ls0_rsp_id      (),
-    .ls0_rsp_op      (),
-    .ls0_rsp_data    (),
-    .ls0_rsp_err     (),
-    .ls1_rsp_valid   (),
-    .ls1_rsp_id      (),
-    .ls1_rsp_op      (),
-    .ls1_rsp_data    (),
-    .ls1_rsp_err     (),
-    .l2_miss_valid   (),
-    .l2_miss_write   (),
-    .l2_miss_addr    (),
-    .l2_miss_sectors (),
-    .l2_miss_data    (),
-    .l2_miss_be      (),
-    .l2_miss_tag     (),
-    .l2_miss_credit  (1'b0),
-    .l2_fill_valid   (1'b0),
-    .l2_fill_tag     (8'd0),
-    .l2_fill_sector  (2'd0),
-    .l2_fill_data    (256'd0),
-    .l2_fill_credit  (),
-    .l2_link_up      (),
-    .ahb_hsel        (1'b0),
-    .ahb_haddr       (12'd0),
-    .ahb_htrans      (2'd0),
-    .ahb_hwrite      (1'b0),
-    .ahb_hsize       (3'd2),
-    .ahb_hwdata      (32'd0),
-    .ahb_hready      (1'b1),
-    .ahb_hreadyout   (),
-    .ahb_hresp       (),
-    .ahb_hrdata      (),
-    .tap_tms         (tap_tms),
-    .tap_tdi         (tap_tdi),
-    .tap_tdo         (tap_tdo),
-    .scan_in         (64'd0),
-    .scan_out        (),
-    .scan_en         (1'b0)
-  );
-
-  tap_driver u_tap (
-    .tck (tck),
-    .tms (tap_tms),
-    .tdi (tap_tdi),
-    .tdo (tap_tdo)
-  );
+  // Scan off
+  assign scan_in = '0;
 
   // Injected macro fault, if any, and the result it must give
   bist_fault u_fault ();
