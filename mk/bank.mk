@@ -32,7 +32,7 @@ BANK_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,$(BANK_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeram_32x46.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-legal bank-cts bank-grt bank-route bank-final bank-views bank-def \
+.PHONY: bank-synth bank-floorplan bank-place bank-legal bank-cts bank-grt bank-route bank-final bank-views bank-ocv-views bank-def \
         bank-final-def bank-lef bank-figures bank-timing bank-early bank-check-floorplan bank-partial bank-equiv \
         bank-clean
 
@@ -130,10 +130,22 @@ BANK_VIEWED ?= $(BANK_RESULTS)/6_final.odb
 BANK_SPEF   ?= $(if $(filter 6_final.odb,$(notdir $(BANK_VIEWED))),$(BANK_RESULTS)/6_final.spef)
 BANK_VIEWS  := $(foreach corner,SS TT FF,$(BANK_BUILD)/whelk_bank_$(corner).lib)
 
+# $(call bank_view,CORNER,OCV,LOG)
+bank_view = env LAYOUT_LIBERTY="$(call bank_liberty,$(1))" LAYOUT_ODB=$< LAYOUT_SPEF=$(BANK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+  VIEW_CORNER=$(1) VIEW_OCV=$(2) VIEW_LIBERTY=$@ $(call layout_script,flow/whelk_bank/views.tcl) > $(3) 2>&1
+
 bank-views: $(BANK_VIEWS)
-$(BANK_BUILD)/whelk_bank_%.lib: $(BANK_VIEWED)
-	env LAYOUT_LIBERTY="$(call bank_liberty,$*)" LAYOUT_ODB=$< LAYOUT_SPEF=$(BANK_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  VIEW_CORNER=$* VIEW_LIBERTY=$@ $(call layout_script,flow/whelk_bank/views.tcl) > $(BANK_BUILD)/views_$*.log 2>&1
+$(BANK_VIEWS): $(BANK_BUILD)/whelk_bank_%.lib: $(BANK_VIEWED)
+	$(call bank_view,$*,0,$(BANK_BUILD)/views_$*.log)
+
+# The same with the bank's derates in the setup and hold arcs, for the
+# hand-off and for the top's timing into the banks (top-bank-inputs). The
+# top's layout and sign-off read the plain views.
+BANK_OCV_VIEWS := $(foreach corner,SS TT FF,$(BANK_BUILD)/whelk_bank_$(corner)_ocv.lib)
+
+bank-ocv-views: $(BANK_OCV_VIEWS)
+$(BANK_OCV_VIEWS): $(BANK_BUILD)/whelk_bank_%_ocv.lib: $(BANK_VIEWED) flow/whelk_bank/views.tcl sdc/whelk_bank/derate.sdc
+	$(call bank_view,$*,1,$(BANK_BUILD)/views_$*_ocv.log)
 
 # Pictures for the documents: placement, routing and the global router's
 # congestion. Each is drawn at 900 pixels and cut to 64 colours, which keeps

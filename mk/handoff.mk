@@ -71,9 +71,9 @@ manifest = cd $(HANDOFF)/$(1) && rm -f sdc_*.log && sha256sum * > MANIFEST
 # ---------------------------------------------------------------------------
 # GDS, abstract, timing views, netlist, parasitics, constraints, routed
 # database and the bank's own chain definitions
-handoff-bank: $(BANK_FINAL_DEF) $(BUILD)/bank/whelk_bank.lef $(BANK_VIEWS) $(BANK_BUILD)/whelk_bank.chains
+handoff-bank: $(BANK_FINAL_DEF) $(BUILD)/bank/whelk_bank.lef $(BANK_VIEWS) $(BANK_OCV_VIEWS) $(BANK_BUILD)/whelk_bank.chains
 	@rm -rf $(HANDOFF)/whelk_bank && mkdir -p $(HANDOFF)/whelk_bank
-	cp $(BANK_GDS) $(BANK_BUILD)/whelk_bank.lef $(BANK_VIEWS) $(BANK_BUILD)/whelk_bank.chains $(HANDOFF)/whelk_bank/
+	cp $(BANK_GDS) $(BANK_BUILD)/whelk_bank.lef $(BANK_VIEWS) $(BANK_OCV_VIEWS) $(BANK_BUILD)/whelk_bank.chains $(HANDOFF)/whelk_bank/
 	$(call routed_views,whelk_bank,$(BANK_RESULTS),$(BANK_FINAL_DEF))
 	@$(call mode_sdcs,whelk_bank,$(call bank_liberty,SS),$(BANK_RESULTS)/6_final.odb,$(BANK_RESULTS)/6_final.spef)
 	$(call manifest,whelk_bank)

@@ -36,7 +36,7 @@ TOP_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(TOP_BANK_LEF)
 
 .PHONY: bank-feeds top-synth top-floorplan top-place top-cts top-grt top-route top-final top-def top-final-def top-picture \
-        top-picture-routed top-timing top-clock-power top-cells top-cut top-congestion top-bumps top-early top-partial top-clean
+        top-picture-routed top-timing top-clock-power top-bank-inputs top-cells top-cut top-congestion top-bumps top-early top-partial top-clean
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -174,6 +174,22 @@ top-clock-power: $(TOP_PLACED)
 	  $(call layout_script,scripts/clock_power.tcl) > $(TOP_BUILD)/clock_power.log 2>&1 \
 	  || { tail -3 $(TOP_BUILD)/clock_power.log; exit 1; }
 	@cat $(TOP_BUILD)/reports/$(TOP_STAGE)_clock_power.txt; grep -E '^(Clock|Total) ' $(TOP_BUILD)/clock_power.log
+
+# Worst setup at SS and hold at FF of the routed top's paths into the banks,
+# in each mode, with the banks' plain views or TOP_BANK_VIEW=ocv
+TOP_BANK_VIEW ?=
+TOP_BANK_SIDE := SS:setup FF:hold
+
+# $(call bank_inputs,CORNER,SIDE,MODE)
+bank_inputs = env LAYOUT_LIBERTY="$(call bank_liberty,$(1)) $(BUILD)/bank/whelk_bank_$(1)$(if $(TOP_BANK_VIEW),_$(TOP_BANK_VIEW)).lib" \
+    LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef LAYOUT_MODE=$(3) LAYOUT_CORNER=$(1) \
+    $(call layout_script,scripts/bank_inputs.tcl) > $(TOP_BUILD)/bank_inputs_$(1)_$(3).log 2>&1 \
+    || { tail -3 $(TOP_BUILD)/bank_inputs_$(1)_$(3).log; exit 1; }; \
+  grep -E '^bank inputs .* $(1) $(2) ' $(TOP_BUILD)/bank_inputs_$(1)_$(3).log || { echo "no $(2) line for $(3) at $(1)"; exit 1; };
+
+top-bank-inputs: $(TOP_RESULTS)/6_final.gds $(if $(TOP_BANK_VIEW),$(BANK_OCV_VIEWS))
+	@set -e; $(foreach side,$(TOP_BANK_SIDE),$(foreach mode,func shift capture bist,\
+	  $(call bank_inputs,$(word 1,$(subst :, ,$(side))),$(word 2,$(subst :, ,$(side))),$(mode))))
 
 # Every cell of each stage by class and net group, then the cells that the
 # layout adds by the step that added them
