@@ -14,7 +14,8 @@ north edge, the L2 on its east edge, and the fabric, the TAP host and the
 tester on its south edge. Its core clock enters at the southwest corner.
 
 The hand-off (``make handoff``) holds the top's GDS, routed netlist and
-database, parasitics, LEF abstract, Liberty views at SS, TT and FF, a
+database, parasitics, LEF abstract, Liberty views at SS, TT and FF (plain
+and with the derates of on-chip variation, section 3), a
 stand-alone SDC of each sign-off mode, the scan chain definitions and the
 TAP register map.
 
@@ -199,6 +200,30 @@ whose views are typical only, by 10%.
 ``clk``, ``hclk`` and ``tck`` are asynchronous, and every path between them
 is bounded inside the block with its own synchronizer or handshake. The chip
 needs no timing between the three clocks at the block's pins.
+
+The hand-off holds two Liberty views of the block at each corner, listed
+below. Both hold the arcs of every mode, because ``test_mode``, ``scan_en``
+and ``bist_active`` are left free when they are written.
+
+=============================== ==================================================
+View                            Use
+=============================== ==================================================
+``whelk_l1d_<corner>_ocv.lib``  Timing with the unit's own on-chip variation of
+                                5% early and late on cells and nets. Its setup
+                                and hold arcs hold the block's share of that
+                                derate, and its delay arcs take the unit's.
+``whelk_l1d_<corner>.lib``      Timing without derates. With a derate, its inputs
+                                read up to 42 ps optimistic at SS.
+=============================== ==================================================
+
+A cell derate scales a view's delay arcs but leaves its setup and hold
+arcs as they are, while in the routed block it acts on the data path and the
+clock tree apart. The on-chip-variation view was therefore written with the
+derates applied, which changes its setup and hold arcs alone. Timed with
+the unit's 5% derate, it agrees with the routed block within 5.1 ps on the
+40 ports compared, and is never more than 0.1 ps optimistic
+(``runs/top_views.rst``, run r17). A unit that derates by
+another amount should use the plain view with its own margin at the inputs.
 
 
 4 Power Hookup

@@ -11,7 +11,8 @@ and FF. The views were written from the routed top of run r13 with the
 bank's views of run r6, one corner a session, from ``sdc/whelk_l1d/views.sdc``.
 That file creates the three clocks alone, so no driver, load or derate is
 counted into the arcs, and it leaves ``test_mode``, ``scan_en`` and
-``bist_active`` free, so the views hold the arcs of every mode::
+``bist_active`` free, so the views hold the arcs of every mode. Sections 1
+to 3 are from run r13, section 4 from the release layout (run r17)::
 
     make top-lef top-views THREADS=1 -j3
     make handoff THREADS=3
@@ -140,11 +141,122 @@ l2_fill_data[0]   bist     +29.6     +29.9    +19.2     +19.3
 The compute unit must therefore not rely on its own cell derate for the
 inputs of this view. An input margin of 40 ps for setup and 35 ps for hold
 at SS covers the ports compared. A derate on the view's check arcs
-(``set_timing_derate -cell_check``) was not tried. The top reads the bank's
-views the same way, so its own timing through them is likely to carry the
-same optimism at the bank inputs, which was not measured here.
+(``set_timing_derate -cell_check``) cannot stand in for the missing share:
+a check arc is the data path's delay less the clock tree's, and the
+derates add 5% of their sum, so the factor that would restore it differs
+from port to port.
+The top reads the bank's views the same way, so its own timing through them
+carries the same optimism at the bank inputs. It was measured on the
+release layout (run r17) with bank views written like the top's
+on-chip-variation views of section 4, with the bank's own derates
+(``make top-bank-inputs``, then the same with ``TOP_BANK_VIEW=ocv``). The
+worst paths into the banks, in the layout tool's timer with the layout's
+extraction, are listed below (ps).
 
-4 What Was Not Run
+======== ====================== ===================== ======================
+Mode     Check                  Plain bank views      Bank views with derates
+======== ====================== ===================== ======================
+func     setup, SS              +36.0 (scan_in[2])    +21.3 (scan_in[4])
+capture  setup, SS              +40.7                 +26.1
+func     hold, FF               +53.5 (scan_in[0])    +46.6
+capture  hold, FF               +62.1 (fill_data[93]) +55.0
+======== ====================== ===================== ======================
+
+The plain views read up to 14.7 ps optimistic for setup and 7.1 ps for hold
+into the banks. The top's worst paths lie elsewhere, so its worst slack in
+that timer (``make top-timing`` on the final database) is the same with
+either view (+12.3 ps setup at SS, +18.5 ps hold at FF, func and bist). The top's layout and sign-off keep the plain views.
+The flat check (``make timing-checks``) times the banks from their netlists
+and parasitics with the derates, and is the measure there.
+
+4 On-chip-variation Views
+-------------------------
+
+The hand-off therefore also holds ``whelk_l1d_<corner>_ocv.lib`` at each
+corner, written like the plain view from the same session set-up but with
+the sign-off modes' derates (``set_timing_derate`` of the top's boundary
+constraints) applied before the model is written. The writer then counts the
+derates into the setup and hold arcs and leaves the delay arcs as in the plain
+view: at SS the setup arc of ``ls0_req_valid`` grows from -101.8 to -60.7 ps
+and its hold arc from 290.6 to 325.3 ps (first table entry), while the arcs
+of ``ls0_rsp_valid`` are the same in both files. A unit that derates its
+cells by 5% early and late times the block with this view and its own
+derate, which then scales the delay arcs as it scales the routed top's cells.
+The comparisons were made again on the release layout (run r17, commit
+4760105, whose plain views and hand-off constraints are byte for byte those
+of the release run), each with its own folder::
+
+    make handoff-top top-views THREADS=2
+    make top-views-compare THREADS=2 COMPARE_BUILD=build/top/views_compare_plain
+    make top-views-compare THREADS=2 COMPARE_KEEP=set_timing_derate COMPARE_BUILD=build/top/views_compare_derated
+    make top-views-compare THREADS=2 COMPARE_VIEW=ocv COMPARE_BUILD=build/top/views_compare_ocv
+
+The range of the differences over the 40 ports and both checks is listed
+below, a positive difference being optimistic as before.
+
+=================================== ============= ================
+Views and derates                   Difference    Worst optimism
+=================================== ============= ================
+Plain views, no derates             -5.3 to +0.1  l2_miss_data[0]
+Plain views, derates on both sides  -1.3 to +41.8 ls1_req_valid, SS
+Derated views, derates on both      -5.1 to +0.1  l2_miss_data[0]
+sides
+=================================== ============= ================
+
+The last comparison is listed in full below (ps).
+
+=======  ======  =====================  =====  =========  ==========  ==========  ========  =========  ==========
+Mode     Corner  Port                   Clock  Setup top  Setup view  Difference  Hold top  Hold view  Difference
+=======  ======  =====================  =====  =========  ==========  ==========  ========  =========  ==========
+func     SS      ahb_haddr[2] (in)      hclk   2321.1     2320.9      -0.2        -47.9     -48.0      -0.1
+func     SS      ls0_req_valid (in)     clk    942.7      942.7       +0.0        -347.0    -347.0     +0.0
+func     SS      scan_in[0] (in)        clk    1061.6     1061.6      +0.0        -304.7    -304.7     +0.0
+func     SS      tap_tdi (in)           tck    19654.2    19654.2     +0.0        -141.1    -141.1     +0.0
+func     SS      ahb_hrdata[0] (out)    hclk   2088.8     2088.5      -0.3        314.7     314.5      -0.2
+func     SS      ls0_rsp_valid (out)    clk    39.6       39.0        -0.6        724.0     723.7      -0.3
+func     SS      tap_tdo (out)          tck    19301.9    19301.4     -0.5        543.7     543.7      +0.0
+func     FF      ahb_haddr[2] (in)      hclk   2390.1     2390.0      -0.1        -35.8     -35.8      +0.0
+func     FF      ls0_req_valid (in)     clk    981.8      981.8       +0.0        -268.3    -268.3     +0.0
+func     FF      scan_in[0] (in)        clk    1044.8     1044.8      +0.0        -239.4    -239.4     +0.0
+func     FF      tap_tdi (in)           tck    19862.5    19862.5     +0.0        -138.6    -138.6     +0.0
+func     FF      ahb_hrdata[0] (out)    hclk   2273.4     2273.4      +0.0        165.6     165.5      -0.1
+func     FF      ls0_rsp_valid (out)    clk    346.5      346.0       -0.5        461.6     461.4      -0.2
+func     FF      tap_tdo (out)          tck    19576.7    19576.5     -0.2        326.7     326.7      +0.0
+shift    SS      ls0_req_valid (in)     clk    10033.7    10033.7     +0.0        -341.9    -347.0     -5.1
+shift    SS      scan_in[0] (in)        clk    10152.6    10152.6     +0.0        -304.7    -304.7     +0.0
+shift    SS      scan_in[47] (in)       clk    10108.8    10108.8     +0.0        -253.3    -253.4     -0.1
+shift    SS      scan_out[0] (out)      clk    9286.2     9285.0      -1.2        589.1     588.6      -0.5
+shift    SS      scan_out[47] (out)     clk    9111.9     9111.2      -0.7        719.4     718.6      -0.8
+shift    FF      ls0_req_valid (in)     clk    10072.8    10072.8     +0.0        -265.5    -268.3     -2.8
+shift    FF      scan_in[0] (in)        clk    10135.8    10135.8     +0.0        -239.4    -239.4     +0.0
+shift    FF      scan_in[47] (in)       clk    10131.8    10131.8     +0.0        -230.1    -230.1     +0.0
+shift    FF      scan_out[0] (out)      clk    9508.5     9508.0      -0.5        395.7     395.4      -0.3
+shift    FF      scan_out[47] (out)     clk    9473.1     9472.8      -0.3        428.5     428.0      -0.5
+capture  SS      ahb_hwdata[0] (in)     clk    1042.3     1042.1      -0.2        -374.2    -374.6     -0.4
+capture  SS      ls0_req_addr[10] (in)  clk    1060.4     1060.4      +0.0        -335.2    -335.2     +0.0
+capture  SS      ahb_hrdata[0] (out)    clk    145.2      143.9       -1.3        624.4     623.9      -0.5
+capture  SS      l2_miss_valid (out)    clk    105.5      104.8       -0.7        651.5     651.5      +0.0
+capture  FF      ahb_hwdata[0] (in)     clk    1025.9     1025.8      -0.1        -280.1    -280.2     -0.1
+capture  FF      ls0_req_addr[10] (in)  clk    1060.6     1060.6      +0.0        -272.8    -272.8     +0.0
+capture  FF      ahb_hrdata[0] (out)    clk    432.9      432.3       -0.6        384.9     384.7      -0.2
+capture  FF      l2_miss_valid (out)    clk    389.4      389.2       -0.2        419.9     419.6      -0.3
+bist     SS      l2_fill_data[0] (in)   clk    1053.7     1053.7      +0.0        -327.2    -327.2     +0.0
+bist     SS      ls1_req_valid (in)     clk    914.0      914.0       +0.0        -296.4    -296.4     +0.0
+bist     SS      l2_miss_data[0] (out)  clk    127.4      127.3       -0.1        630.1     629.6      -0.5
+bist     SS      ls1_rsp_valid (out)    clk    46.4       45.7        -0.7        712.9     712.4      -0.5
+bist     FF      l2_fill_data[0] (in)   clk    1061.8     1061.8      +0.0        -273.5    -273.5     +0.0
+bist     FF      ls1_req_valid (in)     clk    974.9      974.9       +0.0        -260.1    -260.1     +0.0
+bist     FF      l2_miss_data[0] (out)  clk    408.0      408.1       +0.1        402.5     402.3      -0.2
+bist     FF      ls1_rsp_valid (out)    clk    343.3      342.8       -0.5        458.0     457.7      -0.3
+=======  ======  =====================  =====  =========  ==========  ==========  ========  =========  ==========
+
+With the derates, the on-chip-variation view agrees with the routed top
+within 5.1 ps on every compared port and is never more than 0.1 ps
+optimistic. The largest differences are hold at ``ls0_req_valid`` in shift,
+which the view reads 5.1 ps (SS) and 2.8 ps (FF) pessimistic, as the plain
+view does without derates.
+
+5 What Was Not Run
 ------------------
 
 TT was written but not compared. The comparison covers 40 ports of 2,077 and
