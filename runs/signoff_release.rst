@@ -157,8 +157,7 @@ checkout, whose layout is the release layout::
     signoff run signoff/whelk_l1d.toml --only size,placement,bench,slack,constrained,exceptions,power,routing
       -j 4 --record --out build/record_top -D bank_lef=build/bank/whelk_bank.lef
 
-It passed its eight checks in 60 minutes and wrote the top's 23 figures
-XX
+It passed its eight checks in 60 minutes and wrote the top's 23 figures::
 
     PASS  size         2 of 2 items passed, 34 s
     PASS  placement    4 of 4 items passed, 69 s
