@@ -217,8 +217,9 @@ handoff-bad:
 	  || { grep -m1 'not found' $(HANDOFF_BAD)/read-unmatched.log; false; }) \
 	$(call handoff_expect_failure,chain-bank-length,python3 scripts/chain_defs.py $(TOP_BUILD)/whelk_l1d.chains \
 	  $(HANDOFF_BAD)/length.chains --output $(HANDOFF_BAD)/chains.txt) \
-	$(call handoff_expect_failure,view-without-derates,$(call top_view,SS,1,$(HANDOFF_BAD)/whelk_l1d_SS_ocv.lib,\
-	  $(HANDOFF_BAD)/view-without-derates.log,sdc/whelk_l1d/views.sdc)) \
+	$(call handoff_expect_failure,view-without-derates,( $(call top_view,SS,1,$(HANDOFF_BAD)/whelk_l1d_SS_ocv.lib,\
+	  $(HANDOFF_BAD)/view-without-derates.log,sdc/whelk_l1d/views.sdc) ) > /dev/null \
+	  || { grep -m1 ERROR $(HANDOFF_BAD)/view-without-derates.log; false; }) \
 	$(call handoff_expect_failure,compare-one-side,python3 scripts/views_compare.py table --output $(HANDOFF_BAD)/table.rst \
 	  $(COMPARE_BUILD)/func.SS.flat.txt) \
 	exit $$status
