@@ -509,8 +509,11 @@ Top control mutant 93 (``in_valid`` stuck at 1 in the data load of miss stop
 6, so that the data of an empty slot is copied as well) was proved equivalent
 in the earlier run. In the whole sign-off run of release 1.0 and in both
 later runs of the top, each made while other work loaded the machine, its
-proof did not finish and left empty logs, so it was counted as a survivor. No run can catch an equivalent mutant,
-and none was written for it.
+proof did not finish and left empty logs, so it was counted as a survivor.
+In the whole sign-off run of release 1.0.1 (commit 472d9bc) it was no
+survivor, and the top's count there is 29 of 30 mutants and 20 of 20
+control mutants, with top mutant 16 the one survivor. No run can catch an
+equivalent mutant, and none was written for it.
 
 The mutants that survive are listed below, each with the reason, found by
 reasoning from the RTL, that no stimulus at the ports can show it.

@@ -72,7 +72,13 @@ r16; its slack is from the layout gate, whose extraction now prices the
 vias, and the sign-off's slack check on it reads +12.6 ps setup and +18.2 ps
 hold (``top_closure.rst``, section 3). The release run of release 1.0,
 which rebuilt bank r8 and top r17 from a clean checkout of commit ced3987,
-is recorded in ``signoff_release.rst``.
+is recorded in ``signoff_release.rst``. The sign-off run of release 1.0.1,
+which rebuilt the same two layouts bit for bit from a clean checkout of
+commit 472d9bc and ended SIGNOFF PASS at both levels, is recorded in
+``signoff_1_0_1.rst``. The clock power of r17 by part of its tree, and the
+leaf settings tried at its tree stage, are in ``top_clock_tree.rst``,
+section 4, and the comparison of its views with and without the derates in
+``top_views.rst``, section 4.
 Run r12 added 15 ps of setup margin to the repair after the clock tree and
 was not kept. Overflow counts global-route edges over the adjusted capacity, all
 with free tracks left. Run r14, without the layout tool's crosstalk cures, with its

@@ -175,6 +175,7 @@ figures), so the record check of the release run would have passed against
 the renewed rows. The miss row was taken out of ``signoff/pending``.
 
 A whole run of the top with the renewed record, which would end SIGNOFF
-PASS if nothing else moved, has not been made. Release 1.0 therefore goes
+PASS if nothing else moved, was not made on this checkout. It was made
+for release 1.0.1 and ended SIGNOFF PASS (``signoff_1_0_1.rst``). Release 1.0 therefore goes
 out from the routed databases of this run, with the bank signed off and the
 top passing every check of the sign-off but the record of this run.
