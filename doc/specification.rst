@@ -1273,8 +1273,25 @@ Total, against the specification's 120 ps       120 ps
 =============================================== ========
 
 The OCV share is 5% of up to 600 ps of clock path that two endpoints do not
-share. The budget has no margin, so the bank tree's 40 ps and the trunk's
-30 ps are held as limits of their own levels.
+share. The budget has no margin, so the bank tree's 40 ps, the trunk's 30 ps
+and the top leaf trees' 20 ps are held as limits of their own. The flat
+clock check (``make clock-tree``) measures each share on the routed
+hierarchy. The trunk's share is the spread of late arrivals at the first
+clock pin inside each bank, and a leaf tree's share is the spread of late
+arrivals at the registers below one designed leaf buffer, since OCV has its
+own share. The bank's share is its skew with derates, as the bank's own
+check counts it. The figures of the layout of release 1.0.1 (top run r17,
+bank run r8) are listed below.
+
+=============================================== ========= ========= =========
+Share                                           Limit     SS        FF
+=============================================== ========= ========= =========
+Trunk balance between bank clock entries        30 ps     3.0 ps    3.2 ps
+Bank tree, skew with derates                    40 ps     39.0 ps   35.0 ps
+Top leaf trees, widest of 33                    20 ps     9.0 ps    9.2 ps
+Top leaf trees, skew with derates (not a limit)           21.5 ps   16.4 ps
+Whole hierarchy, skew with derates              120 ps    74.0 ps   63.9 ps
+=============================================== ========= ========= =========
 
 Bank clock tree
 ---------------
@@ -1308,23 +1325,25 @@ tag east    tag row, a quarter of the core in  leaves of the south-east quarter
 macro       beside each macro clock pin        that pin alone
 =========== ================================== =================================
 
-The tree of the routed bank is measured against its budgets below, with
-insertion counted from the bank's ``clk`` pin and skew as the bank's clock
-check counts it.
+The tree of the routed bank is measured against its budgets below by the
+bank's clock check (``make clock-tree-bank``) on the bank of release 1.0.1
+(run r8), with insertion counted from the bank's ``clk`` pin and skew with
+derates.
 
 =============================================== ========= ========= =========
 Figure                                          Budget    SS        FF
 =============================================== ========= ========= =========
-Insertion, latest register                      160 ps    176.7 ps  116.6 ps
-Insertion, mean of the registers (sign-off)               155.0 ps  106.3 ps
-Skew                                            40 ps     35.2 ps   24.9 ps
-Clock slew, highest                             Liberty   63.5 ps   47.3 ps
+Insertion, latest register                      160 ps    186.0 ps  129.0 ps
+Insertion, mean of the registers                          157.7 ps  104.4 ps
+Skew                                            40 ps     39.0 ps   35.0 ps
+Clock slew, highest                             Liberty   68.9 ps   58.2 ps
 =============================================== ========= ========= =========
 
-The bank's timing views carry 153 to 185 ps of clock tree at SS and 104 to
-123 ps at FF to the top (latest path, over the range of input slews). The
-latest register lies 17 ps over the 160 ps planned, while the registers'
-mean lies under it.
+The bank's timing views carry 162 to 194 ps of clock tree at SS and 116 to
+134 ps at FF to the top (latest path, over the range of input slews). The
+latest register lies 26 ps over the 160 ps planned, while the registers'
+mean lies under it. The insertion budget is not a limit of its own, since
+the flat insertion of 545.6 ps at SS stays under the 590 ps planned.
 
 IR drop
 -------

@@ -128,7 +128,7 @@ area-check: area-check-bank $(TIMING_TOP_STEP)
 # ---------------------------------------------------------------------------
 # Checks on bad inputs
 # ---------------------------------------------------------------------------
-# Each check must fail on the routed bank with a bad constraint, file or
+# Each check must fail on the routed bank or top with a bad constraint, file or
 # netlist from tests/cases/timing, and where it can't run at all. The last
 # case passes, because the pending list in tests/cases/timing holds its misses.
 TIMING_CASES := tests/cases/timing
@@ -145,6 +145,11 @@ bank_demo = env $(timing_bank_env) $(4) TIMING_NAME=demo TIMING_MODE=func TIMING
   TIMING_LIBERTY="$(call bank_liberty,$(3))" TIMING_SDC=$(1) TIMING_REPORT=$(TIMING_BUILD)/demos/report.rpt \
   $(call timing_script,$(2))
 
+# $(call top_demo,SDC,SCRIPT,CORNER): the routed top under other constraints
+top_demo = env $(timing_top_env) TIMING_NAME=demo TIMING_MODE=func TIMING_CORNER=$(3) \
+  TIMING_LIBERTY="$(call bank_liberty,$(3))" TIMING_SDC=$(1) TIMING_REPORT=$(TIMING_BUILD)/demos/report.rpt \
+  $(call timing_script,$(2))
+
 timing-check-demos:
 	@set -o pipefail; mkdir -p $(TIMING_BUILD)/demos; status=0; \
 	$(call timing_demo,flat_setup_overclocked,$(call bank_demo,$(TIMING_CASES)/overclocked.sdc,scripts/timing_flat.tcl,SS)) \
@@ -153,6 +158,7 @@ timing-check-demos:
 	$(call timing_demo,flat_missing_parasitics,$(call bank_demo,sdc/whelk_bank/func.sdc,scripts/timing_flat.tcl,SS,\
 	  TIMING_SPEF=$(TIMING_CASES)/missing.spef)) \
 	$(call timing_demo,clock_tree_slow,$(call bank_demo,$(TIMING_CASES)/slow_tree.sdc,scripts/clock_tree.tcl,SS)) \
+	$(call timing_demo,clock_tree_uneven_top,$(call top_demo,$(TIMING_CASES)/uneven_top_tree.sdc,scripts/clock_tree.tcl,SS)) \
 	$(call timing_demo,clock_tree_ideal,$(call bank_demo,sdc/whelk_bank/func.sdc,scripts/clock_tree.tcl,SS,TIMING_IDEAL=1)) \
 	$(call timing_demo,clock_slew_slow_edge,$(call bank_demo,$(TIMING_CASES)/slow_clock_edge.sdc,scripts/clock_slew.tcl,SS)) \
 	$(call timing_demo,clock_slew_missing_netlist,$(call bank_demo,sdc/whelk_bank/func.sdc,scripts/clock_slew.tcl,SS,\
@@ -161,7 +167,7 @@ timing-check-demos:
 	  TIMING_LIBERTY="$(call bank_liberty,SS)" $(call timing_script,scripts/area_slvt.tcl)) \
 	$(call timing_demo,area_slvt_unlinked,env TIMING_NAME=demo TIMING_TOP=unlinked TIMING_NETLISTS=$(TIMING_CASES)/unlinked.v \
 	  TIMING_LIBERTY="$(call bank_liberty,SS)" $(call timing_script,scripts/area_slvt.tcl)) \
-	$(call timing_demo,area_utilization_floorplan,env TIMING_NAME=demo TIMING_ODB=$(BANK_RESULTS)/2_floorplan.odb \
+	$(call timing_demo,area_utilization_top,env TIMING_NAME=demo TIMING_ODB=$(TIMING_TOP_RESULTS)/6_final.odb \
 	  $(call timing_script,scripts/area_utilization.tcl)) \
 	$(call timing_demo,area_missing_database,env TIMING_NAME=demo TIMING_ODB=$(TIMING_CASES)/missing.odb \
 	  $(call timing_script,scripts/area_utilization.tcl)) \

@@ -212,3 +212,48 @@ judged worth a new closure of the top's hold, and the release keeps its
 settings. Merging each bank's branch cells into one leaf tree would cut the
 separate trees, but the first designed tree, which did so, took 215 ps in
 its slowest leaf (section 2). None of these settings was routed.
+
+5 Budget Shares of the Release Layout
+-------------------------------------
+
+The flat clock check (``scripts/clock_tree.tcl``) was extended to hold each
+share of the skew budget as a limit of its own: the spread of late arrivals
+at the first clock pin inside each bank (30 ps), the bank's skew with
+derates (40 ps) and the spread of late arrivals below each of the 33
+designed leaf buffers (20 ps). It was run with ``make clock-tree`` and
+``make clock-tree-bank`` on the routed top of run r17 and the bank of run r8
+(release 1.0.1) and passed at both corners::
+
+    FIGURE flat_clock_bank_pin_spread_SS_ps            3.0 max=30 PASS
+    NOTE  skew with derates in one leaf tree at most 21.5 ps, in clock_region_1_leaf_2_1
+    FIGURE flat_clock_leaf_skew_SS_ps                  9.0 max=20 PASS
+    FIGURE flat_clock_skew_u_bank_0_SS_ps             38.9 max=40 PASS
+    FIGURE bank_clock_skew_SS_ps                      39.0 max=40 PASS
+
+The figures of both corners are listed below.
+
+=============================================== ========= ========= =========
+Share                                           Limit     SS        FF
+=============================================== ========= ========= =========
+Trunk balance between bank clock entries        30 ps     3.0 ps    3.2 ps
+Bank tree, skew with derates                    40 ps     39.0 ps   35.0 ps
+Widest top leaf tree, late arrivals             20 ps     9.0 ps    9.2 ps
+Top leaf tree, skew with derates                          21.5 ps   16.4 ps
+=============================================== ========= ========= =========
+
+The widest leaf tree at SS is that of the region buffer of column 1 (2,465
+registers, the response crossbar's merge slots and the predictor). With the
+derates its skew reads 21.5 ps, over the leaf share. The budget counts the
+OCV on the paths below the split in a share of its own, so the leaf share is
+read without it. The bank's skew of 39.0 ps leaves 1 ps of its share.
+``make timing-check-demos`` shows the check failing on a top whose west
+column tap and one leaf buffer are derated three times
+(``tests/cases/timing/uneven_top_tree.sdc``)::
+
+    FIGURE demo_clock_skew_SS_ps                     122.1 max=120 FAIL
+    FIGURE demo_clock_bank_pin_spread_SS_ps           55.0 max=30 FAIL
+    FIGURE demo_clock_leaf_skew_SS_ps                 62.2 max=20 FAIL
+
+The same target's utilization case had passed on the bank's floorplan
+database, which since the bank grew reads 62.1%, inside the window. It now
+reads the routed top (67.2%), which fails.
