@@ -30,6 +30,7 @@ help:
 	@echo "make signoff  every level from a clean checkout to GDS, then the whole sign-off"
 	@echo "make model    protocol model checks (outside CI)"
 	@echo "make xprop    four-state reset check of the RTL"
+	@echo "make miss-streams  miss bandwidth streams on the RTL, in build/perf (outside CI)"
 	@echo "make netlist-sims  scan shift, scan capture and BIST simulations of the routed netlists"
 	@echo "make timing-checks timing-checks-bank  flat timing, clock tree, clock slew and area checks"
 	@echo "make handoff  views of both routed levels for integration, in build/handoff"

@@ -1429,43 +1429,62 @@ Whole line of four sectors, line absent 2.5    12.8   20   30   60   80
 A load that waits for an entry issues in the slot after the fill that frees
 it, so its S2 follows the fill's S2 by one cycle. Each entry is then idle for
 one cycle a use, and a steady stream of sector misses reaches
-``MSHR_ENTRIES`` x 32 B per R + 1 cycles (8.0 B a cycle for bank 0 at
-L = 30, 98% of the MSHR bound). A whole-line load waits until four entries
-are expected free. The four fills of its line free them one every two cycles
-at the tag port, so the first three entries stay idle until the last is
-free, and the fills wait for each other in the fill queues. In the probe
-below an entry is held 49.4 cycles and idle 5.5 cycles a use on average for
-bank 0 at L = 30, which limits whole-line misses to 86% of the MSHR bound.
-Fetching a line in fewer cycles would need fills that issue one a cycle,
-that is one tag write for the sectors of a line.
+``MSHR_ENTRIES`` x 32 B per R + 1 cycles (8.00 B a cycle for bank 0 at
+L = 30, 98% of the MSHR bound). In every sector stream below that the MSHRs
+limit, an entry is held R cycles and idle one cycle a use, to the 0.1 cycle
+that the runs give. A whole-line load waits until four entries are expected
+free. The four fills of its line free them one every two cycles at the tag
+port, so the first three entries stay idle until the last is free, and the
+fills wait for each other in the fill queues. In the runs below an entry is
+held 49.5 cycles and idle 5.5 cycles a use on average for bank 0 at L = 30,
+which limits whole-line misses to 85.5% of the MSHR bound. Fetching a line
+in fewer cycles would need fills that issue one a cycle, that is one tag
+write for the sectors of a line.
 
-The probe figures below were measured on the RTL of the whole cache at
-``MSHR_ENTRIES`` = 12, with a testbench outside the project's testbench and
-an L2 model of fixed latency L that never runs short of miss credits. Each
-stream sends loads from one port to one bank, each load to a new sector of a
-present line, or to a new line. Figures are taken over a window of 1,000
-cycles (present lines) or 1,600 cycles. The bound is the lower of the MSHR
-bound ``MSHR_ENTRIES`` x 32 B / R and the tag-port bound above.
+The expectation at issue counts a load in S1 or S2 as one entry, also when
+it fetches a whole line. A whole-line load that issues right behind another
+one can therefore find fewer than four free entries in S2, and it then
+fetches its own sector alone. This happens while a stream starts, for 2 of
+the first 9 to 14 reads of each whole-line run below, and for none of the
+reads in their windows.
+
+The figures below are made by ``make miss-streams`` on the RTL of the whole
+cache at ``MSHR_ENTRIES`` = 12, behind an L2 model of fixed latency L that
+never runs short of miss credits. Each stream sends loads from one port to
+one bank, each load to a new sector of a present line (every line of the
+bank first holds sector 0 alone), to a new absent line fetched as one
+sector, or to a new absent line fetched whole. The fetch kind is forced
+through THRESH. A line threshold of 0 fetches every miss whole, and a line
+threshold of 7 with a dense threshold of 7 keeps every counter below the
+line threshold. A window of 1,000 cycles (present lines) or 1,600 cycles
+opens 200 cycles after the stream starts. The fills of a bank come in bursts while
+the MSHRs limit it, so the rate is taken from the window's first fill to the
+last one that lies a whole number of ``MSHR_ENTRIES`` fills after it. The
+bound is the lower of the MSHR bound ``MSHR_ENTRIES`` x 32 B / R and the
+tag-port bound above.
 
 ===================================== ==== ==== ========= ======= =======
 Stream                                Bank L    B a cycle Bound   Share
 ===================================== ==== ==== ========= ======= =======
-Sector misses, lines present          0    30   8.06      8.17    98.7%
+Sector misses, lines present          0    30   8.00      8.17    97.9%
 Sector misses, lines absent           0    30   8.00      8.00    100%
-Whole-line misses, lines absent       0    30   7.00      8.17    85.7%
-Sector misses, lines present          7    30   9.38      9.60    97.7%
+Whole-line misses, lines absent       0    30   6.98      8.17    85.5%
+Sector misses, lines present          7    30   9.37      9.60    97.6%
 Sector misses, lines absent           7    30   8.00      8.00    100%
-Whole-line misses, lines absent       7    30   7.96      9.60    82.9%
-Sector misses, lines present          0    50   5.54      5.73    96.6%
-Sector misses, lines absent           0    50   5.66      5.73    98.8%
-Whole-line misses, lines absent       0    50   5.14      5.73    89.7%
+Whole-line misses, lines absent       7    30   8.00      9.60    83.3%
+Sector misses, lines present          0    50   5.65      5.73    98.5%
+Sector misses, lines absent           0    50   5.65      5.73    98.5%
+Whole-line misses, lines absent       0    50   5.13      5.73    89.6%
 ===================================== ==== ==== ========= ======= =======
 
 With both ports on two banks that share the top fill queue (banks 0 and 1,
 banks 7 and 6), absent-line sector misses reach 8.00 B a cycle in each bank
-at L = 30, and 5.66 and 5.84 at L = 50, as for one bank alone. In the same
-runs the hit stream with each port on a bank of its own reaches 2.000 sectors
-a cycle, and an isolated load hit responds in exactly 10 cycles.
+at L = 30. At L = 50 they reach 5.65 and 5.82 B a cycle in banks 0 and 1 and
+6.29 and 6.10 in banks 7 and 6, each within 0.01 B a cycle of
+``MSHR_ENTRIES`` x 32 B per R + 1 cycles of its own bank, as for one bank
+alone. The testbench's workload run measures the hit stream with each port
+on a bank of its own at 2.000 sectors a cycle, and an isolated load hit at
+exactly 10 cycles.
 
 The bank's fill path keeps up with its tag port. The fill credit loop is
 counted from the RTL below, for a fill with one target.

@@ -538,3 +538,93 @@ counter outside the March                    collar enables its macro or compare
                                              and the address reaches only the address pins
                                              of disabled macros
 ===========================================  =================================================
+
+9 Miss Bandwidth Streams
+========================
+
+The miss bandwidth figures of the specification come from ``make
+miss-streams``, which runs outside CI and takes about 1 s with its four
+parallel runs. Its testbench ``tests/cases/perf/whelk_miss_stream_tb.sv``
+lies outside ``tb/``, so the sign-off does not read it. It drives
+``whelk_l1d`` with the port drivers, the L2 model, the AHB master and the
+scoreboard of this bench, so every response is checked as in the runs
+above. Unlike this bench it reads the MSHR valid bits of the banks and the
+miss port's credit state inside the design, and so runs on the RTL only.
+
+Each run brings the cache up, forces the fetch kind through THRESH, and
+keeps four loads queued on each port that it uses, all to one bank a port.
+The L2 answers every read after exactly L cycles and returns a miss credit
+every cycle up to 64 held. The target runs the 13 streams of the
+specification's table and two-bank paragraph, writes one log each to
+``build/perf/streams`` and prints their figures. The plusargs are listed
+below.
+
+========================  ======================================================
+Plusarg                   Effect
+========================  ======================================================
+``+kind=K``               ``present``: each load to a new sector of a line that
+                          holds sector 0 alone; ``absent``: each to a new line,
+                          fetched as one sector; ``whole``: each to a new line,
+                          fetched whole
+``+bank0=B``              Bank of port 0's stream
+``+bank1=B``              Bank of port 1's stream, none without it
+``+latency=L``            L2 latency in cycles
+``+window=W``             Window in cycles (1,000 for ``present``, 1,600
+                          otherwise)
+``+lead=N``               Cycles from the stream's start to the window, 200
+``+credit_percent=P``     Chance in percent that the L2 returns a miss credit in
+                          a cycle, 100
+``+whole_line=T``         Line threshold of a ``whole`` stream, 0
+``+watchdog_ns=T``        Watchdog in simulated ns, 100,000
+========================  ======================================================
+
+Each run prints the two figures below for every bank it streams to. NAME
+is ``miss_stream_K_bankB_LL``, with ``_with_bankC`` added in a two-bank run.
+
+============================  ==========================================================
+Figure                        Definition
+============================  ==========================================================
+``NAME_bytes_per_cycle``      Fill bytes a cycle of the bank, from the window's first
+                              fill to the last that lies a whole number of
+                              ``MSHR_ENTRIES`` fills after it, then ``bound=`` the lower
+                              of ``MSHR_ENTRIES`` x 32 B / R and the tag-port bound,
+                              and ``share=`` the rate as a percentage of the bound
+``NAME_entry_cycles``         ``held=`` and ``idle=`` the mean cycles an MSHR entry is
+                              held and left idle a use over the same span
+============================  ==========================================================
+
+A run fails when a setting is missing or out of range, when a port runs out
+of loads inside the window, when the window holds too few fills for a rate,
+when a miss message waits for a credit inside the window, when a read of a
+whole-line stream inside the window fetches less than the whole line, when
+the scoreboard reports an error, or when its watchdog fires. The target also
+fails on a run over its time limit of 600 s, a run that ends without
+``PERF PASS`` and a run that does not print one rate for each of its banks.
+No share is judged, so a stream under its bound is reported and does not
+fail.
+
+``make miss-streams-bad`` runs the target on the nine bad inputs below, each
+of which must fail. All nine were seen to fail, with the lines listed.
+
+====================  =========================================  =========================================
+Case                  Bad input                                  Seen
+====================  =========================================  =========================================
+``window-dry``        A present-line window of 2,000 cycles,     Port 0 out of loads for 693 cycles of
+                      longer than the 384 free sectors can feed  the window
+``short-window``      A window of 40 cycles                      10 fills in the window, fewer than 13
+``no-latency``        A stream without its L2 latency            No L2 latency given
+``few-credits``       ``+credit_percent=10``                     A miss message waited for a credit in
+                                                                 1,423 cycles of the window
+``sector-threshold``  A whole-line stream at ``+whole_line=7``   400 of 400 reads in the window fetched
+                                                                 less than the whole line
+``watchdog``          ``+watchdog_ns=1000``                      Watchdog at 1,000 ns
+``time-limit``        A time limit of 0.01 s                     Simulator exit 124
+``no-verdict``        The four-state reset check's testbench,    No ``PERF PASS``
+                      which passes without a stream verdict
+``three-banks``       A stream named with three banks            Not one rate for each bank
+====================  =========================================  =========================================
+
+The windows start 200 cycles after each stream, which is three round trips
+at L = 50, and the runs repeat exactly with their fixed seed. The whole-line
+runs cut 2 of the reads before their windows to one sector, as the
+specification describes, and these reads are counted in the log only.
