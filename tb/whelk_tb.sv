@@ -18,6 +18,8 @@ module whelk_tb;
 
   localparam logic [31:0] THRESH_RESET = 32'h0004_0103;
   localparam logic [31:0] THRESH_MASK  = 32'h0007_0707;
+  localparam logic [31:0] STATUS_CFG   = 32'h0002_0000;
+  localparam logic [31:0] STATUS_BANKS = 32'h0000_FF00;
 
   localparam int          OKAY         = 0;
   localparam int          ERROR        = 1;
@@ -501,6 +503,11 @@ module whelk_tb;
     return (port == 0) ? u_port0.depth() : u_port1.depth();
   endfunction
 
+  function automatic void l2_latency(int low, int high);
+    u_l2.latency_min = low;
+    u_l2.latency_max = high;
+  endfunction
+
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -597,16 +604,22 @@ module whelk_tb;
         random_request(port);
   endfunction
 
-  // Both ports on different banks every cycle, one load and one full store
-  function automatic void workload_step();
+  // Hits of both ports, each on the bank given for it, one load and one
+  // full-sector store a cycle between them
+  function automatic void hit_step(int bank0, int bank1);
+    int bank [2] = '{bank0, bank1};
     for (int port = 0; port < 2; port++)
       if (depth(port) < 3) begin
-        int          bank = int'((gen_step + 4 * port) % 8);
-        logic [39:0] addr = make_addr(wl_tag, wl_sets[rng.below(8)], bank, rng.below(4));
+        logic [39:0] addr = make_addr(wl_tag, wl_sets[rng.below(8)], bank[port], rng.below(4));
         if (((gen_step + port) % 2) == 0) load(port, addr, 8'h10);
         else store(port, addr, rng.sector(), '1);
       end
     gen_step++;
+  endfunction
+
+  // Both ports on different banks every cycle
+  function automatic void workload_step();
+    hit_step(int'(gen_step % 8), int'((gen_step + 4) % 8));
   endfunction
 
   // Two ports on a few sectors, stores of one port in its own byte lanes
@@ -652,14 +665,19 @@ module whelk_tb;
     return 0.15 + 0.7 * real'(rng.below(1000)) / 1000.0;
   endfunction
 
-  task automatic core_reset_begin();
-    @(posedge clk);
-    #(period_ns * fraction());
-    rst_n = 1'b0;
+  // The load-store unit is held and forgets its outstanding requests
+  function automatic void ports_disarm();
     u_port0.armed = 0;
     u_port1.armed = 0;
     u_port0.drop_outstanding();
     u_port1.drop_outstanding();
+  endfunction
+
+  task automatic core_reset_begin();
+    @(posedge clk);
+    #(period_ns * fraction());
+    rst_n = 1'b0;
+    ports_disarm();
     scoreboard.core_reset();
     scoreboard.cache.set_enables(banks_written);
   endtask
@@ -725,6 +743,17 @@ module whelk_tb;
     hresetn = 1'b1;
   endtask
 
+  // A register write whose address phase waits for the release of hresetn
+  task automatic fabric_reset_write(int length, logic [11:0] addr, logic [31:0] value);
+    logic [31:0] data;
+    int          resp;
+    fork
+      fabric_reset_end(length);
+      u_ahb.transfer_at_release(1'b1, addr, value, data, resp);
+    join
+    if (resp != OKAY) fail($sformatf("AHB write at hresetn release: response %0d", resp));
+  endtask
+
   task automatic tap_reset_pulse();
     @(posedge tck);
     #(TCK_NS * fraction());
@@ -746,20 +775,7 @@ module whelk_tb;
     hresetn = 1'b0;
     trst_n  = 1'b0;
     fork
-      begin
-        repeat (8) @(posedge clk);
-        #(period_ns * fraction());
-        rst_n           = 1'b1;
-        core_ever_reset = 1;
-        core_release    = cycle;
-        link_pending    = 1;
-        ready_watch     = '{1, 1};
-        u_port0.first_accept = -1;
-        u_port1.first_accept = -1;
-        u_port0.armed   = 1;
-        u_port1.armed   = 1;
-        u_l2.armed      = 1;
-      end
+      core_reset_end(8);
       fabric_reset_end(4);
       begin
         @(posedge tck);
@@ -774,23 +790,24 @@ module whelk_tb;
   // ==========================================================================
   // Registers
   // ==========================================================================
+  function automatic void response_check(string kind, logic [11:0] addr, int resp, int expected);
+    if (resp != expected)
+      fail($sformatf("AHB %s %03h: response %0d, expected %0d", kind, addr, resp, expected));
+    else if (expected == OKAY && u_ahb.waits != 0)
+      fail($sformatf("AHB %s %03h: %0d wait states", kind, addr, u_ahb.waits));
+  endfunction
+
   task automatic reg_write(logic [11:0] addr, logic [31:0] data, int expected = OKAY);
     int resp;
     u_ahb.write(addr, data, resp);
-    if (resp != expected)
-      fail($sformatf("AHB write %03h: response %0d, expected %0d", addr, resp, expected));
-    else if (expected == OKAY && u_ahb.waits != 0)
-      fail($sformatf("AHB write %03h: %0d wait states", addr, u_ahb.waits));
+    response_check("write", addr, resp, expected);
     if (resp == OKAY && addr == REG_BANK_EN) banks_written  = data[7:0];
   endtask
 
   task automatic reg_read(logic [11:0] addr, output logic [31:0] data, input int expected = OKAY);
     int resp;
     u_ahb.read(addr, data, resp);
-    if (resp != expected)
-      fail($sformatf("AHB read %03h: response %0d, expected %0d", addr, resp, expected));
-    else if (expected == OKAY && u_ahb.waits != 0)
-      fail($sformatf("AHB read %03h: %0d wait states", addr, u_ahb.waits));
+    response_check("read", addr, resp, expected);
   endtask
 
   task automatic reg_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = '1);
@@ -800,15 +817,21 @@ module whelk_tb;
       fail($sformatf("AHB read %03h = %08h, expected %08h (mask %08h)", addr, data, value, mask));
   endtask
 
+  // Reads until the masked bits match or limit reads have been made
+  task automatic reg_poll(logic [11:0] addr, logic [31:0] mask, logic [31:0] value, int limit,
+                          output logic [31:0] data);
+    int count = 0;
+    do begin
+      reg_read(addr, data);
+      count++;
+    end while ((data & mask) !== value && count < limit);
+  endtask
+
   // Several transfers after the last write have reached the core
   task automatic cfg_settle();
     logic [31:0] status;
-    int          count = 0;
     #(60.0);
-    do begin
-      reg_read(REG_STATUS, status);
-      count++;
-    end while (status[17] !== 1'b1 && count < 200);
+    reg_poll(REG_STATUS, STATUS_CFG, STATUS_CFG, 200, status);
     if (status[17] !== 1'b1) fail("STATUS configuration-current bit never set");
     #(150.0);
   endtask
@@ -823,13 +846,9 @@ module whelk_tb;
 
   task automatic set_banks(logic [7:0] mask, int limit = 4000);
     logic [31:0] status;
-    int          count = 0;
     reg_write(REG_BANK_EN, {24'd0, mask});
     scoreboard.cache.set_enables(mask);
-    do begin
-      reg_read(REG_STATUS, status);
-      count++;
-    end while (status[15:8] !== mask && count < limit);
+    reg_poll(REG_STATUS, STATUS_BANKS, {16'd0, mask, 8'd0}, limit, status);
     if (status[15:8] !== mask)
       fail($sformatf("STATUS banks enabled %02h, expected %02h", status[15:8], mask));
     #(100.0);
@@ -839,20 +858,12 @@ module whelk_tb;
   // is never asked twice in a row.
   task automatic pred_read(int index, output logic [2:0] value);
     logic [31:0] data;
-    int          count = 0;
     if (index == last_pred_index) begin
       reg_write(REG_PRED_IDX, 32'(index ^ 1));
-      do begin
-        reg_read(REG_PRED_VAL, data);
-        count++;
-      end while (data[15:8] !== 8'(index ^ 1) && count < 200);
-      count = 0;
+      reg_poll(REG_PRED_VAL, 32'h0000_FF00, {16'd0, 8'(index ^ 1), 8'd0}, 200, data);
     end
     reg_write(REG_PRED_IDX, 32'(index));
-    do begin
-      reg_read(REG_PRED_VAL, data);
-      count++;
-    end while (data[15:8] !== 8'(index) && count < 200);
+    reg_poll(REG_PRED_VAL, 32'h0000_FF00, {16'd0, 8'(index), 8'd0}, 200, data);
     if (data[15:8] !== 8'(index)) fail($sformatf("PRED_VAL never showed index %0d", index));
     last_pred_index = index;
     value = data[2:0];
@@ -1053,18 +1064,11 @@ module whelk_tb;
     end
   endtask
 
-  // Hits with port 0 on one bank and port 1 on another, one load and one
-  // full-sector store a cycle between them
+  // Each port held on a bank of its own
   int stream_bank [2] = '{0, 4};
 
   function automatic void stream_step();
-    for (int port = 0; port < 2; port++)
-      if (depth(port) < 3) begin
-        logic [39:0] addr = make_addr(wl_tag, wl_sets[rng.below(8)], stream_bank[port], rng.below(4));
-        if (((gen_step + port) % 2) == 0) load(port, addr, 8'h10);
-        else store(port, addr, rng.sector(), '1);
-      end
-    gen_step++;
+    hit_step(stream_bank[0], stream_bank[1]);
   endfunction
 
   task automatic stream_phase(int bank0, int bank1, output real rate);
@@ -1280,8 +1284,7 @@ module whelk_tb;
     power_on();
     gen_sets = '{0, 31, rng.below(32), rng.below(32), rng.below(32)};
     gen_tags = '{25'h0, 25'h1, 25'h2A5, 25'h1_0000, 25'h155_5555, 25'h1FF_FFFF, 25'(rng.word())};
-    u_l2.latency_min = 10;
-    u_l2.latency_max = 150;
+    l2_latency(10, 150);
 
     // Third seed: both ports flat out on two banks, long misses, full MSHRs
     if (seed % 3 == 0) begin
@@ -1290,8 +1293,7 @@ module whelk_tb;
       gen_same        = 15;
       gen_outstanding = 48;
       gen_banks       = 8'b0010_1100;
-      u_l2.latency_min = 150;
-      u_l2.latency_max = 400;
+      l2_latency(150, 400);
     end
 
     // Whole-line fetches forced, records only decrement
@@ -1336,8 +1338,7 @@ module whelk_tb;
     // Controlled phase on PCs the traffic never used
     scoreboard.cache.forget(gen_pc_low, gen_pc_high);
     invalidate_all();
-    u_l2.latency_min = 4;
-    u_l2.latency_max = 12;
+    l2_latency(4, 12);
     pred_phase(2, 160, 192, 208, 25'h40_0000 + 25'(seed));
   endtask
 
@@ -1346,8 +1347,7 @@ module whelk_tb;
   // ==========================================================================
   task automatic run_predictor();
     power_on();
-    u_l2.latency_min = 4;
-    u_l2.latency_max = 16;
+    l2_latency(4, 16);
     pred_all_entries(25'h7_7000);
     invalidate_all();
     pred_phase(8, 160, 192, 208, 25'h12_0000);
@@ -1369,8 +1369,7 @@ module whelk_tb;
   task automatic run_ordering();
     logic [39:0] x, y, z, w, m;
     power_on();
-    u_l2.latency_min = 6;
-    u_l2.latency_max = 20;
+    l2_latency(6, 20);
 
     // Two misses to one set in consecutive cycles after reset, tag 0
     scoreboard.check_reads = 1;
@@ -1409,8 +1408,7 @@ module whelk_tb;
 
     // Whole-line miss, store into a pending sector, load it again
     set_thresholds(3, 1, 0);
-    u_l2.latency_min = 300;
-    u_l2.latency_max = 300;
+    l2_latency(300, 300);
     for (int v = 0; v < 3; v++) begin
       int sp = v % 2;
       m = make_addr(25'h9_0000 + 25'(v), 11, 6, 0);
@@ -1430,8 +1428,7 @@ module whelk_tb;
     // Merging never holds the bank: a hit behind four loads merged on one
     // pending sector answers at hit latency
     set_thresholds(3, 1, 7);
-    u_l2.latency_min = 200;
-    u_l2.latency_max = 200;
+    l2_latency(200, 200);
     m = make_addr(25'hA_2000, 22, 1, 0);
     load(0, m, 8'h72);
     wait_quiet();
@@ -1444,8 +1441,7 @@ module whelk_tb;
     end
 
     // Every MSHR entry of every bank takes four targets
-    u_l2.latency_min = 100;
-    u_l2.latency_max = 100;
+    l2_latency(100, 100);
     for (int i = 0; i < 32; i++)
       for (int b = 0; b < 8; b++)
         for (int t = 0; t < 4; t++)
@@ -1454,8 +1450,7 @@ module whelk_tb;
 
     // Full MSHRs and full target lists, sector-only fetches
     set_thresholds(3, 1, 7);
-    u_l2.latency_min = 150;
-    u_l2.latency_max = 200;
+    l2_latency(150, 200);
     for (int i = 0; i < 40; i++)
       load(i % 2, make_addr(25'hA_0000, i / 4, 3, i % 4), 8'h70);
     for (int t = 0; t < 6; t++) load(0, make_addr(25'hA_1000, 12, 1, 2), 8'h71);
@@ -1469,8 +1464,7 @@ module whelk_tb;
     set_banks(8'hDF);
     set_banks(8'hFF);
     set_thresholds(3, 1, 0);
-    u_l2.latency_min = 1;
-    u_l2.latency_max = 1;
+    l2_latency(1, 1);
     y = make_addr(25'hB_0000, 20, 5, 0);
     load(1, y, 8'h80);
     wait_quiet();
@@ -1504,8 +1498,7 @@ module whelk_tb;
 
     // Merged fills on port 0 under a hit stream on both ports
     set_thresholds(3, 1, 7);
-    u_l2.latency_min = 80;
-    u_l2.latency_max = 80;
+    l2_latency(80, 80);
     for (int b = 1; b < 8; b++)
       for (int sector = 0; sector < 4; sector++) load(b % 2, make_addr(25'hC_0000, 30, b, sector), 8'h90);
     wait_quiet();
@@ -1521,8 +1514,7 @@ module whelk_tb;
 
     // A disabled bank never installs, and it starts empty when enabled again
     set_thresholds(3, 1, 7);
-    u_l2.latency_min = 6;
-    u_l2.latency_max = 20;
+    l2_latency(6, 20);
     m = make_addr(25'hF_0000, 5, 6, 1);
     load(0, m, 8'hB0);
     wait_quiet();
@@ -1545,8 +1537,7 @@ module whelk_tb;
 
     // A bank switched off stops issuing at once: a load to a valid line that
     // arrives while the bank still drains a long miss must miss
-    u_l2.latency_min = 300;
-    u_l2.latency_max = 300;
+    l2_latency(300, 300);
     for (int b = 0; b < 8; b++) load(b % 2, make_addr(25'hF_1000, 6, b, 2), 8'hB1);
     wait_quiet();
     for (int b = 0; b < 8; b++) load(b % 2, make_addr(25'hF_1001, 6, b, 0), 8'hB1);
@@ -1558,13 +1549,11 @@ module whelk_tb;
     scoreboard.reads_done();
     scoreboard.check_reads = 0;
     set_banks(8'hFF);
-    u_l2.latency_min = 6;
-    u_l2.latency_max = 20;
+    l2_latency(6, 20);
 
     // Two ports on one address
     set_thresholds(3, 1, 4);
-    u_l2.latency_min = 10;
-    u_l2.latency_max = 40;
+    l2_latency(10, 40);
     same_addr[0] = make_addr(25'hD_0000, 2, 4, 1);
     same_addr[1] = make_addr(25'hD_0000, 2, 4, 2);
     same_addr[2] = make_addr(25'hD_0001, 2, 7, 0);
@@ -1628,8 +1617,7 @@ module whelk_tb;
     // No record is dense enough to raise the stream's predictor entry
     set_thresholds(7, 1, 7);
     scoreboard.sector_only = 1;
-    u_l2.latency_min   = MISS_L2_CYCLES;
-    u_l2.latency_max   = MISS_L2_CYCLES;
+    l2_latency(MISS_L2_CYCLES, MISS_L2_CYCLES);
     u_l2.credit_limit  = 64;
     wait_quiet();
 
@@ -1719,17 +1707,28 @@ module whelk_tb;
     u_port1.noise = 1;
   endtask
 
+  // Waits at most limit cycles for the L2 to hold that many fills
+  task automatic wait_held(int fills, int limit);
+    for (int count = 0; count < limit && u_l2.pending_fills() < fills; count++) cycles(1);
+  endtask
+
+  // One line cached, then a miss that the L2 holds
+  task automatic cache_then_hold(int cached_port, logic [39:0] cached, logic [7:0] cached_pc,
+                                 int held_port, logic [39:0] held, logic [7:0] held_pc);
+    set_thresholds(3, 1, 7);
+    load(cached_port, cached, cached_pc);
+    wait_quiet();
+    u_l2.hold = 1;
+    load(held_port, held, held_pc);
+    wait_held(1, 200);
+  endtask
+
   // A bank disabled with misses in flight issues nothing until they drain,
   // and the load waiting behind them then misses in the cleared bank.
   task automatic disable_with_misses();
     logic [39:0] cached  = make_addr(25'h1B_3300, 21, 3, 2);
     logic [39:0] pending = make_addr(25'h1B_3301, 22, 3, 0);
-    set_thresholds(3, 1, 7);
-    load(0, cached, 8'hB4);
-    wait_quiet();
-    u_l2.hold = 1;
-    load(1, pending, 8'hB5);
-    for (int count = 0; count < 200 && u_l2.pending_fills() == 0; count++) cycles(1);
+    cache_then_hold(0, cached, 8'hB4, 1, pending, 8'hB5);
     if (u_l2.pending_fills() == 0) fail("drain: the miss to bank 3 never reached the L2");
     set_banks(8'hF7);
     scoreboard.check_reads = 1;
@@ -1750,12 +1749,7 @@ module whelk_tb;
   task automatic stray_fills();
     logic [39:0] held  = make_addr(25'h1C_4400, 14, 2, 1);
     logic [39:0] other = make_addr(25'h1C_4401, 14, 5, 0);
-    set_thresholds(3, 1, 7);
-    load(1, other, 8'hB9);
-    wait_quiet();
-    u_l2.hold = 1;
-    load(0, held, 8'hB8);
-    for (int count = 0; count < 200 && u_l2.pending_fills() == 0; count++) cycles(1);
+    cache_then_hold(1, other, 8'hB9, 0, held, 8'hB8);
     if (u_l2.pending_fills() != 1) fail("stray: the miss to bank 2 never reached the L2");
     u_l2.stray({3'd2, 5'd17}, 2'd1, rng.sector());
     u_l2.stray({3'd2, 5'd0}, 2'd3, rng.sector());
@@ -1823,7 +1817,7 @@ module whelk_tb;
       u_l2.hold = 1;
       for (int j = 0; j < k; j++) load(0, make_addr(25'h1C_9000 + 25'(j), j, bank, 0), 8'hBA);
       load(0, target, 8'hBA);
-      for (int count = 0; count < 300 && u_l2.pending_fills() < k + 1; count++) cycles(1);
+      wait_held(k + 1, 300);
       if (u_l2.pending_fills() != k + 1)
         fail($sformatf("closed entries: %0d of %0d reads held for bank %0d", u_l2.pending_fills(), k + 1, bank));
       store(0, target, rng.sector(), rng.enables());
@@ -1842,8 +1836,7 @@ module whelk_tb;
     logic [39:0] m;
     u_l2.credit_limit = 1;
     power_on();
-    u_l2.latency_min = 10;
-    u_l2.latency_max = 120;
+    l2_latency(10, 120);
 
     // rst_n alone, in mid-traffic, at its minimum length
     for (int i = 0; i < 5; i++) begin
@@ -1861,8 +1854,7 @@ module whelk_tb;
     // rst_n in each cycle of a configuration transfer. The first request
     // after reset must already see the thresholds written before it.
     u_l2.credit_limit = 1;
-    u_l2.latency_min  = 4;
-    u_l2.latency_max  = 8;
+    l2_latency(4, 8);
     for (int k = 0; k < 24; k++) begin
       int line = (k % 2 == 0) ? 7 : 0;
       reg_write(REG_THRESH, {13'd0, 3'(line), 5'd0, 3'd1, 5'd0, 3'd3});
@@ -1962,11 +1954,7 @@ module whelk_tb;
         end
       join
       if (hresetn !== 1'b0) fabric_reset_begin();
-      fork
-        fabric_reset_end(4);
-        u_ahb.transfer_at_release(1'b1, REG_THRESH, value, data, resp);
-      join
-      if (resp != OKAY) fail($sformatf("AHB write at hresetn release: response %0d", resp));
+      fabric_reset_write(4, REG_THRESH, value);
       reg_expect(REG_THRESH, value);
       reg_expect(REG_ID, AHB_ID);
       reg_expect(REG_BANK_EN, 32'hFF, 32'hFF);
@@ -1980,20 +1968,12 @@ module whelk_tb;
       reg_write(REG_THRESH, rng.word());
       repeat (k) @(posedge hclk);
       fabric_reset_begin();
-      fork
-        fabric_reset_end(4);
-        u_ahb.transfer_at_release(1'b1, REG_BANK_EN, {24'd0, second}, data, resp);
-      join
-      if (resp != OKAY) fail($sformatf("AHB write at hresetn release: response %0d", resp));
+      fabric_reset_write(4, REG_BANK_EN, {24'd0, second});
       reg_expect(REG_THRESH, THRESH_RESET);
       reg_expect(REG_BANK_EN, {24'd0, second}, 32'hFF);
       begin
         logic [31:0] status;
-        int          count = 0;
-        do begin
-          reg_read(REG_STATUS, status);
-          count++;
-        end while ((status[15:8] !== second || status[17] !== 1'b1) && count < 4000);
+        reg_poll(REG_STATUS, STATUS_CFG | STATUS_BANKS, STATUS_CFG | {16'd0, second, 8'd0}, 4000, status);
         if (status[15:8] !== second) fail($sformatf("core applied banks %02h after hresetn, expected %02h", status[15:8], second));
       end
     end
@@ -2089,10 +2069,7 @@ module whelk_tb;
                      u_port0.accepts + u_port1.accepts - accepted));
     gen_mode = GEN_OFF;
     scan_en  = 1'b1;
-    u_port0.armed = 0;
-    u_port1.armed = 0;
-    u_port0.drop_outstanding();
-    u_port1.drop_outstanding();
+    ports_disarm();
     u_port0.queue.delete();
     u_port1.queue.delete();
     u_l2.offline = 1;
@@ -2118,9 +2095,7 @@ module whelk_tb;
   // Run: all resets together
   // ==========================================================================
   task automatic run_reset_all();
-    logic [31:0] data;
     logic [31:0] value;
-    int          resp;
     power_on();
     for (int i = 0; i < 6; i++) begin
       gen_mode = GEN_RANDOM;
@@ -2134,14 +2109,10 @@ module whelk_tb;
         end
         begin
           fabric_reset_begin();
-          fork
-            fabric_reset_end(i % 3 == 1 ? 9 : 4);
-            u_ahb.transfer_at_release(1'b1, REG_THRESH, value, data, resp);
-          join
+          fabric_reset_write(i % 3 == 1 ? 9 : 4, REG_THRESH, value);
         end
         tap_reset_pulse();
       join
-      if (resp != OKAY) fail($sformatf("AHB write at hresetn release: response %0d", resp));
       u_tap.clock(1'b0);
       tap_expect_idcode("after all resets");
       wait_ready();
@@ -2159,6 +2130,27 @@ module whelk_tb;
   task automatic bist_ready_drop();
     cycles(32);
     hold_ready_low = 1;
+  endtask
+
+  // Random traffic runs for 600 cycles before the start when busy is set
+  task automatic bist_start(bit busy, int held);
+    logic [BIST_LEN-1:0] status;
+    tap_instruction(IR_BIST);
+    if (busy) begin
+      gen_mode = GEN_RANDOM;
+      cycles(600);
+    end
+    bist_scan(1'b1, status);
+    bist_ready_drop();
+    cycles(held);
+    hold_ready_low = 0;
+  endtask
+
+  task automatic bist_complete(bit busy, string label, output logic [BIST_LEN-1:0] status);
+    bist_start(busy, 2400);
+    wait_ports_ready(8000);
+    bist_status(status);
+    $display("bist: %sdone %0d fail %0d macros failing %016h", label, status[1], status[2], status[66:3]);
   endtask
 
   task automatic wait_ports_ready(int limit = 4000);
@@ -2211,14 +2203,7 @@ module whelk_tb;
     if ($realtime < fault_from_ns) #(fault_from_ns - $realtime);
     $display("bist: stuck bits from %0.0f ns, tag word %0d bit %0d at %0d, data word %0d bit %0d at %0d", $realtime,
              tag_fault_word, tag_fault_bit, tag_fault_value, data_fault_word, data_fault_bit, data_fault_value);
-    tap_instruction(IR_BIST);
-    bist_scan(1'b1, status);
-    bist_ready_drop();
-    cycles(2400);
-    hold_ready_low = 0;
-    wait_ports_ready(8000);
-    bist_status(status);
-    $display("bist: stuck bits, done %0d fail %0d macros failing %016h", status[1], status[2], status[66:3]);
+    bist_complete(1'b0, "stuck bits, ", status);
     if (status[1] !== 1'b1) fail("BIST with stuck bits not done when ready returned");
     if (status[2] !== 1'b1) fail("BIST with stuck bits: fail any not set");
 
@@ -2243,17 +2228,10 @@ module whelk_tb;
     logic [BIST_LEN-1:0] status;
     power_on();
     u_tap.reset_tms();
-    u_l2.latency_min = 100;
-    u_l2.latency_max = 300;
+    l2_latency(100, 300);
 
     // Start in mid-traffic, abort with trst_n during the March
-    tap_instruction(IR_BIST);
-    gen_mode = GEN_RANDOM;
-    cycles(600);
-    bist_scan(1'b1, status);
-    bist_ready_drop();
-    cycles(1200);
-    hold_ready_low = 0;
+    bist_start(1'b1, 1200);
     tap_reset_pulse();
     u_tap.clock(1'b0);
     cycles(600);
@@ -2261,18 +2239,8 @@ module whelk_tb;
     wait_quiet();
 
     // Start in mid-traffic with long misses, run to the end on good macros
-    u_l2.latency_min = 200;
-    u_l2.latency_max = 400;
-    tap_instruction(IR_BIST);
-    gen_mode = GEN_RANDOM;
-    cycles(600);
-    bist_scan(1'b1, status);
-    bist_ready_drop();
-    cycles(2400);
-    hold_ready_low = 0;
-    wait_ports_ready(8000);
-    bist_status(status);
-    $display("bist: done %0d fail %0d macros failing %016h", status[1], status[2], status[66:3]);
+    l2_latency(200, 400);
+    bist_complete(1'b1, "", status);
     for (int m = 0; m < 64; m++)
       if (status[67 + 8 * m +: 8] !== 8'd0)
         $display("bist: macro %0d first failing address %0d", m, status[67 + 8 * m +: 8]);
@@ -2285,8 +2253,7 @@ module whelk_tb;
     // trst_n clears the run bit and the cache keeps working
     tap_reset_pulse();
     u_tap.clock(1'b0);
-    u_l2.latency_min = 10;
-    u_l2.latency_max = 40;
+    l2_latency(10, 40);
     traffic(GEN_RANDOM, 400);
     wait_quiet();
 
@@ -2313,6 +2280,8 @@ module whelk_tb;
   // Run: AHB registers and errors, TAP IDCODE and BYPASS
   // ==========================================================================
   task automatic run_ahb_tap();
+    logic [11:0]  unmapped [6]     = '{12'h018, 12'h01C, 12'h020, 12'h100, 12'h800, 12'hFFC};
+    logic [3:0]   bypass_codes [6] = '{IR_BYPASS, 4'b0000, 4'b0110, 4'b1010, 4'b1110, 4'b0011};
     logic [31:0]  data;
     logic [599:0] out;
     int           wresp;
@@ -2350,18 +2319,9 @@ module whelk_tb;
     cfg_start_order();
 
     // Errors for unmapped addresses, sizes and read-only registers
-    for (int i = 0; i < 6; i++) begin
-      logic [11:0] bad;
-      case (i)
-        0:       bad = 12'h018;
-        1:       bad = 12'h01C;
-        2:       bad = 12'h020;
-        3:       bad = 12'h100;
-        4:       bad = 12'h800;
-        default: bad = 12'hFFC;
-      endcase
-      reg_write(bad, rng.word(), ERROR);
-      reg_read(bad, data, ERROR);
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], rng.word(), ERROR);
+      reg_read(unmapped[i], data, ERROR);
     end
     for (int size = 0; size < 8; size++)
       if (size != 2) begin
@@ -2399,11 +2359,7 @@ module whelk_tb;
     wait_quiet();
     begin
       logic [31:0] status;
-      int          count = 0;
-      do begin
-        reg_read(REG_STATUS, status);
-        count++;
-      end while (status[7:0] !== 8'hFF && count < 100);
+      reg_poll(REG_STATUS, 32'h0000_00FF, 32'h0000_00FF, 100, status);
       if (status[16:0] !== 17'h1_FFFF) fail($sformatf("STATUS %08h with the cache quiet", status));
     end
 
@@ -2411,21 +2367,12 @@ module whelk_tb;
     tap_expect_idcode("after Test-Logic-Reset");
     tap_instruction(IR_IDCODE);
     tap_expect_idcode("IDCODE instruction");
-    for (int i = 0; i < 6; i++) begin
-      logic [3:0]  code;
+    foreach (bypass_codes[i]) begin
       logic [16:0] pattern = 17'(rng.word());
-      case (i)
-        0:       code = IR_BYPASS;
-        1:       code = 4'b0000;
-        2:       code = 4'b0110;
-        3:       code = 4'b1010;
-        4:       code = 4'b1110;
-        default: code = 4'b0011;
-      endcase
-      tap_instruction(code);
+      tap_instruction(bypass_codes[i]);
       u_tap.data(17, {583'd0, pattern}, out);
-      if (out[0] !== 1'b0) fail($sformatf("BYPASS code %b captured %b", code, out[0]));
-      if (out[16:1] !== pattern[15:0]) fail($sformatf("BYPASS code %b is not one bit long", code));
+      if (out[0] !== 1'b0) fail($sformatf("BYPASS code %b captured %b", bypass_codes[i], out[0]));
+      if (out[16:1] !== pattern[15:0]) fail($sformatf("BYPASS code %b is not one bit long", bypass_codes[i]));
     end
     u_tap.reset_tms();
     tap_expect_idcode("after Test-Logic-Reset from BIST");
@@ -2433,12 +2380,12 @@ module whelk_tb;
     // Pause-IR and Pause-DR in mid-scan, and a capture with no shift
     begin
       logic [39:0] pattern = {8'hC3, 32'(rng.word())};
-      u_tap.shift_paused(1'b1, 4, 2, 600'(IR_BYPASS), out);
+      u_tap.shift(1'b1, 4, 2, 600'(IR_BYPASS), out);
       if (out[1:0] !== 2'b01) fail($sformatf("paused IR scan captured %b", out[3:0]));
-      u_tap.shift_paused(1'b0, 40, 13, 600'(pattern), out);
+      u_tap.shift(1'b0, 40, 13, 600'(pattern), out);
       if (out[0] !== 1'b0 || out[39:1] !== pattern[38:0]) fail("paused scan through BYPASS lost bits");
       u_tap.capture_update(1'b1);
-      u_tap.shift_paused(1'b0, 40, 31, 600'(pattern), out);
+      u_tap.shift(1'b0, 40, 31, 600'(pattern), out);
       if (out[31:0] !== IDCODE || out[39:32] !== pattern[7:0])
         fail($sformatf("paused IDCODE scan read %010h", out[39:0]));
       u_tap.capture_update(1'b0);
@@ -2462,8 +2409,7 @@ module whelk_tb;
     int          latency_max = u_l2.latency_max;
     pred_read(pc, value);
     if (value == 3'd7) fail($sformatf("start order: predictor entry %0d is 7", pc));
-    u_l2.latency_min = 4;
-    u_l2.latency_max = 8;
+    l2_latency(4, 8);
 
     // No record is dense or sparse enough to move the entry
     scoreboard.cache.dense  = 7;
@@ -2475,13 +2421,9 @@ module whelk_tb;
       int          ports [$];
       logic [32:0] lines [$];
       bit          probing = 1;
-      int          count   = 0;
       reg_write(REG_THRESH, {13'd0, 3'd7, 5'd0, 3'd0, 5'd0, 3'd7});
       scoreboard.cache.line = 7;
-      do begin
-        reg_read(REG_STATUS, status);
-        count++;
-      end while (status[17] !== 1'b1 && count < 200);
+      reg_poll(REG_STATUS, STATUS_CFG, STATUS_CFG, 200, status);
       if (status[17] !== 1'b1)
         fail($sformatf("start order: STATUS[17] never set after the THRESH write of 7 in phase %0d", phase));
       repeat (phase) @(negedge hclk);
@@ -2503,11 +2445,7 @@ module whelk_tb;
           cycles(10);
           reg_write(REG_THRESH, {13'd0, 3'd0, 5'd0, 3'd0, 5'd0, 3'd7});
           scoreboard.cache.line = 0;
-          count = 0;
-          do begin
-            reg_read(REG_STATUS, status);
-            count++;
-          end while (status[17] !== 1'b1 && count < 200);
+          reg_poll(REG_STATUS, STATUS_CFG, STATUS_CFG, 200, status);
           current = cycle;
           cycles(10);
           probing = 0;
@@ -2535,8 +2473,7 @@ module whelk_tb;
       if (first_whole >= 0 && current - first_whole > farthest) farthest = current - first_whole;
     end
     $display("start order: the core used a THRESH write at most %0d cycles before STATUS[17] read 1", farthest);
-    u_l2.latency_min = latency_min;
-    u_l2.latency_max = latency_max;
+    l2_latency(latency_min, latency_max);
     set_thresholds(3, 1, 4);
   endtask
 

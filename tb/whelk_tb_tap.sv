@@ -49,30 +49,14 @@ module whelk_tb_tap (
     clock(1'b0);
   endtask
 
-  // From Run-Test/Idle through Shift-xR and back to Run-Test/Idle
-  task automatic shift(bit instruction, int length, logic [DR_MAX-1:0] data_in,
+  // From Run-Test/Idle through Shift-xR and back to Run-Test/Idle. With
+  // pause_at above 0 the scan stays in Pause-xR after bit pause_at - 1 and
+  // again after the last bit, so both ways out of Exit2-xR are taken.
+  task automatic shift(bit instruction, int length, int pause_at, logic [DR_MAX-1:0] data_in,
                        output logic [DR_MAX-1:0] data_out);
+    bit   paused;
     logic bit_out;
-    data_out = '0;
-    clock(1'b1);
-    if (instruction) clock(1'b1);
-    clock(1'b0);
-    clock(1'b0);
-    for (int i = 0; i < length; i++) begin
-      if (interrupted) return;
-      step(i == length - 1, data_in[i], bit_out);
-      data_out[i] = bit_out;
-    end
-    if (interrupted) return;
-    clock(1'b1);
-    clock(1'b0);
-  endtask
-
-  // As shift, with a stay in Pause-xR after bit pause_at - 1 and another after
-  // the last bit, so both ways out of Exit2-xR are taken
-  task automatic shift_paused(bit instruction, int length, int pause_at, logic [DR_MAX-1:0] data_in,
-                              output logic [DR_MAX-1:0] data_out);
-    logic bit_out;
+    paused   = pause_at > 0;
     data_out = '0;
     clock(1'b1);
     if (instruction) clock(1'b1);
@@ -82,7 +66,7 @@ module whelk_tb_tap (
       if (interrupted) return;
       step(i == pause_at - 1 || i == length - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
-      if (i == pause_at - 1 || i == length - 1) begin
+      if (paused && (i == pause_at - 1 || i == length - 1)) begin
         clock(1'b0);
         clock(1'b0);
         clock(1'b1);
@@ -90,6 +74,7 @@ module whelk_tb_tap (
       end
     end
     if (interrupted) return;
+    if (!paused) clock(1'b1);
     clock(1'b0);
   endtask
 
@@ -105,12 +90,12 @@ module whelk_tb_tap (
 
   task automatic instruction(logic [3:0] code, output logic [3:0] captured);
     logic [DR_MAX-1:0] data_out;
-    shift(1'b1, 4, DR_MAX'(code), data_out);
+    shift(1'b1, 4, 0, DR_MAX'(code), data_out);
     captured = data_out[3:0];
   endtask
 
   task automatic data(int length, logic [DR_MAX-1:0] data_in, output logic [DR_MAX-1:0] data_out);
-    shift(1'b0, length, data_in, data_out);
+    shift(1'b0, length, 0, data_in, data_out);
   endtask
 
 endmodule
