@@ -257,3 +257,49 @@ column tap and one leaf buffer are derated three times
 The same target's utilization case had passed on the bank's floorplan
 database, which since the bank grew reads 62.1%, inside the window. It now
 reads the routed top (67.2%), which fails.
+
+6 Designed Clusters on the Bank Branches
+----------------------------------------
+
+The builder's leaf trees below the bank branches are the larger part of the
+gap to its own tree. Their 23 nets hold 4,804 registers behind 349 of its
+buffers, where the region nets hold 11,602 behind 340. The registers of a
+bank's branch lie in thin, dense strips along the bank's edge (bank 0's
+first cell holds 187 registers in 82 x 7 um), and the builder clustered them
+14 to 26 at a time behind BUFx8 to BUFx16f cells, whatever its cluster
+settings. A fourth attempt therefore built that level itself: each bank
+branch cell was halved across its longer span until no part held more than
+40 registers, and each part got a BUFx12f at its centroid, with no builder
+tree below it. The run restarted from the placed top of run r17 (the same
+``3_place.odb``) in a scratch checkout of commit c6df559 with the change,
+at eight threads, through routing, the hold repair on the routed wires and
+the final stage. It was read with ``make top-gate``, ``make timing-checks``
+and ``make top-clock-power``.
+
+================================= =================== ===================
+Figure                            Release (r17)       Clusters
+================================= =================== ===================
+Clock power, TT                   15.3 mW             13.6 mW
+Builder's leaf cells              833                 484
+Designed cells, pads              67, 112             232, 130
+Clock insertion, SS / FF          545.6 / 392.6 ps    550.2 / 396.7 ps
+Clock skew, SS / FF               74.0 / 63.9 ps      82.1 / 71.4 ps
+Bank clock entry spread, SS       3.0 ps              8.1 ps
+Widest top leaf tree, SS          9.0 ps              17.7 ps
+Hold buffers, repair after route  4,794               5,622
+Hold buffers, routed-wire repair  1,054               928
+Flat setup, SS, func / capture    +22.2 / +22.2 ps    +1.2 / -8.1 ps
+Flat hold, FF, every mode         +10.5 ps            +10.5 ps
+================================= =================== ===================
+
+The clusters cut the clock power by 1.7 mW, 0.4% of the top's power, but
+the layout was not kept. Flat setup fell to +1.2 ps in the functional mode,
+on scan inputs into the banks' chain heads, and missed by 8.1 ps in capture
+at ``scan_out[47]``, behind eight hold buffers on the output of fabric
+register ``pred_index[7]``. Two of them (an HB2 and an HB3) came from the
+hold repair on the routed wires, while the flat check reads 106 ps of hold
+slack on that path in shift at FF. Skew grew as well, because the cluster
+buffers stand at different distances from their leaf buffer. The clusters
+need a new closure of the top's hold repair and a whole sign-off, which did
+not fit this session, so the release keeps its tree and the gap stays open.
+The change was not committed.
