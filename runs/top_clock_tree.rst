@@ -288,7 +288,7 @@ Bank clock entry spread, SS       3.0 ps              8.1 ps
 Widest top leaf tree, SS          9.0 ps              17.7 ps
 Hold buffers, repair after route  4,794               5,622
 Hold buffers, routed-wire repair  1,054               928
-Flat setup, SS, func / capture    +22.2 / +22.2 ps    +1.2 / -8.1 ps
+Flat setup, SS, func / capture    +22.3 / +22.2 ps    +1.2 / -8.1 ps
 Flat hold, FF, every mode         +10.5 ps            +10.5 ps
 ================================= =================== ===================
 
