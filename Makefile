@@ -64,7 +64,7 @@ ci-function:
 	done
 
 ci-bank:
-	$(MAKE) bank-final bank-final-def bank-lef bank-views
+	$(MAKE) bank-final bank-final-def bank-lef bank-views bank-ocv-views
 	$(MAKE) bank-gate bank-equiv bank-check-scan
 	$(MAKE) bank-early bank-check-floorplan
 
@@ -87,7 +87,7 @@ SIGNOFF_BUILD := $(BUILD)/signoff
 SIGNOFF_TOP_JOBS ?= 4
 
 signoff:
-	$(MAKE) bank-final bank-final-def bank-lef bank-views bank-chain-view
+	$(MAKE) bank-final bank-final-def bank-lef bank-views bank-ocv-views bank-chain-view
 	@status=0; \
 	signoff run signoff/whelk_bank.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/whelk_bank || status=1; \
 	$(MAKE) -k bank-gate bank-equiv bank-check-scan bank-check-floorplan timing-checks-bank \

@@ -4,7 +4,9 @@
 include = "signoff/whelk_l1d.limits.toml"
 design  = "designs/whelk_l1d.json"
 
-# Bank views from the bank's own build; -D points them at others
+# Bank views from the bank's own build; -D points them at others. The timing
+# views are those with the bank's derates in their setup and hold arcs,
+# which the sign-off's own derate leaves as they are.
 [vars]
 bank_lef = "build/bank/whelk_bank.lef"
 bank_lib = "build/bank/whelk_bank"
@@ -21,7 +23,7 @@ gds   = "build/top/whelk_l1d.gds"
 name = "whelk_bank"
 lef  = "$bank_lef"
 gds  = "build/bank/whelk_bank.gds"
-lib  = { slow = "${bank_lib}_SS.lib", typical = "${bank_lib}_TT.lib", fast = "${bank_lib}_FF.lib" }
+lib  = { slow = "${bank_lib}_SS_ocv.lib", typical = "${bank_lib}_TT_ocv.lib", fast = "${bank_lib}_FF_ocv.lib" }
 
 [[macro]]
 name  = "fakeram_32x46"
