@@ -209,7 +209,10 @@ pipe_turn       Turn   A ready request always issues ahead of a    fill waits fo
                        waiting fill
 ==============  =====  ==========================================  ==================================
 
-All fault variants stopped on their expected error, each within 25 s.
+All fault variants stopped on their expected error, each within 25 s. With
+four threads a fault run stops at the first error that any thread finds, so
+its state count changes from run to run, and only its verdict is compared.
+With one thread every run repeats its states and rules exactly.
 
 Findings
 ========

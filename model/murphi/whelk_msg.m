@@ -51,6 +51,8 @@ type
     floor  : ver_t;
   end;
 
+  targets_t : array [target_i] of target_t;
+
   entry_r : record
     valid     : boolean;
     sector    : sector_t;
@@ -58,7 +60,7 @@ type
     noinstall : boolean;
     closed    : boolean;
     count     : 0..TARGETS;
-    target    : array [target_i] of target_t;
+    target    : targets_t;
   end;
 
   response_t : record
@@ -87,7 +89,7 @@ type
     fill   : fill_t;
     done   : boolean;
     count  : 0..TARGETS;
-    target : array [target_i] of target_t;
+    target : targets_t;
   end;
 
 var
@@ -136,6 +138,11 @@ var
 -- ---------------------------------------------------------------------------
 -- Queries
 -- ---------------------------------------------------------------------------
+
+function cached(s : sector_t) : boolean;
+begin
+  return present & valid[s];
+end;
 
 function free_entries() : 0..ENTRIES;
 var n : 0..ENTRIES;
@@ -200,7 +207,7 @@ begin
   r := inq[0];
   if !rsp_room() | missq_n = MISSQ then return false; end;
   if r.store then return true; end;
-  if present & valid[r.sector] then return true; end;
+  if cached(r.sector) then return true; end;
   if merge_entry(r.sector) < ENTRIES then return true; end;
   if target_list_full(r.sector) then return false; end;
   return free_entries() > 0;
@@ -259,6 +266,18 @@ begin
   return n;
 end;
 
+function port_targets(count : 0..TARGETS; list : targets_t; p : port_t) : 0..TARGETS;
+var n : 0..TARGETS;
+begin
+  n := 0;
+  for k : target_i do
+    if k < count then
+      if list[k].port = p then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
 -- requests of port p still waiting for a response
 function waiting(p : port_t) : 0..8;
 var n : 0..8;
@@ -276,21 +295,13 @@ begin
   end;
   for e : entry_t do
     if mshr[e].valid then
-      for k : target_i do
-        if k < mshr[e].count then
-          if mshr[e].target[k].port = p then n := n + 1; end;
-        end;
-      end;
+      n := n + port_targets(mshr[e].count, mshr[e].target, p);
     end;
   end;
   for i := 0 to BANKQ-1 do
     if i < bankq_n then
       if bankq[i].done then
-        for k : target_i do
-          if k < bankq[i].count then
-            if bankq[i].target[k].port = p then n := n + 1; end;
-          end;
-        end;
+        n := n + port_targets(bankq[i].count, bankq[i].target, p);
       end;
     end;
   end;
@@ -313,6 +324,17 @@ begin
   if rspq_n = RSPQ then error "response queue overflow"; end;
   rspq[rspq_n] := r;
   rspq_n := rspq_n + 1;
+end;
+
+procedure respond_load(p : port_t; s : sector_t; v : ver_t; floor : ver_t);
+var o : response_t;
+begin
+  o.port := p;
+  o.store := false;
+  o.sector := s;
+  o.ver := v;
+  o.floor := floor;
+  push_response(o);
 end;
 
 procedure push_miss(m : miss_t);
@@ -373,10 +395,22 @@ begin
   undefine bankq[bankq_n];
 end;
 
+procedure add_target(e : entry_t; r : request_t);
+begin
+  mshr[e].target[mshr[e].count].port := r.port;
+  mshr[e].target[mshr[e].count].floor := r.floor;
+  mshr[e].count := mshr[e].count + 1;
+end;
+
 procedure free_entry(e : entry_t);
 begin
   undefine mshr[e];
   mshr[e].valid := false;
+end;
+
+procedure clear_sectors();
+begin
+  for s : sector_t do valid[s] := false; undefine data[s]; end;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -397,11 +431,8 @@ begin
   undefine topq;    topq_n := 0;
   for e : entry_t do free_entry(e); end;
   present := false;
-  for s : sector_t do
-    valid[s] := false;
-    undefine data[s];
-    latest[s] := memory[s];
-  end;
+  clear_sectors();
+  for s : sector_t do latest[s] := memory[s]; end;
   for p : port_t do
     pending[p] := 0;
     for s : sector_t do complete[p][s] := 0; end;
@@ -497,7 +528,7 @@ begin
   v := latest[r.sector];
 
   -- hit
-  if present & valid[r.sector] then
+  if cached(r.sector) then
     data[r.sector] := v;
   end;
 
@@ -526,40 +557,30 @@ begin
 end;
 
 rule "bank load hit"
-  head_ready() & !inq[0].store & present & valid[inq[0].sector]
+  head_ready() & !inq[0].store & cached(inq[0].sector)
 ==>
 var r : request_t;
-    o : response_t;
 begin
   r := inq[0];
-  o.port := r.port;
-  o.store := false;
-  o.sector := r.sector;
-  o.ver := data[r.sector];
-  o.floor := r.floor;
-  push_response(o);
+  respond_load(r.port, r.sector, data[r.sector], r.floor);
   pop_inq();
 end;
 
 rule "bank load merge"
-  head_ready() & !inq[0].store & !(present & valid[inq[0].sector])
+  head_ready() & !inq[0].store & !cached(inq[0].sector)
   & merge_entry(inq[0].sector) < ENTRIES
 ==>
 var r : request_t;
-    e : entry_t;
 begin
   r := inq[0];
-  e := merge_entry(r.sector);
-  mshr[e].target[mshr[e].count].port := r.port;
-  mshr[e].target[mshr[e].count].floor := r.floor;
-  mshr[e].count := mshr[e].count + 1;
+  add_target(merge_entry(r.sector), r);
   pop_inq();
 end;
 
 -- crowded: every way of the set has a pending install entry of another line
 ruleset crowded : boolean do
   rule "bank load allocate"
-    head_ready() & !inq[0].store & !(present & valid[inq[0].sector])
+    head_ready() & !inq[0].store & !cached(inq[0].sector)
     & merge_entry(inq[0].sector) = ENTRIES
     & (crowded -> !present)
   ==>
@@ -578,7 +599,7 @@ ruleset crowded : boolean do
     need := 0;
     for s : sector_t do
       mask[s] := s = r.sector
-               | (r.whole & !noinstall & !(present & valid[s]) & !install_pending(s));
+               | (r.whole & !noinstall & !cached(s) & !install_pending(s));
       if mask[s] then need := need + 1; end;
     end;
     if need > free_entries() then
@@ -592,7 +613,7 @@ ruleset crowded : boolean do
     -- tag write
     if !present & !noinstall then
       present := true;
-      for s : sector_t do valid[s] := false; undefine data[s]; end;
+      clear_sectors();
     end;
 
     -- entries
@@ -605,13 +626,8 @@ ruleset crowded : boolean do
           mshr[e].slot := t;
           mshr[e].noinstall := noinstall;
           mshr[e].closed := false;
-          if s = r.sector then
-            mshr[e].count := 1;
-            mshr[e].target[0].port := r.port;
-            mshr[e].target[0].floor := r.floor;
-          else
-            mshr[e].count := 0;
-          end;
+          mshr[e].count := 0;
+          if s = r.sector then add_target(e, r); end;
           placed := true;
         end;
       end;
@@ -633,7 +649,7 @@ rule "bank evict"
 ==>
 begin
   present := false;
-  for s : sector_t do valid[s] := false; undefine data[s]; end;
+  clear_sectors();
 end;
 
 -- ---------------------------------------------------------------------------
@@ -678,14 +694,9 @@ end;
 rule "bank fill response"
   bankq_n > 0 & bankq[0].done & bankq[0].count > 0 & rsp_room()
 ==>
-var o : response_t;
 begin
-  o.port := bankq[0].target[0].port;
-  o.store := false;
-  o.sector := bankq[0].fill.sector;
-  o.ver := bankq[0].fill.ver;
-  o.floor := bankq[0].target[0].floor;
-  push_response(o);
+  respond_load(bankq[0].target[0].port, bankq[0].fill.sector,
+               bankq[0].fill.ver, bankq[0].target[0].floor);
   for k := 0 to TARGETS-2 do
     bankq[0].target[k] := bankq[0].target[k+1];
   end;
@@ -803,7 +814,7 @@ end;
 -- ---------------------------------------------------------------------------
 
 invariant "cached sector holds the newest store"
-  forall s : sector_t do (present & valid[s]) -> data[s] = latest[s] end;
+  forall s : sector_t do cached(s) -> data[s] = latest[s] end;
 
 invariant "one entry per slot and sector, one fill owed per entry"
   forall t : slot_t do forall s : sector_t do

@@ -157,6 +157,11 @@ begin
   return !w.valid;
 end;
 
+function is_store(k : kind_t) : boolean;
+begin
+  return k = STORE_FULL | k = STORE_PART;
+end;
+
 function install_pending_way(w : way_t) : boolean;
 begin
   return exists e : entry_t do
@@ -198,10 +203,10 @@ end;
 function entries_expected(k : kind_t; next2 : stage_t; next3 : stage_t) : boolean;
 var n : 0..ENTRIES+1;
 begin
-  if k = STORE_FULL | k = STORE_PART then return true; end;
+  if is_store(k) then return true; end;
   n := free_entries();
   if next3.op = FILL then n := n + 1; end;
-  if next2.op = REQ & (next2.req.kind = LOAD | next2.req.kind = LOAD_WHOLE) then
+  if next2.op = REQ & !is_store(next2.req.kind) then
     if n = 0 then return false; end;
     n := n - 1;
   end;
@@ -237,6 +242,12 @@ begin
   if rsp_n = RSPQ then error "response queue overflow"; end;
   answered[id] := true;
   rsp_n := rsp_n + 1;
+end;
+
+procedure release_reservations();
+begin
+  rsp_resv := rsp_resv - 1;
+  miss_resv := miss_resv - 1;
 end;
 
 procedure push_miss(m : miss_t);
@@ -314,7 +325,7 @@ begin
       end;
     end;
 
-    if r.kind = STORE_FULL | r.kind = STORE_PART then
+    if is_store(r.kind) then
       -- store: write-through always, close a pending sector
       if present & view[hit_way].mask[r.sector] then
         n3.act := STORE_HIT;
@@ -349,8 +360,7 @@ begin
         n3.act := MERGE;
         mshr[e].target[mshr[e].count] := r.id;
         mshr[e].count := mshr[e].count + 1;
-        rsp_resv := rsp_resv - 1;
-        miss_resv := miss_resv - 1;
+        release_reservations();
         if present then plru := 1 - hit_way; end;
       elsif free_entries() = 0
             | exists x : entry_t do mergeable(x, r.line, r.sector, present) end then
@@ -444,12 +454,8 @@ begin
       hold := true;
     elsif cancel then
       clear_stage(n3);
-      rsp_resv := rsp_resv - 1;
-      miss_resv := miss_resv - 1;
-      if s1.op = REQ then
-        rsp_resv := rsp_resv - 1;
-        miss_resv := miss_resv - 1;
-      end;
+      release_reservations();
+      if s1.op = REQ then release_reservations(); end;
       issued := 0;
       replay := true;
     else
