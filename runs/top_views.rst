@@ -165,7 +165,21 @@ capture  hold, FF               +62.1 (fill_data[93]) +55.0
 The plain views read up to 14.7 ps optimistic for setup and 7.1 ps for hold
 into the banks. The top's worst paths lie elsewhere, so its worst slack in
 that timer (``make top-timing`` on the final database) is the same with
-either view (+12.3 ps setup at SS, +18.5 ps hold at FF, func and bist). The top's layout and sign-off keep the plain views.
+either view (+12.3 ps setup at SS, +18.5 ps hold at FF, func and bist). The
+top's layout keeps the plain views. From commit 47d1f94 the top's sign-off
+reads the views with derates, whose delay arcs equal the plain views' and
+whose setup and hold arcs alone differ. A slack run of the sign-off on the
+release layout with them (``signoff run signoff/whelk_l1d.toml --only
+slack``) moved the worst setup from +12.6 ps to +4.0 ps, on ``scan_in[18]``
+into bank 2's ``scan_in[2]`` in the functional mode at SS, and left hold at
++18.2 ps::
+
+    PASS  slack        96 of 96 items passed, 627 s
+    figures: period_ns=0.909 setup_slack_ns=0.003976 hold_slack_ns=0.018189
+
+The layout's timer, with its own extraction and the same views, reads at
+least +21.3 ps on every path into the banks, so on this path the sign-off's
+extraction takes at least 17 ps more.
 The flat check (``make timing-checks``) times the banks from their netlists
 and parasitics with the derates, and is the measure there.
 
