@@ -34,6 +34,7 @@ top r15, designed tree   final (GDS)  -3.6    -3.6     -2.1   31 edges      0   
 bank r8, RTL freeze      final (GDS)  +44.3   0        +10.5  not read      0     64.3%            df97fba
 top r16, RTL freeze      final (GDS)  +13.4   0        +2.0   not read      0     262,112 um2 die  27b256d
 top r17, hold on wires   final (GDS)  +14.1   0        +18.7  not read      0     262,112 um2 die  4760105
+top r18, bank clusters   final (GDS)  +1.1    0        +18.8  not read      0     262,112 um2 die  c6df559+wt
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -79,6 +80,10 @@ commit 472d9bc and ended SIGNOFF PASS at both levels, is recorded in
 leaf settings tried at its tree stage, are in ``top_clock_tree.rst``,
 section 4, and the comparison of its views with and without the derates in
 ``top_views.rst``, section 4.
+Top r18 builds clusters of at most 40 registers below the bank branches on
+the placement of r17. Its slack is from the layout gate (capture); flat
+timing reads +1.2 ps setup in the functional mode and -8.1 ps in capture, so
+it was not kept (``top_clock_tree.rst``, section 6).
 Run r12 added 15 ps of setup margin to the repair after the clock tree and
 was not kept. Overflow counts global-route edges over the adjusted capacity, all
 with free tracks left. Run r14, without the layout tool's crosstalk cures, with its
