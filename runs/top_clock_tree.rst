@@ -297,8 +297,11 @@ the layout was not kept. Flat setup fell to +1.2 ps in the functional mode,
 on scan inputs into the banks' chain heads, and missed by 8.1 ps in capture
 at ``scan_out[47]``, behind eight hold buffers on the output of fabric
 register ``pred_index[7]``. Two of them (an HB2 and an HB3) came from the
-hold repair on the routed wires, while the flat check reads 106 ps of hold
-slack on that path in shift at FF. Skew grew as well, because the cluster
+hold repair on the routed wires (they are absent from the detailed route's
+database and present after the repair), while the flat check reads 106 ps
+of hold slack on that path in shift at FF. The repair times both corners in
+one session with the layout constraints, and why it padded this path was not
+traced. Skew grew as well, because the cluster
 buffers stand at different distances from their leaf buffer. The clusters
 need a new closure of the top's hold repair and a whole sign-off, which did
 not fit this session, so the release keeps its tree and the gap stays open.
