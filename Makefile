@@ -31,6 +31,7 @@ help:
 	@echo "make model    protocol model checks (outside CI)"
 	@echo "make xprop    four-state reset check of the RTL"
 	@echo "make miss-streams  miss bandwidth streams on the RTL, in build/perf (outside CI)"
+	@echo "make bank-unit  unit testbench of the bank at 12 and 24 MSHR entries"
 	@echo "make netlist-sims  scan shift, scan capture and BIST simulations of the routed netlists"
 	@echo "make timing-checks timing-checks-bank  flat timing, clock tree, clock slew and area checks"
 	@echo "make handoff  views of both routed levels for integration, in build/handoff"
@@ -62,6 +63,7 @@ ci-function:
 	@set -e; for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_BUILD)/$$level.function; \
 	done
+	$(MAKE) bank-unit
 
 ci-bank:
 	$(MAKE) bank-final bank-final-def bank-lef bank-views bank-ocv-views

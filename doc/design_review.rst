@@ -306,8 +306,8 @@ revision, and the last column names what covers it.
      - High
      - The empty slot counts from the cycle the store leaves S1. The RTL
        already issued nothing while a partial store sat in S1.
-     - Pipeline model fault run. Bank unit test with a seeded fault, which
-       it catches.
+     - Pipeline model fault run. Bank unit test, case F2 (``make
+       bank-unit``).
    * - L2
      - A load in S2 during a no-install fill's S3 merged into the entry that
        the fill was about to free and never got a response (pipeline model).
@@ -315,22 +315,23 @@ revision, and the last column names what covers it.
      - The fill frees its entry at the end of its S2, the edge at which its
        targets are read, so no later load can merge into it.
      - Pipeline model fault run. Bank unit test in an enabled and a
-       disabled bank, which catches a seeded fault.
+       disabled bank, case F3 (``make bank-unit``).
    * - L3
      - A fill target and an issuing request could take the last free
        response slot in one cycle (pipeline model).
      - Medium
      - Fill targets use the response output register, not a queue slot, and
        issue counts stored and reserved entries only.
-     - Bank unit test with a nearly full response queue, which catches a
-       seeded fault.
+     - Bank unit test with stores filling the response queue, case F1
+       (``make bank-unit``).
    * - L4
      - With four input credits, record credits of two and response and miss
        queues of four, one bank issued only 64 hits in 95 cycles, below one a
        cycle.
      - Medium
      - Response queue 6, miss queue 5 and one record slot in the bank.
-     - Bank unit test (64 hits in 64 cycles). Bench run ``workload``.
+     - Bank unit test (64 hits in 64 cycles, ``make bank-unit``). Bench
+       run ``workload``.
    * - L5
      - At placement the top missed by 361 ps: the response ready chained
        through both merges into the banks, the fill bus crossed the spine in

@@ -628,3 +628,33 @@ The windows start 200 cycles after each stream, which is three round trips
 at L = 50, and the runs repeat exactly with their fixed seed. The whole-line
 runs cut 2 of the reads before their windows to one sector, as the
 specification describes, and these reads are counted in the log only.
+
+
+10 Bank Unit Testbench
+======================
+
+The bank's own testbench ``tests/cases/bank/tb_whelk_bank.sv`` drives one
+``whelk_bank`` with a reference memory, an L2 model and its checks of every
+response, and looks inside the bank to count its cases. ``make bank-unit``
+runs it on the RTL at 12 MSHR entries, as built, and at the 24 planned, in
+about a second each, and CI runs it too. It sends the directed cases of the
+pipeline model's findings first (F1, fill targets sent while stores fill the
+response queue; F2, a partial store held in the input stage by a fill's tag
+write; F3, a load that reaches the tag stage as its no-install fill
+finishes, in an enabled and a disabled bank), then a stream of hits and
+full stores with the ports always ready, 6,000 random requests with the
+bank disabled for 800 of them, a BIST pass with one stuck bit in a data
+macro and one in a tag macro, and traffic after the tag clear. The runs at
+commit 7499511 read as below.
+
+========  ========  =========  =======  ======  ===============  ========
+Entries   Requests  Responses  Records  Errors  Hits per cycle   Verdict
+========  ========  =========  =======  ======  ===============  ========
+12        6,953     6,953      1,425    0       64 in 64 cycles  PASS
+24        6,953     6,953      1,099    0       64 in 64 cycles  PASS
+========  ========  =========  =======  ======  ===============  ========
+
+``make bank-unit-bad`` runs it on a copy of the RTL with bit 0 of the
+response data inverted (``tests/cases/bank/faults/response_bit.patch``),
+which it fails with ``ERROR cycle 62: id 4: data 54cda261 expected
+54cda260``.
