@@ -13,9 +13,9 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults shown by a failing case were kept. Every one was
 accepted, and the architecture was changed as the table below states. Every
-bench run named in the last column passes on the RTL of this revision, and
-the netlist simulations named there pass on the routed netlists. A case
-marked planned is still to be written.
+bench run named in the last column passed in the sign-off run of release
+1.0.1 (``runs/signoff_1_0_1.rst``), and the netlist simulations named there
+passed on its routed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +112,9 @@ marked planned is still to be written.
      - High
      - One segmented miss bus with a stop per bank, the port registers in the
        north channel, and the spine height set from the worst cut.
-     - Global route of the top with no overflow, with the congestion map in
-       the run record.
+     - Global route of the top, with the congestion map in the run record.
+       On run r17 it leaves 72 gcell edges over the adjusted capacity, all
+       with free tracks, and detailed routing leaves no violation.
    * - R10
      - The skew budget left out OCV on the clock paths below the split and
        the top's leaf trees, about 130 ps against 120 ps. The 620 ps
@@ -271,7 +272,8 @@ cases below were found, and each is fixed in the RTL of this revision.
        both bounds.
      - Bench run ``ordering``: one bank's misses behind a fixed 30-cycle L2
        must reach 95% of 12 x 32 B per round trip (8.00 B a cycle), and two
-       banks sharing the top fill queue 95% of their own rates (7.97).
+       banks sharing the top fill queue 95% of their own rates (8.00 in
+       the sign-off run of release 1.0.1).
    * - R16
      - The interface specification gave a load hit 9 cycles, the
        specification and the RTL 10, so a checker written from the interface

@@ -363,9 +363,9 @@ Bank part                       1,187 or 1,188 flip-flops in each chain of a
                                 bank
 Lockup latches                  one a chain, and a second on chain 47 where
                                 it passes to the fabric clock domain
-Inverting chains                44, whose ``scan_out`` holds the complement
+Inverting chains                30, whose ``scan_out`` holds the complement
                                 of the bit shifted in (listed per chain)
-Shift                           ``clk`` at up to 100 MHz, 13.2 us a load
+Shift                           ``clk`` at up to 100 MHz, 14.5 us a load
 Capture                         ``clk`` at speed (909 ps), ``scan_en`` low
 =============================== =============================================
 
@@ -453,7 +453,7 @@ Memory power                   3.5 mW for each of the 32 fakeram_256x128 and
                                0.8 mW for each of the 32 fakeram_32x46, the
                                requirements' figures (137.6 mW in all), in
                                place of the kit's placeholder power
-Workload power, 380.4 mW       the memory power above, which is 36% of it,
+Workload power, 396.4 mW       the memory power above, which is 35% of it,
                                and activity from a simulation without cell
                                delays, which leaves glitch power out
 Static drop (section 4)        the workload power above

@@ -8,8 +8,8 @@ Whelk-L1D Protocol Models
 
 .. sectnum::
 
-The bank's miss logic is checked by two explicit-state Murphi models before
-its RTL is written. The message model (``model/murphi/whelk_msg.m``) holds
+The bank's miss logic was checked by two explicit-state Murphi models before
+its RTL was written, and the models are run again with every change. The message model (``model/murphi/whelk_msg.m``) holds
 the requests, MSHR entries, miss and fill messages, credits and the L2 link
 of one bank, each bank step taken as one atomic transition. The pipeline
 model (``model/murphi/whelk_pipe.m``) holds the same bank cycle by cycle,
@@ -46,7 +46,7 @@ Item                              Model      Design
 ================================  =========  ============
 Ports                             2          2
 Sectors a line, lines             2, 1       4, 32 x 4
-MSHR entries, request slots       3, 3       24, 32
+MSHR entries, request slots       3, 3       12, 32
 Targets per entry                 2          4
 Requests in one run               3          unbounded
 Input queue                       2          5
@@ -118,7 +118,7 @@ Item                              Model      Design
 Sets, ways                        1, 2       32, 4
 Lines in the set (symmetric)      3          any
 Sectors a line                    2          4
-MSHR entries, targets             3, 2       24, 4
+MSHR entries, targets             3, 2       12, 4
 Input queue, response queue       2, 2       5, per design
 Miss queue, bank fill queue       2, 4       per design, 4
 Requests in one run               3 (4)      unbounded
@@ -166,15 +166,15 @@ the verifier with ``cc -O2 -mcx16``, runs it with four threads under a
 300 s limit and fails on any error, crash or time-out. Scratch files and
 logs are written to ``build/model/``, with one line a run in
 ``build/model/summary.txt``. The figures below were measured with
-``make model`` (rumur 2025.02.02, 15-core build machine), which took
-5 min 51 s for all fifteen runs.
+``make model`` at commit 7499511 (rumur 2025.02.02, 15-core build machine),
+which took 5 min 40 s for all fifteen runs.
 
 ==============  ==============  ============  ==========  ========
 Run             Deadlock mode   States        Rules       Time (s)
 ==============  ==============  ============  ==========  ========
-msg             stuck           5,209,697     23,849,767  147
-pipe            stuttering      1,145,929     8,792,132   28
-pipe_deep       stuttering      2,351,468     16,799,034  59
+msg             stuck           5,209,697     23,849,767  134
+pipe            stuttering      1,145,929     8,792,132   26
+pipe_deep       stuttering      2,351,468     16,799,034  54
 ==============  ==============  ============  ==========  ========
 
 The message model spends most of its time in the liveness pass. The
@@ -291,8 +291,9 @@ M12   R2      Merged fills on one port under a hit stream, every ID answered onc
 Not modelled
 ============
 
-The models leave out the following. Each is covered by the testbench or
-by the RTL review of its own unit.
+The models leave out the following. The testbench's runs (``doc/testbench.rst``)
+and the bank unit testbench exercise these parts on the RTL, but no proof
+covers them.
 
 - More than one set and one line in the message model, more than one set
   in the pipeline model, and the sizes above their model columns.

@@ -54,10 +54,10 @@ by measured values as the flow produces them.
    * - Memories
      - 64 macros: 32 fakeram_256x128 (data) and 32 fakeram_32x46 (tag)
    * - Placed instances
-     - about 38,700 per bank and 91,700 of the top's own, 401,000 in all,
-       against the requirements' 30,000 at the top and 335,000 in all
+     - 42,042 per bank and 96,428 of the top's own (91,700 planned), 432,764
+       in all, against the requirements' 30,000 at the top and 335,000 in all
    * - Outline
-     - bank 158 x 110 um, die 674 x 332 um (first estimate)
+     - bank 169.3 x 119.2 um, die 722.3 x 362.9 um
    * - Test
      - 64 scan chains, March C- BIST on all 64 macros at 1.1 GHz, TAP with
        IDCODE, BYPASS, BIST and SCAN_SETUP
@@ -68,7 +68,7 @@ how the design meets it and derives its sizes and budgets.
 
 The message protocol of the miss and fill ports and the bank pipeline's
 reading and writing of tag words are modelled in Murphi (model/murphi, run by
-``make model``). No result of these models is recorded in this revision.
+``make model``). Their results are recorded in doc/models.rst.
 
 
 Address Map and Organization
@@ -1012,8 +1012,9 @@ MSHR_ENTRIES Synthesized cells    Placed instances
 With the five-entry input queue and the four-entry fill queue, the bank at 12
 entries synthesized to 37,836 cells and placed as 42,291 instances, from
 which the outline below is derived. With the issue rule given under "Issue,
-reservations and replay" it synthesizes to 36,568 cells and places as 41,012
-instances in the same outline, 64.2% of the core after routing.
+reservations and replay" it synthesizes to 36,560 cells, and the routed bank
+of run r8 holds 42,042 instances besides its taps in the same outline,
+64.3% of the core.
 
 Bank outline
 ------------
@@ -1047,12 +1048,11 @@ Utilization of the 167.184 x 116.91 um core          63.8%
 The die at 63% would be 20,603 um2, over the bank's limit of 20,600 um2, and
 would widen the top to 736.1 um and 267,100 um2, over its limit of
 262,500 um2. The bank is therefore set at 98 steps, the widest outline whose
-top stays within its limit, and the placement fills 63.8% of the core (64.4%
-with the clock tree and hold repair), inside the 63 +- 1.5% that the floorplan
-check allows. The steps of 1.728 um are a whole number of tracks on every
+top stays within its limit, and the routed bank of run r8 fills 64.3% of
+the core, inside the 63 +- 1.5% that the floorplan check allows. The steps of 1.728 um are a whole number of tracks on every
 layer, so the mirrored copies of the bank stay on track at the top. With this
 outline the die is 6.9 + 4 x 169.3 + 3 x 10.4 + 6.9 = 722.3 um by 362.9 um
-(262,112 um2), against the first estimate in the die outline below.
+(262,110 um2), against the first estimate in the die outline below.
 
 The four data macros stand in a row along the far edge as two pairs whose pin
 edges face each other across a channel that holds the write-data and
@@ -1130,6 +1130,10 @@ for the top's power straps and its cells' pin access and puts the cut at 61%
 of the M4 and M6 tracks. The BIST results (288 nets) are static and can also
 use M2, where the spine's cells are sparse.
 
+These counts are the first estimate. The outline script counts 2,541 nets
+across the worst cut of the netlist and 34.4 tracks a um that the supply
+straps leave, and sets the spine at 107.136 um (Die outline).
+
 Top size
 --------
 
@@ -1190,8 +1194,9 @@ The top therefore holds about 91,700 instances of its own, three times the
 requirements' 30,000. The registers and their inverters alone come to about
 34,000, because the hauls along the spine are pipelined for the 909 ps
 period (miss stops, merge chains and broadcast copies) and most carry a
-256-bit sector. With eight banks of 38,672 placed instances the whole design
-holds about 401,000 instances against the requirements' 335,000. Neither
+256-bit sector. With eight banks of 42,042 routed instances (run r8) and the
+top's 96,428 (run r17) the whole design holds 432,764 instances against the
+requirements' 335,000. Neither
 figure can be met without fewer or narrower pipeline stages on the spine.
 
 Clock insertion and skew
@@ -1204,13 +1209,13 @@ branch, so top-to-bank paths split near the bank.
 
 The clock tree stage builds this structure from the floorplan before the tree
 builder runs (``flow/whelk_l1d/clock_tree.tcl``). The spine centre is the mean
-abscissa of the eight bank clock pins at the spine's mid-height, (340.7,
-179.7) um. It lies 6.6 um west of the die centre because the clock pin sits
-74.6 um from the west edge of the 162.4 um bank. The trunk runs from the port
+abscissa of the eight bank clock pins at the spine's mid-height, (354.2,
+179.7) um on the release layout. It lies 6.9 um west of the die centre
+because the clock pin sits 77.8 um from the west edge of the 169.3 um bank. The trunk runs from the port
 along the south edge channel to the channel between banks 5 and 6, which has
 no rows, crosses it unbuffered and runs on to the centre. The columns stand
-at the bank pitch of 172.8 um, so every path from the centre to a column runs
-259.2 um through the same two buffers, and each column tap drives the clock
+at the bank pitch of 179.7 um, so every path from the centre to a column runs
+269.6 um through the same two buffers, and each column tap drives the clock
 pins of its two banks directly.
 
 A register belongs to a bank when its data reaches a pin of that bank, or a
@@ -1239,7 +1244,7 @@ Trunk                  evenly along the south edge channel, at most       BUFx16
                        175 um apart, the last at the channel's foot
 Rise                   1 um inside the spine above the channel            BUFx16f           NDR
 Centre                 mean bank pin abscissa, spine mid-height           BUFx16f           NDR
-Half taps              172.8 um either side of the centre                 BUFx16f           NDR
+Half taps              179.7 um either side of the centre                 BUFx16f           NDR
 Column taps            bank pin abscissa of each column                   BUFx16f           NDR
 Bank branch            at its column, one per bank                        BUFx16f           NDR
 Region buffer          at its column, one per column                      BUFx16f           NDR

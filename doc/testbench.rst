@@ -305,7 +305,8 @@ alone from the first ready cycle, and then needs no ``+fault_from_ns``.
 4 Figures
 =========
 
-The workload run prints the figures below.
+The workload run prints the figures below, as read in the sign-off run of
+release 1.0.1.
 
 ==================================  ========  ==============================================
 Figure                              Measured  Definition
@@ -316,8 +317,8 @@ Figure                              Measured  Definition
 ``load_hit_latency_cycles``         10        Longest of 16 isolated load hits, from the
                                               rising edge that takes the request to the
                                               rising edge that samples its response
-``workload_start_ns``,              1028,     Bounds of the steady window, for the power
-``workload_end_ns``                 2848      activity
+``workload_start_ns``,              1013,     Bounds of the steady window, for the power
+``workload_end_ns``                 2833      activity
 ``stream_hit_sectors_per_cycle``    2.000     The lower of two phases of 1,200 cycles with
                                               each port held on one bank (banks 0 and 4, then
                                               1 and 5), half loads and half full-sector stores
@@ -335,7 +336,7 @@ Figure                              Measured  Definition
 ``miss_bytes_per_cycle``            8.00      Fill data for bank 0 over 1,200 cycles of
                                               sector misses, against 12 x 32 / 46 =
                                               8.35 B a cycle (bound 7.93)
-``miss_bytes_per_cycle_shared``     7.97      The lower bank's rate with banks 0 and 5
+``miss_bytes_per_cycle_shared``     8.00      The lower bank's rate with banks 0 and 5
                                               missing at once, against 95% of each
                                               bank's own rate
 ==================================  ========  =========================================
@@ -463,8 +464,8 @@ bank's fill queue and issue rule were changed for review row R15. Bank 0 alone
 returned 7.09 B a cycle against 12 x 32 B per 46 cycles (8.35 B, of which 95%
 is 7.93), and with two banks missing at once each returned 6.72 B a cycle,
 just under 95% of its own rate (6.74). On the present RTL, where fills and
-requests take turns at issue, bank 0 returns 8.00 B a cycle, and 7.97 B a
-cycle with bank 5 missing at once.
+requests take turns at issue, bank 0 returns 8.00 B a cycle, and 8.00 B a
+cycle with bank 5 missing at once (sign-off run of release 1.0.1).
 
 8 Coverage and Mutants
 ======================
@@ -644,8 +645,8 @@ write; F3, a load that reaches the tag stage as its no-install fill
 finishes, in an enabled and a disabled bank), then a stream of hits and
 full stores with the ports always ready, 6,000 random requests with the
 bank disabled for 800 of them, a BIST pass with one stuck bit in a data
-macro and one in a tag macro, and traffic after the tag clear. The runs at
-commit 7499511 read as below.
+macro and one in a tag macro, and traffic after the tag clear. The runs on
+the frozen RTL read as below.
 
 ========  ========  =========  =======  ======  ===============  ========
 Entries   Requests  Responses  Records  Errors  Hits per cycle   Verdict

@@ -32,9 +32,9 @@ top r14, no xtalk cures  final (GDS)  +10.0   0        +9.3   18 edges      0   
 bank r7, designed tree   final (GDS)  +55.0   0        +7.8   not read      0     63.5%            2050f42+wt
 top r15, designed tree   final (GDS)  -3.6    -3.6     -2.1   31 edges      0     see README       f6d4b03+wt
 bank r8, RTL freeze      final (GDS)  +44.3   0        +10.5  not read      0     64.3%            df97fba
-top r16, RTL freeze      final (GDS)  +13.4   0        +2.0   not read      0     262,112 um2 die  27b256d
-top r17, hold on wires   final (GDS)  +14.1   0        +18.7  not read      0     262,112 um2 die  4760105
-top r18, bank clusters   final (GDS)  +1.1    0        +18.8  not read      0     262,112 um2 die  c6df559+wt
+top r16, RTL freeze      final (GDS)  +13.4   0        +2.0   not read      0     262,110 um2 die  27b256d
+top r17, hold on wires   final (GDS)  +14.1   0        +18.7  72 edges      0     262,110 um2 die  4760105
+top r18, bank clusters   final (GDS)  +1.1    0        +18.8  not read      0     262,110 um2 die  c6df559+wt
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank

@@ -24,12 +24,12 @@ took 1.7 minutes and the stages after it 2.5 minutes at 4 threads.
 1 Results
 ---------
 
-The builder's tree of run r13 and the designed tree are compared below. The
-figures of r13 come from section 1 of the README and from its logs, those of
-the designed tree from the last run, made with the files as they stand.
+The builder's tree of run r13 and the designed tree of run r15 are compared
+below. The figures of r13 come from that run's logs and from the README of
+its time, those of r15 from its own run.
 
 =================================== ==================== ==================== ===========================
-Figure                              Builder's tree (r13) Designed tree        Source
+Figure                              Builder's tree (r13) Designed tree (r15)  Source
 =================================== ==================== ==================== ===========================
 Clock insertion from ``clk``, SS    509.8 ps             535.0 ps             ``make timing-checks``
 Clock insertion from ``clk``, FF    358.6 ps             385.0 ps             ``make timing-checks``
@@ -121,10 +121,11 @@ wire, which scales less from SS to FF than the cells of the rest of the
 tree, so at FF these registers come after the core's mean arrival, from
 which the load-store input delays count, and the input hold at the skid
 buffers misses at sign-off. The flow's repair read it met with its 15 ps
-margin. It was not mended in this session.
+margin. It was not mended in run r15.
 
 The clock power rose by 3.7 mW, 2.7 mW of it internal power of the clock
-cells. The builder grows 33 separate leaf trees (820 buffers against 618),
+cells. The builder grows a separate tree on each of 33 leaf nets (820
+buffers against 618),
 and the designed nets carry double width over the trunk and spine.
 
 The slew figure rose from 81.9 to 121.9 ps. The highest slew is at the input
@@ -154,6 +155,11 @@ every path.
   ``clock_trunk_1_net``). Which layers the router used for them was not read
   back.
 
+Runs r16 and r17 closed the flat setup and hold misses and the sign-off's
+hold at FF listed above (``top_closure.rst``), and the whole sign-off of
+release 1.0.1 passed on r17 (``signoff_1_0_1.rst``). The clock power gap is
+still open (sections 4 and 6).
+
 4 Clock Power of the Release Layout
 -----------------------------------
 
@@ -179,7 +185,7 @@ All clock cells (report_power)         6.85      8.42      15.3
 
 Against the builder's own tree of run r13 (11.6 mW, 618 cells), the
 designed part costs 2.1 mW, 0.4 mW of it the pads that balance each group
-to the latest arrival, and the leaves 1.5 mW more, because the builder
+to the latest arrival, and the leaves 1.6 mW more, because the builder
 grows 35 separate trees (33 leaf nets, the fabric clock and ``tck``) instead
 of one. The trees of the bank branches drive 10 to 22 registers a leaf
 buffer with 15 to 28 ps of slew at the registers, where the region trees
@@ -301,8 +307,8 @@ hold repair on the routed wires (they are absent from the detailed route's
 database and present after the repair), while the flat check reads 106 ps
 of hold slack on that path in shift at FF. The repair times both corners in
 one session with the layout constraints, and why it padded this path was not
-traced. Skew grew as well, because the cluster
-buffers stand at different distances from their leaf buffer. The clusters
-need a new closure of the top's hold repair and a whole sign-off, which did
-not fit this session, so the release keeps its tree and the gap stays open.
-The change was not committed.
+traced. Skew grew as well, because the cluster buffers stand at different
+distances from their leaf buffer. The clusters need a new closure of the
+top's hold repair and a whole sign-off before they can be released, so the
+release keeps its tree and the gap stays open. The change was not
+committed.

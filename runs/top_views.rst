@@ -12,7 +12,8 @@ bank's views of run r6, one corner a session, from ``sdc/whelk_l1d/views.sdc``.
 That file creates the three clocks alone, so no driver, load or derate is
 counted into the arcs, and it leaves ``test_mode``, ``scan_en`` and
 ``bist_active`` free, so the views hold the arcs of every mode. Sections 1
-to 3 are from run r13, section 4 from the release layout (run r17)::
+to 3 are from run r13, apart from the bank inputs measured on the release
+layout (run r17) at the end of section 3, and section 4 is from run r17::
 
     make top-lef top-views THREADS=1 -j3
     make handoff THREADS=3
@@ -28,7 +29,8 @@ The views are summarized below.
 ============== ======================================================
 View           Contents
 ============== ======================================================
-Abstract       694.656 x 362.88 um, 2,077 signal pins, VDD and VSS
+Abstract       694.656 x 362.88 um (run r13; 722.304 um wide from r17 on),
+               2,077 signal pins, VDD and VSS
 Liberty        2,077 pins, 1,109 setup and 1,109 hold arcs, clock
                arcs on ``clk``, ``hclk`` and ``tck``
 Writing time   about a minute a corner, 5.6 MB each
@@ -139,8 +141,10 @@ l2_fill_data[0]   bist     +29.6     +29.9    +19.2     +19.3
 ================  =======  ========  =======  ========  =======
 
 The compute unit must therefore not rely on its own cell derate for the
-inputs of this view. An input margin of 40 ps for setup and 35 ps for hold
-at SS covers the ports compared. A derate on the view's check arcs
+inputs of this view. On run r13 an input margin of 40 ps for setup and
+35 ps for hold at SS covered the ports compared; on the release layout the
+plain views read up to 41.8 ps optimistic (section 4), and the views with
+the derates should be used instead. A derate on the view's check arcs
 (``set_timing_derate -cell_check``) cannot stand in for the missing share:
 a check arc is the data path's delay less the clock tree's, and the
 derates add 5% of their sum, so the factor that would restore it differs
