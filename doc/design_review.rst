@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Design review record and its cases
+.. ---------------------------------------------------------------------------
+
 ==========================
 Whelk-L1D Design Review
 ==========================

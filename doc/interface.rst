@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst  Ports, registers and protocols of both levels
+.. ---------------------------------------------------------------------------
+
 ===================================
 Whelk-L1D Interface Specification
 ===================================

@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst  Specification with floorplan, clocks and budgets
+.. ---------------------------------------------------------------------------
+
 =========================
 Whelk-L1D Specification
 =========================

@@ -1,3 +1,7 @@
+.. ---------------------------------------------------------------------------
+.. testbench.rst  Top-level testbench and its runs
+.. ---------------------------------------------------------------------------
+
 =====================================
 Whelk-L1D Top-Level Testbench
 =====================================
