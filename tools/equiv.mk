@@ -4,6 +4,9 @@
 EQUIV_WALL_S  ?= 1800
 EQUIV_THREADS ?= $(THREADS)
 
+# The checker's verdict on a netlist that differs from its reference
+EQUIV_REFUTED := Verdict: NOT-EQUIVALENT
+
 equiv_comma := ,
 equiv_list   = $(subst $(equiv_space),$(equiv_comma) ,$(strip $(foreach item,$(1),"$(item)")))
 equiv_space := $(subst ,, )
