@@ -22,8 +22,9 @@ xprop:
 # ---------------------------------------------------------------------------
 # Each case must fail: the four-state check on a copy of the RTL whose fill
 # credit counter has lost its reset, the chain rules on the routed bank held to a
-# wrong chain count, to equal lengths and to a scan enable fanout of 8, and
-# the equivalence proof of a bank netlist with one NAND gate made a NOR.
+# wrong chain count, to equal lengths and to a scan enable fanout of 8, the
+# floorplan check against settings whose die is one step wider, and the
+# equivalence proof of a bank netlist with one NAND gate made a NOR.
 CHECK_BAD := $(CHECK_BUILD)/bad
 
 # $(call bad_case,CASE,COMMAND,PATTERN): the command must fail and its
@@ -40,6 +41,7 @@ checks-bad: $(BANK_FINAL_DEF) $(BANK_BUILD)/whelk_bank.chains
 	@patch -s -d $(CHECK_BAD) -p1 < tests/cases/xprop/faults/credit_reset.patch
 	@perl -pe 'if (!$$done && s/^ NAND2xp5_ASAP7_75t_R / NOR2xp33_ASAP7_75t_R /) { $$done = 1 }' \
 	  $(BANK_RESULTS)/6_final.v > $(CHECK_BAD)/bank_nor.v
+	@sed -E 's/^(export DIE_AREA +=) 0 0 169.344 119.232$$/\1 0 0 171.072 119.232/' $(BANK_CONFIG) > $(CHECK_BAD)/bank_config.mk
 	@status=0; \
 	$(call bad_case,xprop_credit_reset,( $(call simulate,whelk_xprop_tb,$(bad_rtl) $(XPROP_TB),$(CHECK_BAD)/xprop.log); \
 	  status=$$?; cat $(CHECK_BAD)/xprop.log; grep -q '^XPROP PASS' $(CHECK_BAD)/xprop.log && exit $$status; exit 1 ),XPROP FAIL) \
@@ -49,6 +51,8 @@ checks-bad: $(BANK_FINAL_DEF) $(BANK_BUILD)/whelk_bank.chains
 	  --chains $(BANK_BUILD)/whelk_bank.chains,^FAIL) \
 	$(call bad_case,scan_enable_fanout,python3 scripts/check_scan.py $(BANK_FINAL_DEF) --count 8 --max-fanout 8 \
 	  --chains $(BANK_BUILD)/whelk_bank.chains,^FAIL) \
+	$(call bad_case,floorplan_wider_die,env CHECK_DEF=$(BANK_FINAL_DEF) CHECK_LEF="$(BANK_LEF)" \
+	  CHECK_CONFIG=$(CHECK_BAD)/bank_config.mk $(VIEW_EXE) -no_init -exit scripts/check_floorplan.tcl,^FAIL) \
 	$(call bad_case,equiv_nor,$(MAKE) --no-print-directory bank-equiv BANK_PROVED=$(abspath $(CHECK_BAD))/bank_nor.v \
 	  BANK_EQUIV=$(abspath $(CHECK_BAD))/bank_equiv,$(EQUIV_REFUTED)) \
 	exit $$status
