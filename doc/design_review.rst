@@ -18,7 +18,7 @@ across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults shown by a failing case were kept. Every one was
 accepted, and the architecture was changed as the table below states. Every
 bench run named in the last column passed in the sign-off run of release
-1.0.1 (``runs/signoff_1_0_1.rst``), and the netlist simulations named there
+1.0.2 (``runs/signoff_1_0_2.rst``), and the netlist simulations named there
 passed on its routed netlists.
 
 .. list-table::
@@ -277,7 +277,7 @@ cases below were found, and each is fixed in the RTL of this revision.
      - Bench run ``ordering``: one bank's misses behind a fixed 30-cycle L2
        must reach 95% of 12 x 32 B per round trip (8.00 B a cycle), and two
        banks sharing the top fill queue 95% of their own rates (8.00 in
-       the sign-off run of release 1.0.1).
+       the sign-off run of release 1.0.2).
    * - R16
      - The interface specification gave a load hit 9 cycles, the
        specification and the RTL 10, so a checker written from the interface

@@ -19,11 +19,11 @@ and with the derates of on-chip variation, section 3), a
 stand-alone SDC of each sign-off mode, the scan chain definitions and the
 TAP register map.
 
-The figures below are from the sign-off run of release 1.0.1 (commit
-472d9bc, ``runs/signoff_1_0_1.rst``): the routed top of run r17 and the
+The figures below are from the sign-off run of release 1.0.2 (commit
+47d1f94, ``runs/signoff_1_0_2.rst``): the routed top of run r17 and the
 bank of run r8, with the RTL frozen at commit 39e9445. In that run both
-levels ended SIGNOFF PASS. The views with the derates of on-chip variation
-(section 3) were added after that commit, on the same layout.
+levels ended SIGNOFF PASS, and the hand-off held the views with the derates
+of on-chip variation (section 3).
 
 
 1 Placement, Outline and Pins

@@ -149,7 +149,8 @@ predictor lookup. Probe loads of one PC miss on new lines, and the first miss
 that fetches the whole line after the line threshold falls from 7 to 0 marks
 the write's arrival in the core. The write is placed in each of 32 ``hclk``
 cycles after a transfer has been seen to end, about two and a half transfer
-periods. On the RTL the write arrives at most 14 cycles before the bit reads 1.
+periods. On the RTL the write arrives at most 14 cycles before the bit reads 1
+(``ahb_tap`` run of the sign-off of release 1.0.2).
 
 3 Runs
 ======
@@ -272,8 +273,9 @@ Plusargs                               Cycles   Checks                          
 Every run starts with all three resets together at their minimum lengths (8
 ``clk``, 4 ``hclk`` and 1 ``tck`` cycles), each from a falling edge. The
 ``reset_all`` run adds the simulator's random-start options
-(``+verilator+rand+reset+2 +verilator+seed+7``). All twelve runs take about
-11 s together on the RTL with the sign-off's simulator. Each run has a
+(``+verilator+rand+reset+2 +verilator+seed+7``). All twelve runs took 6.2 s
+of simulation together on the RTL in the sign-off run of release 1.0.2, by
+the walltimes that the sign-off's simulator reports. Each run has a
 watchdog of about three times its own simulated length.
 
 The ``bist`` run is given the stuck bits below (section 5 gives the plusargs).
@@ -310,7 +312,7 @@ alone from the first ready cycle, and then needs no ``+fault_from_ns``.
 =========
 
 The workload run prints the figures below, as read in the sign-off run of
-release 1.0.1.
+release 1.0.2.
 
 ==================================  ========  ==============================================
 Figure                              Measured  Definition
@@ -378,9 +380,9 @@ Plusarg                   Effect
 ========================  ======================================================
 
 The ``reset_tap`` run needs both shift-window plusargs and fails without
-them. Its list entry gives 16,000 and 17,300 ns. The capture stream starts at
-about 14,960 ns on the RTL, and the bench fails if it starts within 100 cycles
-of the window.
+them. Its list entry gives 16,000 and 17,300 ns. The capture stream started
+at 15,192 ns on the RTL in the sign-off run of release 1.0.2, and the bench
+fails if it starts within 100 cycles of the window.
 
 6 Limits
 ========
@@ -469,18 +471,15 @@ returned 7.09 B a cycle against 12 x 32 B per 46 cycles (8.35 B, of which 95%
 is 7.93), and with two banks missing at once each returned 6.72 B a cycle,
 just under 95% of its own rate (6.74). On the present RTL, where fills and
 requests take turns at issue, bank 0 returns 8.00 B a cycle, and 8.00 B a
-cycle with bank 5 missing at once (sign-off run of release 1.0.1).
+cycle with bank 5 missing at once (sign-off run of release 1.0.2).
 
 8 Coverage and Mutants
 ======================
 
-The sign-off's coverage and mutant checks were run on the twelve runs at both
-levels on the RTL of commit 39e9445 (``signoff run ... --only
-lock,design,bench,coverage,mutants``). The mutant check was run again at both
-levels on the same RTL at commit ced3987 with the present bench, which holds
-the checks made for the mutants that had survived (``--only
-lock,design,bench,mutants``). The results are listed below, the mutant
-counts from the later run.
+The sign-off's coverage and mutant checks ran on the twelve runs at both
+levels in the whole sign-off run of release 1.0.2 (commit 47d1f94,
+``runs/signoff_1_0_2.rst``), on the frozen RTL of commit 39e9445. The
+results are listed below.
 
 =========================  ===============  ===============
 Figure                     ``whelk_bank``   ``whelk_l1d``
@@ -488,7 +487,7 @@ Figure                     ``whelk_bank``   ``whelk_l1d``
 Lines covered              99.60 %          99.67 %
 Branches covered           99.22 %          99.50 %
 Mutants caught, all        28 of 30         29 of 30
-Mutants caught, control    19 of 20         19 of 20
+Mutants caught, control    19 of 20         20 of 20
 =========================  ===============  ===============
 
 The lines and branches left uncovered are the reservation case of a new
@@ -501,8 +500,8 @@ top's mutant of the ``scan_en`` qualifier in the macro disable is caught by
 the shift in the ``reset_tap`` run, where a data macro is written after
 ``scan_en`` has risen.
 
-Top mutants 0 and 108 survived the earlier run and are caught in the later
-one, mutant 0 by the fill credit loop of the ``ordering`` run and mutant 108
+Top mutants 0 and 108 survived a run on the RTL of commit 39e9445 with the
+bench of commit ced3987, and the bench has caught them since, mutant 0 by the fill credit loop of the ``ordering`` run and mutant 108
 by the configuration start order of the ``ahb_tap`` run (section 7). Mutant 0
 frees the second of two fill-queue entries that complete in consecutive
 cycles one cycle late, which shows only in the fill credits returned while
@@ -512,13 +511,13 @@ write made as a transfer starts reaches the core one transfer early.
 
 Top control mutant 93 (``in_valid`` stuck at 1 in the data load of miss stop
 6, so that the data of an empty slot is copied as well) was proved equivalent
-in the earlier run. In the whole sign-off run of release 1.0 and in both
-later runs of the top, each made while other work loaded the machine, its
+in the run on the RTL of commit 39e9445. In the whole sign-off run of release
+1.0 and in two later mutant runs of the top, each made while other work loaded the machine, its
 proof did not finish and left empty logs, so it was counted as a survivor.
-In the whole sign-off run of release 1.0.1 (commit 472d9bc) it was no
-survivor, and the top's count there is 29 of 30 mutants and 20 of 20
-control mutants, with top mutant 16 the one survivor. No run can catch an
-equivalent mutant, and none was written for it.
+In the whole sign-off runs of releases 1.0.1 and 1.0.2 it was no survivor,
+and the top's count is 29 of 30 mutants and 20 of 20 control mutants, with
+top mutant 16 the one survivor. No run can catch an equivalent mutant, and
+none was written for it.
 
 The mutants that survive are listed below, each with the reason, found by
 reasoning from the RTL, that no stimulus at the ports can show it.

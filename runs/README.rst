@@ -76,7 +76,9 @@ which rebuilt bank r8 and top r17 from a clean checkout of commit ced3987,
 is recorded in ``signoff_release.rst``. The sign-off run of release 1.0.1,
 which rebuilt the same two layouts bit for bit from a clean checkout of
 commit 472d9bc and ended SIGNOFF PASS at both levels, is recorded in
-``signoff_1_0_1.rst``. The clock power of r17 by part of its tree, and the
+``signoff_1_0_1.rst``, and that of release 1.0.2 (commit 47d1f94), the same
+layouts again with the top's sign-off reading the bank views that carry the
+derates (+4.0 ps setup), in ``signoff_1_0_2.rst``. The clock power of r17 by part of its tree, and the
 leaf settings tried at its tree stage, are in ``top_clock_tree.rst``,
 section 4, and the comparison of its views with and without the derates in
 ``top_views.rst``, section 4.
