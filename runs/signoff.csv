@@ -3,7 +3,7 @@ whelk_bank,bench_cycles,6236
 whelk_bank,bench_hit_sectors_per_cycle,2
 whelk_bank,bench_load_hit_latency_cycles,10
 whelk_bank,bench_miss_bytes_per_cycle,8
-whelk_bank,bench_miss_bytes_per_cycle_shared,7.97
+whelk_bank,bench_miss_bytes_per_cycle_shared,8
 whelk_bank,bench_miss_latency_cycles,56
 whelk_bank,bench_miss_round_trip_cycles,46
 whelk_bank,bench_stream_hit_sectors_per_cycle,2
@@ -25,7 +25,7 @@ whelk_l1d,bench_cycles,6236
 whelk_l1d,bench_hit_sectors_per_cycle,2
 whelk_l1d,bench_load_hit_latency_cycles,10
 whelk_l1d,bench_miss_bytes_per_cycle,8
-whelk_l1d,bench_miss_bytes_per_cycle_shared,7.97
+whelk_l1d,bench_miss_bytes_per_cycle_shared,8
 whelk_l1d,bench_miss_latency_cycles,56
 whelk_l1d,bench_miss_round_trip_cycles,46
 whelk_l1d,bench_stream_hit_sectors_per_cycle,2
@@ -40,7 +40,7 @@ whelk_l1d,hold_slack_ns,0.018189
 whelk_l1d,max_delays_ns,10.909
 whelk_l1d,period_ns,0.909
 whelk_l1d,power_mw,396.448
-whelk_l1d,setup_slack_ns,0.012623
+whelk_l1d,setup_slack_ns,0.003976
 whelk_l1d,synth_cells,63631
 whelk_l1d,timed_endpoints,161308
 whelk_l1d,wire_length_um,2.36948e+06
