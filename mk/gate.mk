@@ -29,8 +29,10 @@ layout_gate = mkdir -p $(GATE_BUILD)/$(1) && \
   done; \
   exit $$status
 
-# The top reads the bank through its timing view of each corner
-gate_top_liberty = $(call bank_liberty,$(1)) $(abspath $(BUILD)/bank/whelk_bank_$(1).lib)
+# The top reads the bank through its timing view of each corner, the one
+# with the bank's derates in its setup and hold arcs, as the layout and the
+# sign-off do
+gate_top_liberty = $(call bank_liberty,$(1)) $(abspath $(BUILD)/bank/whelk_bank_$(1)_ocv.lib)
 
 top-gate: $(TOP_RESULTS)/6_final.gds
 	@$(call layout_gate,whelk_l1d,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/reports/asap7/whelk_l1d/base/5_route_drc.rpt,$(TOP_RESULTS)/6_final.spef,$(call gate_top_liberty,SS),$(call gate_top_liberty,FF))

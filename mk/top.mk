@@ -65,12 +65,20 @@ TOP_PLACERS := $(filter-out $(TOP_READERS) $(TOP_LATER),$(wildcard flow/whelk_l1
 TOP_BANK_FAST_LIB ?= $(wildcard $(BUILD)/bank/whelk_bank_FF.lib)
 TOP_BANK_GDS      ?= $(BUILD)/bank/whelk_bank.gds
 
+# The layout times the banks as the sign-off does, with their views that
+# carry the bank's derates in their setup and hold arcs: with the plain
+# views its repair read the paths into the banks up to 14.7 ps better for
+# setup and 7.1 ps for hold than the sign-off.
+TOP_LAYOUT_BANK_LIB      ?= $(BUILD)/bank/whelk_bank_SS_ocv.lib
+TOP_LAYOUT_BANK_FAST_LIB ?= $(BUILD)/bank/whelk_bank_FF_ocv.lib
+
 # The bank's views reach the flow's settings from here.
-TOP_LAYOUT = $(TOP_LAYOUT_TUNING) TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_BANK_LIB="$(abspath $(TOP_BANK_LIB))" \
-  TOP_BANK_FAST_LIB="$(abspath $(TOP_BANK_FAST_LIB))" TOP_BANK_GDS=$(abspath $(TOP_BANK_GDS)) \
+TOP_LAYOUT = $(TOP_LAYOUT_TUNING) TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_BANK_LIB="$(abspath $(TOP_LAYOUT_BANK_LIB))" \
+  TOP_BANK_FAST_LIB="$(abspath $(TOP_LAYOUT_BANK_FAST_LIB))" TOP_BANK_GDS=$(abspath $(TOP_BANK_GDS)) \
   ECO_EXTRACT_EXE=$(EXTRACT_EXE) $(call layout,$(TOP_CONFIG),$(TOP_WORK),whelk_l1d,$(abspath $(TOP_NETLIST)),$(1)) > $(TOP_BUILD)/$(basename $(1)).log 2>&1
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_PLACERS) $(TOP_BANK_LEF) $(wildcard tools/top.mk)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC_FILES) $(TOP_PLACERS) $(TOP_BANK_LEF) $(TOP_LAYOUT_BANK_LIB) \
+                           $(TOP_LAYOUT_BANK_FAST_LIB) $(wildcard tools/top.mk)
 	$(call layout_start,$(TOP_WORK),whelk_l1d,$(TOP_NETLIST),$(TOP_SDC))
 
 $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v
