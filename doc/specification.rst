@@ -1228,8 +1228,11 @@ on the bank's branch buffer at the bank's column unless it lies more than
 175 um along the spine from the bank's clock pin. The other registers hang on
 a region buffer of the nearest column. The registers of each branch and
 region are split into cells of at most 100 um along the spine, with those
-outside the spine apart, and each cell has a leaf buffer at its centre, below
-which the tree builder grows the leaves. A cell beyond a bank row (the skid
+outside the spine apart, and each cell has a leaf buffer at its centre. The
+registers of a bank's branch lie in dense strips along the bank's edge, so
+each of its cells is halved across its longer span until no part holds more
+than 40 registers, and each part gets a cluster buffer at its centroid. Below
+the leaf buffers of the region cells the tree builder grows the leaves. A cell beyond a bank row (the skid
 buffers in the north channel) is fed through the row's nearest plain channel,
 from a buffer at the spine's edge to one just beyond the row, since no buffer
 can stand over a bank. The fabric clock mux takes ``clk`` from
@@ -1256,8 +1259,9 @@ Cell feed and leaf     towards the cell's centre, at most 175 um apart    BUFx16
 Row crossing           at the spine's edge and beyond the row, in the     BUFx16f           NDR
                        row's nearest plain channel
 Fabric test feed       above the channel and at the mux, from the centre  BUFx16f           NDR
+Bank cluster           centroid of at most 40 registers of a bank branch  BUFx12f           default
 Delay pads             ahead of a cell feed, a bank pin or the mux        BUFx4f            default
-Leaves                 tree builder, below each leaf buffer               BUFx4f to BUFx24  default
+Leaves                 tree builder, below each region leaf buffer        BUFx4f to BUFx24  default
 ====================== ================================================== ================= ==========
 
 The rule (NDR) is double width and spacing on M5 to M7, and those nets are

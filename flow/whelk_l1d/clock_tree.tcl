@@ -116,8 +116,13 @@ foreach master [list $trunk_master $pad_master] {
     error "clock_tree.tcl: a clock buffer cell is missing from the libraries"
   }
 }
+set ::cluster_master [[ord::get_db] findMaster $::env(CLOCK_CLUSTER_BUFFER)]
+if {$::cluster_master eq "NULL" || $::cluster_master eq ""} {
+  error "clock_tree.tcl: the cluster buffer cell is missing from the libraries"
+}
 set ::designed_nets {}
 set ::designed_insts {}
+set ::plain_nets {}
 
 # A buffer at x y (um) driven by net input, driving a new net that it returns
 proc clock_buffer {name master x y input} {
@@ -349,6 +354,26 @@ proc leaf_cells {members} {
   return [dict values $large]
 }
 
+# Sinks in clusters of at most size, halved across their longer span
+proc sink_clusters {members size} {
+  if {[llength $members] <= $size} {
+    return [list $members]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points {}
+  foreach iterm $members {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $iterm]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap point [lsort -real -index $axis $points] { lindex $point 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_clusters [lrange $sorted 0 $half-1] $size] [sink_clusters [lrange $sorted $half end] $size]]
+}
+
 # One leaf a cell, fed from x0 y0 by buffers at most the trunk spacing apart
 proc clock_leaves {group name master members input x0 y0} {
   upvar groups groups leaf_nets leaf_nets
@@ -384,11 +409,29 @@ proc clock_leaves {group name master members input x0 y0} {
       set net [clock_route ${name}_$cell $master [list [list $x0 $y0] [list $x $y]] $input \
         $::env(CLOCK_TRUNK_SPACING)]
     }
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $net
+    # A bank branch's registers lie in dense strips along the bank's edge,
+    # where the builder's clusters held 14 to 26 of them behind large
+    # buffers. They get clusters of their own, and no builder tree.
+    if {[string match bank_* $group]} {
+      set cluster 0
+      foreach members [sink_clusters $sinks $::env(CLOCK_CLUSTER_SIZE)] {
+        incr cluster
+        lassign [centroid $members] cluster_x cluster_y
+        set cluster_net [clock_buffer ${name}_${cell}_cluster_$cluster $::cluster_master $cluster_x $cluster_y $net]
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect $cluster_net
+        }
+        lappend ::plain_nets [$cluster_net getName]
+      }
+      lappend ::plain_nets [$net getName]
+    } else {
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend leaf_nets [$net getName]
     }
-    lappend leaf_nets [$net getName]
     dict set groups ${group}_$cell [list registers [pin_names $sinks] \
       [[[ord::get_db_block] findInst ${name}_${cell}_1] findITerm A]]
   }
@@ -470,9 +513,13 @@ set leaf_set {}
 foreach net $leaf_nets {
   dict set leaf_set $net 1
 }
+set plain_set {}
+foreach net [concat $leaf_nets $::plain_nets] {
+  dict set plain_set $net 1
+}
 create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
 foreach net $::designed_nets {
-  if {![dict exists $leaf_set $net]} {
+  if {![dict exists $plain_set $net]} {
     assign_ndr -ndr clock_trunk -net $net
     net_layers $net $::env(CLOCK_TRUNK_LAYERS)
   }

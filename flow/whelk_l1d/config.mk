@@ -83,8 +83,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 # stage's own call -keep_tree. Cells are SLVT, as in the bank. Trunk
 # buffers stand at most CLOCK_TRUNK_SPACING um apart, leaf cells span at
 # most CLOCK_LEAF_SPAN um, and a bank's register farther than
-# CLOCK_BRANCH_REACH um from its clock pin hangs on its column. A pad
-# buffer adds about CLOCK_PAD_DELAY ps at SS.
+# CLOCK_BRANCH_REACH um from its clock pin hangs on its column. A bank
+# branch's cells are split into clusters of at most CLOCK_CLUSTER_SIZE
+# registers, each behind a CLOCK_CLUSTER_BUFFER, in place of a builder's
+# tree. A pad buffer adds about CLOCK_PAD_DELAY ps at SS.
 export PRE_CTS_TCL             = $(TOP_FLOW)/clock_tree.tcl
 export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_SL
 export CLOCK_PAD_BUFFER        = BUFx4f_ASAP7_75t_SL
@@ -93,6 +95,8 @@ export CLOCK_LEAF_SPAN         = 100
 export CLOCK_BRANCH_REACH      = 175
 export CLOCK_TRUNK_LAYERS      = M5-M7
 export CLOCK_PAD_DELAY         = 15
+export CLOCK_CLUSTER_BUFFER    = BUFx12f_ASAP7_75t_SL
+export CLOCK_CLUSTER_SIZE      = 40
 
 CTS_BUFFERS = BUFx4f BUFx8 BUFx12f BUFx16f BUFx24
 export CTS_ARGS               = $(CTS_SKEW_BOUND) 40 -repair_clock_nets \
