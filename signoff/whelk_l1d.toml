@@ -108,10 +108,12 @@ reason = "AHB-Lite inputs that the slave needs not read: htrans[0] tells SEQ fro
 
 # Chain 47 ends on a fabric flip-flop. Its scan_out is read by the tester only
 # in shift, where the fabric flops run on clk through the test clock mux; in
-# the other modes the port carries no data.
+# the other modes the port carries no data. The chains are stitched by
+# location, so the flip-flop named here is the last of chain 47 in the chain
+# file of the routed top, and changes with the placement.
 [[crossing]]
 scheme = "other"
-from   = ["u_fabric.u_ahb_slave.pred_index[7]"]
+from   = ["u_fabric.u_ahb_slave.read_data[27]"]
 to     = ["scan_out"]
 modes  = ["func", "bist"]
 reason = "end of scan chain 47 (the chain file of the routed top names its last flip-flop), read only in shift mode, where its flip-flop is clocked by clk"
