@@ -19,10 +19,12 @@ and with the derates of on-chip variation, section 3), a
 stand-alone SDC of each sign-off mode, the scan chain definitions and the
 TAP register map.
 
-The figures below are from the sign-off run of release 1.0.2 (commit
-47d1f94, ``runs/signoff_1_0_2.rst``): the routed top of run r17 and the
-bank of run r8, with the RTL frozen at commit 39e9445. In that run both
-levels ended SIGNOFF PASS, and the hand-off held the views with the derates
+The figures below are from the sign-off run of release 1.1 (commit
+e2d5407, ``runs/signoff_1_1.rst``): the routed top of run r19 and the
+bank of run r8, with the RTL frozen at commit 39e9445. In that run the bank
+ended SIGNOFF PASS and the top passed every check but crossings, whose list
+named the last flip-flop of scan chain 47 of the former placement
+(corrected in commit df8da19); the hand-off held the views with the derates
 of on-chip variation (section 3).
 
 
@@ -94,7 +96,8 @@ The pins of the north edge and ``clk`` are 0.024 x 0.384 um, the other pins
 of the south edge 0.024 x 0.084 um and those of the east edge
 0.084 x 0.024 um. The block has no supply pins at its edge (section 4).
 
-The tables below are generated from the routed DEF of run r17 by
+The tables below are generated from the routed DEF of run r19 (the same
+table as for run r17) by
 ``scripts/pin_table.py`` (``make integration-pins``). The meaning of each port
 is given in the Whelk-L1D Interface Specification, section "Ports of
 whelk_l1d".
@@ -124,8 +127,8 @@ specification's limits are 650 ps of insertion and 120 ps of skew.
 ======== ============== ============== ============== ============
 Corner   Earliest (ps)  Mean (ps)      Latest (ps)    Skew (ps)
 ======== ============== ============== ============== ============
-SS       442.6          484.8          545.6          74.0
-FF       308.9          342.2          392.6          63.9
+SS       450.8          497.2          554.6          75.3
+FF       310.9          349.5          399.8          67.5
 ======== ============== ============== ============== ============
 
 The unit's clock spine balances against these arrivals. The port budgets of
@@ -139,14 +142,15 @@ functional mode.
 ======== =============== =============== ==============================
 Clock    Mean, SS (ps)   Mean, FF (ps)   Port registers
 ======== =============== =============== ==============================
-clk      497.7           351.2           4,563, within 22.4 ps (SS) and
-                                         26.1 ps (FF) of the mean
-hclk     123.5           75.5            69
-tck      299.9           207.0           10
+clk      501.0           353.6           4,561, within 28.3 ps (SS) and
+                                         31.7 ps (FF) of the mean
+hclk     141.2           87.3            69
+tck      277.0           191.9           10
 ======== =============== =============== ==============================
 
-The highest slew in the ``clk`` tree is 132.9 ps at SS, against the Liberty
-limit of each pin, and the highest at a clock pin 31.8 ps at TT. The constraints assume that a BUFx2_ASAP7_75t_R drives
+The highest slew in the ``clk`` tree is 144.4 ps at SS, against the Liberty
+limit of each pin, and the highest at a clock pin 51.0 ps at TT, against
+the sign-off's 60 ps. The constraints assume that a BUFx2_ASAP7_75t_R drives
 each clock pin, as it drives every other input.
 
 
@@ -223,7 +227,8 @@ clock tree apart. The on-chip-variation view was therefore written with the
 derates applied, which changes its setup and hold arcs alone. Timed with
 the unit's 5% derate, it agrees with the routed block within 5.1 ps on the
 40 ports compared, and is never more than 0.1 ps optimistic
-(``runs/top_views.rst``, run r17). A unit that derates by
+(``runs/top_views.rst``, run r17; the comparison was not repeated on the
+layout of run r19). A unit that derates by
 another amount should use the plain view with its own margin at the inputs.
 
 
@@ -269,11 +274,11 @@ The spine and the channels also carry M5 and M6 straps of each net every
 4.2 Power and drop
 ------------------
 
-The sign-off's power check of the release run reads 396.4 mW at the typical
+The sign-off's power check of the release run reads 394.8 mW at the typical
 corner in the steady window of the testbench's workload run, a sustained hit
 stream on both ports, half of it full-sector stores. Of that, the eight
 banks take 38.97 mW each from their own run and the top's own cells
-84.7 mW.
+83.0 mW.
 
 The static drop of each level is listed below. Each was analysed with ideal
 supplies at points spread over each bump's pad (520 VDD and 520 VSS points at
@@ -283,7 +288,7 @@ bumps is not in these figures.
 ================ ============ ================== ================== ==========
 Level            Share        VDD                VSS                Run
 ================ ============ ================== ================== ==========
-Top              2.0%         1.58% (11.1 mV)    1.22% (8.57 mV)    top r17
+Top              2.0%         1.58% (11.1 mV)    1.22% (8.57 mV)    top r19
 Bank             0.4%         0.33% (2.29 mV)    0.30% (2.08 mV)    bank r8
 Sum              2.4%         1.91%              1.52%
 ================ ============ ================== ================== ==========
@@ -351,7 +356,7 @@ credits":
 The block has 64 scan chains. Chain 8b+k starts at ``scan_in[8b+k]``, runs
 through chain k of bank b, passes a lockup latch at the bank's edge and ends
 through top flip-flops near that bank at ``scan_out[8b+k]``. The chains of
-run r17 are listed below. The hand-off holds their definitions in shift
+run r19 are listed below. The hand-off holds their definitions in shift
 order with the lockup latches marked (``whelk_l1d_scan_chains.txt``).
 
 =============================== =============================================
@@ -453,7 +458,7 @@ Memory power                   3.5 mW for each of the 32 fakeram_256x128 and
                                0.8 mW for each of the 32 fakeram_32x46, the
                                requirements' figures (137.6 mW in all), in
                                place of the kit's placeholder power
-Workload power, 396.4 mW       the memory power above, which is 35% of it,
+Workload power, 394.8 mW       the memory power above, which is 35% of it,
                                and activity from a simulation without cell
                                delays, which leaves glitch power out
 Static drop (section 4)        the workload power above

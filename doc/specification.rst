@@ -58,7 +58,7 @@ by measured values as the flow produces them.
    * - Memories
      - 64 macros: 32 fakeram_256x128 (data) and 32 fakeram_32x46 (tag)
    * - Placed instances
-     - 42,042 per bank and 96,428 of the top's own (91,700 planned), 432,764
+     - 42,042 per bank and 95,141 of the top's own (91,700 planned), 431,477
        in all, against the requirements' 30,000 at the top and 335,000 in all
    * - Outline
      - bank 169.3 x 119.2 um, die 722.3 x 362.9 um
@@ -1199,7 +1199,7 @@ requirements' 30,000. The registers and their inverters alone come to about
 34,000, because the hauls along the spine are pipelined for the 909 ps
 period (miss stops, merge chains and broadcast copies) and most carry a
 256-bit sector. With eight banks of 42,042 routed instances (run r8) and the
-top's 96,428 (run r17) the whole design holds 432,764 instances against the
+top's 95,141 (run r19) the whole design holds 431,477 instances against the
 requirements' 335,000. Neither
 figure can be met without fewer or narrower pipeline stages on the spine.
 
@@ -1293,17 +1293,17 @@ hierarchy. The trunk's share is the spread of late arrivals at the first
 clock pin inside each bank, and a leaf tree's share is the spread of late
 arrivals at the registers below one designed leaf buffer, since OCV has its
 own share. The bank's share is its skew with derates, as the bank's own
-check counts it. The figures of the layout of release 1.0.1 (top run r17,
+check counts it. The figures of the layout of release 1.1 (top run r19,
 bank run r8) are listed below.
 
 =============================================== ========= ========= =========
 Share                                           Limit     SS        FF
 =============================================== ========= ========= =========
-Trunk balance between bank clock entries        30 ps     3.0 ps    3.2 ps
+Trunk balance between bank clock entries        30 ps     6.3 ps    4.6 ps
 Bank tree, skew with derates                    40 ps     39.0 ps   35.0 ps
-Top leaf trees, widest of 33                    20 ps     9.0 ps    9.2 ps
-Top leaf trees, skew with derates (not a limit)           21.5 ps   16.4 ps
-Whole hierarchy, skew with derates              120 ps    74.0 ps   63.9 ps
+Top leaf groups, widest of 32                   20 ps     19.9 ps   17.0 ps
+Top leaf groups, derated skew (not a limit)               26.3 ps   21.3 ps
+Whole hierarchy, skew with derates              120 ps    75.3 ps   67.5 ps
 =============================================== ========= ========= =========
 
 Bank clock tree
@@ -1356,7 +1356,7 @@ The bank's timing views carry 162 to 194 ps of clock tree at SS and 116 to
 134 ps at FF to the top (latest path, over the range of input slews). The
 latest register lies 26 ps over the 160 ps planned, while the registers'
 mean lies under it. The insertion budget is not a limit of its own, since
-the flat insertion of 545.6 ps at SS stays under the 590 ps planned.
+the flat insertion of 554.6 ps at SS stays under the 590 ps planned.
 
 IR drop
 -------

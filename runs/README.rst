@@ -35,6 +35,9 @@ bank r8, RTL freeze      final (GDS)  +44.3   0        +10.5  not read      0   
 top r16, RTL freeze      final (GDS)  +13.4   0        +2.0   not read      0     262,110 um2 die  27b256d
 top r17, hold on wires   final (GDS)  +14.1   0        +18.7  72 edges      0     262,110 um2 die  4760105
 top r18, bank clusters   final (GDS)  +1.1    0        +18.8  not read      0     262,110 um2 die  c6df559+wt
+top r19, derated views   final (GDS)  +4.8    0        +18.2  not read      0     262,110 um2 die  e2d5407
+top r20, views, r17 tree final (GDS)  +8.3    0        +18.9  not read      0     262,110 um2 die  bdc224b
+top r21, cluster feeds   final (GDS)  -17.1   n/a      +17.5  not read      0     262,110 um2 die  e2d5407+wt
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -86,6 +89,17 @@ Top r18 builds clusters of at most 40 registers below the bank branches on
 the placement of r17. Its slack is from the layout gate (capture); flat
 timing reads +1.2 ps setup in the functional mode and -8.1 ps in capture, so
 it was not kept (``top_clock_tree.rst``, section 6).
+Top r19 to r21 were laid out from the floorplan on with the layout reading
+the bank views that carry the derates; their slacks are from the layout
+gate, then still with the plain bank views. r19 adds the clusters of r18,
+r20 keeps the tree of r17 and r21 puts the nets to the clusters on the upper
+layers. The sign-off's slack check reads +14.2 ps setup and +18.2 ps hold
+on r19 and +8.2 ps and +18.6 ps on r20; r19 was taken for release 1.1
+(``top_clock_tree.rst``, section 7). The sign-off run of release 1.1, which
+rebuilt bank r8 and top r19 (the same DEF, netlist and database) from a clean checkout of commit
+e2d5407, ended SIGNOFF PASS at the bank and failed the top's crossings
+check alone, on the name of chain 47's last flip-flop; it is recorded in
+``signoff_1_1.rst``.
 Run r12 added 15 ps of setup margin to the repair after the clock tree and
 was not kept. Overflow counts global-route edges over the adjusted capacity, all
 with free tracks left. Run r14, without the layout tool's crosstalk cures, with its

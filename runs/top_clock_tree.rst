@@ -312,3 +312,84 @@ distances from their leaf buffer. The clusters need a new closure of the
 top's hold repair and a whole sign-off before they can be released, so the
 release keeps its tree and the gap stays open. The change was not
 committed.
+
+7 Clusters with the Banks' Derated Views
+----------------------------------------
+
+The trial of section 6 read the banks through their plain views, so its
+repair saw the paths into the banks up to 14.7 ps better for setup than the
+sign-off, which reads the views with the bank's derates in their setup and
+hold arcs. Three more runs were made from the synthesized netlist of the
+release, each from the floorplan on, at eight threads, in scratch checkouts,
+and read with ``make top-gate`` (then still with the plain bank views),
+``make timing-checks``, ``make top-clock-power`` and the sign-off's slack
+check alone (``signoff run ... --only slack``):
+
+* r19: the layout reads the views with the derates, and the bank branches
+  get the clusters of section 6. Its inputs are those of commit e2d5407.
+* r20: the layout reads the views with the derates, with the release's tree
+  (the inputs of commit bdc224b).
+* r21: as r19, with the nets from each cell's leaf buffer to its cluster
+  buffers on M5 to M7 at double width and spacing, like the other designed
+  nets, to cut the wire delay that parts the clusters.
+
+============================== ============= ============= ============= =============
+Figure                         r17           r19           r20           r21
+============================== ============= ============= ============= =============
+Clock power, TT                15.3 mW       13.6 mW       15.2 mW       13.7 mW
+Designed cells, pads           67, 112       230, 141      66, 124       230, 143
+Builder's leaf cells           833           411           752           411
+Sign-off slack, setup / hold   +4.0 / +18.2  +14.2 / +18.2 +8.2 / +18.6  not run
+Layout gate, setup / hold      +14.1 / +18.7 +4.8 / +18.2  +8.3 / +18.9  -17.1 / +17.5
+Flat setup, SS, func / capture +22.3 / +22.2 +4.5 / +4.8   +8.0 / +7.3   not run
+Flat hold, FF, every mode      +10.5         +10.5         +10.5         not run
+Clock insertion, SS / FF       545.6 / 392.6 554.6 / 399.8 562.0 / 406.3 not run
+Clock skew, SS / FF            74.0 / 63.9   75.3 / 67.5   89.3 / 77.3   not run
+Bank clock entry spread, SS    3.0           6.3           9.2           not run
+Widest top leaf tree, SS / FF  9.0 / 9.2     19.9 / 17.0   10.1 / 8.8    not run
+Hold buffers, route / wires    4,794 / 1,054 3,940 / 1,907 4,808 / 943   3,965 / 1,567
+============================== ============= ============= ============= =============
+
+Slacks, insertion, skew and spreads are in ps.
+
+The r17 column is the release layout (sections 4 and 5, sign-off of
+release 1.0.2). Reading the derated views changes the placement, whose
+timing is driven by them, and with it every figure: r20, with the release's
+tree, lost 14 ps of flat setup and 15 ps of skew to r17 and gained 4 ps of
+sign-off setup. r19 keeps the clusters' 1.7 mW of clock power from section 6
+and reads +14.2 ps of setup at sign-off, 10 ps over the release. Its flat
+setup fell to +4.5 ps, on ``l2_fill_data`` inputs into the fill router's
+entries, which its tree clocks 73 ps before the ports' mean arrival at SS
+and whose input nets carry hold and repair buffers. The widest leaf tree of
+a bank branch parts its registers by 19.9 ps at SS (26.3 ps with derates),
+inside the 20 ps share with 0.1 ps to spare. r21 put the nets to the
+clusters on the upper layers and failed the layout gate by 17.1 ps of setup,
+so it was not kept.
+
+r19 was taken for release 1.1 (commits bdc224b and e2d5407): it keeps the
+clusters' saving, and its sign-off setup is the best of the four layouts,
+while its flat setup is the lowest of those that pass and its widest leaf
+tree stands at the share's edge (README, known weaknesses). The layout gate now reads the
+derated bank views as well (commit bdc224b), so its figures of r19 and r20
+above, read with the plain views, are the last of that kind.
+
+The padding of ``scan_out[47]`` in r18 (section 6) was looked at again on
+r18's database before the routed-wire repair, with both corners loaded as
+the repair does: the worst hold through the output of ``pred_index[7]`` was
+27.3 ps at FF towards ``scan_out[47]`` and 50.2 ps towards the register
+itself, both over the repair's 15 ps margin, so the two pads were not for
+an endpoint behind that pin. Where they came from is still not traced.
+
+8 Both Corners in One Session
+-----------------------------
+
+Section 2 says that with both corners in one session the repair gives the
+fabric clock the slow corner's latency up to the mux. This was measured on
+the routed top of r17 with the version of the layout tool on this machine:
+one session with both corners and the extracted parasitics read once, one
+with them read for each corner (``read_spef -corner``), and one with the FF
+libraries alone. The worst five hold endpoints of every clock group at FF,
+the fabric clock's latency at ``pred_index[7]`` (289.09 ps) and the hold
+slack towards ``scan_out[47]`` (71.96 ps) came out the same in all three.
+The statement of section 2 does not hold for this version, and the misses
+described there had another cause that was not traced.
