@@ -17,9 +17,9 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults shown by a failing case were kept. Every one was
 accepted, and the architecture was changed as the table below states. Every
-bench run named in the last column passed in the sign-off run of release
-1.0.2 (``runs/signoff_1_0_2.rst``), and the netlist simulations named there
-passed on its routed netlists.
+bench run named in the last column passed in the sign-off runs of releases
+1.0.2 and 1.1 (``runs/signoff_1_0_2.rst``, ``runs/signoff_1_1.rst``), and
+the netlist simulations named there passed on their routed netlists.
 
 .. list-table::
    :header-rows: 1

@@ -479,7 +479,9 @@ cycle with bank 5 missing at once (sign-off run of release 1.0.2).
 The sign-off's coverage and mutant checks ran on the twelve runs at both
 levels in the whole sign-off run of release 1.0.2 (commit 47d1f94,
 ``runs/signoff_1_0_2.rst``), on the frozen RTL of commit 39e9445. The
-results are listed below.
+results are listed below. The sign-off run of release 1.1 (commit e2d5407,
+``runs/signoff_1_1.rst``), on the same RTL and testbench, gave the same
+coverage, the same caught mutants and the same survivors.
 
 =========================  ===============  ===============
 Figure                     ``whelk_bank``   ``whelk_l1d``
