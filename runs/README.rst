@@ -38,6 +38,7 @@ top r18, bank clusters   final (GDS)  +1.1    0        +18.8  not read      0   
 top r19, derated views   final (GDS)  +4.8    0        +18.2  not read      0     262,110 um2 die  e2d5407
 top r20, views, r17 tree final (GDS)  +8.3    0        +18.9  not read      0     262,110 um2 die  bdc224b
 top r21, cluster feeds   final (GDS)  -17.1   n/a      +17.5  not read      0     262,110 um2 die  e2d5407+wt
+top r22, dont-use list   final (GDS)  -10.8   n/a      +18.4  not read      0     262,110 um2 die  00ee64c+wt
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -99,7 +100,10 @@ on r19 and +8.2 ps and +18.6 ps on r20; r19 was taken for release 1.1
 rebuilt bank r8 and top r19 (the same DEF, netlist and database) from a clean checkout of commit
 e2d5407, ended SIGNOFF PASS at the bank and failed the top's crossings
 check alone, on the name of chain 47's last flip-flop; it is recorded in
-``signoff_1_1.rst``.
+``signoff_1_1.rst``. Top r22 sets the dont-use list in the project's setup
+repair at detailed placement, which the stock step leaves unset; its slack
+is from the layout gate (flat timing -14.1 ps), and it was not kept
+(``top_closure.rst``, section 5).
 Run r12 added 15 ps of setup margin to the repair after the clock tree and
 was not kept. Overflow counts global-route edges over the adjusted capacity, all
 with free tracks left. Run r14, without the layout tool's crosstalk cures, with its

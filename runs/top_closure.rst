@@ -163,3 +163,36 @@ routing and the layout gate read the layout's, and only the hold repair on
 the routed wires reads the sign-off's kind. The designed tree still pads
 its groups to one arrival at SS, so groups part by up to 64 ps at FF, which
 the hold buffers of the routed-wire stage pay for.
+
+5 Delay Cells in the Setup Repair (run r22)
+-------------------------------------------
+
+In the routed top of release 1.1 (run r19), 2,638 of the 18,495 cells that
+the setup repair inserted (named ``rebuffer``) are delay cells (2,616
+HB1xp67, 21 HB2xp67 and one HB3xp67, of all three threshold flavours), which
+the layout's dont-use list (``*xp*_ASAP7*``) names, and the worst flat
+setup path runs through one of them (124 ps at 240 ps of slew on
+``l2_fill_data[17]``). Counting the ``rebuffer`` cells by cell type in each
+stage's database of the release run (the layout of r19) showed where they
+came from: none is a delay cell after placement's resizing, 4,693 are after
+the detailed placement stage, and 2,590 are left after global routing. The detailed placement stage runs
+the project's setup repair (``flow/whelk_l1d/place_repair.tcl``), and the
+stock script of that stage sets no dont-use list, so the repair sized
+buffers down to the delay cells and the xp33 inverters that the list bars.
+A session of the layout tool with the list set (``set_dont_use``) reports
+the cells as dont-use, so the list itself is right.
+
+Run r22 set the list at the top of ``place_repair.tcl`` and laid the top
+out again from the floorplan, at eight threads, in a scratch checkout of
+commit 00ee64c with that change. No ``rebuffer`` cell was a delay cell
+until the hold repair on the routed wires, which turned 146 of them into
+HB1xp67, HB2xp67 and HB3xp67 (that stage's stock script sets no dont-use
+list either). The standard cell area rose by 2.2% (14,093 against 13,791 um2 by
+the same count), the hold buffers fell from 5,847 to 5,375, and the hold
+repair's own report read +12.7 ps of setup against +2.9 ps. But the layout
+gate read -10.8 ps of setup in three modes and flat timing -14.1 ps, on a
+load-store input into a skid buffer entry through two HB2xp67 cells that
+the routed-wire repair had made of ``rebuffer`` cells (152 and 165 ps, at
+290 ps of slew on 12 fF). Run r22 was not kept. The fix needs the same list
+in the routed-wire hold repair, or a repair that does not resize the setup
+repair's buffers into delay cells on long wires; neither was tried.
