@@ -24,7 +24,8 @@ e2d5407, ``runs/signoff_1_1.rst``): the routed top of run r19 and the
 bank of run r8, with the RTL frozen at commit 39e9445. In that run the bank
 ended SIGNOFF PASS and the top passed every check but crossings, whose list
 named the last flip-flop of scan chain 47 of the former placement
-(corrected in commit df8da19); the hand-off held the views with the derates
+(corrected in commit df8da19, whose whole sign-off of the top on the same
+layout ended SIGNOFF PASS); the hand-off held the views with the derates
 of on-chip variation (section 3).
 
 

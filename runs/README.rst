@@ -99,8 +99,9 @@ on r19 and +8.2 ps and +18.6 ps on r20; r19 was taken for release 1.1
 (``top_clock_tree.rst``, section 7). The sign-off run of release 1.1, which
 rebuilt bank r8 and top r19 (the same DEF, netlist and database) from a clean checkout of commit
 e2d5407, ended SIGNOFF PASS at the bank and failed the top's crossings
-check alone, on the name of chain 47's last flip-flop; it is recorded in
-``signoff_1_1.rst``. Top r22 sets the dont-use list in the project's setup
+check alone, on the name of chain 47's last flip-flop; the top's whole
+sign-off at df8da19, with that name corrected, then ended SIGNOFF PASS on
+the same layout. Both are recorded in ``signoff_1_1.rst``. Top r22 sets the dont-use list in the project's setup
 repair at detailed placement, which the stock step leaves unset; its slack
 is from the layout gate (flat timing -14.1 ps), and it was not kept
 (``top_closure.rst``, section 5).
