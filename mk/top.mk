@@ -232,13 +232,13 @@ top-congestion: $(TOP_PLACED) $(TOP_BUILD)/whelk_l1d_placed.def
 
 # Bump feed points for sign-off's drop analysis, from the grid of the layout
 top-bumps: $(TOP_BUILD)/whelk_l1d_placed.def
-	env LAYOUT_LEF="$(TOP_LEF)" LAYOUT_DEF=$< BUMP_CONFIG=signoff/whelk_l1d.toml \
+	env LAYOUT_LEF="$(TOP_LEF)" LAYOUT_DEF=$< BUMP_CONFIG=signoff/whelk_l1d.common.toml \
 	  $(TOP_VIEW) flow/whelk_l1d/bump_sources.tcl > $(TOP_BUILD)/bumps.log 2>&1
 	@tail -1 $(TOP_BUILD)/bumps.log
 
 # The bank's drop sources: where the top's M7 straps cross the bank's M6 pins
 bank-feeds: $(TOP_RESULTS)/2_floorplan.odb
-	env LAYOUT_ODB=$< BANK_CONFIG=signoff/whelk_bank.toml \
+	env LAYOUT_ODB=$< BANK_CONFIG=signoff/whelk_bank.common.toml \
 	  $(call layout_script,flow/whelk_l1d/bank_feeds.tcl) > $(TOP_BUILD)/bank_feeds.log 2>&1
 	@tail -1 $(TOP_BUILD)/bank_feeds.log
 
