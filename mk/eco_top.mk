@@ -12,9 +12,15 @@ ECO_TOP_GDS     := $(ECO_TOP_BUILD)/whelk_l1d.gds
 ECO_BANK_BUILD ?= $(ECO_BUILD)/bank
 ECO_BANK_GDS   ?= $(ECO_BANK_BUILD)/whelk_bank.gds
 
-.PHONY: eco-top-gds
+.PHONY: eco-top-gds eco-top-final-def
 
 eco-top-gds: $(ECO_TOP_GDS)
+eco-top-final-def: $(ECO_TOP_BUILD)/whelk_l1d_final.def
+
+# The top's DEF and netlist as release 1.1 left them, beside the new GDS
+$(ECO_TOP_BUILD)/whelk_l1d_final.def: $(ECO_TOP_GDS)
+	cp $(TOP_FINAL_DEF) $@
+	cp $(TOP_BUILD)/whelk_l1d_final.v $(ECO_TOP_BUILD)/whelk_l1d_final.v
 
 $(ECO_TOP_GDS): $(TOP_FINAL_DEF) $(ECO_BANK_GDS) mk/eco_top.mk
 	rm -rf $(ECO_TOP_WORK) && mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_WORK)/logs/asap7/whelk_l1d/base
