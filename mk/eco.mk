@@ -30,3 +30,64 @@ $(ECO_SOURCED): $(ECO_PATCHES) $(ECO_INPUTS) mk/eco.mk
 	  echo "eco-source: applied $$patch_file"; \
 	done
 	@touch $@
+
+# ---------------------------------------------------------------------------
+# Checks on the patched design
+# ---------------------------------------------------------------------------
+# Each runs the recipe of the release's own check or synthesis on the copy,
+# into a folder of its own under $(ECO_BUILD).
+ECO_PERF  := $(ECO_BUILD)/perf
+ECO_XPROP := $(ECO_BUILD)/xprop
+ECO_UNIT  := $(ECO_BUILD)/unit
+ECO_BENCH := $(ECO_BUILD)/bench
+
+.PHONY: eco-miss-streams eco-xprop eco-bank-unit eco-bench eco-bank-synth
+
+eco-miss-streams: $(ECO_SOURCED)
+	@$(MAKE) --no-print-directory miss-streams PERF_BUILD=$(ECO_PERF) DESIGN_RTL="$(ECO_DESIGN_RTL)" \
+	  PERF_SOURCES="$(call eco_path,$(PERF_SOURCES))"
+
+eco-xprop: $(ECO_SOURCED)
+	@$(MAKE) --no-print-directory xprop CHECK_BUILD=$(ECO_XPROP) DESIGN_RTL="$(ECO_DESIGN_RTL)"
+
+# The bank-unit recipe names its sources below rtl, so the loop is repeated
+# here with the copy as the root
+eco-bank-unit: UNIT_MODELS = $(call eco_path,model/fakeram_32x46.sv model/fakeram_256x128.sv)
+eco-bank-unit: $(ECO_SOURCED)
+	@mkdir -p $(ECO_UNIT)
+	@status=0; for entries in $(UNIT_ENTRIES); do \
+	  log=$(ECO_UNIT)/bank_$$entries.log; \
+	  if $(call unit_run,$(ECO_SRC)/rtl,$$entries,$$log); then \
+	    echo "eco-bank-unit: PASS at $$entries MSHR entries, $$(grep -h '^requests' $$log)"; \
+	  else echo "eco-bank-unit: FAIL at $$entries MSHR entries (see $$log)"; status=1; fi; \
+	done; exit $$status
+
+# The release's bench runs of the bank's design file, one log each, named by
+# test and seed, with | for the spaces of a run's plusargs. A run passes on
+# exit status 0 and the testbench's verdict.
+ECO_BENCH_LIMIT ?= 1800
+ECO_BENCH_SOURCES = $(ECO_DESIGN_RTL) $(call eco_path,model/whelk_ref.sv $(sort $(wildcard tb/*.sv)))
+ECO_BENCH_TABLE  := $(shell python3 -c 'import json, re; \
+  runs = json.load(open("designs/whelk_bank.json"))["bench"]["plusargs"]; \
+  [print(re.sub(r".*\+test=(\w+)(.*\+seed=(\d+))?.*", r"\1_\3", run).rstrip("_") + "|" + run.replace(" ", "|")) for run in runs]')
+ECO_BENCH_RUNS   := $(foreach row,$(ECO_BENCH_TABLE),$(firstword $(subst |, ,$(row))))
+eco_bench_args    = $(subst |, ,$(patsubst $(1)|%,%,$(filter $(1)|%,$(ECO_BENCH_TABLE))))
+
+eco-bench: $(ECO_SOURCED)
+	@rm -rf $(ECO_BENCH) && mkdir -p $(ECO_BENCH)
+	@$(MAKE) --no-print-directory -k -j $(PERF_JOBS) $(addprefix $(ECO_BENCH)/,$(addsuffix .done,$(ECO_BENCH_RUNS))); \
+	  status=$$?; passed=$$(ls $(ECO_BENCH)/*.done 2>/dev/null | wc -l); \
+	  echo "eco-bench: $$passed of $(words $(ECO_BENCH_RUNS)) runs passed, logs in $(ECO_BENCH)"; exit $$status
+
+$(ECO_BENCH)/%.done: PERF_LIMIT = $(ECO_BENCH_LIMIT)
+$(ECO_BENCH)/%.done:
+	@$(call perf_sim,whelk_tb,$(ECO_BENCH_SOURCES),$(call eco_bench_args,$*),$(ECO_BENCH)/$*.log) \
+	  || { status=$$?; echo "FAIL  $*  simulator exit $$status: $$(grep -h -m1 -i error $(ECO_BENCH)/$*.log)"; exit 1; }
+	@grep -q '^BENCH PASS' $(ECO_BENCH)/$*.log \
+	  || { echo "FAIL  $*  $$(grep -h -m1 -E 'BENCH (ERROR|FAIL)' $(ECO_BENCH)/$*.log)"; exit 1; }
+	@echo "PASS  $*"
+	@touch $@
+
+# Synthesis of the patched bank
+eco-bank-synth: $(ECO_SOURCED)
+	@$(MAKE) --no-print-directory bank-synth BANK_RTL="$(ECO_BANK_RTL)" BANK_BUILD=$(ECO_BUILD)/bank
