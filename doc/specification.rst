@@ -27,7 +27,9 @@ macros, its sector MSHRs and its own pipeline.
 
 The RTL is frozen at commit 39e9445. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message
-and in the design review record.
+and in the design review record. Release 1.2 changes the bank's issue,
+replay and fill rules by a functional ECO on the routed databases of release
+1.1 (section Functional ECO 1). This document describes release 1.2.
 
 The main figures are listed below. Figures marked as estimates are replaced
 by measured values as the flow produces them.
@@ -277,10 +279,21 @@ read the macro. Two rules keep every request on the current word:
 Two back-to-back load misses to one absent line therefore allocate once. The
 first writes the tag word in S3 while the second is in S2 and sees the line
 present through forwarding. A fill reads the tag port at the end of S1 and
-writes it at the end of S3. Of fills issued back to back, the second follows
-the first by one cycle and the third waits in S1 through the pair's two tag
-writes, so the port is busy in every cycle and fills pass at one every two
-cycles. Stores never write tag words.
+writes it at the end of S3. Stores never write tag words.
+
+Fills of one line write the tag port once. An install fill drops its tag
+write when a fill that found an install entry of the same set and way moves
+into S2 behind it, in the cycle in which the first fill moves to S3. The fill
+behind takes the first fill's word by forwarding and writes it one cycle
+later with its own sector bit set, so the dropped write loses nothing. A word
+whose write was dropped is still forwarded to the item in S2, which is always
+the fill that will write it. With no tag write in S3, the fill behind does
+not wait in S1, so fills of one line issued back to back pass one a cycle,
+and only the last of them writes. Every other tag write stands, and the item
+in S1 waits through it as before. Of fills of different lines issued back to
+back, the second follows the first by one cycle and the third waits in S1
+through the pair's two tag writes, so such fills pass at one every two
+cycles.
 
 Partial stores
 --------------
@@ -316,27 +329,47 @@ queue. A request also does not issue during the tag-write bubble, in the slot
 after a partial store, during a tag clear, while ``bist_active`` is high, or
 while the bank is draining its MSHRs for an enable change.
 
-A load also issues only when the MSHR entries it may need are expected to be
-free at its S2: one entry, or four for a load with ``req_whole``. The
-expected count is the number of free entries, less one for each load in S1
-and S2, plus one for each fill in S1 and S2 that found its entry. Every one
-of these reaches or leaves S2 before the new load does. A load that would
-find no free entry therefore waits in the input queue and spends no tag read
-on a replay. The whole-line check keeps a line's fetch whole while its
-fills are freeing entries, instead of cutting it to one sector. A load that
-hits waits as well when the check fails, so with ``req_whole`` set a hit
-waits while fewer than four entries are expected free.
+A load also issues only when at least one MSHR entry is expected to be free
+at its S2, with or without ``req_whole``. The expected count is the number of
+free entries, less one for each load in S1 and S2, plus one for each fill in
+S1 and S2 that found its entry. Every one of these reaches or leaves S2
+before the new load does. A load that would find no free entry therefore
+waits in the input queue and spends no tag read on a replay. The check comes
+before the tag read, so a load that would hit also waits while no entry is
+expected free. A whole-line load that finds fewer free entries in S2 than
+the sectors that it fetches replays (section Loads) and does not fetch part
+of its line.
 
-A load that in S2 finds no free MSHR entry, or a full target list in the entry
-it would merge into, is not held in S2. It and the request behind it in S1 are
-cancelled and stay at the head of the input queue in their order, because
-input-queue entries are freed only at commit. Requests do not issue again
-until an MSHR entry frees in S2 or a fill that found its entry issues, since
-a request issued after that fill reaches S2 after the entry is free. Fills
-keep issuing meanwhile, and a fill in S1 behind a cancelled load is not
-cancelled. A store never replays. With the entry check above, replays come
-from full target lists and from whole-line loads in S1 and S2 that take
-more than one entry each.
+A load that in S2 finds fewer free MSHR entries than its fetch needs, or a
+full target list in the entry it would merge into, is not held in S2. It and
+the request behind it in S1 are cancelled and stay at the head of the input
+queue in their order, because input-queue entries are freed only at commit.
+Fills keep issuing meanwhile, and a fill in S1 behind a cancelled load is not
+cancelled. A store never replays.
+
+After a replay, requests wait before they issue again. A replay for want of
+entries records the number of entries that the load needs, one to four, and
+requests wait until the expected count of free entries reaches it. A
+whole-line load needs one entry for each sector of its line that is neither
+valid nor pending, all four for an absent line, also when it replayed as a
+no-install miss, since a way of its set can become eligible while it waits. The
+expected count is the number of free entries, plus one for each fill in S1
+and S2 that found its entry, plus one for a fill that issues in the same
+cycle and found its entry. Each of these fills frees its entry before a
+request issued after it reaches S2. While the wait lasts no request is in S1
+or S2, since the replay cancelled both, and only fills change the count. A
+fill can also install sectors of the load's line, which only lowers the
+load's need. The replayed load therefore finds its entries when it issues
+again, and never replays twice for want of them. After a full target list,
+requests wait until an MSHR entry frees in S2 or a fill that found its entry
+issues, as before the change, since the full entry is freed only by its own
+fill.
+
+Entry replays come from whole-line loads that find fewer free entries than
+their sectors, which the count at issue does not foresee, from loads in S1
+and S2 that take more entries than the one counted for each, and from full
+target lists. Each costs one tag read and the issue slot of the request
+behind it.
 
 The issue rule keeps the properties below.
 
@@ -346,9 +379,11 @@ Property                   Reason
 Fills always drain         A fill waits for at most one request between two
                            fills. The fill path depends on no reservation, no
                            miss credit and no MSHR entry.
-No deadlock with every     A load waits for entries that only fills free, and
-MSHR entry in use          fills issue whenever no request is ready. Every
-                           entry has a read sent and a fill owed.
+No deadlock with every     A replayed load waits for entries that only fills
+MSHR entry in use          free, and fills issue whenever no request is ready.
+                           Every entry has a read sent and a fill owed, and a
+                           load needs at most four entries, fewer than
+                           ``MSHR_ENTRIES``.
 A replay never blocks a    A replay sets the replay wait, so requests are not
 fill                       ready in the next slot and the fill issues.
 Store order against fills  Order is fixed at issue and kept by the pipeline
@@ -360,7 +395,8 @@ Store order against fills  Order is fixed at issue and kept by the pipeline
                            are correct, and the gap after a partial store
                            applies to fills as before.
 Fill rate                  With no request ready, fills issue one every two
-                           cycles, as the credit loop needs.
+                           cycles, as the credit loop needs, and fills of one
+                           line one a cycle.
 ========================== ====================================================
 
 Bank queues
@@ -500,8 +536,8 @@ or misses.
 #. Line present, sector neither valid nor pending. The load allocates. With
    ``req_whole`` it fetches every sector of the line that is neither valid nor
    pending, in one read message with that mask and one entry per sector, all
-   under one slot. If too few entries are free for that mask, it fetches the
-   requested sector alone. If no entry is free, it replays.
+   under one slot. If fewer entries are free than the sectors that it
+   fetches, it replays, so a whole-line fetch is never cut short.
 #. Line absent, and some way of the set is eligible as a victim. The victim
    is chosen as below, the tag word is written with line valid, the new tag,
    an empty sector mask and the load's PC hash, and the line's accessed mask
@@ -513,7 +549,7 @@ or misses.
    requested sector alone. In an enabled bank it never merges into another
    no-install entry, which costs an extra L2 read but never a response.
    In a disabled bank loads merge into open entries. No tag word is written and
-   no record is sent.
+   no record is sent. With no entry free the load replays.
 
 A load that replays changes nothing in that pass. A loaded sector and the
 response's data are in the byte order of the interface specification.
@@ -612,7 +648,8 @@ Tag clear
 ---------
 
 A clear writes zero to the tag words of all four ways, one set a cycle, for 32
-cycles, and empties the MSHRs, accessed masks, PLRU bits and queues. The bank
+cycles, and empties the MSHRs, accessed masks and PLRU bits. The queues keep
+their contents, and fills already past S2 go on sending their targets. The bank
 issues no request during a clear and drives ``clearing`` high. A clear runs
 after ``rst_n``, on every enable change and on the fall of the bank's
 registered ``bist_active``.
@@ -1414,6 +1451,7 @@ Step                                                        Cycles
 S3, the read enters the bank's miss queue                   1
 Bank miss output, taken by the bank's stop                  1
 Stops east of the bank's own, then the head FIFO            1 + (7 - k)
+Head FIFO to ``l2_miss_`` (registered send)                 1
 L2 latency                                                  L
 Top fill queue, router register, spine register at the bank 3
 Bank fill queue, S1, S2 (entry freed at the end)            3
@@ -1425,44 +1463,51 @@ bus or for miss credits adds to it.
 
 The MSHRs set the bandwidth only while the tag port can carry it, because
 allocations and fills share that port. A fill takes two cycles of it (a read
-in S1 and a write in S3). An allocation takes one, and a second for the tag
-word when the line is absent. The port cycles per sector, the port's bound in
-bytes a cycle and, for each value of ``MSHR_ENTRIES``, the round trip R in
-cycles at or above which the MSHRs are the limit are listed below.
+in S1 and a write in S3), and a fill whose tag write is dropped takes one. An
+allocation takes one, and a second for the tag word when the line is absent.
+The port cycles per sector, the port's bound in bytes a cycle and, for each
+value of ``MSHR_ENTRIES``, the round trip R in cycles at or above which the
+MSHRs are the limit are listed below. A whole line costs 1.75 cycles a sector
+when its four fills issue back to back (four reads, one write and the
+allocation's two cycles), and 2.5 when requests take turns with them, so
+that every fill writes.
 
-======================================= ====== ====== ==== ==== ==== ====
-Miss kind                               Cycles Bound  8    12   24   32
-======================================= ====== ====== ==== ==== ==== ====
-Fills alone                             2      16     16   24   48   64
-Sector-only, line present               3      10.7   24   36   72   96
-Sector-only, line absent                4      8      32   48   96   128
-Whole line of four sectors, line absent 2.5    12.8   20   30   60   80
-======================================= ====== ====== ==== ==== ==== ====
+======================================= ========= =========== ======= ======= ======= =======
+Miss kind                               Cycles    Bound       8       12      24      32
+======================================= ========= =========== ======= ======= ======= =======
+Fills of different lines alone          2         16          16      24      48      64
+Fills of one line alone, back to back   1.25      25.6        10      15      30      40
+Sector-only, line present               3         10.7        24      36      72      96
+Sector-only, line absent                4         8           32      48      96      128
+Whole line of four sectors, line absent 1.75-2.5  12.8-18.3   14-20   21-30   42-60   56-80
+======================================= ========= =========== ======= ======= ======= =======
 
-A load that waits for an entry issues in the slot after the fill that frees
-it, so its S2 follows the fill's S2 by one cycle. Each entry is then idle for
-one cycle a use, and a steady stream of sector misses reaches
-``MSHR_ENTRIES`` x 32 B per R + 1 cycles (8.00 B a cycle for bank 0 at
-L = 30, 98% of the MSHR bound). In every sector stream below that the MSHRs
-limit, an entry is held R cycles and idle one cycle a use, to the 0.1 cycle
-that the runs give. A whole-line load waits until four entries are expected
-free. The four fills of its line free them one every two cycles at the tag
-port, so the first three entries stay idle until the last is free, and the
-fills wait for each other in the fill queues. In the runs below an entry is
-held 49.5 cycles and idle 5.5 cycles a use on average for bank 0 at L = 30,
-which limits whole-line misses to 85.5% of the MSHR bound. Fetching a line
-in fewer cycles would need fills that issue one a cycle, that is one tag
-write for the sectors of a line.
+A load that replayed for want of an entry issues again in the slot after the
+fill that frees it, so its S2 follows the fill's S2 by one cycle. Each entry
+is then idle for one cycle a use, and a steady stream of sector misses
+reaches ``MSHR_ENTRIES`` x 32 B per R + 1 cycles (8.00 B a cycle for bank 0
+at L = 30, 98% of the MSHR bound).
 
-The expectation at issue counts a load in S1 or S2 as one entry, also when
-it fetches a whole line. A whole-line load that issues right behind another
-one can therefore find fewer than four free entries in S2, and it then
-fetches its own sector alone. This happens while a stream starts, for 2 of
-the first 9 to 14 reads of each whole-line run below, and for none of the
-reads in their windows.
+A whole-line load needs four free entries in one S2, and this limits
+whole-line misses. The L2 returns a line's four sectors one a
+cycle on its one fill port, so the fill of sector i reaches S2 at least i
+cycles after that of sector 0, and its entry is held R + i cycles. Entries
+free at most one a cycle, so the four entries that a whole-line load takes
+were free for at least 4, 3, 2 and 1 cycles before the end of its S2. Each
+use of an entry therefore lasts at least R + 4 cycles, and whole-line misses
+reach at most R / (R + 4) of the MSHR bound: 92.2% for bank 0 and 90.9% for
+bank 7 at L = 30, and 94.4% for bank 0 at L = 50. No issue or fill rule can
+do better while a whole-line fetch is one read of four sector entries, and
+the requirements' share of 95% is out of reach at these round trips. With
+the fills of a line one a cycle, the whole-line streams below reach this
+limit: each entry is held R + 1.5 cycles and idle 2.5 on average. In release
+1.1 the fills of a line passed at one every two cycles, so a line's entries
+freed over seven cycles, and whole-line misses reached 83.3 to 89.6% of the
+bound.
 
-The figures below are made by ``make miss-streams`` on the RTL of the whole
-cache at ``MSHR_ENTRIES`` = 12, behind an L2 model of fixed latency L that
+The figures below are made by ``make eco-miss-streams`` on the RTL of the
+whole cache with the ECO's patch (``make miss-streams`` runs release 1.1) at
+``MSHR_ENTRIES`` = 12, behind an L2 model of fixed latency L that
 never runs short of miss credits. Each stream sends loads from one port to
 one bank, each load to a new sector of a present line (every line of the
 bank first holds sector 0 alone), to a new absent line fetched as one
@@ -1476,19 +1521,19 @@ last one that lies a whole number of ``MSHR_ENTRIES`` fills after it. The
 bound is the lower of the MSHR bound ``MSHR_ENTRIES`` x 32 B / R and the
 tag-port bound above.
 
-===================================== ==== ==== ========= ======= =======
-Stream                                Bank L    B a cycle Bound   Share
-===================================== ==== ==== ========= ======= =======
-Sector misses, lines present          0    30   8.00      8.17    97.9%
-Sector misses, lines absent           0    30   8.00      8.00    100%
-Whole-line misses, lines absent       0    30   6.98      8.17    85.5%
-Sector misses, lines present          7    30   9.37      9.60    97.6%
-Sector misses, lines absent           7    30   8.00      8.00    100%
-Whole-line misses, lines absent       7    30   8.00      9.60    83.3%
-Sector misses, lines present          0    50   5.65      5.73    98.5%
-Sector misses, lines absent           0    50   5.65      5.73    98.5%
-Whole-line misses, lines absent       0    50   5.13      5.73    89.6%
-===================================== ==== ==== ========= ======= =======
+===================================== ==== ==== ========= ======= ======= ===========
+Stream                                Bank L    B a cycle Bound   Share   Release 1.1
+===================================== ==== ==== ========= ======= ======= ===========
+Sector misses, lines present          0    30   8.00      8.17    97.9%   97.9%
+Sector misses, lines absent           0    30   8.00      8.00    100%    100%
+Whole-line misses, lines absent       0    30   7.53      8.17    92.2%   85.5%
+Sector misses, lines present          7    30   9.37      9.60    97.6%   97.6%
+Sector misses, lines absent           7    30   8.00      8.00    100%    100%
+Whole-line misses, lines absent       7    30   8.73      9.60    90.9%   83.3%
+Sector misses, lines present          0    50   5.65      5.73    98.5%   98.5%
+Sector misses, lines absent           0    50   5.65      5.73    98.5%   98.5%
+Whole-line misses, lines absent       0    50   5.41      5.73    94.4%   89.6%
+===================================== ==== ==== ========= ======= ======= ===========
 
 With both ports on two banks that share the top fill queue (banks 0 and 1,
 banks 7 and 6), absent-line sector misses reach 8.00 B a cycle in each bank
@@ -1550,7 +1595,8 @@ single miss port, which moves one message a cycle. Two sector hits a cycle
 whether they change bank every cycle or each stays on a bank of its own, and
 with at most one store a cycle between them. An all-store stream on both
 ports reaches one sector a cycle. A partial store costs its bank two issue
-slots, and every tag write stalls S1 for one cycle.
+slots, and every tag write stalls S1 for one cycle. The fills of one line
+issued back to back make one tag write.
 
 Estimates
 ---------
@@ -1568,3 +1614,90 @@ flow produces them:
 * the tag-stage delays, which rest on a typical-only macro view,
 * the macro powers (3.5 and 0.8 mW), which are the requirements' figures,
 * the crossing latencies.
+
+
+Functional ECO 1
+================
+
+Release 1.2 changes four rules of the bank, which sections Bank Pipeline and
+MSHRs, Fills, Stores and Eviction above already state. The change is made as a
+functional ECO on the routed databases of release 1.1. The frozen RTL and
+testbench stay as they are, so that make rebuilds release 1.1, and the change
+stands as patches in eco/ that make applies to a copy.
+
+Rules changed
+-------------
+
+The rules of release 1.1 and release 1.2 are compared below.
+
+=================== ============================== ==============================
+Rule                Release 1.1                    Release 1.2
+=================== ============================== ==============================
+Entry check at      one entry expected free, four  one entry expected free
+issue               with ``req_whole``
+Whole-line load     fetches the requested sector   replays
+short of entries    alone
+in S2
+Wait after a        until an entry frees in S2 or  until the entries that the
+replay for entries  a fill that found its entry    load needs are expected free
+                    issues
+Tag write of an     always                         dropped when an install fill
+install fill                                       of the same set and way moves
+                                                   into S2 behind it
+=================== ============================== ==============================
+
+The first two rules of release 1.1 held a whole-line load that would hit
+until four entries were expected free, and counted a whole-line load in S1
+or S2 as one entry, so that the load behind it could find too few entries in
+S2 and fetch one sector. A whole-line load is now never cut short: it
+replays, and the third rule makes it succeed when it issues again. The
+fourth rule lets the fills of a line pass one a cycle with one tag write,
+instead of one every two cycles, so that their entries free in four cycles
+instead of seven.
+
+Loads that hit
+--------------
+
+A load that would hit still waits at issue while no MSHR entry is expected
+free, because the check comes before the tag read. Four designs without any
+entry check at issue were run through the miss streams of section Miss
+bandwidth, and each lost bandwidth in the streams of sector misses. Without
+the check, a load issues while the MSHRs are full, replays and cancels the
+request behind it, which takes tag-port slots and issue turns from fills.
+With the lines absent at bank 0 and L = 30, where the tag port sets the
+bound, the share fell from 100% to between 92.8% and 94.1%, and with the
+first of them the bench's ordering run failed its own miss-bandwidth check
+(7.84 B a cycle against 8.35). The four designs were the rules above without the check, the same
+with the wait also counting the cancelled request's need, fills issued ahead
+of requests while no entry is free, and that again with a replayed load
+ahead of the fills. The check at issue is therefore kept for one entry, the
+miss bandwidth of release 1.1 is kept, and a hit no longer waits for four.
+
+Cost and timing
+---------------
+
+The change adds six registers (the input stage's way of a fill, two bits of
+need and the kind of the last replay, and the valid bit of the tag word in
+S3) and removes the count of a fifth and sixth free entry from the MSHRs.
+Synthesis of the patched bank at the slow corner gives the figures below,
+with the release 1.1 RTL synthesized the same way beside it. The slacks are
+from static timing of the synthesized netlist with ideal clocks and wires,
+as an estimate for the new logic.
+
+================================ ============ ============
+Item                             Release 1.1  Release 1.2
+================================ ============ ============
+Cells                            36,568       37,019
+Registers                        9,499        9,505
+Slack to ``replay_wait_q``       210.5 ps     91.4 ps
+Slack to ``s1_valid_q``          209.2 ps     167.7 ps
+Slack to the response slot count 109.5 ps     104.1 ps
+Slack to the MSHR valid bits     84.5 ps      156.9 ps
+Slack to the tag macros' address 359.9 ps     482.1 ps
+================================ ============ ============
+
+The new decision of a fill's tag write reads the input stage's registers and
+the MSHR's no-install bit of the fill in S1, and ends at ``s3_tag_write_q``.
+Its worst path through the input stage's way has 662.7 ps to spare. The replay in S2 now compares the free entries with
+the sectors that the load fetches, which lengthens the path from the tag
+macros' output to the replay wait.
