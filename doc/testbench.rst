@@ -581,10 +581,11 @@ Plusarg                   Effect
 ``+credit_percent=P``     Chance in percent that the L2 returns a miss credit in
                           a cycle, 100
 ``+whole_line=T``         Line threshold of a ``whole`` stream, 0
+``+max_cut_loads=N``      Cut loads a bank may make, none judged without it
 ``+watchdog_ns=T``        Watchdog in simulated ns, 100,000
 ========================  ======================================================
 
-Each run prints the two figures below for every bank it streams to. NAME
+Each run prints the three figures below for every bank it streams to. NAME
 is ``miss_stream_K_bankB_LL``, with ``_with_bankC`` added in a two-bank run.
 
 ============================  ==========================================================
@@ -597,13 +598,21 @@ Figure                        Definition
                               and ``share=`` the rate as a percentage of the bound
 ``NAME_entry_cycles``         ``held=`` and ``idle=`` the mean cycles an MSHR entry is
                               held and left idle a use over the same span
+``NAME_cut_loads``            Loads fetched whole whose read carries fewer sectors than
+                              the line had missing, from the stream's start
 ============================  ==========================================================
+
+A ``whole`` stream at a line threshold of 0 sets ``req_whole`` on every load,
+and each of its loads goes to a new absent line, so a cut load is a read of
+fewer than four sectors there. Other streams and thresholds count none.
 
 A run fails when a setting is missing or out of range, when a port runs out
 of loads inside the window, when the window holds too few fills for a rate,
 when a miss message waits for a credit inside the window, when a read of a
 whole-line stream inside the window fetches less than the whole line, when
-the scoreboard reports an error, or when its watchdog fires. The target also
+a bank makes more cut loads than ``+max_cut_loads`` allows (make passes
+``PERF_MAX_CUT_LOADS`` to the ``whole`` streams), when the scoreboard
+reports an error, or when its watchdog fires. The target also
 fails on a run over its time limit of 600 s, a run that ends without
 ``PERF PASS`` and a run that does not print one rate for each of its banks.
 No share is judged, so a stream under its bound is reported and does not
@@ -631,9 +640,11 @@ Case                  Bad input                                  Seen
 ====================  =========================================  =========================================
 
 The windows start 200 cycles after each stream, which is three round trips
-at L = 50, and the runs repeat exactly with their fixed seed. The whole-line
-runs cut 2 of the reads before their windows to one sector, as the
-specification describes, and these reads are counted in the log only.
+at L = 50, and the runs repeat exactly with their fixed seed. On the RTL of
+release 1.1 each whole-line run makes 2 cut loads before its window, as the
+specification describes, and ``make miss-streams PERF_MAX_CUT_LOADS=0``
+fails each of the three whole-line runs with ``bank 0: 2 cut loads, more
+than 0`` (bank 7 in its own run).
 
 
 10 Bank Unit Testbench
@@ -664,3 +675,214 @@ Entries   Requests  Responses  Records  Errors  Hits per cycle   Verdict
 response data inverted (``tests/cases/bank/faults/response_bit.patch``),
 which it fails with ``ERROR cycle 62: id 4: data 54cda261 expected
 54cda260``.
+
+
+11 Issue and Replay Rules of Release 1.2
+========================================
+
+Release 1.2 lets a load issue with no MSHR entry check, never cuts a
+whole-line load to one sector and replays a load for want of entries at most
+once. These rules are checked by ``tests/cases/eco/whelk_bank_rules.sv``, a
+checker that is bound into every ``whelk_bank``, and measured by the
+testbench ``tests/cases/eco/whelk_hit_through_tb.sv``. Both read signals
+inside the bank, so they run on the RTL only and are kept out of ``tb/``.
+The checker reports through the scoreboard, so a broken rule fails the run
+of whichever bench it is bound into with a ``BENCH ERROR`` line.
+
+11.1 Checks
+-----------
+
+The checker samples the bank at every falling clock edge after reset and
+outside a tag clear. Its checks are listed below.
+
+====================  ==========================================================
+Check                 Rule
+====================  ==========================================================
+Issue                 When the oldest request not yet issued is a load
+                      (``next_valid``, ``next_load``), ``hold`` and
+                      ``replay_wait_q`` are low and ``rsp_slot_free``,
+                      ``miss_slot_free`` and ``evict_credit_free`` are high,
+                      ``request_ready`` is high
+Whole-line fetch      A load with ``req_whole`` that allocates an install entry
+                      fetches exactly the sectors of the line that are neither
+                      valid nor pending, the requested one included
+Replay for entries    A load miss with no entry to merge into replays only when
+                      fewer entries are free than four for a whole-line install
+                      and one otherwise
+One replay            An input-queue entry replays for want of entries at most
+                      once before it commits
+====================  ==========================================================
+
+The issue check reports the first failing cycle of each bank and counts
+every later one. For each input-queue entry the checker also counts the
+cycles in which the issue premise held while ``request_ready`` was low, and
+adds them up over the loads that hit. The replay check allows four entries
+for a whole-line install because the specification lets the tag stage use
+that conservative count in place of the line's missing sectors.
+
+The issue check has two modes. The first, by default, is the rule above. In
+the second, selected by ``+load_entry_wait``, the check fails only when the
+load is held while at least one MSHR entry is expected free at its S2. The
+expected count is the free entries, less one for each load in S1 and S2,
+plus one for each fill in S1 and S2 that found its entry. This mode judges
+RTL whose loads still wait at issue for one entry.
+
+11.2 Hits under a miss stream
+-----------------------------
+
+The testbench drives ``whelk_l1d`` with the port drivers, the L2 model, the
+AHB master and the scoreboard of section 1, with the checker bound in. It
+sets a line threshold of 0, so every load carries ``req_whole``, and loads
+every sector of the four ways of sets 16 to 31 of one bank. Port 0 then sends
+loads to new absent lines of sets 0 to 15 of that bank, each fetched whole,
+and port 1 sends loads to random sectors of the loaded lines, so that every
+load of port 1 hits and no miss evicts its lines. The L2 answers after a
+fixed latency and returns a miss credit every cycle.
+
+Before the warm-up the run replays one whole-line load as a no-install
+miss. With the fills held, sector misses to four new lines of set 15 take
+every way of the set and the rest of the MSHR entries, and a whole-line load
+to a fifth line of the set then finds neither a victim nor a free entry. The
+first fill frees a way, so the load comes back as the install of a whole
+line, and an entry wait that recorded one entry for it would replay it a
+second time. The run fails if the load does not replay at all, except in
+the second mode, where the load waits at issue instead. The plusargs
+are listed below.
+
+========================  ======================================================
+Plusarg                   Effect
+========================  ======================================================
+``+bank=B``               Bank of both streams, 0
+``+latency=L``            L2 latency in cycles, 30
+``+window=W``             Window in cycles, 1,600, at least 1,000
+``+lead=N``               Cycles from the streams' start to the window, 200
+``+miss_every=N``         A miss every N cycles, where port 0 otherwise keeps
+                          four misses queued
+``+load_entry_wait``      The issue check of section 11.1 in its second mode
+``+watchdog_ns=T``        Watchdog in simulated ns, 100,000
+========================  ======================================================
+
+The run prints the figures below over its window.
+
+=====================================  ===================================================
+Figure                                 Definition
+=====================================  ===================================================
+``hit_through_hits_per_cycle``         Hits of the bank a cycle, then ``hits=`` and
+                                       ``cycles=``
+``hit_through_held_cycles``            Cycles that the hits spent held by the entry
+                                       check, ``hits_held=`` the hits held at all,
+                                       ``run_max=`` the longest hold of one hit in the
+                                       whole run and ``with_entry=`` the hits held
+                                       while an entry was expected free
+``hit_through_hit_latency_cycles``     Mean cycles from port 1's handshake to its
+                                       response, ``max=`` the longest
+``hit_through_fill_bytes_per_cycle``   Fill bytes of the bank a cycle
+=====================================  ===================================================
+
+A run fails when any hit of the window was held by the entry check, when any
+load was held by it in the window (in the second mode, only while an entry
+was expected free), when the L2 reads a line of port 1, when a port runs
+out of loads, when the window holds no fill, when the checker or the
+scoreboard reports an error, or when its watchdog fires.
+
+11.3 Targets
+------------
+
+The targets below run on the sources that ``make eco-source`` patches into
+``build/eco/src``, except the check on bad inputs, which runs on the release
+sources. Each runs outside CI.
+
+==========================  =============================================================
+Target                      Runs
+==========================  =============================================================
+``make eco-tb``             The bench's twelve runs of the bank's design file, with the
+                            checker bound in (``ECO_TB_RULES=`` leaves it out), four at
+                            a time, logs in ``build/eco/tb/runs``
+``make eco-tb-unit``        The bank's unit bench of section 10 at 12 and 24 MSHR
+                            entries, with the checker bound in
+``make eco-hit-through``    Hits under the miss stream for bank 0 at L = 30, bank 0 at
+                            L = 30 with a miss every 20 cycles, bank 7 at L = 30 and
+                            bank 0 at L = 50, logs in ``build/eco/tb/hit``
+``make eco-tb-bad``         The four hit runs, the third random run and the unit bench
+                            at 12 entries, with the checker on release 1.1, each of
+                            which must fail
+==========================  =============================================================
+
+Each target passes ``ECO_RULES_PLUSARGS`` to its runs, so that
+``ECO_RULES_PLUSARGS=+load_entry_wait`` runs the issue check in its second
+mode.
+
+On release 1.1 every case of ``make eco-tb-bad`` fails in both modes, as
+listed below for the first, because a load with ``req_whole`` waits at
+issue while fewer than four entries are expected free.
+
+====================  ============  ========================================================
+Case                  Hits a cycle  Seen
+====================  ============  ========================================================
+``bank0_L30``         0.051         81 of 81 hits waited for the MSHR entry check, 972
+                                    cycles in all
+``bank0_L30_M20``     0.080         118 of 128 hits waited for the MSHR entry check, 1072
+                                    cycles in all
+``bank7_L30``         0.058         93 of 93 hits waited for the MSHR entry check, 899
+                                    cycles in all
+``bank0_L50``         0.037         60 of 60 hits waited for the MSHR entry check, 1120
+                                    cycles in all
+``random3``                         Bank 3: load 3 held at issue, reservations free, no
+                                    replay wait, 4 free, 3 expected
+``unit``                            Load 1 held at issue, reservations free, no replay
+                                    wait, 1 free, 2 expected
+====================  ============  ========================================================
+
+The whole-line fetch check fails on release 1.1 in the warm-up of every hit
+run (``whole-line load 4 fetched sectors 0001 of the missing 1111``). The
+two replay checks cannot fail there, since release 1.1 replays only when no
+entry is free. They were run in the second mode on altered copies of the
+patched RTL, with the hit run at bank 0 and L = 30 and the bench's random,
+``ordering`` and ``predictor`` runs. A wait that ends when any entry frees
+fails all but ``predictor`` (``load 2 replayed for want of entries 2
+times``), and a tag stage that replays every miss with fewer than four free
+entries fails all six (``load 4 replayed with 3 free entries for a fetch of
+1``, in five of them). A wait
+that records one entry for a whole-line load replayed as a no-install miss
+failed the hit run only on a draft whose loads issued with no entry check.
+The patched RTL waits at issue for one entry, so such a load never replays
+for want of entries there, and the same alteration passes.
+
+11.4 Results on the patched RTL
+-------------------------------
+
+The patch of ``eco/rtl.patch`` keeps a check at issue for one expected MSHR
+entry on every load, hits included. The results of the targets on it are
+listed below.
+
+===================================  ======================  ======================
+Target                               First mode              Second mode
+===================================  ======================  ======================
+``make eco-tb``, checker left out    12 of 12 pass           12 of 12 pass
+``make eco-tb``                      0 of 12 pass            12 of 12 pass
+``make eco-tb-unit``                 0 of 2 pass             2 of 2 pass
+``make eco-hit-through``             0 of 4 pass             4 of 4 pass
+===================================  ======================  ======================
+
+The 13 miss streams of section 9 pass on the patched RTL with
+``PERF_MAX_CUT_LOADS=0``, and every ``_cut_loads`` figure is 0.
+
+Every failure in the first mode is the issue check, on a load held while no
+entry was expected free (``load 2 held at issue, reservations free, no
+replay wait, 0 free, 0 expected``). No run cut a whole-line load, replayed a
+load early or replayed one twice. The hit runs give the figures below, with
+release 1.1 for comparison.
+
+===================  ============  ============  ======================  ===========
+Run                  Hits a cycle  Release 1.1   Hits held (cycles)      Hit latency
+===================  ============  ============  ======================  ===========
+``bank0_L30``        0.056         0.051         30 of 90 (30)           77.0
+``bank0_L30_M20``    0.259         0.080         102 of 414 (560)        26.7
+``bank7_L30``        0.065         0.058         35 of 104 (35)          67.6
+``bank0_L50``        0.041         0.037         22 of 66 (22)           103.7
+===================  ============  ============  ======================  ===========
+
+Where port 0 keeps four misses queued, the hits pass at about the rate of the
+misses on either RTL. The bank issues its requests in order, and a hit
+queued behind a whole-line load that replays waits for that load's entries
+with it.

@@ -15,6 +15,9 @@ PERF_WINDOW         ?= 1600
 # Plusargs added to every run
 PERF_PLUSARGS ?=
 
+# Cut loads a whole stream may make in each bank, no limit when empty
+PERF_MAX_CUT_LOADS ?=
+
 # Streams: kind, the bank of port 0, the bank of port 1 if any, L2 latency
 MISS_STREAMS ?= present_bank0_L30 absent_bank0_L30 whole_bank0_L30 \
                 present_bank7_L30 absent_bank7_L30 whole_bank7_L30 \
@@ -28,7 +31,8 @@ perf_kind  = $(firstword $(call perf_words,$(1)))
 perf_args  = +kind=$(call perf_kind,$(1)) $(addprefix +bank0=,$(word 1,$(call perf_banks,$(1)))) \
   $(addprefix +bank1=,$(word 2,$(call perf_banks,$(1)))) \
   $(addprefix +latency=,$(patsubst L%,%,$(filter L%,$(call perf_words,$(1))))) \
-  +window=$(if $(filter present,$(call perf_kind,$(1))),$(PERF_WINDOW_PRESENT),$(PERF_WINDOW)) $(PERF_PLUSARGS)
+  +window=$(if $(filter present,$(call perf_kind,$(1))),$(PERF_WINDOW_PRESENT),$(PERF_WINDOW)) \
+  $(if $(filter whole,$(call perf_kind,$(1))),$(addprefix +max_cut_loads=,$(PERF_MAX_CUT_LOADS))) $(PERF_PLUSARGS)
 
 .PHONY: miss-streams miss-streams-bad
 

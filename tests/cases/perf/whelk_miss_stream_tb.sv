@@ -38,6 +38,7 @@ module whelk_miss_stream_tb;
   int     lead        = 200;
   int     credit_rate = 100;
   int     whole_line  = 0;
+  int     max_cut     = -1;
   int     mshr_entries;
   longint watchdog_ns = 100000;
 
@@ -199,6 +200,7 @@ module whelk_miss_stream_tb;
   int     expected_sectors = 1;
   int     reads [2]        = '{0, 0};
   int     cut_reads [2]    = '{0, 0};
+  int     cut_loads [BANKS] = '{default: 0};
 
   always @(negedge clk) begin
     scoreboard.cycle = cycle;
@@ -219,6 +221,7 @@ module whelk_miss_stream_tb;
     if (streaming && l2_miss_valid === 1'b1 && l2_miss_write === 1'b0) begin
       reads[counting]++;
       if (popcount4(l2_miss_sectors) != expected_sectors) cut_reads[counting]++;
+      if (kind == "whole" && whole_line == 0 && popcount4(l2_miss_sectors) < SECTORS) cut_loads[l2_miss_tag[7:5]]++;
     end
   end
 
@@ -416,6 +419,18 @@ module whelk_miss_stream_tb;
     streaming = 0;
   endtask
 
+  // Cut loads
+  // Only a whole stream at a line threshold of 0 sets req_whole on every
+  // load, and each of its loads goes to a new absent line, so every sector
+  // is missing and a read of fewer is a cut. No other stream counts any.
+  // Reads from the stream's start count, and +max_cut_loads fails a bank
+  // with more.
+  function automatic void cut_check(int bank_index, string name);
+    $display("FIGURE %s_cut_loads %0d", name, cut_loads[bank_index]);
+    if (max_cut >= 0 && cut_loads[bank_index] > max_cut)
+      fail($sformatf("bank %0d: %0d cut loads, more than %0d", bank_index, cut_loads[bank_index], max_cut));
+  endfunction
+
   // Fills come in bursts of up to one an entry while the MSHRs limit the
   // stream, so a fixed window would count one burst more or less by its
   // phase. The rate is taken from the first fill of the window to the last
@@ -444,6 +459,7 @@ module whelk_miss_stream_tb;
         real    rate;
         string  name  = $sformatf("miss_stream_%s_bank%0d_L%0d", kind, bank[port], latency);
         if (bank[1 - port] >= 0) name = $sformatf("%s_with_bank%0d", name, bank[1 - port]);
+        cut_check(bank[port], name);
         if (span == 0) begin
           fail($sformatf("bank %0d: %0d fills in the window, fewer than %0d", bank[port], count, mshr_entries + 1));
           continue;
@@ -479,9 +495,10 @@ module whelk_miss_stream_tb;
     void'($value$plusargs("lead=%d", lead));
     void'($value$plusargs("credit_percent=%d", credit_rate));
     void'($value$plusargs("whole_line=%d", whole_line));
+    void'($value$plusargs("max_cut_loads=%d", max_cut));
     mshr_entries = dut.u_bank_0.MSHR_ENTRIES;
-    $display("run kind %s banks %0d %0d L %0d window %0d lead %0d credit percent %0d MSHR_ENTRIES %0d",
-             kind, bank[0], bank[1], latency, window, lead, credit_rate, mshr_entries);
+    $display("run kind %s banks %0d %0d L %0d window %0d lead %0d credit percent %0d MSHR_ENTRIES %0d cut limit %0d",
+             kind, bank[0], bank[1], latency, window, lead, credit_rate, mshr_entries, max_cut);
     if (!(kind inside {"present", "absent", "whole"})) fail($sformatf("unknown stream kind '%s'", kind));
     if (bank[0] < 0 && bank[1] < 0) fail("no bank given (+bank0, +bank1)");
     foreach (bank[port])
