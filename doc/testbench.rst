@@ -680,9 +680,11 @@ which it fails with ``ERROR cycle 62: id 4: data 54cda261 expected
 11 Issue and Replay Rules of Release 1.2
 ========================================
 
-Release 1.2 lets a load issue with no MSHR entry check, never cuts a
-whole-line load to one sector and replays a load for want of entries at most
-once. These rules are checked by ``tests/cases/eco/whelk_bank_rules.sv``, a
+Release 1.2 never cuts a whole-line load to one sector, replays a load for
+want of entries at most once, and holds a load at issue only while no MSHR
+entry is expected free. The target of the change was also that no load which
+hits waits for the entry check at all, which release 1.2 misses (the
+specification's section Functional ECO 1 gives the reason). These rules are checked by ``tests/cases/eco/whelk_bank_rules.sv``, a
 checker that is bound into every ``whelk_bank``, and measured by the
 testbench ``tests/cases/eco/whelk_hit_through_tb.sv``. Both read signals
 inside the bank, so they run on the RTL only and are kept out of ``tb/``.
@@ -808,9 +810,11 @@ Target                      Runs
                             which must fail
 ==========================  =============================================================
 
-Each target passes ``ECO_RULES_PLUSARGS`` to its runs, so that
-``ECO_RULES_PLUSARGS=+load_entry_wait`` runs the issue check in its second
-mode.
+``make eco-tb`` and ``make eco-tb-unit`` run the issue check in its second
+mode, which is the rule of release 1.2 (``ECO_RULES_PLUSARGS``, empty for
+the first mode). The hit runs hold the hits to the target in the first mode
+(``HIT_RULES_PLUSARGS``), so ``make eco-hit-through`` fails on release 1.2
+and stands as a listed miss.
 
 On release 1.1 every case of ``make eco-tb-bad`` fails in both modes, as
 listed below for the first, because a load with ``req_whole`` waits at
