@@ -91,3 +91,10 @@ $(ECO_BENCH)/%.done:
 # Synthesis of the patched bank
 eco-bank-synth: $(ECO_SOURCED)
 	@$(MAKE) --no-print-directory bank-synth BANK_RTL="$(ECO_BANK_RTL)" BANK_BUILD=$(ECO_BUILD)/bank
+
+# The ECO's targets on the miss streams: whole-line misses at 95% of their
+# bound, sector misses at the shares of release 1.1, no cut load
+.PHONY: eco-miss-targets
+
+eco-miss-targets: eco-miss-streams
+	python3 scripts/miss_targets.py $(ECO_PERF)/miss_streams.txt
