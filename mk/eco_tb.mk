@@ -89,8 +89,14 @@ eco-hit-through: $(ECO_SOURCED)
 # Each case must fail on the release 1.1 sources, where a load waits at
 # issue for the MSHR entries it may need and a whole-line load can be cut:
 # every hit run, and the bench's third random run and the unit bench at 12
-# entries with the checker bound in.
-ECO_BAD := $(ECO_TB_BUILD)/bad
+# entries with the checker bound in. The bench's first random run must also
+# fail on the patched sources with a fill that drops its tag write while the
+# fill behind it is held in S1.
+ECO_BAD        := $(ECO_TB_BUILD)/bad
+ECO_DROP_FAULT := tests/cases/eco/faults/drop_held.patch
+
+# $(call sources_at,ROOT,FILES): the files of rtl/, tb/ and model/ under ROOT
+sources_at = $(patsubst rtl/%,$(1)/rtl/%,$(patsubst tb/%,$(1)/tb/%,$(patsubst model/%,$(1)/model/%,$(2))))
 
 eco-tb-bad:
 	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
@@ -108,4 +114,10 @@ eco-tb-bad:
 	log=$(ECO_BAD)/unit.log; \
 	if $(call unit_rules_run,.,12,$$log); then echo "MISSED unit"; status=1; \
 	else echo "CAUGHT unit: $$(grep -h -m1 'u_rules' $$log)"; fi; \
+	log=$(ECO_BAD)/drop_held.log; \
+	$(MAKE) --no-print-directory eco-source ECO_PATCHES="$(ECO_PATCHES) $(ECO_DROP_FAULT)" ECO_BUILD=$(ECO_BAD)/drop > /dev/null || exit 1; \
+	$(call perf_sim,whelk_tb,$(call sources_at,$(ECO_BAD)/drop/src,$(REL_TB_SOURCES)) $(ECO_RULES),+test=random +seed=1 \
+	  $(ECO_RULES_PLUSARGS) $(ECO_TB_PERIOD),$$log); \
+	if $(call bench_verdict,$$log); then echo "MISSED drop_held"; status=1; \
+	else echo "CAUGHT drop_held: $$(grep -h -m1 'dropped with no install fill' $$log)"; fi; \
 	exit $$status

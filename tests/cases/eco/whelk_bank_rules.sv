@@ -44,7 +44,16 @@ module whelk_bank_rules
   input logic [SECTORS-1:0]          tag_hit_mask,
   input logic [SECTORS-1:0]          mshr_pending_sectors,
   input logic                        mshr_merge_found,
-  input logic [ENTRIES-1:0]          mshr_valid
+  input logic [ENTRIES-1:0]          mshr_valid,
+
+  // Tag word of a fill in the data stage
+  input logic                        fill_install,
+  input logic [SET_W-1:0]            s2_set,
+  input logic [1:0]                  mshr_release_way,
+  input logic                        s3_tag_word_valid_q,
+  input logic                        s3_tag_write_q,
+  input logic [SET_W-1:0]            s3_set_q,
+  input logic [1:0]                  s3_way_q
 );
 
   import whelk_ref_pkg::*;
@@ -67,6 +76,7 @@ module whelk_bank_rules
   longint entry_replays        = 0;
   longint repeated_replays     = 0;
   longint early_replays        = 0;
+  longint dropped_writes       = 0;
 
   int     held      [QUEUE];
   int     held_free [QUEUE];
@@ -179,6 +189,16 @@ module whelk_bank_rules
         end
       end
 
+      // A tag word whose write was dropped goes on in the install fill of
+      // its set and way that moved into the tag stage behind it
+      if (s3_tag_word_valid_q === 1'b1 && s3_tag_write_q === 1'b0) begin
+        dropped_writes++;
+        if (fill_install !== 1'b1 || s2_set !== s3_set_q || mshr_release_way !== s3_way_q) begin
+          fail($sformatf("%m: tag write of set %0d way %0d dropped with no install fill of it in the tag stage",
+                         s3_set_q, s3_way_q));
+        end
+      end
+
       // Hits and the cycles they were held
       if (load_hit === 1'b1) begin
         hits++;
@@ -234,5 +254,12 @@ bind whelk_bank whelk_bank_rules #(
   .tag_hit_mask         (tag_hit_mask),
   .mshr_pending_sectors (mshr_pending_sectors),
   .mshr_merge_found     (mshr_merge_found),
-  .mshr_valid           (u_mshr.valid_q)
+  .mshr_valid           (u_mshr.valid_q),
+  .fill_install         (fill_install),
+  .s2_set               (s2_line_q[SET_W-1:0]),
+  .mshr_release_way     (mshr_release_way),
+  .s3_tag_word_valid_q  (s3_tag_word_valid_q),
+  .s3_tag_write_q       (s3_tag_write_q),
+  .s3_set_q             (s3_set_q),
+  .s3_way_q             (s3_way_q)
 );
