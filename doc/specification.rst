@@ -281,19 +281,22 @@ first writes the tag word in S3 while the second is in S2 and sees the line
 present through forwarding. A fill reads the tag port at the end of S1 and
 writes it at the end of S3. Stores never write tag words.
 
-Fills of one line write the tag port once. An install fill drops its tag
-write when a fill that found an install entry of the same set and way moves
-into S2 behind it, in the cycle in which the first fill moves to S3. The fill
+Fills of one line issued back to back write the tag port once. An install
+fill drops its tag write when a fill that found an install entry of the same
+set and way moves into S2 behind it, in the cycle in which the first fill
+moves to S3. The fill behind must not be held in S1 by a tag write in that
+cycle, so the decision reads ``s3_tag_write_q`` as well as the input stage's
+registers and the no-install bit of the entry of the fill in S1. The fill
 behind takes the first fill's word by forwarding and writes it one cycle
-later with its own sector bit set, so the dropped write loses nothing. A word
-whose write was dropped is still forwarded to the item in S2, which is always
-the fill that will write it. With no tag write in S3, the fill behind does
-not wait in S1, so fills of one line issued back to back pass one a cycle,
-and only the last of them writes. Every other tag write stands, and the item
-in S1 waits through it as before. Of fills of different lines issued back to
-back, the second follows the first by one cycle and the third waits in S1
-through the pair's two tag writes, so such fills pass at one every two
-cycles.
+later with its own sector bit set, or passes it on in the same way to the
+next fill of its line, so the dropped write loses nothing. A word whose
+write was dropped is still forwarded to the item in S2, which is always that
+next fill. With no tag write in S3, the fill behind does not wait in S1, so
+up to four fills of one line pass one a cycle, and only the last of them
+writes. Every other tag write stands, and the item in S1 waits through it as
+before. Of fills of different lines issued back to back, the second follows
+the first by one cycle and the third waits in S1 through the pair's two tag
+writes, so such fills pass at one every two cycles.
 
 Partial stores
 --------------
@@ -315,8 +318,8 @@ queue or the oldest request not yet issued. A request is ready when it can
 make the reservations below. When a fill waits and a request is ready, the
 two take turns. The request takes the slot if the last issue was a fill, and
 the fill takes it otherwise. A fill that waits alone issues at once, so the
-fill queue drains at the tag port's rate of one fill every two cycles while
-no request is ready. The turn is chosen from registered state and the
+fill queue drains at one fill every two cycles while no request is ready, or
+one a cycle for a burst of fills of one line. The turn is chosen from registered state and the
 reservation checks only. A load that replays in its own turn leaves that
 slot empty, and the fill issues in the next slot because replay wait is then
 set.
@@ -585,7 +588,8 @@ Fills
 A fill enters the bank's fill queue (4 entries) and takes turns with requests
 at issue. In S2 it finds its entry and reads the targets. In S3 an install
 entry writes its sector to the data pair and writes the tag word with the
-sector valid bit set. A no-install entry writes nothing. The entry is freed at the end of the
+sector valid bit set, unless the next fill of its line takes the word on (see
+Tag write forwarding and bubble). A no-install entry writes nothing. The entry is freed at the end of the
 fill's S2, the edge at which its targets are read, so a load in S2 one cycle
 behind the fill can never merge into it. That load sees the sector valid
 through forwarding and hits.
@@ -1461,32 +1465,39 @@ Round trip R                                                L + 17 - k
 R is therefore L + 17 for bank 0 and L + 10 for bank 7. Queueing on the miss
 bus or for miss credits adds to it.
 
-The MSHRs set the bandwidth only while the tag port can carry it, because
-allocations and fills share that port. A fill takes two cycles of it (a read
-in S1 and a write in S3), and a fill whose tag write is dropped takes one. An
-allocation takes one, and a second for the tag word when the line is absent.
-The port cycles per sector, the port's bound in bytes a cycle and, for each
-value of ``MSHR_ENTRIES``, the round trip R in cycles at or above which the
-MSHRs are the limit are listed below. A whole line costs 1.75 cycles a sector
-when its four fills issue back to back (four reads, one write and the
-allocation's two cycles), and 2.5 when requests take turns with them, so
-that every fill writes.
+The MSHRs set the bandwidth only while the tag port and the fill path can
+carry it. Allocations and fills share the tag port. A fill takes two cycles
+of it (a read in S1 and a write in S3), and a fill whose tag write is
+dropped takes one. An allocation takes one, and a second for the tag word
+when the line is absent. The bank's fill queue of four entries, on its
+eight-cycle credit loop, carries one fill every two cycles (16 B a cycle),
+so the fills of one line pass one a cycle only as a burst of up to four. A
+whole line costs 2 tag-port cycles a sector when its four fills issue back
+to back: four reads, one write, the allocation's two cycles, and one read of
+the whole-line load that issued behind the load before it, counted there as
+one entry, and replayed. When requests take turns with the fills, every fill
+writes, and a line costs 2.5 cycles a sector. The cycles per sector, the
+bound in bytes a cycle and, for each value of ``MSHR_ENTRIES``, the round
+trip R in cycles at or above which the MSHRs are the limit are listed below.
 
-======================================= ========= =========== ======= ======= ======= =======
-Miss kind                               Cycles    Bound       8       12      24      32
-======================================= ========= =========== ======= ======= ======= =======
-Fills of different lines alone          2         16          16      24      48      64
-Fills of one line alone, back to back   1.25      25.6        10      15      30      40
-Sector-only, line present               3         10.7        24      36      72      96
-Sector-only, line absent                4         8           32      48      96      128
-Whole line of four sectors, line absent 1.75-2.5  12.8-18.3   14-20   21-30   42-60   56-80
-======================================= ========= =========== ======= ======= ======= =======
+======================================= ========= ======== ======= ======= ======= =======
+Miss kind                               Cycles    Bound    8       12      24      32
+======================================= ========= ======== ======= ======= ======= =======
+Fills of different lines alone          2         16       16      24      48      64
+Fills of one line alone, back to back   1.25      16       16      24      48      64
+Sector-only, line present               3         10.7     24      36      72      96
+Sector-only, line absent                4         8        32      48      96      128
+Whole line of four sectors, line absent 2-2.5     12.8-16  16-20   24-30   48-60   64-80
+======================================= ========= ======== ======= ======= ======= =======
 
-A load that replayed for want of an entry issues again in the slot after the
-fill that frees it, so its S2 follows the fill's S2 by one cycle. Each entry
-is then idle for one cycle a use, and a steady stream of sector misses
-reaches ``MSHR_ENTRIES`` x 32 B per R + 1 cycles (8.00 B a cycle for bank 0
-at L = 30, 98% of the MSHR bound).
+The fills of one line alone are held to 16 B a cycle by the fill path, not
+by their 1.25 tag-port cycles a sector.
+
+A load that waits for an entry issues in the slot after the fill that frees
+it, so its S2 follows the fill's S2 by one cycle. Each entry is then idle for
+one cycle a use, and a steady stream of sector misses reaches
+``MSHR_ENTRIES`` x 32 B per R + 1 cycles (8.00 B a cycle for bank 0 at
+L = 30, 98% of the MSHR bound).
 
 A whole-line load needs four free entries in one S2, and this limits
 whole-line misses. The L2 returns a line's four sectors one a
@@ -1544,7 +1555,8 @@ alone. The testbench's workload run measures the hit stream with each port
 on a bank of its own at 2.000 sectors a cycle, and an isolated load hit at
 exactly 10 cycles.
 
-The bank's fill path keeps up with its tag port. The fill credit loop is
+The bank's fill path keeps up with its tag port for fills of different
+lines. The fill credit loop is
 counted from the RTL below, for a fill with one target.
 
 ===== ======================== ================================================
@@ -1564,6 +1576,9 @@ Cycle Place                    Step
 
 A credit is away for eight cycles, so the four credits and four entries of
 ``BANK_FILLQ_DEPTH`` carry one fill every two cycles, the tag port's rate.
+The fills of one line can pass the tag port one a cycle, but the four
+credits carry them so only as a burst of four, one every two cycles on
+average.
 While requests are ready, a fill waits for at most one request at issue,
 which adds that request's one or two tag-port cycles to the loop. Fills then
 pass at most one every three cycles, which the four credits still carry. A
