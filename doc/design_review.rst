@@ -347,3 +347,142 @@ revision, and the last column names what covers it.
      - Registered ready between merge stages, a register stage on the fill
        bus, a pipelined stall and registered wait flags.
      - Placed timing of the top (run records).
+
+
+Review of Functional ECO 1
+==========================
+
+The change of release 1.2 (specification, section Functional ECO 1) was
+reviewed twice from the requirements, the specification and the interface
+specification alone, by working cases cycle by cycle. The first review read
+a draft in which loads issued with no entry check and a fill behind a fill
+of its line moved on without reading the tag macro. The draft was changed
+after its rows D1 and D4, and the second review read the rules of the
+release. Rows D1 to D8 come from the first review and D9 to D15 from the
+second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With no entry check at issue, a load issued into full MSHRs just
+       ahead of a fill replays, and issues again three cycles behind the
+       fill's S2 instead of one. Sector streams lose bandwidth.
+     - Medium
+     - The check at issue stays, for one entry with or without
+       ``req_whole``. Without it the streams lost up to 7.2% and the bench's
+       ordering run failed its bandwidth check.
+     - ``make eco-miss-streams`` (sector shares equal release 1.1's). Bench
+       run ``ordering`` on the patched RTL.
+   * - D2
+     - A whole-line load that replays as a no-install miss with a need of
+       one comes back as the install of a whole line once a way frees, and
+       replays again.
+     - Low
+     - The wait records the line's missing sectors for a whole-line load,
+       also when it replayed as a no-install miss.
+     - Directed case of the hit runs (``make eco-hit-through``) and the
+       checker's one-replay check in ``make eco-tb``. Pipeline model.
+   * - D3
+     - The text said that entry replays come only when the MSHRs are full.
+       A whole-line load with three of four entries free replays too.
+     - Low
+     - Text restated: replays come from whole-line loads short of their
+       sectors, from loads counted as one entry, and from full target lists.
+     - Specification text.
+   * - D4
+     - The whole-line row of the tag-port table (2 cycles a sector) was
+       neither a bound nor reached: a line costs 1.75 cycles with its fills
+       back to back and 2.5 with requests between them.
+     - Low
+     - Row given as a range, and the rule changed to a dropped tag write,
+       so that the last fills of a line no longer stall the load behind
+       (see D10 for the final range).
+     - Specification table. ``make eco-miss-streams``.
+   * - D5
+     - The steps of the round trip summed to L + 16 - k against the stated
+       L + 17 - k.
+     - Low
+     - Row for the head FIFO's registered send added.
+     - Miss streams: an entry is held 47.0 cycles at bank 0, L = 30.
+   * - D6
+     - The S2 replay now compares free entries with the fetch's sectors,
+       and its path to the replay wait had no timing figure.
+     - Low
+     - Synthesis timing of the new endpoints in the specification (91.4 ps
+       to ``replay_wait_q`` with ideal wires).
+     - Timing of the routed ECO.
+   * - D7
+     - The text said that a clear empties the bank's queues, which would
+       drop fill targets still queued and requests waiting in the input
+       queue.
+     - Low
+     - Text corrected to the RTL: a clear empties the MSHRs, accessed masks
+       and PLRU bits, and the queues keep their contents.
+     - RTL read (``whelk_bank_mshr.sv`` is the only queue-like unit with a
+       clear input).
+   * - D8
+     - Counts of the change's text were made two ways (four cycles against
+       seven), and the throughput text said every tag write stalls S1.
+     - Low
+     - Text corrected.
+     - Specification text.
+   * - D9
+     - The bank's four fill credits on an eight-cycle loop carry one fill
+       every two cycles, so the fills of one line pass one a cycle only as a
+       burst of four. The table gave them 25.6 B a cycle.
+     - Medium
+     - Table and text restated with the fill path's 16 B a cycle.
+     - Specification table.
+   * - D10
+     - A whole-line load issued right behind another is counted as one
+       entry at issue, reaches S2 with none free and replays, so every line
+       also costs one replayed tag read.
+     - Medium
+     - Whole-line row restated as 2 to 2.5 cycles a sector (12.8 to 16 B a
+       cycle).
+     - Specification table. The streams' rates are unchanged.
+   * - D11
+     - If the drop of a tag write ignored the hold of the fill behind in S1
+       (fill X writes, then A and B of one line), A's word would be lost and
+       the sector would read invalid after its data was written.
+     - Low (medium if built so)
+     - The RTL's condition includes ``!s1_stall``, and the text now names
+       ``s3_tag_write_q`` among the decision's inputs.
+     - Checker in ``make eco-tb``: a dropped write must go on in an install
+       fill of its set and way in S2 (23 such holds in the first two random
+       runs). ``make eco-tb-bad`` case ``drop_held``, which the scoreboard
+       alone passes.
+   * - D12
+     - The routed bank of release 1.1 fills 64.3% of its core against a
+       band of 63 +/- 1.5%, and the patched bank synthesizes to 451 more
+       cells, about 70 um2, which would leave the band.
+     - Medium
+     - The ECO's own cell count and utilization are reported from the
+       frozen check.
+     - Floorplan check of the ECO's bank.
+   * - D13
+     - The tag-stage budget still showed release 1.1's path.
+     - Low
+     - Routed timing of the ECO.
+     - Sign-off slack of the ECO's bank.
+   * - D14
+     - Text that the change made wrong: fills of one line said to write
+       once also with requests between them, the item in S2 said to be the
+       fill that writes, the fill and issue texts unchanged.
+     - Low
+     - Text corrected.
+     - Specification text.
+   * - D15
+     - No model run or test was named for the new bypass and stall
+       exception.
+     - Low
+     - The pipeline model takes the rules of both releases, and the checker
+       counts dropped writes and chains of three fills.
+     - ``make model``. ``make eco-tb``.
