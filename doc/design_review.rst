@@ -484,5 +484,5 @@ second.
        exception.
      - Low
      - The pipeline model takes the rules of both releases, and the checker
-       counts dropped writes and chains of three fills.
+       judges every dropped write.
      - ``make model``. ``make eco-tb``.
