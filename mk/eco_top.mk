@@ -31,3 +31,47 @@ $(ECO_TOP_GDS): $(TOP_FINAL_DEF) $(ECO_BANK_GDS) mk/eco_top.mk
 	  TOP_BANK_GDS=$(abspath $(ECO_BANK_GDS)) do-gds > $(ECO_TOP_BUILD)/gds.log 2>&1 \
 	  || { tail -20 $(ECO_TOP_BUILD)/gds.log; exit 1; }
 	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+
+# ---------------------------------------------------------------------------
+# The project's checks with the bank's ECO
+# ---------------------------------------------------------------------------
+# The release 1.1 recipes, pointed at the ECO's bank and at folders of their
+# own. None of them remakes a layout.
+ECO_BANK_FINAL_NETLIST := $(ECO_BANK_BUILD)/6_final.v
+ECO_BANK_RESULTS_DIR    = $(abspath $(ECO_BANK_BUILD))/flow/results/asap7/whelk_bank/base
+
+.PHONY: eco-top-gate eco-top-chain-view eco-top-check-scan eco-netlist-sims eco-timing-checks eco-timing-checks-bank
+
+# The top reads the ECO's bank through its timing views with derates
+eco_top_liberty = $(call bank_liberty,$(1)) $(abspath $(ECO_BANK_BUILD))/whelk_bank_$(1)_ocv.lib
+
+eco-top-gate: GATE_BUILD := $(ECO_BUILD)/gate
+eco-top-gate:
+	@$(call layout_gate,whelk_l1d,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/reports/asap7/whelk_l1d/base/5_route_drc.rpt,$(TOP_RESULTS)/6_final.spef,$(call eco_top_liberty,SS),$(call eco_top_liberty,FF))
+
+# The top's chains through the ECO's bank chains
+eco-top-chain-view: $(ECO_TOP_BUILD)/whelk_l1d.chains
+$(ECO_TOP_BUILD)/whelk_l1d.chains: $(TOP_RESULTS)/6_final.odb $(ECO_BANK_BUILD)/whelk_bank.chains scripts/scan_chains.tcl
+	@mkdir -p $(@D)
+	env LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb SCAN_CHAINS_VIEW=$@ SCAN_BLOCK_VIEWS=$(ECO_BANK_BUILD)/whelk_bank.chains \
+	  $(call layout_script,scripts/scan_chains.tcl) > $(ECO_TOP_BUILD)/chains.log 2>&1 || { tail -5 $(ECO_TOP_BUILD)/chains.log; exit 1; }
+	@tail -1 $(ECO_TOP_BUILD)/chains.log
+
+eco-top-check-scan: $(ECO_TOP_BUILD)/whelk_l1d.chains
+	python3 scripts/check_scan.py $(TOP_FINAL_DEF) --count 64 --block whelk_bank=$(ECO_BANK_BUILD)/whelk_bank_final.def \
+	  --chains $(ECO_TOP_BUILD)/whelk_l1d.chains
+
+# Scan shift, scan capture and TAP-driven BIST on the routed netlists
+eco-netlist-sims: $(ECO_TOP_BUILD)/whelk_l1d.chains
+	$(MAKE) --no-print-directory netlist-sims NETSIM_BUILD=$(ECO_BUILD)/netsim BANK_FINAL_NETLIST=$(ECO_BANK_FINAL_NETLIST) \
+	  BANK_CHAIN_VIEW=$(ECO_BANK_BUILD)/whelk_bank.chains TOP_CHAIN_VIEW=$(ECO_TOP_BUILD)/whelk_l1d.chains
+
+# Flat timing, clock tree, clock slew and area with the ECO's bank
+eco_timing_vars = TIMING_BUILD=$(ECO_BUILD)/checks_timing TIMING_BANK_NETLIST=$(ECO_BANK_RESULTS_DIR)/6_final.v \
+  TIMING_BANK_SPEF=$(ECO_BANK_RESULTS_DIR)/6_final.spef TIMING_BANK_ODB=$(ECO_BANK_RESULTS_DIR)/6_final.odb
+
+eco-timing-checks-bank:
+	$(MAKE) --no-print-directory timing-checks-bank $(eco_timing_vars)
+
+eco-timing-checks:
+	$(MAKE) --no-print-directory timing-checks $(eco_timing_vars)
