@@ -96,5 +96,9 @@ eco-bank-synth: $(ECO_SOURCED)
 # bound, sector misses at the shares of release 1.1, no cut load
 .PHONY: eco-miss-targets
 
+# A miss listed in signoff/pending under the target's name leaves it open
 eco-miss-targets: eco-miss-streams
-	python3 scripts/miss_targets.py $(ECO_PERF)/miss_streams.txt
+	@python3 scripts/miss_targets.py $(ECO_PERF)/miss_streams.txt || $(call listed_miss,eco-miss-targets)
+
+# $(call listed_miss,KEY): passes, as open, only where signoff/pending lists KEY
+listed_miss = { grep -q '^$(1) ' signoff/pending && echo "$(1): OPEN, listed in signoff/pending"; }

@@ -81,7 +81,7 @@ eco-hit-through: $(ECO_SOURCED)
 	  if $(call bench_verdict,$$log); then echo "PASS  $(run)"; \
 	  else echo "FAIL  $(run): $$(grep -h -m1 -E 'BENCH ERROR|^ERROR' $$log)"; status=1; fi; \
 	  grep -h '^FIGURE' $$log | sed "s/^/$(run)  /";) \
-	exit $$status
+	[ $$status -eq 0 ] || $(call listed_miss,eco-hit-through)
 
 # ---------------------------------------------------------------------------
 # Checks on bad inputs

@@ -75,3 +75,16 @@ eco-timing-checks-bank:
 
 eco-timing-checks:
 	$(MAKE) --no-print-directory timing-checks $(eco_timing_vars)
+
+# ---------------------------------------------------------------------------
+# Start of the ECO and the top's early sign-off
+# ---------------------------------------------------------------------------
+# The databases that make has just rebuilt must be those of release 1.1
+.PHONY: eco-start-check eco-top-early
+
+eco-start-check:
+	md5sum -c eco/release_1_1.md5
+
+# The placed top of release 1.1, with the views of the ECO's bank
+eco-top-early: $(TOP_BUILD)/whelk_l1d_placed.def
+	signoff run signoff/whelk_l1d_eco.toml --early $< --out $(ECO_TOP_BUILD)/early -j $(THREADS)

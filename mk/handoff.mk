@@ -5,10 +5,15 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_MODES   := func shift capture bist
 HANDOFF_CORNERS := SS TT FF
 
-.PHONY: handoff handoff-bank handoff-top handoff-read handoff-bad top-lef top-views top-views-compare
+.PHONY: handoff-1-1 handoff-bank handoff-top handoff-read handoff-bad top-lef top-views top-views-compare
 
-handoff: handoff-bank handoff-top
-	@$(MAKE) --no-print-directory handoff-read
+# Release 1.1's views, in a folder of their own; make handoff builds those of
+# release 1.2 (mk/eco_handoff.mk)
+HANDOFF_1_1 := $(BUILD)/handoff_1_1
+
+handoff-1-1: HANDOFF := $(HANDOFF_1_1)
+handoff-1-1: handoff-bank handoff-top
+	@$(MAKE) --no-print-directory handoff-read HANDOFF=$(HANDOFF_1_1)
 
 # ---------------------------------------------------------------------------
 # Views of the routed top
