@@ -595,7 +595,9 @@ behind the fill can never merge into it. That load sees the sector valid
 through forwarding and hits.
 
 Fill targets are sent straight into the bank's response output register,
-taking turns with the response queue's head, and use no queue slot. The
+taking turns with the response queue's head, and use no queue slot. Targets
+leave only from the fill queue's oldest entry, so in a burst of fills of one
+line the last fill's target leaves one cycle after its S3. The
 reservation at issue counts stored and reserved queue entries only, so a
 target sent in the cycle a request issues cannot take the request's slot.
 

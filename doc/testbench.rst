@@ -806,8 +806,11 @@ Target                      Runs
                             L = 30 with a miss every 20 cycles, bank 7 at L = 30 and
                             bank 0 at L = 50, logs in ``build/eco/tb/hit``
 ``make eco-tb-bad``         The four hit runs, the third random run and the unit bench
-                            at 12 entries, with the checker on release 1.1, each of
-                            which must fail
+                            at 12 entries, with the checker on release 1.1, then on
+                            the patched sources the first random run with the checker
+                            and a fill that drops its tag write while the fill behind
+                            it is held in S1, and the two cases of section 12.3, each
+                            of which must fail
 ==========================  =============================================================
 
 ``make eco-tb`` and ``make eco-tb-unit`` run the issue check in its second
@@ -890,3 +893,166 @@ Where port 0 keeps four misses queued, the hits pass at about the rate of the
 misses on either RTL. The bank issues its requests in order, and a hit
 queued behind a whole-line load that replays waits for that load's entries
 with it.
+
+
+
+12 Fills of One Line and One Set in Release 1.2
+===============================================
+
+The bench of release 1.2 is the bench of ``tb/`` with ``eco/tb.patch``
+applied, which ``make eco-source`` applies after the RTL patch, and it is
+the bench that the sign-off of the patched bank runs. The patch adds a phase
+to the ``ordering`` run that checks the dropped tag write of a line's fills
+(specification, section Tag write forwarding and bubble). The scoreboard
+cannot judge it, because a bank whose fills never drop their tag write is
+correct and only slower, and a sector valid bit lost by a wrong drop costs
+only a second L2 read. The phase runs on bank 0, where the sign-off places
+its mutants, and then on bank 7, just before the miss bandwidth check. It
+lengthens the ``ordering`` run from 19,400 to 24,400 cycles.
+
+12.1 Phase
+----------
+
+The phase clears the bank by disabling and enabling it and sets the L2
+latency to 30 cycles. It then runs five rounds of set fills and five rounds
+of line fills, each with the rest of the cache idle. In some rounds, loads
+of port 1 whose reads the L2 answers after 120 cycles first take the lowest
+MSHR entries, so that the fills under test use the entries above them and
+finish before those reads are answered. Over the rounds a fill of every
+entry follows a fill of its set into S2.
+
+In a round of set fills, with a dense and a line threshold of 7 so that
+every miss fetches one sector, port 0 sends sector misses to four new lines
+of one set. They take ways 0 to 3 in order, since the lowest invalid way is
+the victim, and MSHR entries k to k + 3. The L2 holds the four reads until
+all have arrived and then sends the fills back to back in a given order of
+ways. The first and second fill of that order meet in S2 and S1, and so do
+the third and fourth. The four sectors are then loaded again, one at a
+time. The rounds are listed below.
+
+=====  =================  ==============  =====================================
+Round  Entries taken (k)  Order of ways   Pairs in S2 and S1
+=====  =================  ==============  =====================================
+1      0                  0, 1, 2, 3      0 then 1, 2 then 3
+2      0                  1, 0, 3, 2      1 then 0, 3 then 2
+3      0                  2, 0, 3, 1      2 then 0, 3 then 1
+4      4                  0, 1, 2, 3      0 then 1, 2 then 3
+5      8                  0, 1, 2, 3      0 then 1, 2 then 3
+=====  =================  ==============  =====================================
+
+A sector miss to sector 3 of a new line then gives the reference latency,
+and two lines are given sectors 0 and 1. In a round of line fills, with the
+line threshold at 0, a load of port 0 to sector 3 of a new line fetches the
+whole line. The requested sector takes the lowest of its four entries and
+sectors 0 to 2 the next three, so the fills of sectors 1 and 2, which each
+follow a fill of their line, use entries k + 2 and k + 3. The four sectors
+of the line are then loaded, one at a time. The entries are taken by loads
+to the lines with two valid sectors, which fetch two sectors, and by loads
+to absent lines, which fetch four, for k of 0, 2, 4, 6 and 8.
+
+12.2 Checks
+-----------
+
+The checks of the phase are listed below. A hit answers in the isolated hit
+latency of section 2.3, 10 cycles.
+
+==================  ===========================================================
+Check               Rule
+==================  ===========================================================
+Set fills           Each load of a sector after its set's fills answers in
+                    exactly 10 cycles, and no L2 read is sent
+Line fill latency   The whole-line load answers exactly 4 cycles after the
+                    reference
+Line fills          Each load of a sector after its line's fills answers in
+                    exactly 10 cycles, and no L2 read is sent
+==================  ===========================================================
+
+The 4 cycles of the line fill latency are derived as follows. Both loads
+send one read on the same path, and the L2 sends a line's four sectors one a
+cycle, lowest first, so the fill of sector 3 leaves the L2 three cycles
+after the fill of a one-sector read would. The fills of one line pass the
+tag port one a cycle, and only the last of them writes the tag word, so the
+fill of sector 3 reaches S3 three cycles after a lone fill would. The fill
+queue sends targets from its oldest entry only, and the entry of sector 2,
+which has no target, frees in the cycle after its S3 (as the fills of the
+fill credit loop check in section 2.3 do). The target of sector 3 therefore
+leaves one cycle after its S3, where a lone fill's target leaves in its S3,
+and the load answers 3 + 1 cycles after the reference. A bank whose fills
+all write their tag words passes a line's fills as fills of different
+lines, the third waiting in S1 through two tag writes, and answers 6 cycles
+after the reference. If only the fill of sector 1 or only that of sector 2
+keeps its tag write, the load answers 6 or 5 cycles after the reference.
+Note that the order of the targets is taken from the RTL, since the
+specification's section Fills does not state that targets leave from the
+oldest entry only.
+
+The fills of different ways in the set rounds must each write their tag
+word. A fill in S2 that drops its write in favour of a fill of another way
+in S1 loses its sector valid bit, because the fill behind writes only its
+own way, and the load of that sector then misses.
+
+12.3 Checks on Bad Inputs
+-------------------------
+
+``make eco-tb-bad`` runs the ``ordering`` run, without the checker of
+section 11, on two altered copies of the patched sources. They are the two
+mutants of the ECO's logic that survived the sign-off's mutant check before
+the phase was added, and stand as patches in ``tests/cases/eco/faults``.
+Each fails as listed below, in both banks.
+
+===============  ====================================  ====================================
+Case             Bad input                             Seen
+===============  ====================================  ====================================
+``no_follow``    Bank mutant 26, ``s1_follows`` stuck  Line fill latency of 6 cycles in
+                 at 0, so no fill drops its tag write  all five rounds
+``follow_way``   Bank mutant 30, bit 0 of the way of   Set fills of round 4, the load of
+                 MSHR entry 7 inverted in              way 2 answered after 56 cycles in
+                 ``match_way``, so the input stage     bank 0 and 49 in bank 7, each with
+                 holds the wrong way of that entry's   one L2 read, and a line fill
+                 fills                                 latency of 5 cycles with k = 4
+===============  ====================================  ====================================
+
+The sign-off's mutant sits in one of the eleven OR gates of the unrolled
+search loop, the one of entry 7, so the copy alters that entry alone. In
+round 4 of the set fills the fill of way 3 on entry 7 carries way 2, so the
+fill of way 2 ahead of it drops its tag write. The same alteration made on
+each entry in turn, for bit 0 and then bit 1 of the way, failed the
+``ordering`` run in all 24 copies. The patched bench on the RTL of release
+1.1 also fails, with a line fill latency of 6 cycles in every round of both
+banks.
+
+12.4 Results
+------------
+
+The results of the bench of release 1.2 on the patched RTL, and of the
+targets of section 11.3 with it, are listed below.
+
+======================================  ==============================================
+Run                                     Result
+======================================  ==============================================
+Sign-off ``design`` and ``bench``       Pass, 15 of 15 items, the bench check in 54 s
+                                        (most of it the simulator's build)
+``make eco-bench``                      12 of 12 runs pass
+``make eco-tb``                         12 of 12 runs pass, second mode
+``make eco-tb-unit``                    Pass at 12 and 24 entries
+``make eco-hit-through``                0 of 4 pass, as in section 11.4 (listed miss)
+``make eco-tb-bad``                     9 of 9 cases fail as required
+``make eco-miss-streams``               13 streams pass, whole lines at 92.2, 90.9
+                                        and 94.4% of their bound
+Sign-off ``mutants``                    Pass, 29 of 30 and 18 of 20 in control logic,
+                                        mutants 26 and 30 caught by ``ordering``
+======================================  ==============================================
+
+In the sign-off run the ``ordering`` run takes 24,433 cycles and 1.0 s, from
+19,378 cycles and 0.9 s on the bench of ``tb/``, and the twelve runs take
+8.1 s together by the simulator's own walltimes.
+
+The mutant check drew the same mutants as before the phase was added, and
+took 274 s at four runs at a time. Its survivors lie outside the ECO's
+logic. Mutants 14 and 93 are those of section 8, with the same reasons.
+Control mutant 110 holds the tag clear's set compare of one set at 1, so
+that set's accessed mask and PLRU bits are zeroed in every cycle of a clear
+rather than in one. Nothing issues and no fill enters the tag stage during a
+clear, so the bits are zero at its end either way and no stimulus at the
+ports can show the change. This reason was found by reasoning from the RTL
+and was not proved.

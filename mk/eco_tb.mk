@@ -91,9 +91,12 @@ eco-hit-through: $(ECO_SOURCED)
 # every hit run, and the bench's third random run and the unit bench at 12
 # entries with the checker bound in. The bench's first random run must also
 # fail on the patched sources with a fill that drops its tag write while the
-# fill behind it is held in S1.
-ECO_BAD        := $(ECO_TB_BUILD)/bad
-ECO_DROP_FAULT := tests/cases/eco/faults/drop_held.patch
+# fill behind it is held in S1, and its ordering run, without the checker,
+# with the tag write of a line's fills never dropped and with the input
+# stage's way of a fill wrong.
+ECO_BAD         := $(ECO_TB_BUILD)/bad
+ECO_DROP_FAULT  := tests/cases/eco/faults/drop_held.patch
+ECO_FILL_FAULTS := no_follow follow_way
 
 # $(call sources_at,ROOT,FILES): the files of rtl/, tb/ and model/ under ROOT
 sources_at = $(patsubst rtl/%,$(1)/rtl/%,$(patsubst tb/%,$(1)/tb/%,$(patsubst model/%,$(1)/model/%,$(2))))
@@ -120,4 +123,10 @@ eco-tb-bad:
 	  $(ECO_RULES_PLUSARGS) $(ECO_TB_PERIOD),$$log); \
 	if $(call bench_verdict,$$log); then echo "MISSED drop_held"; status=1; \
 	else echo "CAUGHT drop_held: $$(grep -h -m1 'dropped with no install fill' $$log)"; fi; \
+	$(foreach fault,$(ECO_FILL_FAULTS),log=$(ECO_BAD)/$(fault).log; \
+	  $(MAKE) --no-print-directory eco-source ECO_PATCHES="$(ECO_PATCHES) tests/cases/eco/faults/$(fault).patch" \
+	    ECO_BUILD=$(ECO_BAD)/$(fault) > /dev/null || exit 1; \
+	  $(call perf_sim,whelk_tb,$(call sources_at,$(ECO_BAD)/$(fault)/src,$(REL_TB_SOURCES)),+test=ordering $(ECO_TB_PERIOD),$$log); \
+	  if $(call bench_verdict,$$log); then echo "MISSED $(fault)"; status=1; \
+	  else echo "CAUGHT $(fault): $$(grep -h -m1 -E 'line fills|set fills' $$log)"; fi;) \
 	exit $$status
