@@ -34,6 +34,9 @@ endef
 MSG_FAULT  = -e 's/^  FAULT    : 0;/  FAULT    : $(1);/'
 PIPE_FAULT = -e 's/^  FAULT      : 0;/  FAULT      : $(1);/'
 PIPE_DEEP  = -e 's/^  REQUESTS : 3;/  REQUESTS : 4;/' -e 's/^  ALLKINDS : true;/  ALLKINDS : false;/'
+MSG_SHORT  = -e 's/^  ENTRIES  : 3;/  ENTRIES  : 2;/'
+RELEASE_11 = -e 's/^  ECO1     : true;/  ECO1     : false;/'
+PIPE_LINE3 = -e 's/^  SECTORS  : 2;/  SECTORS  : 3;/' -e 's/^  STORES   : true;/  STORES   : false;/'
 
 .PHONY: model model-clean model-msg model-pipe model-pipe-deep model-faults
 
@@ -48,14 +51,21 @@ model-clean:
 # Nominal runs
 # ---------------------------------------------------------------------------
 
+# Release 1.2 rules, then release 1.1 rules (names ending in _11)
+
 model-msg:
 	$(call model_run,msg,whelk_msg,stuck,-e '',)
+	$(call model_run,msg_short,whelk_msg,stuck,$(MSG_SHORT),)
+	$(call model_run,msg_11,whelk_msg,stuck,$(RELEASE_11),)
 
 model-pipe:
 	$(call model_run,pipe,whelk_pipe,stuttering,-e '',)
+	$(call model_run,pipe_11,whelk_pipe,stuttering,$(RELEASE_11),)
 
 model-pipe-deep:
 	$(call model_run,pipe_deep,whelk_pipe,stuttering,$(PIPE_DEEP),)
+	$(call model_run,pipe_deep_11,whelk_pipe,stuttering,$(PIPE_DEEP) $(RELEASE_11),)
+	$(call model_run,pipe_line3,whelk_pipe,stuttering,$(PIPE_LINE3),)
 
 # ---------------------------------------------------------------------------
 # Fault variants, each must stop on its own error
@@ -74,3 +84,13 @@ model-faults:
 	$(call model_run,pipe_race,whelk_pipe,stuttering,$(call PIPE_FAULT,5) $(PIPE_DEEP),target merged after the fill)
 	$(call model_run,pipe_gap,whelk_pipe,stuttering,$(call PIPE_FAULT,6),data pair used by S3)
 	$(call model_run,pipe_turn,whelk_pipe,stuttering,$(call PIPE_FAULT,7),fill waits for two requests)
+	$(call model_run,msg_cut,whelk_msg,stuck,$(call MSG_FAULT,6) $(MSG_SHORT),whole-line load fetches every missing sector)
+	$(call model_run,pipe_dropheld,whelk_pipe,stuttering,$(call PIPE_FAULT,8),tag word matches the data pair)
+	$(call model_run,pipe_dropquiet,whelk_pipe,stuttering,$(call PIPE_FAULT,9),tag word matches the data pair)
+	$(call model_run,pipe_dropway,whelk_pipe,stuttering,$(call PIPE_FAULT,10),tag word matches the data pair)
+	$(call model_run,pipe_early,whelk_pipe,stuttering,$(call PIPE_FAULT,11),load replayed twice for entries)
+	$(call model_run,pipe_cut,whelk_pipe,stuttering,$(call PIPE_FAULT,12),whole-line load fetches every missing sector)
+	$(call model_run,pipe_waitfour,whelk_pipe,stuttering,$(call PIPE_FAULT,13),load held at issue with an entry expected)
+	$(call model_run,pipe_need,whelk_pipe,stuttering,$(call PIPE_FAULT,14),load replayed twice for entries)
+	$(call model_run,pipe_nocheck,whelk_pipe,stuttering,$(call PIPE_FAULT,15),load issued with no entry expected)
+	$(call model_run,pipe_fwdwrite,whelk_pipe,stuttering,$(call PIPE_FAULT,16),fill writes the current tag word)

@@ -4,7 +4,8 @@
 
 -- One bank, one line of two sectors, two load-store ports. Every bank step
 -- (tag stage of a request, tag stage of a fill, one fill response) is atomic.
--- FAULT selects one design-review fault for the negative runs.
+-- ECO1 selects the rules of release 1.2, and FAULT selects one fault for the
+-- negative runs.
 
 const
   PORTS    : 2;
@@ -21,6 +22,7 @@ const
   BANKQ    : 2;
   RESETS   : 1;
   MAXVER   : 3;
+  ECO1     : true;
 
   FAULT    : 0;
   F_R1     : 1;
@@ -28,6 +30,7 @@ const
   F_R4     : 3;
   F_R8     : 4;
   F_C2     : 5;
+  F_CUT    : 6;
 
 type
   port_t   : 0..PORTS-1;
@@ -186,6 +189,27 @@ begin
   return exists e : entry_t do mergeable(e, s) & mshr[e].count = TARGETS end;
 end;
 
+-- entries a load miss fetches
+function alloc_need(r : request_t; noinstall : boolean) : 0..SECTORS;
+var n : 0..SECTORS;
+begin
+  n := 0;
+  for s : sector_t do
+    if s = r.sector | (r.whole & !noinstall & !cached(s) & !install_pending(s)) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- A whole-line load waits until its line's entries are free, where release
+-- 1.1 fetched its own sector alone.
+function entries_short(r : request_t; noinstall : boolean) : boolean;
+begin
+  if !ECO1 | FAULT = F_CUT then return free_entries() = 0; end;
+  return alloc_need(r, noinstall) > free_entries();
+end;
+
 function rsp_room() : boolean;
 begin
   return FAULT = F_R2 | rspq_n < RSPQ;
@@ -210,7 +234,7 @@ begin
   if cached(r.sector) then return true; end;
   if merge_entry(r.sector) < ENTRIES then return true; end;
   if target_list_full(r.sector) then return false; end;
-  return free_entries() > 0;
+  return !entries_short(r, false) | (!present & !entries_short(r, true));
 end;
 
 function first_waiting_fill() : 0..BANKQ;
@@ -583,6 +607,7 @@ ruleset crowded : boolean do
     head_ready() & !inq[0].store & !cached(inq[0].sector)
     & merge_entry(inq[0].sector) = ENTRIES
     & (crowded -> !present)
+    & !entries_short(inq[0], crowded)
   ==>
   var r : request_t;
       mask : mask_t;
@@ -604,6 +629,10 @@ ruleset crowded : boolean do
     end;
     if need > free_entries() then
       for s : sector_t do mask[s] := s = r.sector; end;
+    end;
+    if ECO1 & r.whole & !noinstall then
+      assert forall s : sector_t do mask[s] | cached(s) | install_pending(s) end
+        "whole-line load fetches every missing sector";
     end;
 
     -- request tag: lowest free slot

@@ -3,7 +3,8 @@
 -- ---------------------------------------------------------------------------
 
 -- One bank, one set of two ways, three lines, two sectors a line. One rule
--- firing is one clock cycle. FAULT selects one fault for the negative runs.
+-- firing is one clock cycle. ECO1 selects the rules of release 1.2, and
+-- FAULT selects one fault for the negative runs.
 
 const
   LINES    : 3;
@@ -17,6 +18,8 @@ const
   MISSQ    : 2;
   FILLQ    : 4;
   ALLKINDS : true;
+  STORES   : true;
+  ECO1     : true;
 
   FAULT      : 0;
   F_C1       : 1;
@@ -26,6 +29,15 @@ const
   F_FILLRACE : 5;
   F_GAP      : 6;
   F_TURN     : 7;
+  F_DROPHELD : 8;
+  F_DROPQUIET: 9;
+  F_DROPWAY  : 10;
+  F_EARLY    : 11;
+  F_CUT      : 12;
+  F_WAITFOUR : 13;
+  F_NEEDNOW  : 14;
+  F_NOCHECK  : 15;
+  F_FWDWRITE : 16;
 
 type
   line_t   : scalarset(LINES);
@@ -65,7 +77,6 @@ type
     slot      : slot_t;
     noinstall : boolean;
     closed    : boolean;
-    filling   : boolean;
     count     : 0..TARGETS;
     target    : array [target_i] of id_t;
   end;
@@ -80,6 +91,7 @@ type
     entry  : entry_t;
     slot   : slot_t;
     mask   : mask_t;
+    drop   : boolean;
   end;
 
   fill_t : record
@@ -116,6 +128,8 @@ var
   inq_n    : 0..INQ;
   issued   : 0..2;
   replay   : boolean;
+  need     : 0..SECTORS;
+  starved  : boolean;
   gap      : boolean;
   turn     : boolean;
   passed   : 0..1;
@@ -179,8 +193,7 @@ end;
 function mergeable(e : entry_t; l : line_t; s : sector_t; present : boolean) : boolean;
 begin
   return mshr[e].valid & mshr[e].line = l & mshr[e].sector = s & !mshr[e].closed
-       & (present -> !mshr[e].noinstall)
-       & (FAULT = F_FILLRACE | !mshr[e].filling);
+       & (present -> !mshr[e].noinstall);
 end;
 
 function free_entries() : 0..ENTRIES;
@@ -198,20 +211,81 @@ begin
   return forall e : entry_t do !(mshr[e].valid & mshr[e].slot = t) end;
 end;
 
--- Entries free when a load issued now reaches S2: the load in the next S2 may
--- take one, and the fill in the next S3 frees one.
-function entries_expected(k : kind_t; next2 : stage_t; next3 : stage_t) : boolean;
-var n : 0..ENTRIES+1;
+function is_load(st : stage_t) : boolean;
+begin
+  if st.op != REQ then return false; end;
+  return !is_store(st.req.kind);
+end;
+
+-- Entries expected free at the S2 of a load issued now, counted from the
+-- registered free entries: one less for each load in S1 and S2, one more
+-- for each fill there.
+function expected_count(free0 : 0..ENTRIES) : -2..ENTRIES+2;
+var n : -2..ENTRIES+2;
+begin
+  n := free0;
+  if is_load(s1) then n := n - 1; end;
+  if is_load(s2) then n := n - 1; end;
+  if s1.op = FILL then n := n + 1; end;
+  if s2.op = FILL then n := n + 1; end;
+  return n;
+end;
+
+-- Issue check. Release 1.1 holds a whole-line load for a whole line.
+function entries_expected(k : kind_t; free0 : 0..ENTRIES) : boolean;
 begin
   if is_store(k) then return true; end;
-  n := free_entries();
-  if next3.op = FILL then n := n + 1; end;
-  if next2.op = REQ & !is_store(next2.req.kind) then
-    if n = 0 then return false; end;
-    n := n - 1;
+  if k = LOAD_WHOLE & (!ECO1 | FAULT = F_WAITFOUR) then
+    return expected_count(free0) >= SECTORS;
   end;
-  if k = LOAD_WHOLE then return n >= SECTORS; end;
-  return n >= 1;
+  return expected_count(free0) >= 1;
+end;
+
+function entry_of(f : fill_t) : 0..ENTRIES;
+begin
+  for x : entry_t do
+    if mshr[x].valid & mshr[x].slot = f.slot & mshr[x].sector = f.sector then
+      return x;
+    end;
+  end;
+  return ENTRIES;
+end;
+
+-- Install fill in S3 holding the tag word of way w, written or dropped
+function word_in_s3(w : way_t) : boolean;
+begin
+  return s3.op = FILL & s3.act = FILL_WRITE & s3.way = w;
+end;
+
+-- Current tag word of a way: a dropped write lives on in S3 and then in the
+-- fill behind it, so the macro alone can be one fill behind.
+function current_word(w : way_t) : tagword_t;
+begin
+  if word_in_s3(w) then return s3.word; end;
+  return tagw[w];
+end;
+
+-- A valid word's sector bit is set exactly when the data pair holds its
+-- line's sector. The fill in S3 writes its own sector's data at the end of
+-- the cycle.
+function word_agrees(w : way_t; s : sector_t) : boolean;
+var cur : tagword_t;
+begin
+  cur := current_word(w);
+  if !cur.valid then return true; end;
+  if word_in_s3(w) then
+    if fillq[s3.fill].sector = s then return true; end;
+  end;
+  return cur.mask[s] = (!isundefined(data[w][s]) & data[w][s] = cur.line);
+end;
+
+-- Word a fill writes: the current word with its own sector added
+function word_right(word : tagword_t; w : way_t; s : sector_t) : boolean;
+var cur : tagword_t;
+begin
+  cur := current_word(w);
+  if !cur.valid | !word.valid | word.line != cur.line then return false; end;
+  return forall x : sector_t do word.mask[x] = (cur.mask[x] | x = s) end;
 end;
 
 function data_pair_s3(st : stage_t) : boolean;
@@ -262,6 +336,13 @@ begin
   for i := 0 to INQ-2 do inq[i] := inq[i+1]; end;
   inq_n := inq_n - 1;
   undefine inq[inq_n];
+  starved := false;
+end;
+
+procedure free_entry(e : entry_t);
+begin
+  undefine mshr[e];
+  mshr[e].valid := false;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -274,15 +355,22 @@ var
   n1, n2, n3, n4 : stage_t;
   view      : array [way_t] of tagword_t;
   tag_write : boolean;
+  forward   : boolean;
   freed     : boolean;
   cancel    : boolean;
+  short     : boolean;
   hold      : boolean;
+  follows   : boolean;
   present   : boolean;
   hit_way   : way_t;
   victim    : way_t;
   found     : boolean;
-  need      : 0..SECTORS;
+  want      : 0..SECTORS;
+  lack      : 0..SECTORS;
+  free0     : 0..ENTRIES;
+  expected  : 0..ENTRIES+4;
   e         : 0..ENTRIES;
+  own       : 0..ENTRIES;
   t         : slot_t;
   placed    : boolean;
   r         : request_t;
@@ -291,6 +379,10 @@ var
   fsend     : boolean;
   rsp_free  : 0..RSPQ;
   ready     : boolean;
+  fill_in   : boolean;
+  req_in    : boolean;
+  load_next : boolean;
+  fill_first: boolean;
 begin
   clear_stage(n1);
   clear_stage(n2);
@@ -299,14 +391,20 @@ begin
   tag_write := false;
   freed := false;
   cancel := false;
+  short := false;
   hold := false;
+  follows := false;
   rsp_free := RSPQ - rsp_n - rsp_resv;
+  free0 := free_entries();
 
-  -- S3 tag write, seen by S2 through the forwarding bypass
-  if s3.op = REQ & s3.act = ALLOC then tag_write := true; end;
-  if s3.op = FILL & s3.act = FILL_WRITE then tag_write := true; end;
+  -- S3 tag word, seen by S2 through the forwarding bypass also when its
+  -- write is dropped
+  forward := (s3.op = REQ & s3.act = ALLOC) | (s3.op = FILL & s3.act = FILL_WRITE);
+  tag_write := s3.op = REQ & s3.act = ALLOC;
+  if s3.op = FILL & s3.act = FILL_WRITE then tag_write := !s3.drop; end;
+  if FAULT = F_FWDWRITE then forward := tag_write; end;
   for w : way_t do view[w] := tagw[w]; end;
-  if tag_write & FAULT != F_C1 then
+  if forward & !(FAULT = F_C1 & s2.op = REQ) then
     view[s3.way] := s3.word;
   end;
 
@@ -362,8 +460,8 @@ begin
         mshr[e].count := mshr[e].count + 1;
         release_reservations();
         if present then plru := 1 - hit_way; end;
-      elsif free_entries() = 0
-            | exists x : entry_t do mergeable(x, r.line, r.sector, present) end then
+      elsif exists x : entry_t do mergeable(x, r.line, r.sector, present) end
+            | (!ECO1 & free_entries() = 0) then
         cancel := true;
       else
         -- victim among ways with no pending install entry
@@ -390,16 +488,31 @@ begin
           victim := hit_way;
         end;
 
-        -- sector mask
-        need := 0;
+        -- sector mask, and the sectors of the line neither valid nor pending
+        want := 0;
+        lack := 0;
         for s : sector_t do
           n3.mask[s] := s = r.sector
                      | (r.kind = LOAD_WHOLE & found
                         & !(present & view[hit_way].mask[s])
                         & !install_pending(r.line, s));
-          if n3.mask[s] then need := need + 1; end;
+          if n3.mask[s] then want := want + 1; end;
+          if s = r.sector
+             | (r.kind = LOAD_WHOLE & !(present & view[hit_way].mask[s])
+                & !install_pending(r.line, s)) then
+            lack := lack + 1;
+          end;
         end;
-        if need > free_entries() then
+
+        if ECO1 & want > free_entries()
+           & !(FAULT = F_CUT & free_entries() > 0) then
+          cancel := true;
+          short := true;
+        end;
+      end;
+
+      if !cancel & e = ENTRIES then
+        if want > free_entries() then
           for s : sector_t do n3.mask[s] := s = r.sector; end;
         end;
 
@@ -418,7 +531,6 @@ begin
               mshr[x].slot := t;
               mshr[x].noinstall := !found;
               mshr[x].closed := false;
-              mshr[x].filling := false;
               if s = r.sector then
                 mshr[x].count := 1;
                 mshr[x].target[0] := r.id;
@@ -428,6 +540,13 @@ begin
               placed := true;
             end;
           end;
+        end;
+
+        if ECO1 & r.kind = LOAD_WHOLE & found then
+          assert forall s : sector_t do
+                   (present & view[hit_way].mask[s]) | install_pending(r.line, s)
+                 end
+            "whole-line load fetches every missing sector";
         end;
 
         if !found then
@@ -458,6 +577,15 @@ begin
       if s1.op = REQ then release_reservations(); end;
       issued := 0;
       replay := true;
+      if short then
+        if starved then error "load replayed twice for entries"; end;
+        starved := true;
+        -- A no-install miss that replays can find a way eligible when it
+        -- issues again, so it waits for its whole line.
+        if FAULT = F_NEEDNOW then need := want; else need := lack; end;
+      else
+        need := 0;
+      end;
     else
       pop_inq();
       issued := issued - 1;
@@ -474,10 +602,8 @@ begin
       end;
     end;
     if e = ENTRIES then error "fill matches no entry"; end;
-    n3.entry := e;
     fillq[s2.fill].count := mshr[e].count;
     fillq[s2.fill].target := mshr[e].target;
-    mshr[e].filling := true;
     if mshr[e].noinstall then
       n3.act := FILL_QUIET;
     else
@@ -485,6 +611,15 @@ begin
       n3.way := mshr[e].way;
       n3.word := view[mshr[e].way];
       n3.word.mask[f.sector] := true;
+      assert word_right(n3.word, n3.way, f.sector) "fill writes the current tag word";
+    end;
+
+    -- entry freed at the end of S2, as its targets are read
+    if FAULT = F_FILLRACE then
+      n3.entry := e;
+    else
+      free_entry(e);
+      freed := true;
     end;
   end;
 
@@ -520,16 +655,16 @@ begin
 
   elsif s3.op = FILL then
     f := fillq[s3.fill];
-    e := s3.entry;
     if s3.act = FILL_WRITE then
       assert matches(tagw[s3.way], f.line) "fill installed under another line's tag";
-      tagw[s3.way] := s3.word;
+      if !s3.drop then tagw[s3.way] := s3.word; end;
       data[s3.way][f.sector] := f.line;
     end;
-    assert mshr[e].count = f.count "target merged after the fill read its entry";
-    undefine mshr[e];
-    mshr[e].valid := false;
-    freed := true;
+    if FAULT = F_FILLRACE then
+      assert mshr[s3.entry].count = f.count "target merged after the fill read its entry";
+      free_entry(s3.entry);
+      freed := true;
+    end;
     fillq[s3.fill].state := SENDING;
   end;
 
@@ -548,6 +683,26 @@ begin
   -- ========================================================================
   -- S1: tag read, or hold behind a tag write
   -- ========================================================================
+  -- An install fill drops its tag write when an install fill of its way
+  -- moves into S2 behind it, which writes the word with its own sector added.
+  -- The entry's no-install bit is read now, since a store can close it.
+  if ECO1 & s1.op = FILL & n3.op = FILL
+     & (!tag_write | FAULT = F_DROPHELD) then
+    if n3.act = FILL_WRITE then
+      own := entry_of(fillq[s1.fill]);
+      if own < ENTRIES then
+        if !mshr[own].noinstall then
+          follows := mshr[own].way = n3.way | FAULT = F_DROPWAY;
+        else
+          follows := FAULT = F_DROPQUIET;
+        end;
+      end;
+    end;
+  end;
+  if n3.op = FILL then
+    if n3.act = FILL_WRITE then n3.drop := follows; end;
+  end;
+
   if hold then
     n1 := s1;
   elsif cancel & s1.op = REQ then
@@ -560,7 +715,7 @@ begin
     if s1.op != EMPTY & tag_write then
       error "tag macro read and written in one cycle";
     end;
-    if !(cancel & s1.op = REQ) then n2 := s1; end;
+    n2 := s1;
   end;
 
   -- ========================================================================
@@ -594,10 +749,13 @@ begin
   -- Issue: fills and requests in order with reservations take turns
   -- ========================================================================
   -- The empty slot after a partial store follows it out of S1, so a bubble
-  -- that holds the store in S1 does not use up the slot. A load issues only
-  -- with the entries it needs expected at its S2, and a fill that issues ends
-  -- the wait after a replay.
-  if freed then replay := false; end;
+  -- that holds the store in S1 does not use up the slot. After a replay for
+  -- a full target list, an entry freed in S2 or a fill that issues ends the
+  -- wait. After a replay for entries, the wait ends on the expected count.
+  if freed & need = 0 then replay := false; end;
+  fill_in := false;
+  req_in := false;
+  load_next := false;
   if hold then
     if FAULT = F_GAP then gap := false; end;
   elsif gap then
@@ -611,16 +769,20 @@ begin
     end;
     ready := !replay & issued < inq_n
              & rsp_n + rsp_resv < RSPQ & missq_n + miss_resv < MISSQ;
-    if ready then
-      ready := entries_expected(inq[issued].kind, n2, n3);
+    load_next := ready;
+    if load_next then load_next := !is_store(inq[issued].kind); end;
+    fill_first := e < ENTRIES & !turn;
+    if ready & FAULT != F_NOCHECK then
+      ready := entries_expected(inq[issued].kind, free0);
     end;
     if e < ENTRIES & !((turn | FAULT = F_TURN) & ready) then
       n1.op := FILL;
       n1.fill := e;
       fillq[e].state := IN_PIPE;
       turn := true;
-      replay := false;
+      if need = 0 then replay := false; end;
       passed := 0;
+      fill_in := true;
     elsif ready then
       if e < ENTRIES then
         if passed = 1 then error "fill waits for two requests"; end;
@@ -633,6 +795,30 @@ begin
       miss_resv := miss_resv + 1;
       gap := inq[issued-1].kind = STORE_PART;
       turn := false;
+      req_in := true;
+    end;
+
+    -- a load waits at issue exactly while no entry is expected
+    if ECO1 & load_next then
+      if req_in & expected_count(free0) < 1 then
+        error "load issued with no entry expected";
+      end;
+      if !req_in & !fill_first & expected_count(free0) >= 1 then
+        error "load held at issue with an entry expected";
+      end;
+    end;
+  end;
+
+  -- entries expected free when a request issued after now reaches S2
+  if replay & need > 0 then
+    expected := free0;
+    if s1.op = FILL then expected := expected + 1; end;
+    if s2.op = FILL then expected := expected + 1; end;
+    if fill_in then expected := expected + 1; end;
+    if FAULT = F_EARLY then expected := expected + 1; end;
+    if expected >= need then
+      replay := false;
+      need := 0;
     end;
   end;
 
@@ -703,6 +889,8 @@ begin
   inq_n := 0;
   issued := 0;
   replay := false;
+  need := 0;
+  starved := false;
   gap := false;
   turn := false;
   passed := 0;
@@ -741,7 +929,7 @@ ruleset pick : 0..ENTRIES; rsp_ready : boolean; miss_ready : boolean do
   ruleset l : line_t; s : sector_t; k : kind_t do
     rule "cycle with request"
       (pick = ENTRIES | pick < l2_n) & budget > 0 & inq_n < INQ
-      & (ALLKINDS | k = LOAD | k = STORE_FULL)
+      & (ALLKINDS | k = LOAD | k = STORE_FULL) & (STORES | !is_store(k))
     ==>
     var r : request_t;
     begin
@@ -785,3 +973,6 @@ invariant "one entry per slot and sector"
 
 invariant "every request answered"
   (quiet() & budget = 0) -> forall i : id_t do answered[i] end;
+
+invariant "tag word matches the data pair"
+  forall w : way_t do forall s : sector_t do word_agrees(w, s) end end;
