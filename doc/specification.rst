@@ -285,8 +285,11 @@ Fills of one line issued back to back write the tag port once. An install
 fill drops its tag write when a fill that found an install entry of the same
 set and way moves into S2 behind it, in the cycle in which the first fill
 moves to S3. The fill behind must not be held in S1 by a tag write in that
-cycle, so the decision reads ``s3_tag_write_q`` as well as the input stage's
-registers and the no-install bit of the entry of the fill in S1. The fill
+cycle, so the decision reads whether S3 writes the macros
+(``s3_tag_write_q`` and ``s3_tag_drop_q``) as well as the input stage's
+registers and the no-install bit of the entry of the fill in S1. The
+forwarding itself is unchanged: it takes the word in S3 whether or not its
+write was dropped. The fill
 behind takes the first fill's word by forwarding and writes it one cycle
 later with its own sector bit set, or passes it on in the same way to the
 next fill of its line, so the dropped write loses nothing. A word whose
@@ -1694,27 +1697,29 @@ Cost and timing
 ---------------
 
 The change adds six registers (the input stage's way of a fill, two bits of
-need and the kind of the last replay, and the valid bit of the tag word in
-S3) and removes the count of a fifth and sixth free entry from the MSHRs.
-Synthesis of the patched bank at the slow corner gives the figures below,
-with the release 1.1 RTL synthesized the same way beside it. The slacks are
-from static timing of the synthesized netlist with ideal clocks and wires,
-as an estimate for the new logic.
+need and the kind of the last replay, and the drop bit of the tag write in
+S3) and removes the count of a fifth and sixth free entry from the MSHRs. The
+drop acts on the macros' write and on the S1 hold only, and the forwarding
+keeps the function of release 1.1, so that the tag stage's compare logic is
+not changed. Synthesis of the patched bank at the slow corner gives the
+figures below, with the release 1.1 RTL synthesized the same way beside it.
+The slacks are from static timing of the synthesized netlist with ideal
+clocks and wires, as an estimate for the new logic.
 
 ================================ ============ ============
 Item                             Release 1.1  Release 1.2
 ================================ ============ ============
-Cells                            36,568       37,019
+Cells                            36,568       36,976
 Registers                        9,499        9,505
-Slack to ``replay_wait_q``       210.5 ps     91.4 ps
-Slack to ``s1_valid_q``          209.2 ps     167.7 ps
-Slack to the response slot count 109.5 ps     104.1 ps
-Slack to the MSHR valid bits     84.5 ps      156.9 ps
-Slack to the tag macros' address 359.9 ps     482.1 ps
+Slack to ``replay_wait_q``       210.5 ps     72.6 ps
+Slack to ``s1_valid_q``          209.2 ps     130.7 ps
+Slack to the response slot count 109.5 ps     91.0 ps
+Slack to the MSHR valid bits     84.5 ps      93.5 ps
+Slack to the tag macros' pins    359.9 ps     385.4 ps
 ================================ ============ ============
 
-The new decision of a fill's tag write reads the input stage's registers and
-the MSHR's no-install bit of the fill in S1, and ends at ``s3_tag_write_q``.
-Its worst path through the input stage's way has 662.7 ps to spare. The replay in S2 now compares the free entries with
-the sectors that the load fetches, which lengthens the path from the tag
-macros' output to the replay wait.
+The drop decision reads the input stage's registers and the MSHR's
+no-install bit of the fill in S1, and ends at ``s3_tag_drop_q``. Its worst
+path through the input stage's way has 674.7 ps to spare. The replay in S2
+now compares the free entries with the sectors that the load fetches, which
+lengthens the path from the tag macros' output to the replay wait.

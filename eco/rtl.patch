@@ -69,12 +69,19 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
    logic                          s3_valid_q;
    logic                          s3_fill_done_q;
    logic                          s3_tag_write_q;
-+  logic                          s3_tag_word_valid_q;
++  logic                          s3_tag_drop_q;
    logic                          s3_data_read_q;
    logic                          s3_data_write_q;
    logic                          s3_partial_write_q;
-@@ -402,21 +413,26 @@
-   assign s1_stall = s3_tag_write_q;
+@@ -398,25 +409,31 @@
+   // ---------------------------------------------------------------------------
+ 
+   // Tag port bubble
+-  // The input stage holds for a cycle while the data stage writes a tag word.
+-  assign s1_stall = s3_tag_write_q;
++  // The input stage holds for a cycle while the data stage writes a tag word
++  // into the macros.
++  assign s1_stall = s3_tag_write_q && !s3_tag_drop_q;
    assign s1_moves = s1_valid_q && !s1_stall;
  
 +  // Fills of one line
@@ -106,7 +113,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
  
    // Fills and requests take turns
    // A request that can reserve its slots takes the issue slot after a fill,
-@@ -424,7 +440,7 @@
+@@ -424,7 +441,7 @@
    // leaves out the late replay term, and a replay in the request's turn costs
    // that slot.
    assign request_ready = next_valid && !hold && !replay_wait_q && rsp_slot_free && miss_slot_free
@@ -115,7 +122,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
    assign request_first = request_turn_q && request_ready;
    assign fill_pick     = fill_issue_valid && !request_first;
    assign fill_go       = s1_free && fill_pick && !clear_active && !bist_active_q;
-@@ -444,18 +460,33 @@
+@@ -444,18 +461,33 @@
    assign cancel  = replay && s1_valid_q && !s1_fill_q;
    assign s1_load = !s1_error_q && !s1_op_q[0];
  
@@ -158,7 +165,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
      end
    end
  
-@@ -479,6 +510,7 @@
+@@ -479,6 +511,7 @@
        s1_fill_q       <= fill_pick;
        s1_found_q      <= mshr_match_found;
        s1_entry_q      <= mshr_match_index;
@@ -166,15 +173,15 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
        s1_fill_index_q <= fill_issue_index;
        s1_index_q      <= next_index;
        s1_port_q       <= next_port;
-@@ -546,6 +578,7 @@
+@@ -546,6 +579,7 @@
      .read_enable     (s1_moves),
      .read_set        (s1_line_q[SET_W-1:0]),
      .write_enable    (s3_tag_write_q),
-+    .forward_enable  (s3_tag_word_valid_q),
++    .write_drop      (s3_tag_drop_q),
      .write_way       (s3_way_q),
      .write_set       (s3_set_q),
      .write_word      (s3_tag_word_q),
-@@ -600,11 +633,14 @@
+@@ -600,11 +634,14 @@
      .match_sector        (fill_issue_sector),
      .match_found         (mshr_match_found),
      .match_index         (mshr_match_index),
@@ -189,7 +196,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
      .release_targets     (mshr_release_targets),
      .release_count       (mshr_release_count)
    );
-@@ -616,19 +652,17 @@
+@@ -616,19 +653,17 @@
    assign s2_errored = s2_request && s2_error_q;
  
    // Load outcome
@@ -213,7 +220,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
    always_comb begin
      sector_onehot = '0;
      sector_onehot[s2_sector_q] = 1'b1;
-@@ -636,9 +670,10 @@
+@@ -636,9 +671,10 @@
  
    assign wanted       = sector_onehot | (tag_line_hit ? ~(tag_hit_mask | mshr_pending_sectors) : '1);
    assign wanted_count = 3'(wanted[0]) + 3'(wanted[1]) + 3'(wanted[2]) + 3'(wanted[3]);
@@ -226,7 +233,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
    assign allocate_way     = tag_line_hit ? tag_hit_way : tag_victim_way;
  
    // Side effects
-@@ -655,23 +690,25 @@
+@@ -655,23 +691,25 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -241,7 +248,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
 +      s3_valid_q          <= 1'b0;
 +      s3_fill_done_q      <= 1'b0;
 +      s3_tag_write_q      <= 1'b0;
-+      s3_tag_word_valid_q <= 1'b0;
++      s3_tag_drop_q       <= 1'b0;
 +      s3_data_read_q      <= 1'b0;
 +      s3_data_write_q     <= 1'b0;
 +      s3_partial_write_q  <= 1'b0;
@@ -258,8 +265,8 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
 -      s3_respond_q       <= load_hit || s2_store || s2_errored;
 +      s3_valid_q          <= s2_valid_q && !replay;
 +      s3_fill_done_q      <= s2_valid_q && s2_fill_q;
-+      s3_tag_write_q      <= (fill_install && !s1_follows) || (allocate && install_new);
-+      s3_tag_word_valid_q <= fill_install || (allocate && install_new);
++      s3_tag_write_q      <= fill_install || (allocate && install_new);
++      s3_tag_drop_q       <= fill_install && s1_follows;
 +      s3_data_read_q      <= load_hit || (store_hit && s2_partial_q);
 +      s3_data_write_q     <= fill_install || (store_hit && !s2_partial_q);
 +      s3_partial_write_q  <= store_hit && s2_partial_q;
@@ -364,21 +371,47 @@ diff -ruN a/rtl/bank/whelk_bank_tag.sv b/rtl/bank/whelk_bank_tag.sv
  
    // Write from the data stage
    input  logic                             write_enable,
-+  input  logic                             forward_enable,
++  input  logic                             write_drop,
    input  logic [1:0]                       write_way,
    input  logic [SET_W-1:0]                 write_set,
    input  logic [TAG_WORD_W-1:TW_PC_LSB]    write_word,
-@@ -121,10 +122,11 @@
+@@ -63,6 +64,7 @@
+   logic [TAG_WORD_W-1:0]         read_word [WAYS];
+   logic [TAG_WORD_W-1:TW_PC_LSB] word      [WAYS];
+   logic [WAYS-1:0]               macro_ce;
++  logic                          macro_write;
+   logic [WAYS-1:0]               macro_we;
+   logic [SET_W-1:0]              macro_addr;
+   logic [TAG_WORD_W-1:0]         macro_wd;
+@@ -87,15 +89,18 @@
+ 
+   // Macro control
+   // The input stage does not read in a cycle in which the data stage writes,
+-  // so one address serves all four macros.
++  // so one address serves all four macros. A dropped write leaves the word to
++  // the fill behind, and the macros are free for a read.
++  assign macro_write = write_enable && !write_drop;
++
+   always_comb begin
+     for (int way = 0; way < WAYS; way++) begin
+-      macro_we[way] = clear_active || (write_enable && (write_way == 2'(way)));
++      macro_we[way] = clear_active || (macro_write && (write_way == 2'(way)));
+       macro_ce[way] = macro_we[way] || read_enable;
+     end
+   end
+ 
+-  assign macro_addr = clear_active ? clear_index : (write_enable ? write_set : read_set);
++  assign macro_addr = clear_active ? clear_index : (macro_write ? write_set : read_set);
+   assign macro_wd   = clear_active ? '0 : {write_word, 8'd0};
+ 
+   for (genvar way = 0; way < WAYS; way++) begin : g_way
+@@ -121,7 +126,8 @@
    // Write forwarding
    // A word written by the data stage in this cycle was not yet in the macro
    // when the request now in the tag stage read it. The set match comes from a
 -  // register so that the select is ready before the macro output.
-+  // register so that the select is ready before the macro output. A fill's
-+  // word is forwarded also when a fill of its line behind it writes it instead.
++  // register so that the select is ready before the macro output. A word
++  // whose write was dropped is forwarded all the same.
    always_comb begin
      for (int way = 0; way < WAYS; way++) begin
--      if (write_enable && (write_way == 2'(way)) && write_set_match) begin
-+      if (forward_enable && (write_way == 2'(way)) && write_set_match) begin
-         word[way] = write_word;
-       end else begin
-         word[way] = read_word[way][TAG_WORD_W-1:TW_PC_LSB];
+       if (write_enable && (write_way == 2'(way)) && write_set_match) begin

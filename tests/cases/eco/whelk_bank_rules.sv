@@ -50,8 +50,8 @@ module whelk_bank_rules
   input logic                        fill_install,
   input logic [SET_W-1:0]            s2_set,
   input logic [1:0]                  mshr_release_way,
-  input logic                        s3_tag_word_valid_q,
   input logic                        s3_tag_write_q,
+  input logic                        s3_tag_drop_q,
   input logic [SET_W-1:0]            s3_set_q,
   input logic [1:0]                  s3_way_q
 );
@@ -191,7 +191,7 @@ module whelk_bank_rules
 
       // A tag word whose write was dropped goes on in the install fill of
       // its set and way that moved into the tag stage behind it
-      if (s3_tag_word_valid_q === 1'b1 && s3_tag_write_q === 1'b0) begin
+      if (s3_tag_write_q === 1'b1 && s3_tag_drop_q === 1'b1) begin
         dropped_writes++;
         if (fill_install !== 1'b1 || s2_set !== s3_set_q || mshr_release_way !== s3_way_q) begin
           fail($sformatf("%m: tag write of set %0d way %0d dropped with no install fill of it in the tag stage",
@@ -258,8 +258,8 @@ bind whelk_bank whelk_bank_rules #(
   .fill_install         (fill_install),
   .s2_set               (s2_line_q[SET_W-1:0]),
   .mshr_release_way     (mshr_release_way),
-  .s3_tag_word_valid_q  (s3_tag_word_valid_q),
   .s3_tag_write_q       (s3_tag_write_q),
+  .s3_tag_drop_q        (s3_tag_drop_q),
   .s3_set_q             (s3_set_q),
   .s3_way_q             (s3_way_q)
 );
