@@ -342,11 +342,10 @@ S1 and S2 that found its entry. Every one of these reaches or leaves S2
 before the new load does. A load that would find no free entry therefore
 waits in the input queue and spends no tag read on a replay. The check comes
 before the tag read, so a load that would hit also waits while no entry is
-expected free. A whole-line load that finds fewer free entries in S2 than
-the sectors that it fetches replays (section Loads) and does not fetch part
-of its line.
+expected free. A whole-line load that finds fewer than four free entries in
+S2 replays (section Loads) and does not fetch part of its line.
 
-A load that in S2 finds fewer free MSHR entries than its fetch needs, or a
+A load that in S2 finds fewer free MSHR entries than its fetch may take, or a
 full target list in the entry it would merge into, is not held in S2. It and
 the request behind it in S1 are cancelled and stay at the head of the input
 queue in their order, because input-queue entries are freed only at commit.
@@ -354,25 +353,25 @@ Fills keep issuing meanwhile, and a fill in S1 behind a cancelled load is not
 cancelled. A store never replays.
 
 After a replay, requests wait before they issue again. A replay for want of
-entries records the number of entries that the load needs, one to four, and
-requests wait until the expected count of free entries reaches it. A
-whole-line load needs one entry for each sector of its line that is neither
-valid nor pending, all four for an absent line, also when it replayed as a
-no-install miss, since a way of its set can become eligible while it waits. The
+entries records the number of entries that the load needs, and requests wait
+until the expected count of free entries reaches it. A load needs one entry,
+and a whole-line load four, the most that its fetch can take, whatever the
+number of its missing sectors and also when it replayed as a no-install miss,
+since a way of its set can become eligible while it waits. The
 expected count is the number of free entries, plus one for each fill in S1
 and S2 that found its entry, plus one for a fill that issues in the same
 cycle and found its entry. Each of these fills frees its entry before a
 request issued after it reaches S2. While the wait lasts no request is in S1
 or S2, since the replay cancelled both, and only fills change the count. A
 fill can also install sectors of the load's line, which only lowers the
-load's need. The replayed load therefore finds its entries when it issues
-again, and never replays twice for want of them. After a full target list,
+sectors that it fetches. The replayed load therefore finds its entries when
+it issues again, and never replays twice for want of them. After a full target list,
 requests wait until an MSHR entry frees in S2 or a fill that found its entry
 issues, as before the change, since the full entry is freed only by its own
 fill.
 
-Entry replays come from whole-line loads that find fewer free entries than
-their sectors, which the count at issue does not foresee, from loads in S1
+Entry replays come from whole-line loads that find fewer than four free
+entries, which the count at issue does not foresee, from loads in S1
 and S2 that take more entries than the one counted for each, and from full
 target lists. Each costs one tag read and the issue slot of the request
 behind it.
@@ -542,8 +541,10 @@ or misses.
 #. Line present, sector neither valid nor pending. The load allocates. With
    ``req_whole`` it fetches every sector of the line that is neither valid nor
    pending, in one read message with that mask and one entry per sector, all
-   under one slot. If fewer entries are free than the sectors that it
-   fetches, it replays, so a whole-line fetch is never cut short.
+   under one slot. If fewer than four entries are free, it replays, also
+   when it fetches fewer sectors, so a whole-line fetch is never cut short.
+   The count of four keeps the replay decision off the compare's sector
+   logic, as shallow as in release 1.1.
 #. Line absent, and some way of the set is eligible as a victim. The victim
    is chosen as below, the tag word is written with line valid, the new tag,
    an empty sector mask and the load's PC hash, and the line's accessed mask
@@ -1709,17 +1710,21 @@ clocks and wires, as an estimate for the new logic.
 ================================ ============ ============
 Item                             Release 1.1  Release 1.2
 ================================ ============ ============
-Cells                            36,568       36,976
+Cells                            36,568       37,288
 Registers                        9,499        9,505
-Slack to ``replay_wait_q``       210.5 ps     72.6 ps
-Slack to ``s1_valid_q``          209.2 ps     130.7 ps
-Slack to the response slot count 109.5 ps     91.0 ps
-Slack to the MSHR valid bits     84.5 ps      93.5 ps
-Slack to the tag macros' pins    359.9 ps     385.4 ps
+Slack to ``replay_wait_q``       210.5 ps     108.5 ps
+Slack to ``s1_valid_q``          209.2 ps     205.4 ps
+Slack to the response slot count 109.5 ps     102.0 ps
+Slack to the MSHR valid bits     84.5 ps      107.7 ps
+Slack to the tag macros' pins    359.9 ps     515.2 ps
 ================================ ============ ============
 
 The drop decision reads the input stage's registers and the MSHR's
 no-install bit of the fill in S1, and ends at ``s3_tag_drop_q``. Its worst
-path through the input stage's way has 674.7 ps to spare. The replay in S2
-now compares the free entries with the sectors that the load fetches, which
-lengthens the path from the tag macros' output to the replay wait.
+path through the input stage's way has 613.8 ps to spare. A replay that
+compared the free entries with the sectors that a whole-line load fetches
+left 72.6 ps to the replay wait and 130.7 ps to ``s1_valid_q`` in the same
+estimate. The first layout ECO of the bank, made with that count and with
+the forwarding keyed on the dropped write, missed setup by about 150 ps. The
+replay reaches every accessed-mask and PLRU bit through the access update,
+and the count of four keeps it as shallow as release 1.1's.

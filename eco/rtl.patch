@@ -55,17 +55,17 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
    logic [TARGETS_W-1:0]          mshr_release_targets;
    logic [2:0]                    mshr_release_count;
  
-@@ -229,7 +238,8 @@
+@@ -228,8 +237,7 @@
+   logic                          no_install;
    logic [SECTORS-1:0]            sector_onehot;
    logic [SECTORS-1:0]            wanted;
-   logic [2:0]                    wanted_count;
+-  logic [2:0]                    wanted_count;
 -  logic                          wanted_fits;
-+  logic [2:0]                    fetch_count;
 +  logic                          fetch_fits;
    logic [SECTORS-1:0]            allocate_sectors;
    logic [1:0]                    allocate_way;
    logic                          fill_install;
-@@ -244,6 +254,7 @@
+@@ -244,6 +252,7 @@
    logic                          s3_valid_q;
    logic                          s3_fill_done_q;
    logic                          s3_tag_write_q;
@@ -73,7 +73,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
    logic                          s3_data_read_q;
    logic                          s3_data_write_q;
    logic                          s3_partial_write_q;
-@@ -398,25 +409,31 @@
+@@ -398,25 +407,31 @@
    // ---------------------------------------------------------------------------
  
    // Tag port bubble
@@ -113,7 +113,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
  
    // Fills and requests take turns
    // A request that can reserve its slots takes the issue slot after a fill,
-@@ -424,7 +441,7 @@
+@@ -424,7 +439,7 @@
    // leaves out the late replay term, and a replay in the request's turn costs
    // that slot.
    assign request_ready = next_valid && !hold && !replay_wait_q && rsp_slot_free && miss_slot_free
@@ -122,7 +122,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
    assign request_first = request_turn_q && request_ready;
    assign fill_pick     = fill_issue_valid && !request_first;
    assign fill_go       = s1_free && fill_pick && !clear_active && !bist_active_q;
-@@ -444,18 +461,33 @@
+@@ -444,18 +459,34 @@
    assign cancel  = replay && s1_valid_q && !s1_fill_q;
    assign s1_load = !s1_error_q && !s1_op_q[0];
  
@@ -135,10 +135,11 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
 +  // the replayed load's fetch. No request is in S1 or S2 meanwhile, so the
 +  // load finds them when it issues again. A fill counts from its issue,
 +  // because a request issued behind it reaches S2 after the entry is free.
-+  // A whole-line load waits for its whole mask even as a no-install miss,
-+  // since a victim way can come free while it waits. After a replay for a
-+  // full target list, requests wait until an entry frees.
-+  assign wait_need     = replay ? (s2_whole_q ? 2'(wanted_count - 3'd1) : 2'd0) : replay_need_q;
++  // A whole-line load waits for four entries, the most that its fetch takes,
++  // also as a no-install miss, since a victim way can come free while it
++  // waits. After a replay for a full target list, requests wait until an
++  // entry frees.
++  assign wait_need     = replay ? (s2_whole_q ? 2'd3 : 2'd0) : replay_need_q;
 +  assign wait_gain     = 2'(s1_valid_q && s1_fill_q && s1_found_q) + 2'(release_entry) + 2'(fill_go && mshr_match_found);
 +  assign entries_ready = (wait_gain > wait_need) || mshr_free_more_than[wait_need - wait_gain];
 +  assign entry_freed   = release_entry || (fill_go && mshr_match_found);
@@ -165,7 +166,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
      end
    end
  
-@@ -479,6 +511,7 @@
+@@ -479,6 +510,7 @@
        s1_fill_q       <= fill_pick;
        s1_found_q      <= mshr_match_found;
        s1_entry_q      <= mshr_match_index;
@@ -173,7 +174,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
        s1_fill_index_q <= fill_issue_index;
        s1_index_q      <= next_index;
        s1_port_q       <= next_port;
-@@ -546,6 +579,7 @@
+@@ -546,6 +578,7 @@
      .read_enable     (s1_moves),
      .read_set        (s1_line_q[SET_W-1:0]),
      .write_enable    (s3_tag_write_q),
@@ -181,7 +182,7 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
      .write_way       (s3_way_q),
      .write_set       (s3_set_q),
      .write_word      (s3_tag_word_q),
-@@ -600,11 +634,14 @@
+@@ -600,11 +633,14 @@
      .match_sector        (fill_issue_sector),
      .match_found         (mshr_match_found),
      .match_index         (mshr_match_index),
@@ -196,13 +197,15 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
      .release_targets     (mshr_release_targets),
      .release_count       (mshr_release_count)
    );
-@@ -616,19 +653,17 @@
+@@ -616,29 +652,28 @@
    assign s2_errored = s2_request && s2_error_q;
  
    // Load outcome
 -  // Replay needs no tag result beyond the hit, so the MSHR search stays off the
 -  // compare path.
-+  // A miss replays when the free entries are fewer than its fetch takes.
++  // A miss replays when the free entries are fewer than its fetch may take,
++  // four for a whole-line load whatever its missing sectors, so that the
++  // replay stays off the compare's sector logic.
    assign s2_present_hit = tag_line_hit && tag_sector_valid;
    assign load_hit       = s2_load && s2_present_hit;
    assign load_miss      = s2_load && !s2_present_hit;
@@ -220,20 +223,19 @@ diff -ruN a/rtl/bank/whelk_bank.sv b/rtl/bank/whelk_bank.sv
    always_comb begin
      sector_onehot = '0;
      sector_onehot[s2_sector_q] = 1'b1;
-@@ -636,9 +671,10 @@
+   end
  
    assign wanted       = sector_onehot | (tag_line_hit ? ~(tag_hit_mask | mshr_pending_sectors) : '1);
-   assign wanted_count = 3'(wanted[0]) + 3'(wanted[1]) + 3'(wanted[2]) + 3'(wanted[3]);
+-  assign wanted_count = 3'(wanted[0]) + 3'(wanted[1]) + 3'(wanted[2]) + 3'(wanted[3]);
 -  assign wanted_fits  = mshr_free_more_than[wanted_count[1:0] - 2'd1] || (wanted_count == 3'd0);
-+  assign fetch_count  = (s2_whole_q && !no_install) ? wanted_count : 3'd1;
-+  assign fetch_fits   = mshr_free_more_than[2'(fetch_count - 3'd1)];
++  assign fetch_fits   = s2_whole_q ? mshr_free_more_than[3] : mshr_free_more_than[0];
  
 -  assign allocate_sectors = (s2_whole_q && !no_install && wanted_fits) ? wanted : sector_onehot;
 +  assign allocate_sectors = (s2_whole_q && !no_install) ? wanted : sector_onehot;
    assign allocate_way     = tag_line_hit ? tag_hit_way : tag_victim_way;
  
    // Side effects
-@@ -655,23 +691,25 @@
+@@ -655,23 +690,25 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin

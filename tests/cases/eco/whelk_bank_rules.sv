@@ -127,7 +127,7 @@ module whelk_bank_rules
                         + int'(s1_valid_q === 1'b1 && s1_fill_q === 1'b1 && s1_found_q === 1'b1)
                         + int'(release_entry === 1'b1);
   assign need_exact   = (s2_whole_q && !no_install) ? $countones(missing) : 1;
-  assign need         = (s2_whole_q && !no_install) ? SECTORS : 1;
+  assign need         = s2_whole_q ? SECTORS : 1;
   assign entry_replay = replay === 1'b1 && load_miss === 1'b1 && mshr_merge_found === 1'b0;
 
   function automatic void fail(string message);
