@@ -133,12 +133,11 @@ The rules of the two releases differ as follows.
 - Release 1.2, E1. Every load, with or without ``req_whole``, issues only
   when one entry is expected free at its S2, counted as above.
 - Release 1.2, E2. A load miss replays in S2 when fewer entries are free
-  than its fetch needs. A sector fetch or a no-install miss needs one, and
-  a whole-line fetch one for each sector of the line that is neither valid
-  nor pending.
+  than its fetch may take: one for a sector load, and for a whole-line load
+  every sector of a line (two in the model), whatever its missing sectors
+  and also as a no-install miss.
 - Release 1.2, E3. A replay for want of entries records the load's need,
-  which for a whole-line load counts the sectors of the line that are
-  neither valid nor pending also after a no-install miss. Requests then
+  one, or every sector of a line for a whole-line load. Requests then
   wait until the free entries plus the fills in S1 and S2, plus a fill that
   issues in the same cycle, reach the need, which is checked in the replay
   cycle too. A replay for a full target list keeps the release 1.1 wait.
@@ -238,7 +237,10 @@ the verifier with ``cc -O2 -mcx16``, runs it with four threads under a
 logs are written to ``build/model/``, with one line a run in
 ``build/model/summary.txt``. The figures below were measured with
 ``make model`` on the sources of release 1.2 (rumur 2025.02.02, 15-core
-build machine), which took 15 min 54 s for all thirty runs. Runs whose
+build machine), which took 15 min 54 s for all thirty runs before the count
+of four for a whole-line load. The pipeline runs below and the fault
+variants were run again after it (``make model-pipe model-pipe-deep
+model-faults``); the message model has no such count. Runs whose
 names end in ``_11`` use the rules of release 1.1. The nominal runs are
 listed below.
 
@@ -248,11 +250,11 @@ Run             Release   Deadlock mode   States        Rules       Time (s)
 msg             1.2       stuck           5,209,697     23,849,767  147
 msg_short       1.2       stuck           4,680,445     21,585,837  103
 msg_11          1.1       stuck           5,209,697     23,849,767  143
-pipe            1.2       stuttering      1,246,841     9,497,916   37
-pipe_11         1.1       stuttering      1,159,999     8,894,436   34
-pipe_deep       1.2       stuttering      2,317,226     16,505,810  63
-pipe_deep_11    1.1       stuttering      2,310,918     16,466,850  61
-pipe_line3      1.2       stuttering      2,112,694     18,391,058  87
+pipe            1.2       stuttering      1,254,061     9,533,212   48
+pipe_11         1.1       stuttering      1,159,999     8,894,436   59
+pipe_deep       1.2       stuttering      2,317,226     16,505,810  100
+pipe_deep_11    1.1       stuttering      2,310,918     16,466,850  84
+pipe_line3      1.2       stuttering      1,883,512     16,752,302  77
 ==============  ========  ==============  ============  ==========  ========
 
 The msg and msg_11 runs reach the same states, as the sizes section of the
@@ -389,11 +391,11 @@ F4, second replay for entries after a no-install miss
    request reaches S2 during the wait, so that count can only fall, and the
    load finds its entries when it issues again. Recording four for every
    whole-line load would also be safe, at the cost of longer waits. F4 led
-   to the rule of release 1.2 that a whole-line load needs one entry for
-   each sector of its line that is neither valid nor pending, also when it
-   replayed as a no-install miss (bank specification, section Issue,
-   reservations and replay). The RTL records the whole mask's count in the
-   same way.
+   to the rule that a whole-line load's need counts its line also when it
+   replayed as a no-install miss. Release 1.2 takes the safe form named
+   above, four for every whole-line load, for the timing of the replay
+   decision (bank specification, section Functional ECO 1), and the model
+   follows it.
 
 The nominal runs found no counterexample against the rules of release 1.2
 as they now stand, with one entry checked at issue and the tag write of an

@@ -367,6 +367,7 @@ var
   found     : boolean;
   want      : 0..SECTORS;
   lack      : 0..SECTORS;
+  take      : 0..SECTORS;
   free0     : 0..ENTRIES;
   expected  : 0..ENTRIES+4;
   e         : 0..ENTRIES;
@@ -504,7 +505,10 @@ begin
           end;
         end;
 
-        if ECO1 & want > free_entries()
+        -- Release 1.2 counts a whole-line load as all its sectors
+        take := want;
+        if ECO1 & r.kind = LOAD_WHOLE then take := SECTORS; end;
+        if ECO1 & take > free_entries()
            & !(FAULT = F_CUT & free_entries() > 0) then
           cancel := true;
           short := true;
@@ -582,7 +586,13 @@ begin
         starved := true;
         -- A no-install miss that replays can find a way eligible when it
         -- issues again, so it waits for its whole line.
-        if FAULT = F_NEEDNOW then need := want; else need := lack; end;
+        if FAULT = F_NEEDNOW then
+          need := want;
+        elsif r.kind = LOAD_WHOLE then
+          need := SECTORS;
+        else
+          need := lack;
+        end;
       else
         need := 0;
       end;
