@@ -709,7 +709,7 @@ Whole-line fetch      A load with ``req_whole`` that allocates an install entry
                       fetches exactly the sectors of the line that are neither
                       valid nor pending, the requested one included
 Replay for entries    A load miss with no entry to merge into replays only when
-                      fewer entries are free than four for a whole-line install
+                      fewer entries are free than four for a whole-line load
                       and one otherwise
 One replay            An input-queue entry replays for want of entries at most
                       once before it commits
@@ -718,9 +718,9 @@ One replay            An input-queue entry replays for want of entries at most
 The issue check reports the first failing cycle of each bank and counts
 every later one. For each input-queue entry the checker also counts the
 cycles in which the issue premise held while ``request_ready`` was low, and
-adds them up over the loads that hit. The replay check allows four entries
-for a whole-line install because the specification lets the tag stage use
-that conservative count in place of the line's missing sectors.
+adds them up over the loads that hit. The replay check takes four entries
+for every whole-line load, install or no-install, since release 1.2 counts a
+whole-line load as four entries whatever its missing sectors.
 
 The issue check has two modes. The first, by default, is the rule above. In
 the second, selected by ``+load_entry_wait``, the check fails only when the
@@ -908,14 +908,15 @@ cannot judge it, because a bank whose fills never drop their tag write is
 correct and only slower, and a sector valid bit lost by a wrong drop costs
 only a second L2 read. The phase runs on bank 0, where the sign-off places
 its mutants, and then on bank 7, just before the miss bandwidth check. It
-lengthens the ``ordering`` run from 19,400 to 24,400 cycles.
+lengthens the ``ordering`` run from 19,400 to 29,200 cycles.
 
 12.1 Phase
 ----------
 
 The phase clears the bank by disabling and enabling it and sets the L2
-latency to 30 cycles. It then runs five rounds of set fills and five rounds
-of line fills, each with the rest of the cache idle. In some rounds, loads
+latency to 30 cycles. It then runs five rounds of set fills, five rounds
+of line fills and twelve rounds of closed fills, each with the rest of the
+cache idle. In some rounds, loads
 of port 1 whose reads the L2 answers after 120 cycles first take the lowest
 MSHR entries, so that the fills under test use the entries above them and
 finish before those reads are answered. Over the rounds a fill of every
@@ -950,6 +951,37 @@ of the line are then loaded, one at a time. The entries are taken by loads
 to the lines with two valid sectors, which fetch two sectors, and by loads
 to absent lines, which fetch four, for k of 0, 2, 4, 6 and 8.
 
+In a round of closed fills, also with the line threshold at 0, the L2 holds
+the fills while a load of port 0 fetches a new line whole, on MSHR entries k
+to k + 3. A store of port 0 to one sector of the line is then answered. It
+sets no_install and closed on that sector's entry (specification, section
+Stores), so that entry's fill installs nothing. The L2 then sends the four fills back
+to back in a given order, in which the closed fill comes directly after an
+install fill of its line. The installed sectors are then loaded one at a
+time, and last the stored sector. The entries are taken by loads to absent
+lines, four each. The requested sector takes entry k and the other three
+the next entries in sector order, so over the rounds the closed fill uses
+every entry and every place in the order but the first. The rounds are
+listed below.
+
+=====  =============  =========  =============  ===============  ============
+Round  Entries taken  Requested  Closed sector  Order of fills   Install fill
+       (k)            sector     (entry)        (sectors)        ahead of it
+=====  =============  =========  =============  ===============  ============
+1      0              3          3 (0)          0, 3, 1, 2       0
+2      0              3          0 (1)          3, 1, 0, 2       1
+3      0              3          1 (2)          3, 0, 2, 1       2
+4      0              3          2 (3)          0, 2, 1, 3       0
+5      4              0          0 (4)          2, 3, 0, 1       3
+6      4              0          1 (5)          2, 3, 0, 1       0
+7      4              0          2 (6)          3, 2, 0, 1       3
+8      4              0          3 (7)          2, 0, 3, 1       0
+9      8              1          1 (8)          3, 0, 2, 1       2
+10     8              1          0 (9)          1, 0, 2, 3       1
+11     8              1          2 (10)         1, 0, 2, 3       0
+12     8              1          3 (11)         1, 0, 2, 3       2
+=====  =============  =========  =============  ===============  ============
+
 12.2 Checks
 -----------
 
@@ -965,6 +997,10 @@ Line fill latency   The whole-line load answers exactly 4 cycles after the
                     reference
 Line fills          Each load of a sector after its line's fills answers in
                     exactly 10 cycles, and no L2 read is sent
+Closed fills        Each load of an installed sector answers in exactly 10
+                    cycles, and no L2 read is sent. The load of the stored
+                    sector answers in exactly the reference latency, with one
+                    L2 read of one sector
 ==================  ===========================================================
 
 The 4 cycles of the line fill latency are derived as follows. Both loads
@@ -991,68 +1027,109 @@ word. A fill in S2 that drops its write in favour of a fill of another way
 in S1 loses its sector valid bit, because the fill behind writes only its
 own way, and the load of that sector then misses.
 
+In the closed rounds an install fill drops its tag write only for a fill
+behind it that found an install entry. The fill of the closed entry found a
+no-install entry, so the install fill ahead of it writes its tag word, and
+the install fills after it read that word. Every installed sector is then
+valid and hits. The closed fill writes nothing, so the stored sector stays
+invalid in a present line, and its load allocates and fetches the sectors
+that are neither valid nor pending, which is that sector alone. It is a
+one-sector read in an idle bank, as the reference is, and so answers in the
+reference latency. The store's write message goes ahead of that read on the
+miss path, so the L2 returns the store's data, which the scoreboard checks.
+A bank whose install fill drops its write ahead of the closed fill loses
+that fill's sector valid bit, since the closed fill and the fills after it
+write no word that holds it, and the load of that sector misses.
+
 12.3 Checks on Bad Inputs
 -------------------------
 
 ``make eco-tb-bad`` runs the ``ordering`` run, without the checker of
-section 11, on two altered copies of the patched sources. They are the two
-mutants of the ECO's logic that survived the sign-off's mutant check before
-the phase was added, and stand as patches in ``tests/cases/eco/faults``.
-Each fails as listed below, in both banks.
+section 11, on three altered copies of the patched sources. They are the
+mutants of the ECO's logic that survived the sign-off's mutant checks of the
+bank and of the top before the phase and its closed rounds were added, and
+stand as patches in ``tests/cases/eco/faults``. Their numbers are those of
+the draws in which they survived. Each fails as listed below, in both
+banks.
 
-===============  ====================================  ====================================
-Case             Bad input                             Seen
-===============  ====================================  ====================================
-``no_follow``    Bank mutant 26, ``s1_follows`` stuck  Line fill latency of 6 cycles in
-                 at 0, so no fill drops its tag write  all five rounds
-``follow_way``   Bank mutant 30, bit 0 of the way of   Set fills of round 4, the load of
-                 MSHR entry 7 inverted in              way 2 answered after 56 cycles in
-                 ``match_way``, so the input stage     bank 0 and 49 in bank 7, each with
-                 holds the wrong way of that entry's   one L2 read, and a line fill
-                 fills                                 latency of 5 cycles with k = 4
-===============  ====================================  ====================================
+================  ====================================  ====================================
+Case              Bad input                             Seen
+================  ====================================  ====================================
+``no_follow``     Bank mutant 26, ``s1_follows`` stuck  Line fill latency of 6 cycles in
+                  at 0, so no fill drops its tag write  all five rounds
+``follow_way``    Bank mutant 30, bit 0 of the way of   Set fills of round 4, the load of
+                  MSHR entry 7 inverted in              way 2 answered after 56 cycles in
+                  ``match_way``, so the input stage     bank 0 and 49 in bank 7, each with
+                  holds the wrong way of that entry's   one L2 read, and a line fill
+                  fills                                 latency of 5 cycles with k = 4
+``follow_quiet``  Top mutant 94, the compare of         Closed fills of round 8, the load of
+                  ``follow_index`` with entry 7 held    sector 0 answered after 56 cycles in
+                  at 0, so the no-install bit of a      bank 0 and 49 in bank 7, each with
+                  fill of MSHR entry 7 in S1 reads 0    one L2 read
+================  ====================================  ====================================
 
 The sign-off's mutant sits in one of the eleven OR gates of the unrolled
 search loop, the one of entry 7, so the copy alters that entry alone. In
 round 4 of the set fills the fill of way 3 on entry 7 carries way 2, so the
 fill of way 2 ahead of it drops its tag write. The same alteration made on
 each entry in turn, for bit 0 and then bit 1 of the way, failed the
-``ordering`` run in all 24 copies. The patched bench on the RTL of release
-1.1 also fails, with a line fill latency of 6 cycles in every round of both
-banks.
+``ordering`` run in all 24 copies. The top's mutant 94 also sits in one
+entry's term of its loop, that of entry 7. The same change made on each
+entry in turn, and on all entries at once, failed the closed round of each
+changed entry in both banks, in all 13 copies. In these rounds the load of
+the stored sector then hits, since the second read of the lost sector
+fetched it too. The patched bench on the RTL of release 1.1 also fails, with
+a line fill latency of 6 cycles in every round of both banks.
 
 12.4 Results
 ------------
 
 The results of the bench of release 1.2 on the patched RTL, and of the
-targets of section 11.3 with it, are listed below.
+targets of section 11.3 with it, are listed below. The mutant checks ran
+with the ECO's design files of the bank and of the top.
 
 ======================================  ==============================================
 Run                                     Result
 ======================================  ==============================================
-Sign-off ``design`` and ``bench``       Pass, 15 of 15 items, the bench check in 54 s
-                                        (most of it the simulator's build)
+Sign-off ``design`` and ``bench``       Pass, 14 of 14 and 15 of 15 items, the bench
+                                        check in 57 s (most of it the simulator's
+                                        build)
 ``make eco-bench``                      12 of 12 runs pass
 ``make eco-tb``                         12 of 12 runs pass, second mode
 ``make eco-tb-unit``                    Pass at 12 and 24 entries
 ``make eco-hit-through``                0 of 4 pass, as in section 11.4 (listed miss)
-``make eco-tb-bad``                     9 of 9 cases fail as required
+``make eco-tb-bad``                     10 of 10 cases fail as required
 ``make eco-miss-streams``               13 streams pass, whole lines at 92.2, 90.9
                                         and 94.4% of their bound
-Sign-off ``mutants``                    Pass, 29 of 30 and 18 of 20 in control logic,
-                                        mutants 26 and 30 caught by ``ordering``
+Sign-off ``mutants``, bank              Pass, 28 of 30 and 18 of 20 in control logic,
+                                        mutants 26 and 29 caught by ``ordering``
+Sign-off ``mutants``, top               Pass, 29 of 30 and 20 of 20 in control logic,
+                                        mutant 96 caught by ``ordering``
 ======================================  ==============================================
 
-In the sign-off run the ``ordering`` run takes 24,433 cycles and 1.0 s, from
-19,378 cycles and 0.9 s on the bench of ``tb/``, and the twelve runs take
-8.1 s together by the simulator's own walltimes.
+In the sign-off run the ``ordering`` run takes 29,229 cycles and 0.8 s,
+from 19,378 cycles and 0.9 s on the bench of ``tb/``, and the twelve runs
+take 7.6 s together by the simulator's own walltimes. Its miss bandwidth
+figure of two banks together reads 7.97 B a cycle there, where it read 8.00
+before the closed rounds were added and still reads 8.00 in the project's
+simulator. The RTL is the same, and only the state left by the earlier
+phases differs. The bench's limit for that figure, 95% of the bank alone,
+is 7.60 B a cycle.
 
-The mutant check drew the same mutants as before the phase was added, and
-took 274 s at four runs at a time. Its survivors lie outside the ECO's
-logic. Mutants 14 and 93 are those of section 8, with the same reasons.
-Control mutant 110 holds the tag clear's set compare of one set at 1, so
+The bank's mutant check took 312 s and the top's 726 s, each at four runs
+at a time. Both draws differ from those of section 8, since the patched RTL
+differs. In the top's draw mutant 96 holds the compare of
+``follow_index`` with entry 7 at 0 in bank 0, the change of
+``follow_quiet``. The survivors lie outside the ECO's logic. In the bank's
+draw mutants 14 and 93 are those of section 8, with the same reasons, and
+control mutant 110 holds the tag clear's set compare of one set at 1, so
 that set's accessed mask and PLRU bits are zeroed in every cycle of a clear
 rather than in one. Nothing issues and no fill enters the tag stage during a
 clear, so the bits are zero at its end either way and no stimulus at the
-ports can show the change. This reason was found by reasoning from the RTL
-and was not proved.
+ports can show the change. Mutant 30 of the bank's draw inverts bit 0 of the
+value that reset writes into the sent-target count of fill queue entry 0.
+The count of an entry is read only while the entry holds a fill, and every
+fill that enters the entry writes it to 0, so the reset value is never
+read. The top's draw leaves only mutant 16, in the BIST controller's address
+logic, as in the top's earlier draw. The reasons for mutants 30 and 110 were
+found by reasoning from the RTL and were not proved.

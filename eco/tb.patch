@@ -26,7 +26,7 @@
      miss_bandwidth(0, 5);
    endtask
  
-@@ -1829,6 +1841,109 @@
+@@ -1829,6 +1841,194 @@
      set_banks(8'hFF);
    endtask
  
@@ -130,6 +130,91 @@
 +      wait_quiet(8);
 +      for (int sector = 0; sector < 4; sector++) lines.push_back({line[39:7], 2'(sector), 5'd0});
 +      expect_hits("line fills", lines);
++    end
++    closed_fills(bank, single);
++  endtask
++
++  // Whole-line fetches with one sector closed by a store while the L2 holds
++  // the fills. That fill installs nothing, so the install fill sent just
++  // before it must still write its tag word. The closed sector takes every
++  // MSHR entry over the rounds and every place after the first in the order
++  // of the fills. Entries are ranked as allocated: the requested sector
++  // first, then the others in sector order.
++  task automatic closed_fills(int bank, longint single);
++    logic [39:0] line;
++    logic [39:0] stored;
++    logic [39:0] lines [$];
++    logic [39:0] taken [$];
++    int          others [$];
++    int          order [$];
++    int          sector_of [4];
++    int          requested;
++    int          closed;
++    int          first;
++    int          base;
++    int          reads;
++    int          whole_reads;
++    int          count;
++    string       kind;
++    for (int round = 0; round < 12; round++) begin
++      first     = 4 * (round / 4);
++      closed    = round % 4;
++      requested = (round / 4 + 3) % 4;
++      taken.delete();
++      lines.delete();
++      others.delete();
++      order.delete();
++
++      // Ranks of the fills in the order sent
++      sector_of[0] = requested;
++      count        = 1;
++      for (int sector = 0; sector < 4; sector++)
++        if (sector != requested) begin
++          sector_of[count] = sector;
++          count++;
++        end
++      for (int rank = 0; rank < 4; rank++)
++        if (rank != closed) others.push_back(rank);
++      for (int i = 0; i < 3; i++) order.push_back(others[(i + round / 3) % 3]);
++      order.insert(1 + round % 3, closed);
++
++      for (int i = 0; i < first / 4; i++)
++        taken.push_back(make_addr(25'h1E_5000 + 25'(2 * round + i), 26 + (2 * round + i) % 4, bank, 0));
++      take_entries(taken, first);
++      line   = make_addr(25'h1E_4000 + 25'(round), 14 + round, bank, requested);
++      stored = {line[39:7], 2'(sector_of[closed]), 5'd0};
++      kind   = $sformatf("closed fills, sector %0d closed on MSHR entry %0d of bank %0d, fills of sectors %0d%0d%0d%0d",
++                         sector_of[closed], first + closed, bank, sector_of[order[0]], sector_of[order[1]],
++                         sector_of[order[2]], sector_of[order[3]]);
++      u_l2.hold = 1;
++      load(0, line, 8'hE1);
++      wait_held(first + 4, 300);
++      if (u_l2.pending_fills() != first + 4) begin
++        fail($sformatf("%s: %0d of %0d reads held", kind, u_l2.pending_fills(), first + 4));
++      end else begin
++        // Store to the pending sector, answered while its fill is held
++        store(0, stored, rng.sector(), rng.enables());
++        for (count = 0; count < 100 && scoreboard.outstanding[0] > 1; count++) cycles(1);
++        if (scoreboard.outstanding[0] > 1) fail($sformatf("%s: store not answered", kind));
++
++        // Fills back to back in the round's order
++        base = u_l2.fills.size() - 4;
++        for (int i = 0; i < 4; i++) u_l2.fills[base + sector_of[order[i]]].due = cycle - 8 + i;
++      end
++      u_l2.hold = 0;
++      wait_quiet(8);
++
++      // The installed sectors hit, the stored one misses once alone
++      for (int rank = 0; rank < 4; rank++)
++        if (rank != closed) lines.push_back({line[39:7], 2'(sector_of[rank]), 5'd0});
++      expect_hits(kind, lines);
++      reads       = u_l2.reads;
++      whole_reads = u_l2.reads_whole;
++      load(0, stored, 8'hE2);
++      wait_response(0);
++      if (u_port0.last_latency != single || u_l2.reads != reads + 1 || u_l2.reads_whole != whole_reads)
++        fail($sformatf("%s: the stored sector answered after %0d cycles with %0d L2 reads (%0d of several sectors), expected a one-sector miss of %0d cycles",
++                       kind, u_port0.last_latency, u_l2.reads - reads, u_l2.reads_whole - whole_reads, single));
 +    end
 +  endtask
 +

@@ -92,11 +92,11 @@ eco-hit-through: $(ECO_SOURCED)
 # entries with the checker bound in. The bench's first random run must also
 # fail on the patched sources with a fill that drops its tag write while the
 # fill behind it is held in S1, and its ordering run, without the checker,
-# with the tag write of a line's fills never dropped and with the input
-# stage's way of a fill wrong.
+# with the tag write of a line's fills never dropped, with the input stage's
+# way of a fill wrong and with the no-install bit of the fill in S1 read as 0.
 ECO_BAD         := $(ECO_TB_BUILD)/bad
 ECO_DROP_FAULT  := tests/cases/eco/faults/drop_held.patch
-ECO_FILL_FAULTS := no_follow follow_way
+ECO_FILL_FAULTS := no_follow follow_way follow_quiet
 
 # $(call sources_at,ROOT,FILES): the files of rtl/, tb/ and model/ under ROOT
 sources_at = $(patsubst rtl/%,$(1)/rtl/%,$(patsubst tb/%,$(1)/tb/%,$(patsubst model/%,$(1)/model/%,$(2))))
@@ -128,5 +128,5 @@ eco-tb-bad:
 	    ECO_BUILD=$(ECO_BAD)/$(fault) > /dev/null || exit 1; \
 	  $(call perf_sim,whelk_tb,$(call sources_at,$(ECO_BAD)/$(fault)/src,$(REL_TB_SOURCES)),+test=ordering $(ECO_TB_PERIOD),$$log); \
 	  if $(call bench_verdict,$$log); then echo "MISSED $(fault)"; status=1; \
-	  else echo "CAUGHT $(fault): $$(grep -h -m1 -E 'line fills|set fills' $$log)"; fi;) \
+	  else echo "CAUGHT $(fault): $$(grep -h -m1 -E 'line fills|set fills|closed fills' $$log)"; fi;) \
 	exit $$status
