@@ -57,7 +57,7 @@
       "+test=ordering",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_tap +scan_hold_from_ns=16000 +scan_hold_to_ns=17300",
+      "+test=reset_tap +scan_hold_from_ns=17000 +scan_hold_to_ns=18300",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=bist +fault_from_ns=50000 +tag_fault_word=21 +tag_fault_bit=40 +tag_fault_value=1 +data_fault_word=156 +data_fault_bit=77 +data_fault_value=0",
       "+test=ahb_tap"

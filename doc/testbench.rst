@@ -382,7 +382,10 @@ Plusarg                   Effect
 The ``reset_tap`` run needs both shift-window plusargs and fails without
 them. Its list entry gives 16,000 and 17,300 ns. The capture stream started
 at 15,192 ns on the RTL in the sign-off run of release 1.0.2, and the bench
-fails if it starts within 100 cycles of the window.
+fails if it starts within 100 cycles of the window. The design files of
+release 1.2 (``designs/*_eco.json``) give 17,000 and 18,300 ns, since there
+the stream started at 16,127 ns in the sign-off's simulator (14,786 ns in the
+project's).
 
 6 Limits
 ========
@@ -907,7 +910,8 @@ to the ``ordering`` run that checks the dropped tag write of a line's fills
 cannot judge it, because a bank whose fills never drop their tag write is
 correct and only slower, and a sector valid bit lost by a wrong drop costs
 only a second L2 read. The phase runs on bank 0, where the sign-off places
-its mutants, and then on bank 7, just before the miss bandwidth check. It
+its mutants, and then on bank 7, right after the miss bandwidth check, so
+that the check sees the bank as release 1.1's run left it. It
 lengthens the ``ordering`` run from 19,400 to 29,200 cycles.
 
 12.1 Phase

@@ -21,9 +21,9 @@
      stray_fills();
      stray_credit_loop();
      closed_entries(4);
+     miss_bandwidth(0, 5);
 +    line_fills(0);
 +    line_fills(7);
-     miss_bandwidth(0, 5);
    endtask
  
 @@ -1829,6 +1841,194 @@
