@@ -1,0 +1,130 @@
+.. ---------------------------------------------------------------------------
+.. eco_1.rst  Functional ECO 1 on release 1.1
+.. ---------------------------------------------------------------------------
+
+=========================================
+Functional ECO 1: Issue, Replay and Fills
+=========================================
+
+.. sectnum::
+   :suffix: .
+
+Release 1.1 left three faults that its own records named: whole-line misses
+reached only 83.3 to 89.6% of their bound, a whole-line load that would hit
+waited at issue while fewer than four MSHR entries were expected free, and a
+whole-line load right behind another could be cut to one sector. Functional
+ECO 1 changes the bank's rules for these, as patches in ``eco/`` to a copy
+of the frozen RTL and testbench, and as a script on the routed bank of
+release 1.1. The specification's section Functional ECO 1 states the rules;
+this record gives the runs that chose them.
+
+Rules tried
+===========
+
+Every design was run through ``make eco-miss-streams`` (the miss streams on
+the patched copy) and the bench's twelve runs. The designs and their
+figures are listed below, with the shares of the MSHR bound of the three
+whole-line streams (bank 0 at L = 30, bank 7 at L = 30, bank 0 at L = 50) and
+of the sector stream with lines absent at bank 0, L = 30, which the tag
+port limits.
+
+===================================================== ================== ======== ===================
+Design                                                Whole-line shares  Sector   Bench
+===================================================== ================== ======== ===================
+Release 1.1                                           85.5, 83.3, 89.6   100%     12 of 12
+No entry check at issue, fills of a line moving on    88.7, 87.0, 91.8   93.0%    11 of 12 (ordering)
+without a tag read
+The same, the wait also counting the cancelled load   77.0, 74.1, 82.7   94.1%    not run
+The first, fills ahead of requests while no entry is  88.7, 87.0, 91.8   92.8%    not run
+free
+The same, with a replayed load ahead of the fills     88.7, 87.0, 91.8   92.8%    not run
+Check at issue for one entry, fills moving on         88.7, 87.0, 91.8   100%     12 of 12
+Check at issue for one entry, a line's fills with     92.2, 90.9, 94.4   100%     12 of 12
+one tag write (release 1.2)
+===================================================== ================== ======== ===================
+
+Without a check at issue, a load issues into full MSHRs, replays and
+cancels the request behind it, and those slots were missing from the fills
+(111 replays against 245 fills in the window of the present-line stream at
+bank 0). Every such design lost sector bandwidth, and the first failed the
+bench's ordering run (``miss bandwidth of bank 0 alone 7.84 B a cycle,
+below 95% of 12 x 32 B per 46 cycles (8.35)``). The check was kept for one
+entry, so that the target that no hit waits for it is missed (below).
+
+With the fills of a line moving on without a read, the load that replayed
+for want of entries still waited in S1 through the last two fills' tag
+writes, and each entry was held R + 1.5 and idle 4.5 cycles, R / (R + 6).
+Dropping the tag write of a fill whose line's next fill follows it into S2
+leaves the macros free, the load reads in the cycle after the last fill,
+and each entry is idle 2.5 cycles, which reaches the limit R / (R + 4) that
+the specification derives for any design fetching a line as four sector
+entries.
+
+The patch then took two more forms for the layout ECO. In its first form
+the drop changed the forwarding's select, which changed the function of the
+whole tag compare and every register after it (801 changed points and 2,195
+copied cells, setup -159.8 ps in the layout gate). In the second the drop
+acts only on the macros' write and the S1 hold, and the forwarding keeps
+its function (1,054 copied cells, -100.4 ps). In the third a whole-line
+load counts as four entries in S2, whatever its missing sectors, so that
+the replay decision is as shallow as release 1.1's: with ideal wires the
+slack to ``s1_valid_q`` is 205.4 ps against 130.7 ps with the exact count
+(release 1.1: 209.2 ps). The replay reaches every accessed-mask and PLRU
+bit through the access update. The three forms give the same miss-stream
+figures.
+
+Targets
+=======
+
+The targets of the ECO and the results on the third form are listed below
+(``make eco-miss-targets``, ``make eco-hit-through``, ``make eco-tb``, the
+sign-off's bench).
+
+======================================= ================ ================================== ============
+Target                                  Limit            Release 1.2 (release 1.1)          Result
+======================================= ================ ================================== ============
+Whole-line misses, share of the bound   >= 95%           92.2, 90.9, 94.4% (85.5, 83.3,     missed,
+                                                         89.6%)                             pending
+Sector misses, share of the bound       release 1.1's    equal in all 14 rows               met
+Cut whole-line loads, from the start    none             0 (2 in each whole-line stream)    met
+Hits held by the entry check            none             30 of 90 hits, one cycle each, at  missed,
+                                                         bank 0, L = 30 (81 of 81, 972      pending
+                                                         cycles)
+Hit sectors a cycle, workload           2.000            2.000                              met
+Isolated load hit                       10 cycles        10 cycles                          met
+One bank's miss bandwidth, L = 30       8.00 B a cycle   8.00                               met
+Two banks on the shared fill queue      8.00 B a cycle   8.00 (project's simulator), 7.97   see text
+                                                         (sign-off's)
+======================================= ================ ================================== ============
+
+The whole-line target cannot be met by any design that fetches a line as
+four sector entries, since the L2 returns a line one sector a cycle and
+entries free at most one a cycle. Three designs were run against it (the
+table above), and the release reaches the limit. The hit target conflicts
+with the sector bandwidth as shown above; four designs without the check
+were run. Both stay in ``signoff/pending``. In the sign-off's simulator the
+shared miss bandwidth of the ordering run reads 7.97 B a cycle, above the
+bench's limit of 7.60 B, where the project's simulator reads 8.00. The cause
+was not traced.
+
+Verification
+============
+
+The bench's twelve runs pass on the patched RTL in both simulators, with a
+checker of the new rules bound into every bank (``make eco-tb``: no cut
+whole-line load, at most one replay for want of entries, a load held at
+issue only while no entry is expected free, every dropped tag write taken on
+by an install fill of its set and way). The testbench patch adds to the
+ordering run a phase of line fills, set fills and fills behind a store that
+checks hit latencies and L2 reads after a line's fills pass with dropped
+writes, because a lost sector-valid bit costs only a second L2 read, which
+the scoreboard does not see. The sign-off's mutant check left two mutants of
+the ECO's logic alive in the bank's draw (``s1_follows`` stuck at 0, and bit
+0 of the way of entry 7 inverted in the fill search) and one in the top's
+draw (the no-install bit of entry 7 read as 0). Each is caught by that phase
+and by a fault patch of ``make eco-tb-bad``. No survivor of the draws made
+on the second form lies in the ECO's logic; the draw of the third form is
+the sign-off run's to make. ``make model`` checks both rule sets; its first
+run of the draft rules found the second replay of finding F4, which gave the
+rule for a whole-line load's need. Two reviews of the change gave rows D1 to
+D15 of the design review record.
