@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # whelk_l1d_eco.toml  Sign-off of the top with the bank of ECO 1
 # ---------------------------------------------------------------------------
-include = ["signoff/whelk_l1d.limits.toml", "signoff/whelk_l1d.common.toml"]
+include = ["signoff/whelk_l1d.limits.toml", "signoff/whelk_l1d.common.toml", "signoff/eco_1.goals.toml"]
 design  = "designs/whelk_l1d_eco.json"
 
 # The top's routed database of release 1.1, with the views and GDS of the
