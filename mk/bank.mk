@@ -54,7 +54,7 @@ $(BANK_NETLIST): $(BANK_RTL) $(wildcard sdc/whelk_bank/*.sdc) tools/synth.tcl
 # A new netlist, constraint or layout script starts the flow afresh. The
 # scripts that only read a finished layout don't, and a changed clock tree
 # script starts it again at the tree, from the legal placement.
-BANK_READERS := $(addprefix flow/whelk_bank/,abstract.tcl views.tcl picture.tcl report_timing.tcl)
+BANK_READERS := $(addprefix flow/whelk_bank/,abstract.tcl views.tcl picture.tcl report_timing.tcl eco.tcl eco_edit.tcl)
 BANK_TREE    := $(addprefix flow/whelk_bank/,clock_tree.tcl cts_repair.tcl)
 BANK_REDONE  := $(BANK_BUILD)/tree.done
 

@@ -1,0 +1,348 @@
+.. ---------------------------------------------------------------------------
+.. bank_eco.rst  Functional ECO flow on the routed bank of release 1.1
+.. ---------------------------------------------------------------------------
+
+Functional ECO of the Bank
+==========================
+
+A functional ECO changes the routed bank of release 1.1 in place rather than
+laying it out again. The RTL and the scripts of the release stay as they
+are, so that make still rebuilds release 1.1. The patches of ``eco/`` are
+applied to a copy of the sources (``make eco-source``), the copy is
+synthesized as the release was, and the logic that the patch changes is
+copied into the release's routed database, placed, repaired and routed
+there. Every result goes to ``build/eco/bank`` under the names of
+``build/bank``. The flow is in ``mk/eco_bank.mk``, ``flow/whelk_bank/eco.tcl``
+with ``eco_edit.tcl``, ``scripts/eco_cut.py`` and ``scripts/eco_patch.py``,
+and the tool recipes in ``tools/eco.mk`` and ``tools/eco_repair.tcl``.
+
+1 Steps
+-------
+
+The make targets run the steps below in order. ``make eco-bank`` runs them
+all, and ``make eco-bank-checks`` runs the checks of section 4.
+
+=========================== ==========================================================
+Target                      Step
+=========================== ==========================================================
+eco-bank-synth              Synthesis of the patched copy, with the script, constraints
+                            and libraries of the release
+eco-bank-points             Compare points that the patch changes (section 2)
+eco-bank-patch              Cells and connections for the routed database, and the
+                            patched netlist, which is compared with the new synthesis
+eco-bank-layout             ECO session on ``6_final.odb`` of the release, written as
+                            ``5_route.odb`` of the ECO's own flow folder
+eco-bank-final              Final report, netlist, parasitics and GDS by the stock
+                            flow's last steps
+eco-bank-final-def          DEF, GDS and netlist under the bank's names, and the
+                            frozen layout's exceptions for sign-off (``frozen.toml``)
+eco-bank-lef                LEF abstract, which must equal the release's byte for byte
+eco-bank-views              Timing views at SS, TT and FF, one corner a session, and
+eco-bank-ocv-views          the same with the bank's derates
+eco-bank-chain-view         Scan chain definitions traced from the database
+=========================== ==========================================================
+
+The ECO session (``eco.tcl``) takes these steps on the routed database:
+
+1. Fill cells are removed, and the pins, masters and places of every net
+   are recorded.
+2. The patch adds the copied cells, drives each changed point from its new
+   cone and removes the registers that the new netlist lacks. A removed
+   register's successor in its scan chain takes its scan input.
+3. Dead cells are swept, from each net that lost a load back through every
+   cell whose outputs drive nothing.
+4. The new cells are placed by the global placer with every release cell
+   locked, then legalized into free sites.
+5. A new register takes the clock leaf net of the nearest release register,
+   the nearest scan enable net with room for a load, and the place just
+   ahead of that register in its scan chain. The chains must stay within 2%
+   of each other.
+6. Release cells are held (dont_touch and locked), and the flow repairs
+   slew, capacitance, setup with 5 ps in hand at SS and hold with 10 ps in
+   hand at FF, on the global routes, as the bank flow does after global
+   routing.
+7. Release cells on the paths still short of setup are freed for one more
+   repair, which may size them but not move them. A cell that has grown
+   into another release cell, a macro's halo or past the end of its row
+   takes its release master again. The ECO's cells are then repaired again.
+8. Release cells outside the clock tree whose outputs hold 60 ps of setup
+   slack or more take smaller sizes of the same function and threshold, the
+   largest saving first, until the cells, taps and macros come to 64.3% of
+   the core. A smaller cell always fits where the larger one stood. The
+   ECO's cells are then repaired once more, hold among them, because a
+   smaller cell also speeds up its driver.
+9. Nets whose pins, masters or places changed lose their wires, and the
+   router routes them with the rest of the wiring in place. Fill cells are
+   placed again.
+
+2 Finding the change
+--------------------
+
+The change is found at the compare points of the two synthesized netlists:
+each register's data input, each output port and each macro input pin. The
+equivalence checker compares the release's synthesis with the new one,
+registers paired by name, and lists every point that differs or stays
+undecided. A point proved equal is left alone, so that its cone in the
+routed database is not touched. Registers that only one netlist has are
+cut to inputs of the same new name in both copies first, because the
+comparison pairs every register. A new register is added whole, and a
+removed one is taken out.
+
+Where the routed cone of a changed register has the new cone's cells at
+its top, and those cells drive nothing else, they stay: only the pins
+whose nets differ are moved to new nets. A shared enable whose function
+changed then takes one copy of its new logic, rather than one copy of each
+register's multiplexer. Any other changed point, and each moved pin, takes
+a copy of the new cone, back to registers, ports and macro outputs, and
+stopped early at any net of the routed netlist that computes the same
+function:
+
+- by structure, where the two cones have the same cells and leaves (sizes,
+  buffers and the order of like pins aside), or
+- by function, where random patterns of the leaves give a candidate and a
+  SAT solver proves the two cones equal or complementary (the latter
+  through a new inverter).
+
+A routed net that lies behind a pin the patch moves no longer computes
+what it did in the release, so it is never matched. The pins to move are
+planned first, for every point, and the tables of routed nets are built
+again without the nets behind them before any cone is copied.
+
+The routed netlist is matched on its own cones, not on the names of the
+release's synthesis, because the layout's repair rebuilds logic and may
+keep a net's name for another function. The same edits on the routed
+netlist give a patched netlist, which must equal the new synthesis at every
+compare point but the scan outputs before the layout starts.
+
+A proof whose two cones hold more than 1,000 gates is not tried, and the
+net is copied. The copy may over-include in four ways, that limit among
+them. A point that differs only in
+states that the design never reaches is still changed, since the
+comparison starts from free register values. A net of the new cone whose
+function the routed netlist has only spread over several nets, or only
+inside a larger cell, is copied. Logic shared between a changed cone and an
+unchanged one is copied once for the changed cone, and the release's copy
+stays for the other.
+
+3 Trial runs
+------------
+
+The flow was run on two stand-in patches before the ECO's own patch was
+written. Neither is in the repository. The first (A) lets a load issue
+without the MSHR entry check. The second (B) replaces the replay wait by
+a new register that holds a whole-line load one cycle when too few entries
+are expected, so that the new synthesis adds one register and drops one.
+The figures are listed below. Slacks are in ps, from the layout gate (worst
+of the four modes) unless the sign-off is named.
+
+============================================ ================= =================
+Figure                                       A                 B
+============================================ ================= =================
+Changed compare points                       34                32
+Registers added, removed                     0, 0              1, 1
+Cells copied from the new netlist            163               178
+Nets matched by structure, function,         32, 53, 14        25, 60, 20
+complement
+Solver calls                                 343               93
+Cells added, removed (sign-off frozen)       461, 180          482, 184
+Cells resized, moved                         0, 0              0, 0
+Nets rerouted (sign-off frozen)              1,159             1,145
+Utilization (floorplan check, 63.0 +- 1.5)   64.40%            64.40%
+Setup, SS (release 44.3)                     17.9              37.7
+Hold, FF (release 10.5)                      10.5              10.5
+Setup and hold, sign-off slack check         +20.7, +9.6       not run
+Router violations                            0                 0
+LEF abstract                                 the release's     the release's
+Equivalence with the patched RTL             equivalent        equivalent
+============================================ ================= =================
+
+A first version of the copy took every cone back to registers and ports
+and reused nets by the names of the release's synthesis. On patch A it
+copied 1,346 cells, and the equivalence check with the patched RTL failed
+(a tag macro's chip enable differed after 137 cycles), because the routed
+netlist had kept some of those names on nets of another function. Matched
+by the routed netlist's own structure, the proof passed, but the layout
+added 236 um2 of cells and missed the utilization band at 65.31%, and the
+sign-off slack check read -18.1 ps (``req_valid`` to
+``u_response_queue.used_q[0]``). The match by function fixed both.
+
+4 The ECO's own patch
+---------------------
+
+The flow was then run on ``eco/rtl.patch`` in its third form, where a
+whole-line load replays with fewer than four free entries and waits for
+four. The new synthesis has 37,296 cells and 9,505 registers (release
+36,568 and 9,499). The comparison found 856 changed points, 828 register
+data inputs and 28 macro input pins. The patch adds seven registers
+(``replay_list_q``, ``replay_need_q[1:0]``, the new ``replay_wait_q``,
+``s1_way_q[1:0]`` and ``s3_tag_drop_q``) and takes out the old
+``replay_wait_q``. The table below gives the figures of the first run that
+passed the patch check and of the final run, whose repair sizes release
+cells as steps 7 and 8 of section 1 describe. Slacks are in ps.
+
+================================================ =================== ===================
+Figure                                           First run           Final run
+================================================ =================== ===================
+Points kept in place, pins moved to new nets     772, 2,307          772, 2,307
+Routed nets not matched (behind a moved pin)     785                 785
+Cells copied from the new netlist                720                 720
+Nets matched by structure, function, complement  179, 390, 96        179, 390, 96
+Solver calls, cones over the limit               672, 612            672, 612
+Cells added, removed (sign-off frozen)           1,809, 679          1,968, 679
+Release cells resized, moved                     12, 0               2,589, 0
+Nets rerouted (sign-off frozen)                  4,406               8,436
+Utilization (floorplan check, 63.0 +- 1.5)       64.79%, fails       64.39%
+Setup, SS, layout gate (release 44.3)            -12.7, fails        +6.4
+Hold, FF, layout gate (release 10.5)             +10.5               +10.5
+Setup and hold, sign-off slack check             -8.1 (5 ends), +9.6 +10.8, +9.8
+Router violations, unrouted nets                 0, 0                0, 0
+Scan chains, flip-flops a chain                  1,187 to 1,194      1,187 to 1,194
+                                                 (0.59%)             (0.59%)
+LEF abstract                                     the release's       the release's
+Equivalence with the patched RTL                 equivalent          equivalent
+================================================ =================== ===================
+
+4.1 Patch check
+~~~~~~~~~~~~~~~
+
+On the third form the patch check first stopped on one point::
+
+    differs s1_line_q[10]$_DFFE_PP_:data
+    eco-bank-patch: the patched netlist differs from the new synthesis at the points above
+
+The routed cone of ``s1_line_q[10]`` was kept in place. Its OA21 takes two
+AO332 multiplexers of the input queue's entries, and the patch moved the
+pins of the first of them (``_50377_``) to the new entries. The second
+input of the OA21 was then matched, by the solver, to the output of that
+same AO332 (``_23322_``), which in the release computes the function that
+the new netlist wants there. The proof was sound for the release's netlist
+but not for the patched one, so both inputs of the OA21 ended on the moved
+multiplexer. The fix is the rule of section 2: the pins to move are
+planned first, and the 785 routed nets behind them are left out of the
+match tables. The patch check, which is unchanged, then found only the
+scan outputs different, and the equivalence check with the patched RTL
+passed.
+
+4.2 Setup
+~~~~~~~~~
+
+Every end that missed in the first run starts at the input ``req_valid``
+and ends at ``u_response_queue.used_q``, ``u_miss_queue.used_q`` or
+``u_evict.credits_q``. After the release's port buffer and its inverter
+pair (``rebuffer3996``, ``rebuffer5324``, both INVxp33), the paths run
+through four buffers of the ECO's repair and some ten copied or rebuilt
+cells (``eco1_38239``, ``eco1_63430``, ``eco1_63442`` and the AO332 and
+AO33 multiplexers before the registers). Three changes closed them:
+
+- Setup repair of the ECO's cells aims 5 ps beyond zero on the global
+  routes, not 25. With 25 the repair ended at -26.8 ps by the estimate and
+  -8.8 ps on the extracted wires, with 77 more cells. With 5 it ended at
+  -10.0 ps by the estimate and +5.6 ps extracted.
+- Release cells on the failing paths are sized in place (step 7), where
+  they fit. On this patch four were kept and none had to be taken back.
+- Release cells with slack to spare give area back (step 8, section 4.3).
+
+The slack of the ends that missed is listed below, from the layout gate's
+timing on the extracted wires at SS.
+
+============================================ ======= ========= =========
+End (data input)                             Release First run Final run
+============================================ ======= ========= =========
+``u_response_queue.used_q[2]``               60.7    -12.7     11.6
+``u_response_queue.used_q[3]``               68.7    -9.7      11.9
+``u_miss_queue.used_q[1]``                   74.2    -7.0      6.4
+``u_miss_queue.used_q[0]``                   74.2    -5.4      7.6
+``u_evict.credits_q[2]``                     85.5    -9.6      20.0
+============================================ ======= ========= =========
+
+4.3 Area
+~~~~~~~~
+
+In the first run the cells were 6,643.5 um2, 56.5 um2 over the band's top
+(64.5%, or 6,587.0 um2 of cells beside the taps and macros). The copies
+(631 cells, 69.5 um2) were about the size of the dead cells removed (679
+cells, 68.8 um2), and the excess came from the repair of the copies'
+wires: 890 buffers (77.1 um2) and 152 rebuilt gates (16.0 um2). Most of
+the buffers sit on nets that a copied cell or a small release driver
+spreads across the bank. In the final run 2,585 release cells outside the
+clock tree, nearly all buffers and inverters, took smaller sizes (87.5
+um2 back), and the repair after it added 172 slew buffers and 47 wire
+buffers (17.6 um2) for the smaller drivers. The cells end at 6,566.4 um2
+and 64.39%, 26.6 um2 over the release, against 64.26% in release 1.1.
+The shrinking resizes many release cells and doubles the rerouted nets,
+since a cell of another width has its pins elsewhere.
+
+4.4 Steps tried and dropped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second repair on the extracted wires after detailed routing, with the
+changed nets routed again, found no setup move on the extracted wires
+(-13.5 ps there, 7 ends), and its hold repair read 2.0 ps at FF where the
+gate reads 10.5 ps, and added 287 hold buffers. The power recovery of the
+repair, with threshold swaps left out, changed no cell. Both were taken
+out of the flow.
+
+4.5 Earlier forms of the patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first form of the patch (801 changed points, exact count of the
+missing sectors in the replay decision) gave -131.5 ps in the gate,
+-118.6 ps in the sign-off (711 ends) and 65.63%, with 1,485 copied cells.
+Its worst ends lay behind the replay decision, which fanned out to all
+608 accessed and PLRU bits. The third form keeps that decision as shallow
+as release 1.1's, and the copy shrank to 720 cells.
+
+5 Checks
+--------
+
+Each check below ran on the trial results of section 3 and on the
+ECO's own patch of section 4.
+
+====================================== ===============================================
+Check                                  Target or command
+====================================== ===============================================
+Patched netlist against new synthesis  ``eco-bank-patch``, fails on any point but the
+                                       scan outputs
+Layout gate (router report, wires,     ``eco-bank-gate``
+slack in four modes at SS and FF)
+Equivalence with the patched RTL       ``eco-bank-equiv``
+Scan chains and scan enable tree       ``eco-bank-check-scan``
+Floorplan, pins and utilization band   ``eco-bank-check-floorplan``
+Frozen layout                          ``signoff run signoff/whelk_bank_eco.toml
+                                       --only frozen``
+Slack                                  ``signoff run signoff/whelk_bank_eco.toml
+                                       --only slack``
+====================================== ===============================================
+
+The patched-netlist check was seen to fail on a bad input: with a solver
+that proves every candidate, patch A's netlist differed from the new
+synthesis at 33 points and ``eco-bank-patch`` stopped.
+
+The run times of the final run on 8 threads, from a clean build folder,
+are listed below. The machine's load was near 4 during the run.
+
+========================================= ==========
+Step                                      Time
+========================================= ==========
+Patched sources and synthesis             5 s
+Compare points                            29 s
+Patch (cones, matches and proofs)         2 min 58 s
+Patch check against the new synthesis     26 s
+ECO session (``eco.tcl``)                 1 min 53 s
+Final steps, views, LEF, chain view       45 s
+``make eco-bank`` in all                  6 min 36 s
+Layout gate, equivalence, scan and        1 min 8 s
+floorplan checks (``eco-bank-checks``)
+Sign-off frozen check                     1 min 8 s
+Sign-off slack check                      5 min 9 s
+========================================= ==========
+
+Two more runs of ``make eco-bank`` after changes of comments in the ECO
+scripts gave the same DEF, netlist and patch, byte for byte, in 2 min 24 s
+and 2 min 42 s from the layout on.
+
+Not run on the final result: the views' comparison with the release's,
+the top's checks with the ECO's bank (``mk/eco_top.mk``) and any sign-off
+check other than frozen and slack. The shrinking of release cells reads
+setup slack only, not their slew and load limits, so the repair after it
+buys back some of the area with buffers.
