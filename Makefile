@@ -21,67 +21,89 @@ include $(LEVEL_MAKEFILES)
 # ---------------------------------------------------------------------------
 LEVELS := whelk_bank whelk_l1d
 
+# Release 1.2: functional ECO 1 on the databases of release 1.1
+ECO_LEVELS := whelk_bank_eco whelk_l1d_eco
+
 .PHONY: help bench early signoff ci
 
 help:
-	@echo "make bench    RTL and testbench checks of both levels (lock, design, bench)"
+	@echo "make bench    RTL and testbench checks of both levels of release 1.2 (lock, design, bench)"
 	@echo "make early    constraint and tap checks on each level's placed layout"
 	@echo "make ci       the landing checks (see README)"
-	@echo "make signoff  every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make signoff  release 1.1 from a clean checkout to GDS, the ECO of release 1.2, then the whole sign-off"
+	@echo "make eco-bank eco-bank-checks  the bank's ECO on the routed release 1.1 database, and its checks"
+	@echo "make eco-miss-targets eco-hit-through eco-tb  the ECO's targets and rule checks on the patched RTL"
 	@echo "make model    protocol model checks (outside CI)"
 	@echo "make xprop    four-state reset check of the RTL"
 	@echo "make miss-streams  miss bandwidth streams on the RTL, in build/perf (outside CI)"
 	@echo "make bank-unit  unit testbench of the bank at 12 and 24 MSHR entries"
 	@echo "make netlist-sims  scan shift, scan capture and BIST simulations of the routed netlists"
 	@echo "make timing-checks timing-checks-bank  flat timing, clock tree, clock slew and area checks"
-	@echo "make handoff  views of both routed levels for integration, in build/handoff"
+	@echo "make handoff  views of release 1.2 for integration, in build/handoff (handoff-1-1: release 1.1)"
 
-bench:
-	@set -e; for level in $(LEVELS); do \
+bench: eco-source
+	@set -e; for level in $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench; \
 	done
 
-early: bank-early top-early
+early: bank-early eco-top-early
 
 # ---------------------------------------------------------------------------
 # Landing checks
 # ---------------------------------------------------------------------------
-# RTL, testbench and mutants at both levels, then each level's flow at full
-# size through detailed routing to GDS. Each routed level is held to its
-# macros, supplies, wires, router report, constraints and slack (the gate),
-# proved equal to its RTL and checked against the scan rules, and its placed
-# layout gets the early sign-off. A miss listed in signoff/pending leaves a
-# sign-off run OPEN, and negative slack passes the gate only when the level's
-# slack row is listed there.
+# RTL, testbench and mutants of release 1.2 at both levels, with the ECO's
+# rule checks, then release 1.1's flow at each level at full size through
+# detailed routing to GDS, and the bank's ECO on it. The ECO's bank and the
+# top with its views are held to their macros, supplies, wires, router
+# report, constraints and slack (the gate), proved equal to their RTL and
+# checked against the scan rules, and each placed layout of release 1.1 gets
+# the early sign-off. A miss listed in signoff/pending leaves a sign-off run
+# OPEN, and negative slack passes the gate only when the level's slack row is
+# listed there.
 CI_BUILD := $(BUILD)/ci
 
 .PHONY: ci-function ci-bank ci-top
 
-ci: ci-function ci-bank ci-top
+# The function checks run beside the layout flows, at four jobs, which with
+# the flows' eight threads fits the build machine. The patched sources are
+# made first, since both parts read them.
+CI_FUNCTION_JOBS ?= 4
 
-ci-function:
-	@set -e; for level in $(LEVELS); do \
+ci:
+	@mkdir -p $(CI_BUILD)
+	$(MAKE) --no-print-directory eco-source
+	@$(MAKE) --no-print-directory ci-function THREADS=$(CI_FUNCTION_JOBS) > $(CI_BUILD)/function.log 2>&1 & function=$$!; \
+	status=0; $(MAKE) --no-print-directory ci-bank ci-top || status=1; \
+	wait $$function || { echo "ci-function failed"; status=1; }; \
+	cat $(CI_BUILD)/function.log; exit $$status
+
+ci-function: eco-source
+	@set -e; for level in $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_BUILD)/$$level.function; \
 	done
-	$(MAKE) bank-unit
+	$(MAKE) bank-unit eco-tb eco-tb-unit eco-tb-bad eco-miss-targets
 
 ci-bank:
-	$(MAKE) bank-final bank-final-def bank-lef bank-views bank-ocv-views
-	$(MAKE) bank-gate bank-equiv bank-check-scan
-	$(MAKE) bank-early bank-check-floorplan
+	$(MAKE) bank-final bank-final-def bank-lef bank-views bank-ocv-views bank-chain-view
+	$(MAKE) bank-early
+	$(MAKE) eco-bank
+	$(MAKE) eco-bank-checks
 
 ci-top:
 	$(MAKE) top-final top-final-def
-	$(MAKE) top-gate top-equiv top-check-scan
-	$(MAKE) top-def top-early
+	$(MAKE) eco-start-check eco-top-final-def
+	$(MAKE) eco-top-gate top-equiv eco-top-check-scan
+	$(MAKE) top-def eco-top-early
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Every level from its RTL to GDS and views, the whole sign-off of the bank
-# and then of the top, the project's own checks on the routed netlists, and
-# the hand-off views.
-# Every step runs; the target fails at the end if any of them failed.
+# Release 1.1 at both levels from its RTL to GDS and views, held to the MD5
+# of release 1.1's databases, then functional ECO 1 on them (release 1.2),
+# the whole sign-off of the ECO's bank and then of the top with it, the
+# project's own checks on the patched RTL and the ECO's netlists, and the
+# hand-off views of release 1.2.
+# Every step after the ECO runs; the target fails at the end if any failed.
 SIGNOFF_BUILD := $(BUILD)/signoff
 
 # The top's run holds well over 100,000 cells, which fits in memory with
@@ -90,12 +112,15 @@ SIGNOFF_TOP_JOBS ?= 4
 
 signoff:
 	$(MAKE) bank-final bank-final-def bank-lef bank-views bank-ocv-views bank-chain-view
+	$(MAKE) top-final top-final-def top-chain-view
+	$(MAKE) eco-start-check
+	$(MAKE) eco-bank eco-top-final-def
 	@status=0; \
-	signoff run signoff/whelk_bank.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/whelk_bank || status=1; \
-	$(MAKE) -k bank-gate bank-equiv bank-check-scan bank-check-floorplan timing-checks-bank \
-	  bank-scan-sim bank-scan-capture || status=1; \
-	$(MAKE) top-final top-final-def top-chain-view || exit 1; \
-	signoff run signoff/whelk_l1d.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_BUILD)/whelk_l1d $(TOP_SIGNOFF_VARS) || status=1; \
-	$(MAKE) -k top-gate top-equiv top-check-scan timing-checks top-scan-sim top-bist-sim xprop || status=1; \
+	signoff run signoff/whelk_bank_eco.toml -j $(THREADS) --out $(SIGNOFF_BUILD)/whelk_bank_eco || status=1; \
+	$(MAKE) -k eco-bank-checks eco-timing-checks-bank eco-xprop eco-tb eco-tb-unit eco-miss-targets eco-hit-through \
+	  || status=1; \
+	signoff run signoff/whelk_l1d_eco.toml -j $(SIGNOFF_TOP_JOBS) --out $(SIGNOFF_BUILD)/whelk_l1d_eco \
+	  || status=1; \
+	$(MAKE) -k eco-top-gate top-equiv eco-top-check-scan eco-timing-checks eco-netlist-sims || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
