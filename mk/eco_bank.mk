@@ -118,7 +118,7 @@ $(addprefix $(ECO_BANK_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef)
 ECO_BANK_FINAL_DEF := $(ECO_BANK_BUILD)/whelk_bank_final.def
 ECO_BANK_MACRO_POWER := $(patsubst $(BANK_BUILD)/%,$(ECO_BANK_BUILD)/%,$(BANK_MACRO_POWER))
 
-eco-bank-final-def: $(ECO_BANK_FINAL_DEF) $(ECO_BANK_MACRO_POWER) $(ECO_BANK_BUILD)/frozen.toml
+eco-bank-final-def: $(ECO_BANK_FINAL_DEF) $(ECO_BANK_MACRO_POWER) $(ECO_BANK_BUILD)/frozen.toml eco-bank-frozen-check
 $(ECO_BANK_FINAL_DEF): $(ECO_BANK_RESULTS)/6_final.gds
 	cp $(ECO_BANK_RESULTS)/6_final.def $@
 	cp $(ECO_BANK_RESULTS)/6_final.gds $(ECO_BANK_BUILD)/whelk_bank.gds
@@ -128,12 +128,21 @@ $(ECO_BANK_FINAL_DEF): $(ECO_BANK_RESULTS)/6_final.gds
 # includes: the release cells that the ECO removed as dead, and the
 # registers it added to the clock tree
 $(ECO_BANK_BUILD)/frozen.toml: $(ECO_BANK_RESULTS)/5_route.odb
-	awk 'BEGIN { print "# Written by make eco-bank-final-def from the ECO session; do not edit."; \
+	awk 'BEGIN { print "# Written by make eco-bank-final-def (mk/eco_bank.mk) from the ECO session; do not edit."; \
 	  print "[frozen]"; printf "except = [" } \
 	  { printf "%s\n  \"%s\"", (NR > 1 ? "," : ""), $$2 } \
 	  END { print (NR ? "\n]" : "]"); \
 	  print "reason = \"Cells of the old cones that drive nothing once the changed registers, outputs and macro pins take their new cones (removed), and the registers that the change adds (new clock tree sinks)\"" }' \
 	  $(ECO_BANK_BUILD)/cells.txt > $@
+
+# The sign-off configuration reads the committed copy of the exceptions,
+# which must be the one that this ECO writes
+ECO_BANK_FROZEN := signoff/whelk_bank_eco.frozen.toml
+
+.PHONY: eco-bank-frozen-check
+eco-bank-frozen-check: $(ECO_BANK_BUILD)/frozen.toml
+	@cmp -s $< $(ECO_BANK_FROZEN) || { echo "eco-bank-frozen-check: $(ECO_BANK_FROZEN) is not the list that the ECO wrote ($<)"; exit 1; }
+	@echo "eco-bank-frozen-check: $(ECO_BANK_FROZEN) is the ECO's list, $$(grep -c '^  \"' $<) cells"
 
 $(ECO_BANK_BUILD)/macros/%.lib: $(BANK_BUILD)/macros/%.lib
 	@mkdir -p $(@D)
