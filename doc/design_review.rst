@@ -415,9 +415,10 @@ second.
      - The S2 replay now compares free entries with the fetch's sectors,
        and its path to the replay wait had no timing figure.
      - Low
-     - Synthesis timing of the new endpoints in the specification (91.4 ps
-       to ``replay_wait_q`` with ideal wires).
-     - Timing of the routed ECO.
+     - Synthesis timing of the new endpoints in the specification, and the
+       replay's count of four for a whole-line load (108.5 ps to
+       ``replay_wait_q`` with ideal wires).
+     - Layout gate of the ECO's bank, +6.4 ps.
    * - D7
      - The text said that a clear empties the bank's queues, which would
        drop fill targets still queued and requests waiting in the input
@@ -464,14 +465,17 @@ second.
        band of 63 +/- 1.5%, and the patched bank synthesizes to 451 more
        cells, about 70 um2, which would leave the band.
      - Medium
-     - The ECO's own cell count and utilization are reported from the
+     - The ECO shrinks release cells with 60 ps of setup slack or more
+       until the bank is back in the band, and reports its cells from the
        frozen check.
-     - Floorplan check of the ECO's bank.
+     - Floorplan check of the ECO's bank: 64.39% (``runs/bank_eco.rst``).
    * - D13
      - The tag-stage budget still showed release 1.1's path.
      - Low
-     - Routed timing of the ECO.
-     - Sign-off slack of the ECO's bank.
+     - Routed timing of the ECO, after which the replay counts a
+       whole-line load as four entries, as shallow as release 1.1's.
+     - Sign-off slack check of the ECO's bank: +10.8 ps setup, +9.8 ps
+       hold.
    * - D14
      - Text that the change made wrong: fills of one line said to write
        once also with requests between them, the item in S2 said to be the
