@@ -68,7 +68,7 @@ eco-bank-unit: $(ECO_SOURCED)
 ECO_BENCH_LIMIT ?= 1800
 ECO_BENCH_SOURCES = $(ECO_DESIGN_RTL) $(call eco_path,model/whelk_ref.sv $(sort $(wildcard tb/*.sv)))
 ECO_BENCH_TABLE  := $(shell python3 -c 'import json, re; \
-  runs = json.load(open("designs/whelk_bank.json"))["bench"]["plusargs"]; \
+  runs = json.load(open("designs/whelk_bank_eco.json"))["bench"]["plusargs"]; \
   [print(re.sub(r".*\+test=(\w+)(.*\+seed=(\d+))?.*", r"\1_\3", run).rstrip("_") + "|" + run.replace(" ", "|")) for run in runs]')
 ECO_BENCH_RUNS   := $(foreach row,$(ECO_BENCH_TABLE),$(firstword $(subst |, ,$(row))))
 eco_bench_args    = $(subst |, ,$(patsubst $(1)|%,%,$(filter $(1)|%,$(ECO_BENCH_TABLE))))

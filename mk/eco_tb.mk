@@ -15,7 +15,7 @@ REL_PERF_MODELS   = model/whelk_ref.sv tb/whelk_tb_port.sv tb/whelk_tb_l2.sv tb/
 
 # The bench's runs as the bank's design file lists them, spaces made '|'
 ECO_TB_PLUSARGS := $(shell python3 -c 'import json; \
-  print(" ".join(a.replace(" ", "|") for a in json.load(open("designs/whelk_bank.json"))["bench"]["plusargs"]))')
+  print(" ".join(a.replace(" ", "|") for a in json.load(open("designs/whelk_bank_eco.json"))["bench"]["plusargs"]))')
 ECO_TB_RUNS     := $(addprefix run_,$(shell seq -w 1 $(words $(ECO_TB_PLUSARGS))))
 ECO_TB_PERIOD   := +period_ns=0.909
 
