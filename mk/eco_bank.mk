@@ -126,14 +126,14 @@ $(ECO_BANK_FINAL_DEF): $(ECO_BANK_RESULTS)/6_final.gds
 
 # The frozen layout's exceptions for sign-off, which signoff/whelk_bank_eco.toml
 # includes: the release cells that the ECO removed as dead, and the
-# registers it added to the clock tree
+# registers it added to the clock tree. Names keep the database's escaped
+# brackets, whose backslashes TOML doubles.
 $(ECO_BANK_BUILD)/frozen.toml: $(ECO_BANK_RESULTS)/5_route.odb
-	awk 'BEGIN { print "# Written by make eco-bank-final-def (mk/eco_bank.mk) from the ECO session; do not edit."; \
+	sed 's/\\/\\\\/g' $(ECO_BANK_BUILD)/cells.txt | awk 'BEGIN { print "# Written by make eco-bank-final-def (mk/eco_bank.mk) from the ECO session; do not edit."; \
 	  print "[frozen]"; printf "except = [" } \
 	  { printf "%s\n  \"%s\"", (NR > 1 ? "," : ""), $$2 } \
 	  END { print (NR ? "\n]" : "]"); \
-	  print "reason = \"Cells of the old cones that drive nothing once the changed registers, outputs and macro pins take their new cones (removed), and the registers that the change adds (new clock tree sinks)\"" }' \
-	  $(ECO_BANK_BUILD)/cells.txt > $@
+	  print "reason = \"Cells of the old cones that drive nothing once the changed registers, outputs and macro pins take their new cones (removed), and the registers that the change adds (new clock tree sinks)\"" }' > $@
 
 # The sign-off configuration reads the committed copy of the exceptions,
 # which must be the one that this ECO writes

@@ -39,7 +39,7 @@ top r19, derated views   final (GDS)  +4.8    0        +18.2  not read      0   
 top r20, views, r17 tree final (GDS)  +8.3    0        +18.9  not read      0     262,110 um2 die  bdc224b
 top r21, cluster feeds   final (GDS)  -17.1   n/a      +17.5  not read      0     262,110 um2 die  e2d5407+wt
 top r22, dont-use list   final (GDS)  -10.8   n/a      +18.4  not read      0     262,110 um2 die  00ee64c+wt
-bank ECO 1, on r8        final (GDS)  +6.4    0        +10.5  not read      0     64.39%           0469d6d
+bank ECO 1, on r8        final (GDS)  +5.8    0        +10.4  not read      0     64.40%           8800a63+wt
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -118,5 +118,6 @@ slack check, and its designed clock tree is described in
 ``bank_clock_tree.rst``.
 The bank's ECO 1 run is the ECO flow on bank r8's routed database with
 the third form of ``eco/rtl.patch``. Its setup and hold are from the
-layout gate, and the sign-off's slack check reads +10.8 ps and +9.8 ps
+layout gate, and the sign-off's slack check reads +9.5 ps and +9.8 ps,
+with its frozen, parasitics, power, IR drop and equivalence checks passing
 (``bank_eco.rst``).

@@ -48,7 +48,9 @@ The ECO session (``eco.tcl``) takes these steps on the routed database:
    are recorded.
 2. The patch adds the copied cells, drives each changed point from its new
    cone and removes the registers that the new netlist lacks. A removed
-   register's successor in its scan chain takes its scan input.
+   register's successor in its scan chain takes its scan input. Every cell
+   and net that the patch makes is named as the release's are, with its
+   brackets escaped unless the name is a bus bit.
 3. Dead cells are swept, from each net that lost a load back through every
    cell whose outputs drive nothing.
 4. The new cells are placed by the global placer with every release cell
@@ -71,9 +73,13 @@ The ECO session (``eco.tcl``) takes these steps on the routed database:
    the core. A smaller cell always fits where the larger one stood. The
    ECO's cells are then repaired once more, hold among them, because a
    smaller cell also speeds up its driver.
-9. Nets whose pins, masters or places changed lose their wires, and the
-   router routes them with the rest of the wiring in place. Fill cells are
-   placed again.
+9. The late patch drives the points that are copied only for their leaves
+   (section 2). Its cells start at the mean place of their neighbours and
+   are legalized, and the ECO's cells are repaired once more on new global
+   routes.
+10. Nets whose pins, masters or places changed lose their wires, and the
+    router routes them with the rest of the wiring in place. Fill cells are
+    placed again.
 
 2 Finding the change
 --------------------
@@ -107,6 +113,12 @@ A routed net that lies behind a pin the patch moves no longer computes
 what it did in the release, so it is never matched. The pins to move are
 planned first, for every point, and the tables of routed nets are built
 again without the nets behind them before any cone is copied.
+
+A point proved equal can still need its new cone. Where the cones of the
+two syntheses read different registers, ports or macro outputs, they agree
+only through a redundancy of one of them, and the sign-off's proof of the
+result against the new synthesis has to find it again. Every such point is
+copied as a changed point is, in the late patch of step 9.
 
 The routed netlist is matched on its own cones, not on the names of the
 release's synthesis, because the layout's repair rebuilds logic and may
@@ -178,23 +190,24 @@ data inputs and 28 macro input pins. The patch adds seven registers
 ``s1_way_q[1:0]`` and ``s3_tag_drop_q``) and takes out the old
 ``replay_wait_q``. The table below gives the figures of the first run that
 passed the patch check and of the final run, whose repair sizes release
-cells as steps 7 and 8 of section 1 describe. Slacks are in ps.
+cells as steps 7 and 8 of section 1 describe and whose late patch takes the
+two points of section 4.6. Slacks are in ps.
 
 ================================================ =================== ===================
 Figure                                           First run           Final run
 ================================================ =================== ===================
 Points kept in place, pins moved to new nets     772, 2,307          772, 2,307
 Routed nets not matched (behind a moved pin)     785                 785
-Cells copied from the new netlist                720                 720
-Nets matched by structure, function, complement  179, 390, 96        179, 390, 96
-Solver calls, cones over the limit               672, 612            672, 612
-Cells added, removed (sign-off frozen)           1,809, 679          1,968, 679
-Release cells resized, moved                     12, 0               2,589, 0
-Nets rerouted (sign-off frozen)                  4,406               8,436
-Utilization (floorplan check, 63.0 +- 1.5)       64.79%, fails       64.39%
-Setup, SS, layout gate (release 44.3)            -12.7, fails        +6.4
-Hold, FF, layout gate (release 10.5)             +10.5               +10.5
-Setup and hold, sign-off slack check             -8.1 (5 ends), +9.6 +10.8, +9.8
+Cells copied from the new netlist                720                 725
+Nets matched by structure, function, complement  179, 390, 96        180, 391, 96
+Solver calls, cones over the limit               672, 612            673, 614
+Cells added, removed (sign-off frozen)           1,809, 679          1,992, 694
+Release cells resized, moved                     12, 0               2,581, 0
+Nets rerouted (sign-off frozen)                  4,406               8,515
+Utilization (floorplan check, 63.0 +- 1.5)       64.79%, fails       64.40%
+Setup, SS, layout gate (release 44.3)            -12.7, fails        +5.8
+Hold, FF, layout gate (release 10.5)             +10.5               +10.4
+Setup and hold, sign-off slack check             -8.1 (5 ends), +9.6 +9.5, +9.8
 Router violations, unrouted nets                 0, 0                0, 0
 Scan chains, flip-flops a chain                  1,187 to 1,194      1,187 to 1,194
                                                  (0.59%)             (0.59%)
@@ -243,7 +256,8 @@ AO33 multiplexers before the registers). Three changes closed them:
 - Release cells with slack to spare give area back (step 8, section 4.3).
 
 The slack of the ends that missed is listed below, from the layout gate's
-timing on the extracted wires at SS.
+timing on the extracted wires at SS. The final run's column is that of its
+first result (section 4.6), before the late patch.
 
 ============================================ ======= ========= =========
 End (data input)                             Release First run Final run
@@ -267,8 +281,9 @@ the buffers sit on nets that a copied cell or a small release driver
 spreads across the bank. In the final run 2,585 release cells outside the
 clock tree, nearly all buffers and inverters, took smaller sizes (87.5
 um2 back), and the repair after it added 172 slew buffers and 47 wire
-buffers (17.6 um2) for the smaller drivers. The cells end at 6,566.4 um2
-and 64.39%, 26.6 um2 over the release, against 64.26% in release 1.1.
+buffers (17.6 um2) for the smaller drivers. The late patch and its repair
+add 0.7 um2. The cells end at 6,567.1 um2 and 64.40%, 27.3 um2 over the
+release, against 64.26% in release 1.1.
 The shrinking resizes many release cells and doubles the rerouted nets,
 since a cell of another width has its pins elsewhere.
 
@@ -292,6 +307,79 @@ Its worst ends lay behind the replay decision, which fanned out to all
 608 accessed and PLRU bits. The third form keeps that decision as shallow
 as release 1.1's, and the copy shrank to 720 cells.
 
+4.6 Sign-off of the final run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of the final run's first result (DEF MD5
+``c280ee257d1510b6fe612c95c15ed00c``) failed three checks and could not run
+two more::
+
+    fail SS: 19 of 44666 loaded nets have no or partial parasitics (unrouted or open?): _03935_, _08669_, _17377_, ...
+    error run: the parasitics do not fit the layout (net s1_way_q\[0\]$_DFFE_PP_ not found)
+    error registers: 1 of 9505 registers' next states are undecided: s3_miss_slot_q[4]
+
+Every net that the parasitics check named has a pin on a register that the
+ECO added. The database holds the release's names as the netlist reader
+gave them, with brackets escaped unless the name is a bus bit
+(``u_mshr.line_q\[10\]\[0\]$_DFFE_PP_``), but the ECO session made its
+registers and their output nets under the plain names of the patch
+(``s1_way_q[1]$_DFFE_PP_``). The DEF then carried a bracket that reads as a
+bus bit, and the extraction and the netlist named those cells in two ways.
+The session now escapes the brackets of every cell and net that it makes
+and keeps a bus bit's name as it is. Release cells are found as before,
+since the database also looks a plain name up in its escaped form. The
+frozen table's exceptions carry the escaped names, with the backslashes
+doubled for TOML. On the old patch the change of names alone left the
+repair's figures and the ECO's cell counts as they were.
+
+The register ``s3_miss_slot_q[4]`` is not a changed point. On an
+allocation it takes bit 4 of the lowest free request slot, which is set
+only when the 16 lower slots are all in use, and the 12 MSHR entries never
+hold so many. The new synthesis reads ``s2_whole_q`` in that cone, through
+the new allocation condition, and the release's does not. The two agree
+because that bit is 0 wherever the two conditions differ, which is a
+counting argument over the entries' slot numbers that a SAT solver does not
+settle by search. The sign-off's miter of that point alone (4,205 AND
+gates) was still undecided after 2,000,000 conflicts in ABC's SAT
+search, which took 325 s.
+
+The patch now compares the leaves of each compare point's cone in the two
+syntheses (section 2). Two unchanged points read other leaves and are
+copied: ``s3_miss_slot_q[4]``, with 5 new cells, and
+``u_miss_queue.u_queue.read_q[1]``, whose new cone also reads
+``read_q[2]`` of the five-entry pointer and was proved equal to its own
+routed data net, which it keeps. Written with the change, the five cells
+moved the global placement of all the new cells. Three such runs, with two
+orders of the patch, ended their first repair at -74.4 ps and -41.6 ps by
+the estimate, against -32.0 ps without them, and the one that finished
+read -32.7 ps by the estimate after its last repair, against -9.7 ps. The points are now
+patched after the repair (step 9), and the ECO session's log gives the
+same figures as the first result's up to that step.
+
+Two of those runs stopped with ODB-0359 when the fit of steps 7 and 8 put
+back a release cell that was already locked. The fit now unlocks such a
+cell first and counts it in its message. None was found in the final
+run.
+
+The sign-off checks of the first result and of this one are compared
+below, with the layout gate, the floorplan check's utilization and the
+frozen check's cell counts. Hold is the sign-off's at FF, where it reads
++9.8 ps for both.
+
+=========== ============================== ==============================
+Check       First result (``c280ee25``)    This result (``3fb09a4d``)
+=========== ============================== ==============================
+frozen      pass (6 of 6)                  pass (6 of 6)
+parasitics  fail, 19 nets at each corner   pass (3 of 3)
+power       error, parasitics unread       pass (3 of 3), 39.07 mW
+ir          error, parasitics unread       pass (2 of 2), 2.3 mV
+equiv       error, 1 register undecided    pass (6 of 6)
+slack       pass (72 of 72), +10.8 ps      pass (72 of 72), +9.5 ps
+layout gate setup +6.4 ps, hold +10.5 ps   setup +5.8 ps, hold +10.4 ps
+utilization 64.39%                         64.40%
+cells       1,968 added, 679 removed       1,992 added, 694 removed
+=========== ============================== ==============================
+
 5 Checks
 --------
 
@@ -312,14 +400,18 @@ Frozen layout                          ``signoff run signoff/whelk_bank_eco.toml
                                        --only frozen``
 Slack                                  ``signoff run signoff/whelk_bank_eco.toml
                                        --only slack``
+Sign-off checks of section 4.6         ``signoff run signoff/whelk_bank_eco.toml
+                                       --only frozen,parasitics,power,ir,equiv,slack``
+                                       (final run only)
 ====================================== ===============================================
 
 The patched-netlist check was seen to fail on a bad input: with a solver
 that proves every candidate, patch A's netlist differed from the new
 synthesis at 33 points and ``eco-bank-patch`` stopped.
 
-The run times of the final run on 8 threads, from a clean build folder,
-are listed below. The machine's load was near 4 during the run.
+The run times of the final run's first result on 8 threads, from a clean
+build folder, are listed below. The machine's load was near 4 during the
+run.
 
 ========================================= ==========
 Step                                      Time
@@ -339,10 +431,17 @@ Sign-off slack check                      5 min 9 s
 
 Two more runs of ``make eco-bank`` after changes of comments in the ECO
 scripts gave the same DEF, netlist and patch, byte for byte, in 2 min 24 s
-and 2 min 42 s from the layout on.
+and 2 min 42 s from the layout on. With the late patch, ``make eco-bank
+eco-bank-checks`` took 3 min 16 s from the layout on, with the machine's
+load near 9, and the sign-off run of section 4.6 took 10 min 51 s on 4 jobs.
 
 Not run on the final result: the views' comparison with the release's,
-the top's checks with the ECO's bank (``mk/eco_top.mk``) and any sign-off
-check other than frozen and slack. The shrinking of release cells reads
+the top's checks with the ECO's bank (``mk/eco_top.mk``), a clean run of
+``make eco-bank`` from synthesis on, and any sign-off check other than
+frozen, parasitics, power, ir, equiv and slack. The leaf compare that
+chooses the late patch's points found two points here, but it only
+shortens proofs. A hard point that it misses still passes the patch check
+and the equivalence with the patched RTL, and can be left undecided only by
+the sign-off's equivalence with the new synthesis. The shrinking of release cells reads
 setup slack only, not their slew and load limits, so the repair after it
 buys back some of the area with buffers.

@@ -14,9 +14,10 @@ patterns of the registers, ports and macro outputs are the same or the
 complement (through a new inverter), which a SAT solver then proves over
 the two cones. Where the routed cone of a changed register keeps the new
 cone's cells at its top, private to the point, only the pins whose nets
-differ are moved. Registers that only the old netlist has are removed. The
-same edits on the routed netlist are written as a patched netlist, for the
-equivalence checker.
+differ are moved. A point proved equal whose cones in the two netlists read
+different leaves is copied too. Registers that only the old netlist has are
+removed. The same edits on the routed netlist are written as a patched
+netlist, for the equivalence checker.
 """
 
 import argparse
@@ -231,6 +232,72 @@ class Structure:
             else:
                 self.memo[current] = self._intern((kind, pin, tuple(sorted((LIKE.sub("", p), self.memo[n]) for p, n in inputs))))
         return self.memo[net]
+
+
+class Support:
+    """Registers, ports and macro outputs that each net reads, as bit sets
+    over leaves named alike in both netlists."""
+
+    def __init__(self, netlist, macros, ids):
+        self.netlist = netlist
+        self.macros = macros
+        self.ids = ids
+        self.memo = {}
+
+    def _leaf(self, key):
+        return 1 << self.ids.setdefault(key, len(self.ids))
+
+    def leaves(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                self.memo[current] = self._leaf(("port", current))
+                stack.pop()
+                continue
+            cell, pin = driver
+            master = self.netlist.master(cell)
+            if REGISTER.match(master):
+                self.memo[current] = self._leaf(("register", cell))
+                stack.pop()
+                continue
+            if master in self.macros:
+                self.memo[current] = self._leaf(("macro", cell, pin))
+                stack.pop()
+                continue
+            inputs = [n for p, n in self.netlist.cells[cell][1]
+                      if n is not None and self.netlist.driver.get(n) != (cell, p)]
+            pending = [n for n in inputs if n not in self.memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            value = 0
+            for source in inputs:
+                value |= self.memo[source]
+            self.memo[current] = value
+        return self.memo[net]
+
+
+def compare_points(netlist, macros):
+    """Nets of the compare points, named as the comparison names them."""
+    points = {}
+    for cell, (master, pins) in netlist.cells.items():
+        if REGISTER.match(master):
+            net = netlist.pin_net(cell, "D")
+            if net is not None:
+                points[f"{cell}:data"] = net
+        elif master in macros:
+            for pin, net in pins:
+                if net is not None and netlist.driver.get(net) != (cell, pin):
+                    points[f"{cell}.{pin}"] = net
+    for port in netlist.outputs:
+        points[port] = port
+    return points
 
 
 def read_directions(lefs):
@@ -598,8 +665,22 @@ def main():
                 names.append(words[-1].strip())
         return names
 
-    sinks = [sink(point) for point in point_names(arguments.points)]
+    changed = point_names(arguments.points)
+
+    # A point proved equal whose two cones read different registers, ports
+    # or macro outputs is equal only through a redundancy of one cone (a
+    # slot index that twelve entries can never fill, say), which a proof of
+    # the result against the new netlist must find again and may not. Such
+    # a point takes a copy of its new cone, as a changed point does.
+    leaf_ids = {}
+    old_support, new_support = Support(old, macros, leaf_ids), Support(new, macros, leaf_ids)
+    old_points, new_points = compare_points(old, macros), compare_points(new, macros)
+    other_leaves = sorted(point for point in old_points.keys() & new_points.keys() - set(changed)
+                          if old_support.leaves(old_points[point]) != new_support.leaves(new_points[point]))
+    copied_whole = {sink(point)[:3] for point in other_leaves}
+    sinks = [sink(point) for point in changed]
     sinks += [("register", r, "D", new.pin_net(r, "D")) for r in added_registers]
+    sinks += [sink(point) for point in other_leaves]
 
     # Nets of the routed netlist by structure and by patterns. The layout's
     # repair rebuilds logic and may keep a net's name for another function,
@@ -790,7 +871,7 @@ def main():
     plans = []
     for kind, name, pin, net in sinks:
         edits = None
-        if kind in ("register", "macro") and name in routed.cells:
+        if kind in ("register", "macro") and name in routed.cells and (kind, name, pin) not in copied_whole:
             target = routed.pin_net(name, pin)
             if target is not None and fanout(target) == 1:
                 edits = rectify(net, target, 0)
@@ -819,7 +900,10 @@ def main():
     counts["tainted"] = len(tainted)
 
     points = []
+    late_cells = late_points = None
     for kind, name, pin, net, edits in plans:
+        if (kind, name, pin) in copied_whole and late_cells is None:
+            late_cells, late_points = len(cells), len(points)
         if edits is None:
             points.append((kind, name, pin, refer(net)))
         else:
@@ -831,15 +915,26 @@ def main():
     def tcl(ref):
         return f"{{{ref[0]} {{{ref[1]}}}}}"
 
+    # The points copied for their leaves alone come last, in a procedure of
+    # their own that the layout calls after its repair.
+    if late_cells is None:
+        late_cells, late_points = len(cells), len(points)
+
+    def write_edits(patch, cell_items, point_items, indent=""):
+        for name, master, connections in cell_items:
+            patch.write(f"{indent}eco_cell {{{name}}} {master} {{{' '.join(f'{p} {tcl(r)}' for p, r in connections)}}}\n")
+        for kind, name, pin, ref in point_items:
+            patch.write(f"{indent}eco_point {kind} {{{name}}} {{{pin or ''}}} {tcl(ref)}\n")
+
     with open(arguments.tcl, "w") as patch:
         for register in added_registers:
             patch.write(f"eco_register {{{register}}} {new.master(register)}\n")
-        for name, master, connections in cells:
-            patch.write(f"eco_cell {{{name}}} {master} {{{' '.join(f'{p} {tcl(r)}' for p, r in connections)}}}\n")
-        for kind, name, pin, ref in points:
-            patch.write(f"eco_point {kind} {{{name}}} {{{pin or ''}}} {tcl(ref)}\n")
+        write_edits(patch, cells[:late_cells], points[:late_points])
         for register in removed_registers:
             patch.write(f"eco_remove_register {{{register}}}\n")
+        patch.write("proc eco_late_patch {} {\n")
+        write_edits(patch, cells[late_cells:], points[late_points:], "  ")
+        patch.write(f"  return {len(points) - late_points}\n}}\n")
 
     # Patched netlist: the same edits on the routed netlist
     def plain(ref):
@@ -884,13 +979,14 @@ def main():
     write_netlist(arguments.netlist, routed, netlist_cells, rewired, added_registers, set(removed_registers))
 
     kinds = defaultdict(int)
-    for kind, *_ in sinks:
+    for kind, *_ in map(sink, changed):
         kinds[kind] += 1
     lines = [
-        f"changed points        {len(sinks) - len(added_registers)}",
-        f"  registers           {kinds['register'] - len(added_registers)}",
+        f"changed points        {len(changed)}",
+        f"  registers           {kinds['register']}",
         f"  outputs             {kinds['output']}",
         f"  macro pins          {kinds['macro']}",
+        f"other leaves, copied  {len(other_leaves)} (points proved equal whose cones read other leaves)",
         f"new registers         {len(added_registers)}",
         f"removed registers     {len(removed_registers)}",
         f"cells copied          {len(cells) - counts['complement']}",
@@ -906,6 +1002,8 @@ def main():
             report.write(f"new register {register}\n")
         for register in removed_registers:
             report.write(f"removed register {register}\n")
+        for point in other_leaves:
+            report.write(f"other leaves {point}\n")
     print("\n".join(lines))
 
 

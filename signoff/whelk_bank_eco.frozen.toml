@@ -29,10 +29,13 @@ except = [
   "_37744_",
   "_37747_",
   "_37748_",
+  "_44126_",
+  "_44200_",
   "_44274_",
   "_44364_",
   "_44365_",
   "_44389_",
+  "_44750_",
   "_44848_",
   "_44937_",
   "_44938_",
@@ -55,6 +58,7 @@ except = [
   "_45091_",
   "_45092_",
   "_45150_",
+  "_45682_",
   "_46709_",
   "_46712_",
   "_46720_",
@@ -462,6 +466,8 @@ except = [
   "rebuffer5434",
   "rebuffer5437",
   "rebuffer5440",
+  "rebuffer5571",
+  "rebuffer5572",
   "rebuffer5574",
   "rebuffer5582",
   "rebuffer5587",
@@ -481,6 +487,7 @@ except = [
   "rebuffer8532",
   "rebuffer8534",
   "rebuffer8552",
+  "rebuffer8556",
   "rebuffer8564",
   "rebuffer8565",
   "rebuffer8567",
@@ -574,15 +581,22 @@ except = [
   "remap7762",
   "remap7763",
   "remap7764",
+  "remap8144",
+  "remap8145",
+  "remap8165",
+  "remap8166",
   "remap8322",
   "remap8323",
   "remap8324",
   "remap8325",
   "remap8328",
+  "remap8719",
   "remap8720",
   "remap8721",
   "remap8741",
   "remap8744",
+  "remap8745",
+  "remap8746",
   "remap8754",
   "remap8755",
   "remap8764",
@@ -632,6 +646,7 @@ except = [
   "remap9018",
   "remap9020",
   "remap9021",
+  "remap9022",
   "remap9023",
   "remap9024",
   "remap9027",
@@ -681,11 +696,11 @@ except = [
   "remap9122",
   "replay_wait_q$_SDFFE_PP0P_",
   "replay_list_q$_DFF_P_",
-  "replay_need_q[0]$_DFF_P_",
-  "replay_need_q[1]$_DFF_P_",
+  "replay_need_q\\[0\\]$_DFF_P_",
+  "replay_need_q\\[1\\]$_DFF_P_",
   "replay_wait_q$_SDFF_PP0_",
-  "s1_way_q[0]$_DFFE_PP_",
-  "s1_way_q[1]$_DFFE_PP_",
+  "s1_way_q\\[0\\]$_DFFE_PP_",
+  "s1_way_q\\[1\\]$_DFFE_PP_",
   "s3_tag_drop_q$_SDFF_PP0_"
 ]
 reason = "Cells of the old cones that drive nothing once the changed registers, outputs and macro pins take their new cones (removed), and the registers that the change adds (new clock tree sinks)"

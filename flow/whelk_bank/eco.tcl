@@ -81,6 +81,22 @@ for { set round 0 } { $round < 3 } { incr round } {
 # Release cells with setup slack to spare give area back for the ECO's own,
 # then the ECO's cells are repaired once more.
 if { [eco_shrink_release $::env(ECO_UTILIZATION_GOAL) $::env(ECO_KEEP_SLACK)] } { eco_repair }
+
+# Points whose function stays, copied only so that their cones take the new
+# netlist's form, are patched after the repair. Placed with the change, their
+# few cells moved the whole placement and its repair by tens of ps.
+set ::eco_dead {}
+eco_unmark_release
+set late [eco_late_patch]
+eco_sweep
+eco_mark_release
+if { $late } {
+  eco_place_late
+  eco_place_new $::env(ECO_DENSITY)
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  eco_repair
+}
 eco_place_new $::env(ECO_DENSITY)
 
 # ---------------------------------------------------------------------------

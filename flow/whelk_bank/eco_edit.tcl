@@ -2,11 +2,28 @@
 # eco_edit.tcl  Database edits of the functional ECO
 # ---------------------------------------------------------------------------
 # The patch written from the new netlist calls eco_cell, eco_register,
-# eco_point and eco_remove_register. A net is named in it as {net NAME} (a
+# eco_point and eco_remove_register, and defines eco_late_patch, which the
+# layout calls after its repair. A net is named in it as {net NAME} (a
 # net of the routed bank), {new NAME} (made here), {port NAME} or
 # {register NAME} (that register's output).
 
 proc eco_block {} { ord::get_db_block }
+
+# Names of the database
+# The release's cells and nets hold the names that the netlist reader gave
+# them, with brackets escaped unless the name is a bus bit. Every cell and
+# net that the ECO makes follows that rule, or the DEF, netlist and
+# parasitics would name it in different ways.
+proc eco_escape { name } {
+  string map {\[ \\\[ \] \\\]} $name
+}
+
+proc eco_inst_name { name } { eco_escape $name }
+
+proc eco_net_name { name } {
+  if { [regexp {^[A-Za-z_][A-Za-z0-9_$]*\[[0-9]+\]$} $name] } { return $name }
+  eco_escape $name
+}
 
 proc eco_error { message } { utl::error FLW 960 $message }
 
@@ -79,12 +96,12 @@ proc eco_net { reference } {
   lassign $reference kind name
   switch $kind {
     net {
-      set net [$block findNet $name]
+      set net [$block findNet [eco_net_name $name]]
       if { $net eq "NULL" } { eco_error "The routed bank has no net $name." }
     }
     new {
-      set net [$block findNet $name]
-      if { $net eq "NULL" } { set net [odb::dbNet_create $block $name] }
+      set net [$block findNet [eco_net_name $name]]
+      if { $net eq "NULL" } { set net [odb::dbNet_create $block [eco_net_name $name]] }
     }
     port {
       set bterm [$block findBTerm $name]
@@ -98,12 +115,12 @@ proc eco_net { reference } {
       }
     }
     register {
-      set inst [$block findInst $name]
+      set inst [$block findInst [eco_inst_name $name]]
       if { $inst eq "NULL" } { eco_error "The bank has no register $name." }
       set output [$inst findITerm QN]
       set net [$output getNet]
       if { $net eq "NULL" } {
-        set net [odb::dbNet_create $block eco1_q_$name]
+        set net [odb::dbNet_create $block [eco_net_name eco1_q_$name]]
         $output connect $net
       }
     }
@@ -119,7 +136,7 @@ proc eco_master { name } {
 }
 
 proc eco_cell { name master connections } {
-  set inst [odb::dbInst_create [eco_block] [eco_master $master] $name]
+  set inst [odb::dbInst_create [eco_block] [eco_master $master] [eco_inst_name $name]]
   foreach {pin reference} $connections {
     [$inst findITerm $pin] connect [eco_net $reference]
   }
@@ -131,8 +148,8 @@ proc eco_register { name master } {
   if { ![regexp {^(?:DFFHQN|SDFH)x([1-4])_ASAP7_75t_(L|R|SL)$} $master -> size flavour] } {
     eco_error "Register $name is a $master, which has no scan twin here."
   }
-  set inst [odb::dbInst_create [eco_block] [eco_master SDFHx${size}_ASAP7_75t_$flavour] $name]
-  [$inst findITerm QN] connect [odb::dbNet_create [eco_block] eco1_q_$name]
+  set inst [odb::dbInst_create [eco_block] [eco_master SDFHx${size}_ASAP7_75t_$flavour] [eco_inst_name $name]]
+  [$inst findITerm QN] connect [odb::dbNet_create [eco_block] [eco_net_name eco1_q_$name]]
   lappend ::eco_new_registers $inst
 }
 
@@ -143,7 +160,7 @@ proc eco_point { kind name pin reference } {
   set source [eco_net $reference]
   switch $kind {
     register - macro - pin {
-      set inst [$block findInst $name]
+      set inst [$block findInst [eco_inst_name $name]]
       if { $inst eq "NULL" } { eco_error "The bank has no cell $name." }
       set iterm [$inst findITerm $pin]
       if { $iterm eq "NULL" } { eco_error "$name has no pin $pin." }
@@ -170,7 +187,7 @@ proc eco_point { kind name pin reference } {
           $driver disconnect
           lappend ::eco_dead [list inst [[$driver getInst] getName]]
         }
-        set buffer [odb::dbInst_create $block [eco_master BUFx2_ASAP7_75t_R] eco1_out_$name]
+        set buffer [odb::dbInst_create $block [eco_master BUFx2_ASAP7_75t_R] [eco_inst_name eco1_out_$name]]
         [$buffer findITerm A] connect $source
         [$buffer findITerm Y] connect $net
       }
@@ -181,7 +198,7 @@ proc eco_point { kind name pin reference } {
 
 # A removed register leaves its scan chain: its successor takes its scan input
 proc eco_remove_register { name } {
-  set inst [[eco_block] findInst $name]
+  set inst [[eco_block] findInst [eco_inst_name $name]]
   if { $inst eq "NULL" } { eco_error "The bank has no register $name." }
   set previous [[$inst findITerm SI] getNet]
   set output [[$inst findITerm QN] getNet]
@@ -204,7 +221,7 @@ proc eco_remove_register { name } {
   # Logic that still reads the register does not depend on it, as the
   # comparison found, so a tie holds it until the sweep takes what is dead.
   if { $output ne "NULL" && ![eco_net_unloaded $output] } {
-    set tie [odb::dbInst_create [eco_block] [eco_master TIELOx1_ASAP7_75t_R] eco1_tie_$name]
+    set tie [odb::dbInst_create [eco_block] [eco_master TIELOx1_ASAP7_75t_R] [eco_inst_name eco1_tie_$name]]
     [$tie findITerm L] connect $output
   }
 }
@@ -303,6 +320,34 @@ proc eco_place_new { density } {
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
   utl::info FLW 962 "Placed $unplaced new cells."
+}
+
+# Cells of the late patch start at the mean place of the cells that share
+# their signal nets, and the legalizer then fits them in.
+proc eco_place_late {} {
+  set placed 0
+  foreach inst [[eco_block] getInsts] {
+    if { ![eco_is_new $inst] || [$inst isPlaced] } continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if { $cell eq $inst || ![$cell isPlaced] } continue
+        lassign [$cell getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if { [llength $xs] == 0 } { eco_error "Late cell [$inst getName] has no placed neighbour." }
+    $inst setLocation [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
+                      [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+    $inst setPlacementStatus PLACED
+    incr placed
+  }
+  utl::info FLW 971 "Placed $placed cells of the late patch."
 }
 
 # ---------------------------------------------------------------------------
@@ -452,6 +497,7 @@ proc eco_fit_release {} {
   }
   set taken [dict create]
   set resized {}
+  set shifted 0
   foreach inst [$block getInsts] {
     if { [eco_is_new $inst] || ![$inst isPlaced] } continue
     lassign [eco_box $inst] x0 y0 x1 y1
@@ -469,7 +515,13 @@ proc eco_fit_release {} {
       continue
     }
     lassign [dict get $::eco_release [$inst getName]] status touch master location orient
+    # Locked cells have been found off their places after a repair, so a
+    # cell is unlocked to go back; eco_mark_release locks it again.
     if { [$inst getLocation] ne $location || [$inst getOrient] ne $orient } {
+      if { [$inst getPlacementStatus] eq "LOCKED" } {
+        $inst setPlacementStatus PLACED
+        incr shifted
+      }
       $inst setLocation {*}$location
       $inst setOrient $orient
       lassign [eco_box $inst] x0 y0 x1 y1
@@ -499,7 +551,7 @@ proc eco_fit_release {} {
     incr restored
   }
   eco_mark_release
-  utl::info FLW 968 "Release cells resized in place: $kept kept, $restored restored for want of room."
+  utl::info FLW 968 "Release cells resized in place: $kept kept, $restored restored for want of room; $shifted locked cells put back."
   return $kept
 }
 
