@@ -39,7 +39,7 @@ top r19, derated views   final (GDS)  +4.8    0        +18.2  not read      0   
 top r20, views, r17 tree final (GDS)  +8.3    0        +18.9  not read      0     262,110 um2 die  bdc224b
 top r21, cluster feeds   final (GDS)  -17.1   n/a      +17.5  not read      0     262,110 um2 die  e2d5407+wt
 top r22, dont-use list   final (GDS)  -10.8   n/a      +18.4  not read      0     262,110 um2 die  00ee64c+wt
-bank ECO 1, on r8        final (GDS)  +5.8    0        +10.4  not read      0     64.40%           8800a63+wt
+bank ECO 1, on r8        final (GDS)  +5.8    0        +10.4  not read      0     64.40%           457eb58
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
