@@ -128,3 +128,42 @@ the sign-off run's to make. ``make model`` checks both rule sets; its first
 run of the draft rules found the second replay of finding F4, which gave the
 rule for a whole-line load's need. Two reviews of the change gave rows D1 to
 D15 of the design review record.
+
+Sign-off runs
+=============
+
+A whole sign-off of the ECO's bank (``signoff/whelk_bank_eco.toml``, four
+jobs, 33 min 48 s) on the working build at commit 0469d6d, with the ECO's
+DEF c280ee25, passed 25 checks, among them frozen, slack (+10.8 ps setup,
++9.8 ps hold), goals (7 of 7), bench, coverage, mutants, gatesim, drc and
+lvs, and failed five::
+
+    SIGNOFF FAIL whelk_bank_eco (not signed off): 25 passed; failed: equiv, power, ir, parasitics, record
+    fail SS: 19 of 44666 loaded nets have no or partial parasitics (unrouted or open?): _03935_, _08669_, ...
+    error run: the parasitics do not fit the layout (net s1_way_q\[0\]$_DFFE_PP_ not found)
+    error registers: 1 of 9505 registers' next states are undecided: s3_miss_slot_q[4]
+    error run: runs/signoff.csv has no row for whelk_bank_eco: run once with --record, and commit it
+
+The ECO had created its added registers and their nets under names with
+plain brackets, which the DEF then wrote as bus bits beside the release's
+escaped names, and it had left ``s3_miss_slot_q[4]`` on its routed cone,
+which agrees with the new synthesis only because 12 entries never take 16
+request slots. Commit 457eb58 escapes every name that the ECO creates and
+copies such a point's cone from the new synthesis after the shrink step. On
+that ECO (DEF 3fb09a4d) frozen, equiv, parasitics, slack (+9.5 ps, +9.8 ps),
+power (39.07 mW) and ir passed in one run with ``--only`` (10 min 51 s). No
+whole sign-off of the bank was run on it, and the record row is still to
+be made, so both stand in ``signoff/pending`` or in this record.
+
+A whole sign-off of the top (``signoff/whelk_l1d_eco.toml``) with the views
+of the ECO at DEF c280ee25 was started on the same build. Its slack check
+failed by 1.8 ps on ``scan_in[17]`` into ``u_bank_2/scan_in[1]`` in the
+functional and BIST modes, while lock, size, structure, placement, design,
+equiv, crossings, bench, coverage, rtl, power, grid, macros, gatesim,
+parasitics, electrical, corners and ir passed. The bank's view requires
+73.9 ps of setup at ``scan_in[1]`` against 47.5 ps in release 1.1: the
+shrink of release cells with 60 ps of setup to spare inside the bank also
+slowed the bank's own path from that pin to its first scan flip-flop. The
+layout gate of the top with the views of the current ECO reads +0.8 ps.
+The shrink is to leave the bank's port paths alone; that was not done in
+this session.
