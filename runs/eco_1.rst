@@ -165,5 +165,20 @@ parasitics, electrical, corners and ir passed. The bank's view requires
 shrink of release cells with 60 ps of setup to spare inside the bank also
 slowed the bank's own path from that pin to its first scan flip-flop. The
 layout gate of the top with the views of the current ECO reads +0.8 ps.
-The shrink is to leave the bank's port paths alone; that was not done in
-this session.
+Two trials on commit 509b464, each a whole ``make eco-bank`` from
+synthesis in a work tree of its own and not kept, left the cells on the
+paths of the bank's ports out of the shrink:
+
+================================= ========== ============ ===================
+Trial                             Gate setup Utilization  Shrunk
+================================= ========== ============ ===================
+Port paths kept, 60 ps to spare   +3.6 ps    64.57% (fail) 1,715 cells, 51.8 um2
+Port paths kept, 40 ps to spare   -1.4 ps    not reached  1,915 cells, 58.7 um2
+Commit 457eb58 (all cells)        +5.8 ps    64.40%       2,581 cells, 87.5 um2
+================================= ========== ============ ===================
+
+Keeping the port paths leaves too few cells to bring the bank back into the
+utilization band, and taking cells with less slack to spare costs the
+bank's own setup, so neither was kept. The next step is to keep only the
+port paths that the top's timing reads as short of margin, or to mend the
+top's path from ``scan_in[17]`` by an ECO of the top's own.
