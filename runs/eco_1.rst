@@ -169,13 +169,13 @@ Two trials on commit 509b464, each a whole ``make eco-bank`` from
 synthesis in a work tree of its own and not kept, left the cells on the
 paths of the bank's ports out of the shrink:
 
-================================= ========== ============ ===================
-Trial                             Gate setup Utilization  Shrunk
-================================= ========== ============ ===================
-Port paths kept, 60 ps to spare   +3.6 ps    64.57% (fail) 1,715 cells, 51.8 um2
-Port paths kept, 40 ps to spare   -1.4 ps    not reached  1,915 cells, 58.7 um2
-Commit 457eb58 (all cells)        +5.8 ps    64.40%       2,581 cells, 87.5 um2
-================================= ========== ============ ===================
+================================= ========== ============== =====================
+Trial                             Gate setup Utilization    Shrunk
+================================= ========== ============== =====================
+Port paths kept, 60 ps to spare   +3.6 ps    64.57%, fails  1,715 cells, 51.8 um2
+Port paths kept, 40 ps to spare   -1.4 ps    not reached    1,915 cells, 58.7 um2
+Commit 457eb58 (all cells)        +5.8 ps    64.40%         2,581 cells, 87.5 um2
+================================= ========== ============== =====================
 
 Keeping the port paths leaves too few cells to bring the bank back into the
 utilization band, and taking cells with less slack to spare costs the
