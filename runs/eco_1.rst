@@ -161,24 +161,28 @@ failed by 1.8 ps on ``scan_in[17]`` into ``u_bank_2/scan_in[1]`` in the
 functional and BIST modes, while lock, size, structure, placement, design,
 equiv, crossings, bench, coverage, rtl, power, grid, macros, gatesim,
 parasitics, electrical, corners and ir passed. The bank's view requires
-73.9 ps of setup at ``scan_in[1]`` against 47.5 ps in release 1.1: the
-shrink of release cells with 60 ps of setup to spare inside the bank also
-slowed the bank's own path from that pin to its first scan flip-flop. The
-layout gate of the top with the views of the current ECO reads +0.8 ps.
-Two trials on commit 509b464, each a whole ``make eco-bank`` from
-synthesis in a work tree of its own and not kept, left the cells on the
-paths of the bank's ports out of the shrink:
+73.9 ps of setup at ``scan_in[1]`` against 47.5 ps in release 1.1, with the
+same first flip-flop on chain 1. The layout gate of the top with the views
+of the current ECO reads +0.8 ps. The shrink of release cells was taken
+for the cause at first. Three trials, each a whole ``make eco-bank`` from
+synthesis in a work tree of its own and not kept, left cells out of the
+shrink: those on the paths of all the bank's ports (two trials, on commit
+509b464) and those on the paths from the scan inputs alone (on commit
+17680c6):
 
 ================================= ========== ============== =====================
 Trial                             Gate setup Utilization    Shrunk
 ================================= ========== ============== =====================
 Port paths kept, 60 ps to spare   +3.6 ps    64.57%, fails  1,715 cells, 51.8 um2
 Port paths kept, 40 ps to spare   -1.4 ps    not reached    1,915 cells, 58.7 um2
+Scan input paths kept, 60 ps      +5.8 ps    64.40%         2,585 cells, 87.5 um2
 Commit 457eb58 (all cells)        +5.8 ps    64.40%         2,581 cells, 87.5 um2
 ================================= ========== ============== =====================
 
-Keeping the port paths leaves too few cells to bring the bank back into the
-utilization band, and taking cells with less slack to spare costs the
-bank's own setup, so neither was kept. The next step is to keep only the
-port paths that the top's timing reads as short of margin, or to mend the
-top's path from ``scan_in[17]`` by an ECO of the top's own.
+Keeping all the port paths leaves too few cells to bring the bank back
+into the utilization band, and taking cells with less slack to spare costs
+the bank's own setup. Keeping the scan inputs' paths left the requirement
+at ``scan_in[1]`` at 74.0 ps, so the shrink is not its cause, which is not
+yet traced. None of the three was kept. The next steps are to trace the
+path from ``scan_in[1]`` in the ECO's database against the release's, or to
+mend the top's path from ``scan_in[17]`` by an ECO of the top's own.
