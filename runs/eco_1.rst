@@ -182,7 +182,15 @@ Commit 457eb58 (all cells)        +5.8 ps    64.40%         2,581 cells, 87.5 um
 Keeping all the port paths leaves too few cells to bring the bank back
 into the utilization band, and taking cells with less slack to spare costs
 the bank's own setup. Keeping the scan inputs' paths left the requirement
-at ``scan_in[1]`` at 74.0 ps, so the shrink is not its cause, which is not
-yet traced. None of the three was kept. The next steps are to trace the
-path from ``scan_in[1]`` in the ECO's database against the release's, or to
-mend the top's path from ``scan_in[17]`` by an ECO of the top's own.
+at ``scan_in[1]`` at 74.0 ps, so the shrink is not its cause. None of the
+three was kept. The path from ``scan_in[1]`` in both databases shows the
+cause (SS, the bank's own constraints, extracted wires)::
+
+    release 1.1  input737 (HB1xp67) 67.2, hold8333 (BUFx4) 65.9, hold8334 (BUFx2) 27.3   slack 232.7 ps
+    ECO          the same three, then hold12337 (BUFx2) 25.4                              slack 206.9 ps
+
+The ECO's hold repair added ``hold12337`` on the bank's input path from
+``scan_in[1]``, 25.4 ps, which the top's path from ``scan_in[17]`` then
+lacks. The repair is to leave the paths from the bank's inputs, whose hold
+the top's own layout closed, as release 1.1 left them; that was not done in
+this session.
