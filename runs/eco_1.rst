@@ -155,9 +155,16 @@ power (39.07 mW) and ir passed in one run with ``--only`` (10 min 51 s). No
 whole sign-off of the bank was run on it, and the record row is still to
 be made, so both stand in ``signoff/pending`` or in this record.
 
-A whole sign-off of the top (``signoff/whelk_l1d_eco.toml``) with the views
-of the ECO at DEF c280ee25 was started on the same build. Its slack check
-failed by 1.8 ps on ``scan_in[17]`` into ``u_bank_2/scan_in[1]`` in the
+A whole sign-off of the top (``signoff/whelk_l1d_eco.toml``, four jobs,
+2 h 25 min) with the views and GDS of the ECO at DEF c280ee25 ended::
+
+    SIGNOFF FAIL whelk_l1d_eco (not signed off): 27 passed; failed: slack, levels, record; not applicable: frozen, antenna, rebuilt, faults
+    fail setup/func/SS: -0.001848 ns (at least 0), scan_in[17] to u_bank_2/scan_in[1]; 1 of 38722 endpoints miss
+    fail whelk_bank: build/signoff/whelk_bank_eco/report.json says FAIL
+
+Levels followed the bank's failed run, and record needs a first row. Drc,
+lvs, mutants, goals (10 of 10, hold +18.2 ps) and the rest passed. Its slack
+check failed by 1.8 ps on ``scan_in[17]`` into ``u_bank_2/scan_in[1]`` in the
 functional and BIST modes, while lock, size, structure, placement, design,
 equiv, crossings, bench, coverage, rtl, power, grid, macros, gatesim,
 parasitics, electrical, corners and ir passed. The bank's view requires
