@@ -66,7 +66,9 @@ proc eco_repair {} {
   } else {
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+    eco_hold_boundary
     repair_timing -hold -hold_margin 10
+    eco_free_boundary
   }
 }
 eco_repair

@@ -78,6 +78,79 @@ proc eco_unmark_release {} {
 }
 
 # ---------------------------------------------------------------------------
+# Boundary of the bank
+# ---------------------------------------------------------------------------
+# The top was closed against release 1.1's timing views of the bank, and its
+# layout stays. The nets on the bank's boundary paths (from an input port to
+# the first register or macro, and from the last one to an output port) are
+# therefore held while hold repair runs, where every cell on them is the
+# release's, so that it pads none of them and the views' hold and setup arcs
+# stay those of the release. A hold buffer that it put on the path from
+# scan_in[1] had cost the top 26 ps of setup into bank 2. Setup repair may
+# still buffer them: held there too, they left the bank 5.3 ps short of
+# setup on paths from req_valid into the ECO's registers.
+proc eco_stage_end { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] } { return 1 }
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK" } { return 1 }
+  }
+  return 0
+}
+
+proc eco_boundary_nets {} {
+  set block [eco_block]
+  set seen [dict create]
+  set work {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } continue
+    if { [dict exists $seen [$net getName]] } continue
+    dict set seen [$net getName] $net
+    lappend work [list $net [$bterm getIoType]]
+  }
+  for { set i 0 } { $i < [llength $work] } { incr i } {
+    lassign [lindex $work $i] net direction
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { $direction eq "INPUT" } {
+        if { ![$iterm isInputSignal] || [eco_stage_end $inst] } continue
+        set next [lmap term [$inst getITerms] { expr { [$term isOutputSignal] ? [$term getNet] : [continue] } }]
+      } else {
+        if { ![$iterm isOutputSignal] || [eco_stage_end $inst] } continue
+        set next [lmap term [$inst getITerms] { expr { [$term isInputSignal] ? [$term getNet] : [continue] } }]
+      }
+      foreach other $next {
+        if { $other eq "NULL" || [$other getSigType] ne "SIGNAL" || [dict exists $seen [$other getName]] } continue
+        dict set seen [$other getName] $other
+        lappend work [list $other $direction]
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+proc eco_hold_boundary {} {
+  set ::eco_held_nets {}
+  foreach net [eco_boundary_nets] {
+    if { [$net isDoNotTouch] } continue
+    set release 1
+    foreach iterm [$net getITerms] {
+      if { [eco_is_new [$iterm getInst]] } { set release 0; break }
+    }
+    if { !$release } continue
+    $net setDoNotTouch 1
+    lappend ::eco_held_nets $net
+  }
+  utl::info FLW 971 "[llength $::eco_held_nets] release nets on the bank's boundary paths held for hold repair."
+}
+
+proc eco_free_boundary {} {
+  foreach net $::eco_held_nets { $net setDoNotTouch 0 }
+  set ::eco_held_nets {}
+}
+
+# ---------------------------------------------------------------------------
 # Nets of the patch
 # ---------------------------------------------------------------------------
 proc eco_is_buffer { inst } {
