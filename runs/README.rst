@@ -40,6 +40,7 @@ top r20, views, r17 tree final (GDS)  +8.3    0        +18.9  not read      0   
 top r21, cluster feeds   final (GDS)  -17.1   n/a      +17.5  not read      0     262,110 um2 die  e2d5407+wt
 top r22, dont-use list   final (GDS)  -10.8   n/a      +18.4  not read      0     262,110 um2 die  00ee64c+wt
 bank ECO 1, on r8        final (GDS)  +5.8    0        +10.4  not read      0     64.40%           457eb58
+bank ECO 1, held ports   final (GDS)  +4.5    0        +10.5  not read      0     64.39%           d17187c
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -120,4 +121,7 @@ The bank's ECO 1 run is the ECO flow on bank r8's routed database with
 the third form of ``eco/rtl.patch``. Its setup and hold are from the
 layout gate, and the sign-off's slack check reads +9.5 ps and +9.8 ps,
 with its frozen, parasitics, power, IR drop and equivalence checks passing
-(``bank_eco.rst``).
+(``bank_eco.rst``). The run with held ports keeps the release's nets on the
+bank's boundary paths out of the ECO's hold repair; its whole sign-off
+ended SIGNOFF PASS with setup +8.7 ps and hold +9.8 ps (``bank_eco.rst``,
+section 4.7).

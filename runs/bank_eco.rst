@@ -380,6 +380,68 @@ utilization 64.39%                         64.40%
 cells       1,968 added, 679 removed       1,992 added, 694 removed
 =========== ============================== ==============================
 
+4.7 Boundary paths held in hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's whole sign-off with the views of DEF ``c280ee25`` missed setup by
+1.8 ps into ``u_bank_2/scan_in[1]`` (``eco_1.rst``, Sign-off runs), because
+the ECO's hold repair had put a buffer of 25.4 ps (``hold12337``) on the
+bank's path from ``scan_in[1]`` to its first scan flip-flop. The repair
+reads the wires as the global router estimates them, while release 1.1's
+hold on that path was closed on extracted wires, so the repair saw less
+than its 10 ps margin where the sign-off sees more. Commit 8bca3a8 holds the
+release's nets on the bank's boundary paths (from an input port to the
+first register or macro, and from the last one to an output port, 9,020
+nets whose cells are all the release's) while hold repair runs
+(``eco_hold_boundary`` in ``flow/whelk_bank/eco_edit.tcl``); commit d17187c
+does the same in the layout tool's repair hook. A first run that held them
+through setup repair as well left the bank's layout gate at -5.3 ps, on
+paths from ``req_valid`` and ``cfg_enable`` into the ECO's registers that
+setup repair had buffered near the ports; it was not kept.
+
+The setup and hold arcs of the timing views at the first index of their
+tables, in ps (SS with derates, from ``whelk_bank_SS_ocv.lib``; build of
+commit 8bca3a8, ``make eco-bank``):
+
+============== ========== =========== ============ ============
+Pin            Arc        Release 1.1 ``c280ee25`` ``9027b721``
+============== ========== =========== ============ ============
+``scan_in[1]`` setup      47.5        74.0         48.0
+``scan_in[1]`` hold       9.4         -13.8        8.9
+``scan_in[2]`` setup      -20.8       17.6         -18.5
+``scan_in[6]`` setup      -25.8       6.9          -14.4
+``req_valid``  setup      191.1       254.4        255.4
+``cfg_enable`` setup      191.8       248.4        248.9
+``req_pc[2]``  setup      151.0       82.9         84.0
+``rsp_op[1]``  clock to Q 349.9       365.2        359.6
+============== ========== =========== ============ ============
+
+The arcs of ``req_valid`` and ``cfg_enable`` grow with the ECO's logic on
+those inputs (the entry check at issue), not with the repair; the top met
+them with either ECO. The sign-off runs on DEF ``9027b721`` (MD5
+``9027b72176ec553f2caa80beb36b69c8``):
+
+================================== ====================================================
+Run                                Result
+================================== ====================================================
+Layout gate (``eco-bank-checks``)  setup +4.5 ps, hold +10.5 ps, utilization 64.39%,
+                                   chains 1,187 to 1,194, LEF the release's
+Whole sign-off of the bank         SIGNOFF PASS, 29 passed, 18 min 32 s on 8 jobs:
+(``--record``)                     setup +8.7 ps, hold +9.8 ps, 39.065 mW, 37,288
+                                   cells synthesized; frozen: 1,968 added, 694
+                                   removed, 2,600 resized, 0 moved, 8,525 nets rerouted
+Top, ``--only slack``, with        96 of 97 items; setup +14.2 ps, hold +18.2 ps; the
+these views                        one failure was the pending row of the earlier miss
+================================== ====================================================
+
+The ECO's frozen exceptions are the same 701 cells as before. Its report
+ends::
+
+    PASS  frozen       6 of 6 items passed, 105 s
+    PASS  slack        72 of 72 items passed, 348 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS whelk_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 5 Checks
 --------
 
@@ -435,10 +497,11 @@ and 2 min 42 s from the layout on. With the late patch, ``make eco-bank
 eco-bank-checks`` took 3 min 16 s from the layout on, with the machine's
 load near 9, and the sign-off run of section 4.6 took 10 min 51 s on 4 jobs.
 
-Not run on the final result: the views' comparison with the release's,
-the top's checks with the ECO's bank (``mk/eco_top.mk``), a clean run of
-``make eco-bank`` from synthesis on, and any sign-off check other than
-frozen, parasitics, power, ir, equiv and slack. The leaf compare that
+Not run on the result of section 4.6: the views' comparison with the
+release's, and any sign-off check other than frozen, parasitics, power, ir,
+equiv and slack. On the result of section 4.7 the arcs above were compared
+and the whole sign-off was run; the comparison covers the listed pins only,
+at the first index of each table. The leaf compare that
 chooses the late patch's points found two points here, but it only
 shortens proofs. A hard point that it misses still passes the patch check
 and the equivalence with the patched RTL, and can be left undecided only by

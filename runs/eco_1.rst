@@ -198,6 +198,18 @@ cause (SS, the bank's own constraints, extracted wires)::
 
 The ECO's hold repair added ``hold12337`` on the bank's input path from
 ``scan_in[1]``, 25.4 ps, which the top's path from ``scan_in[17]`` then
-lacks. The repair is to leave the paths from the bank's inputs, whose hold
-the top's own layout closed, as release 1.1 left them; that was not done in
-this session.
+lacks. Commits 8bca3a8 and d17187c hold the release's nets on the bank's
+boundary paths while the ECO's hold repair runs, so that it pads none of
+them (``bank_eco.rst``, section 4.7). On that ECO (DEF 9027b721, commit
+d17187c) the bank's view requires 48.0 ps at ``scan_in[1]``, and:
+
+* the bank's whole sign-off (eight jobs, 18 min 32 s, ``--record``) ended
+  ``SIGNOFF PASS whelk_bank_eco: 29 passed; not applicable: antenna,
+  rebuilt, levels, faults, record``, with setup +8.7 ps, hold +9.8 ps,
+  39.065 mW and the frozen check's 1,968 cells added, 694 removed, 2,600
+  resized, none moved and 8,525 nets rerouted; its figures are the
+  ``whelk_bank_eco`` rows of ``runs/signoff.csv``;
+* the top's slack check with its views (``--only slack``, four jobs,
+  10 min 34 s) passed 96 of 97 items with setup +14.2 ps and hold
+  +18.2 ps; the one failure was the pending row of the miss above, which
+  was then removed.
