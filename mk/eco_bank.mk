@@ -79,9 +79,10 @@ $(ECO_BANK_PATCH): $(ECO_BANK_POINTS) scripts/eco_patch.py $(ECO_BANK_ROUTED)
 # ---------------------------------------------------------------------------
 eco-bank-layout: $(ECO_BANK_RESULTS)/5_route.odb
 
-# Release cells shrink until the cells come to 64.3% of the core, 0.2%
+# Release cells shrink until the cells come to 64.2% of the core, 0.3%
 # under the band's top, which leaves room for the buffers that the repair
-# after it adds. A shrunk cell keeps 60 ps of setup slack by the global
+# after it adds (at 64.3% the ECO with registers moved off clock leaf 60
+# ended at 64.5% and failed the band). A shrunk cell keeps 60 ps of setup slack by the global
 # routes' estimate, several times what the estimate and the extracted wires
 # differ by on the worst paths (10 to 18 ps). Setup repair aims 5 ps past
 # zero: 25 ps gave a worse end on the extracted wires and more cells.
@@ -93,7 +94,7 @@ $(ECO_BANK_RESULTS)/5_route.odb: $(ECO_BANK_PATCH) $(ECO_BANK_START) flow/whelk_
 	env LIBERTY_SLOW="$(call bank_liberty,SS)" LIBERTY_FAST="$(call bank_liberty,FF)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" BANK_LAYOUT_SDC=$(BANK_SDC) FASTROUTE_TCL=flow/whelk_bank/fastroute.tcl \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 SETUP_SLACK_MARGIN=5 ECO_DENSITY=0.9 \
-	  ECO_UTILIZATION_GOAL=64.3 ECO_KEEP_SLACK=60 \
+	  ECO_UTILIZATION_GOAL=64.2 ECO_KEEP_SLACK=60 \
 	  FILL_CELLS="$(ECO_BANK_FILL)" ECO_START=$(ECO_BANK_START) ECO_PATCH=$(ECO_BANK_PATCH) \
 	  ECO_DRC_REPORT=$(ECO_BANK_REPORTS)/5_route_drc.rpt ECO_CHANGED=$(ECO_BANK_BUILD)/rerouted.txt ECO_CELLS=$(ECO_BANK_BUILD)/cells.txt \
 	  $(ECO_LAYOUT_TUNING) ECO_RESULT=$(ECO_BANK_RESULTS)/5_route.odb.tmp ECO_SDC_RESULT=$(ECO_BANK_RESULTS)/5_route.sdc \
@@ -125,15 +126,15 @@ $(ECO_BANK_FINAL_DEF): $(ECO_BANK_RESULTS)/6_final.gds
 	cp $(ECO_BANK_RESULTS)/6_final.v $(ECO_BANK_BUILD)/6_final.v
 
 # The frozen layout's exceptions for sign-off, which signoff/whelk_bank_eco.toml
-# includes: the release cells that the ECO removed as dead, and the
-# registers it added to the clock tree. Names keep the database's escaped
+# includes: the release cells that the ECO removed as dead, the registers it
+# added to the clock tree, and the registers it moved to a nearer clock leaf. Names keep the database's escaped
 # brackets, whose backslashes TOML doubles.
 $(ECO_BANK_BUILD)/frozen.toml: $(ECO_BANK_RESULTS)/5_route.odb
 	sed 's/\\/\\\\/g' $(ECO_BANK_BUILD)/cells.txt | awk 'BEGIN { print "# Written by make eco-bank-final-def (mk/eco_bank.mk) from the ECO session; do not edit."; \
 	  print "[frozen]"; printf "except = [" } \
 	  { printf "%s\n  \"%s\"", (NR > 1 ? "," : ""), $$2 } \
 	  END { print (NR ? "\n]" : "]"); \
-	  print "reason = \"Cells of the old cones that drive nothing once the changed registers, outputs and macro pins take their new cones (removed), and the registers that the change adds (new clock tree sinks)\"" }' > $@
+	  print "reason = \"Cells of the old cones that drive nothing once the changed registers, outputs and macro pins take their new cones (removed), the registers that the change adds (new clock tree sinks), and the registers of clock leaf 60 that stand far from its buffer, moved to a nearer leaf (clock, so that the skew of the bank stays within its 40 ps share)\"" }' > $@
 
 # The sign-off configuration reads the committed copy of the exceptions,
 # which must be the one that this ECO writes

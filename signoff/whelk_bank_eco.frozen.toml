@@ -701,6 +701,17 @@ except = [
   "replay_wait_q$_SDFF_PP0_",
   "s1_way_q\\[0\\]$_DFFE_PP_",
   "s1_way_q\\[1\\]$_DFFE_PP_",
-  "s3_tag_drop_q$_SDFF_PP0_"
+  "s3_tag_drop_q$_SDFF_PP0_",
+  "u_mshr.sector_q\\[1\\]\\[0\\]$_DFFE_PP_",
+  "u_mshr.slot_q\\[1\\]\\[1\\]$_DFFE_PP_",
+  "u_mshr.sector_q\\[1\\]\\[1\\]$_DFFE_PP_",
+  "u_mshr.slot_q\\[11\\]\\[4\\]$_DFFE_PP_",
+  "u_mshr.slot_q\\[1\\]\\[4\\]$_DFFE_PP_",
+  "u_mshr.sector_q\\[2\\]\\[1\\]$_DFFE_PP_",
+  "u_mshr.slot_q\\[3\\]\\[0\\]$_DFFE_PP_",
+  "u_mshr.slot_q\\[3\\]\\[1\\]$_DFFE_PP_",
+  "u_mshr.slot_q\\[1\\]\\[2\\]$_DFFE_PP_",
+  "u_mshr.slot_q\\[1\\]\\[0\\]$_DFFE_PP_",
+  "u_mshr.slot_q\\[5\\]\\[3\\]$_DFFE_PP_"
 ]
-reason = "Cells of the old cones that drive nothing once the changed registers, outputs and macro pins take their new cones (removed), and the registers that the change adds (new clock tree sinks)"
+reason = "Cells of the old cones that drive nothing once the changed registers, outputs and macro pins take their new cones (removed), the registers that the change adds (new clock tree sinks), and the registers of clock leaf 60 that stand far from its buffer, moved to a nearer leaf (clock, so that the skew of the bank stays within its 40 ps share)"

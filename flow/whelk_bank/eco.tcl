@@ -45,6 +45,7 @@ eco_snapshot
 source $::env(ECO_PATCH)
 eco_sweep
 eco_place_new $::env(ECO_DENSITY)
+eco_rejoin_far
 eco_join_registers
 eco_check_chains
 

@@ -78,6 +78,64 @@ proc eco_unmark_release {} {
 }
 
 # ---------------------------------------------------------------------------
+# Clock leaves
+# ---------------------------------------------------------------------------
+# Leaves of the release's clock tree whose far registers the ECO moves to a
+# nearer leaf. clknet_leaf_60 clocks two groups of MSHR registers, one
+# beside its buffer and one 21 um west of it, which are the bank's latest
+# registers (186.0 ps at SS in release 1.1, 10 ps after any other leaf). The
+# ECO's wires beside that route raised its extracted load from 14.6 to
+# 18.5 fF and those registers' arrival to 188.1 ps, so that the bank's skew
+# with derates rose from 39.0 to 41.4 ps against its 40 ps share of the
+# clock budget. Sizing the buffer up (BUFx16f) made it 45.1 ps, since the
+# net was then routed anew. Each register farther than the distance below
+# from the leaf's buffer joins the leaf of the nearest release register on
+# another leaf; in the routed release those registers keep at least 50 ps
+# of setup and 31 ps of hold slack, against the 10 ps or so that they move.
+set ::eco_clock_leaves {clknet_leaf_60_clk_leaf_data_west7160}
+set ::eco_clock_reach 15.0
+set ::eco_clock_moved {}
+
+proc eco_rejoin_far {} {
+  set block [eco_block]
+  set units [$block getDbUnitsPerMicron]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if { [eco_is_new $inst] || ![string match SDFH* [[$inst getMaster] getName]] } continue
+    lappend flops $inst
+  }
+  foreach name $::eco_clock_leaves {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } { eco_error "The bank has no clock leaf $name." }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+    }
+    if { $driver eq {} } { eco_error "The clock leaf $name has no driver." }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } continue
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      if { (abs($x - $driver_x) + abs($y - $driver_y)) / double($units) <= $::eco_clock_reach } continue
+      set best {}
+      foreach other $flops {
+        set other_net [[$other findITerm CLK] getNet]
+        if { $other_net eq "NULL" || [$other_net getName] eq $name || ![string match clknet_leaf_* [$other_net getName]] } continue
+        lassign [$other getLocation] other_x other_y
+        set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+        if { $best eq {} || $distance < [lindex $best 0] } { set best [list $distance $other_net] }
+      }
+      if { $best eq {} } { eco_error "No other clock leaf for [$inst getName]." }
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      lappend ::eco_clock_moved $inst
+      utl::info FLW 972 "[$inst getName] leaves $name for [[lindex $best 1] getName]."
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Boundary of the bank
 # ---------------------------------------------------------------------------
 # The top was closed against release 1.1's timing views of the bank, and its
@@ -142,7 +200,7 @@ proc eco_hold_boundary {} {
     $net setDoNotTouch 1
     lappend ::eco_held_nets $net
   }
-  utl::info FLW 971 "[llength $::eco_held_nets] release nets on the bank's boundary paths held for hold repair."
+  utl::info FLW 973 "[llength $::eco_held_nets] release nets on the bank's boundary paths held for hold repair."
 }
 
 proc eco_free_boundary {} {
@@ -428,16 +486,40 @@ proc eco_place_late {} {
 # ---------------------------------------------------------------------------
 # A new register takes the clock leaf net and scan enable net of the nearest
 # release register, and comes just ahead of it in its scan chain.
-proc eco_join_registers {} {
+# A new register joins the clock leaf and the scan chain of a release scan
+# flip-flop near it. Of the nearest ones, the flip-flop whose leaf has the
+# earliest latest arrival is taken, so that no new register loads a leaf
+# that sets the bank's skew (the nearest alone had put two on
+# clknet_leaf_60, below).
+proc eco_leaf_latest { net } {
+  set latest -1e30
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+    set time [get_property $pin arrival_max_rise]
+    if { [string is double -strict $time] && abs($time) < 1e6 && $time > $latest } { set latest $time }
+  }
+  if { $latest == -1e30 } { eco_error "No clock arrival on the leaf [$net getName]." }
+  return $latest
+}
+
+proc eco_join_registers { {candidates 16} } {
   set block [eco_block]
+  set flops {}
+  foreach other [$block getInsts] {
+    if { [eco_is_new $other] || ![string match SDFH* [[$other getMaster] getName]] } continue
+    lappend flops $other
+  }
   foreach inst $::eco_new_registers {
     lassign [$inst getLocation] x y
-    set best {}
-    foreach other [$block getInsts] {
-      if { [eco_is_new $other] || ![string match SDFH* [[$other getMaster] getName]] } continue
+    set near {}
+    foreach other $flops {
       lassign [$other getLocation] other_x other_y
-      set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
-      if { $best eq {} || $distance < [lindex $best 0] } { set best [list $distance $other] }
+      lappend near [list [expr { abs($other_x - $x) + abs($other_y - $y) }] $other]
+    }
+    set best {}
+    foreach item [lrange [lsort -integer -index 0 $near] 0 [expr { $candidates - 1 }]] {
+      set other [lindex $item 1]
+      set latest [eco_leaf_latest [[$other findITerm CLK] getNet]]
+      if { $best eq {} || $latest < [lindex $best 0] } { set best [list $latest $other] }
     }
     set neighbour [lindex $best 1]
     [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
@@ -447,7 +529,7 @@ proc eco_join_registers {} {
     $scan_input disconnect
     $scan_input connect [[$inst findITerm QN] getNet]
     [$inst findITerm SI] connect $chain
-    utl::info FLW 963 "[$inst getName] joins [[[$neighbour findITerm CLK] getNet] getName] ahead of [$neighbour getName]."
+    utl::info FLW 963 "[$inst getName] joins [[[$neighbour findITerm CLK] getNet] getName] (latest sink [format %.1f [lindex $best 0]] ps) ahead of [$neighbour getName]."
   }
 }
 
@@ -774,6 +856,7 @@ proc eco_summary { start_cells changed } {
   set file [open $::env(ECO_CELLS) w]
   foreach name [lsort $::eco_removed_names] { puts $file "removed $name" }
   foreach inst $::eco_new_registers { puts $file "register [$inst getName]" }
+  foreach inst $::eco_clock_moved { puts $file "clock [$inst getName]" }
   close $file
   utl::info FLW 966 "ECO: $new new cells, [llength $::eco_removed_names] release cells removed, [llength $changed] nets rerouted."
 }
