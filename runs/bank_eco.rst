@@ -442,6 +442,66 @@ ends::
     N/A   record       22 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS whelk_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+4.8 Clock leaf 60
+~~~~~~~~~~~~~~~~~
+
+The project's clock check of the bank (``make eco-timing-checks-bank``)
+failed on DEF ``9027b721``: skew with derates 41.4 ps at SS against the
+bank's 40 ps share of the clock budget (release 1.1: 39.0 ps). The latest
+registers were those of ``clknet_leaf_60``, 188.1 ps against 186.0 ps in
+release 1.1. That leaf clocks two groups of MSHR registers, eleven beside
+its buffer and eleven 20 to 24 um west of it, and in release 1.1 already
+the western eleven were the bank's latest registers, 8 ps after any other
+clock pin. No
+sink of the leaf changed in the ECO, but the ECO's wires beside its route
+raised its extracted load from 14.6 to 18.5 fF, and the buffer's delay and
+the wire's with it. The runs below were each an ECO session from the
+patch on, on commit d17187c and its successors, in a build folder of its
+own:
+
+================================================== ========== ========== ==========
+Run                                                Skew, SS   Skew, FF   Util.
+================================================== ========== ========== ==========
+New registers on the leaf of the nearest flip-flop 41.4 ps    37.7 ps    64.39%
+New registers on the leaf with the earliest latest 41.4 ps    36.6 ps    not read
+sink among the 16 nearest flip-flops
+The same, leaf 60's buffer sized up to BUFx16f     45.1 ps    40.9 ps    not read
+(net routed anew)
+The same, leaf 60's far registers (more than 15 um 30.7 ps    26.7 ps    64.43%
+from its buffer) moved to the leaf of the nearest
+flip-flop on another leaf, shrink goal 64.2%
+================================================== ========== ========== ==========
+
+The last is the ECO of commit 505f1ea. The eleven registers move to
+``clknet_leaf_59`` (ten) and ``clknet_leaf_62`` (one). In the routed ECO
+before the move they kept at least 57 ps of setup and 56 ps of hold slack
+at their data inputs, and the paths they launch at least 50 ps of setup and
+31 ps of hold, against the 9 to 12 ps by which their clock moves. With the
+shrink goal at 64.3% the same ECO ended at 64.5% and failed the floorplan
+band. The frozen check's exceptions gain the eleven registers (712 cells).
+Figures of the ECO of commit 505f1ea (DEF ``859e8bd4``, MD5
+``859e8bd48b9cf5c0f37f4ac598fe496d``), against release 1.1:
+
+============================================= ============= =============
+Figure                                        Release 1.1   ECO
+============================================= ============= =============
+Layout gate, setup (SS) and hold (FF)         +44.3, +10.5  +23.3, +10.5
+Bank clock skew with derates, SS and FF       39.0, 35.0    30.7, 26.7
+Latest register, SS                           186.0 ps      177.7 ps (a
+                                                            data macro)
+View, setup at ``scan_in[1]`` (SS)            47.5 ps       47.8 ps
+View, setup at ``scan_in[6]`` (SS)            -25.8 ps      -18.9 ps
+View, setup at ``req_valid`` (SS)             191.1 ps      236.6 ps
+View, longest clock tree path (SS)            162.1 ps      154.0 ps
+Top, sign-off slack check with these views    +4.0, +18.2   +14.2, +18.2
+Utilization (floorplan check)                 64.3%         64.43%
+============================================= ============= =============
+
+The top's figures with these views come from ``signoff run
+signoff/whelk_l1d_eco.toml --only slack`` with the bank's views given by
+``-D bank_lef=...``, ``-D bank_gds=...`` and ``-D bank_lib=...`` (96 of 96
+items, 10 min 41 s); release 1.1's are the top's sign-off record.
+
 5 Checks
 --------
 

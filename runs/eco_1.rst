@@ -213,3 +213,12 @@ d17187c) the bank's view requires 48.0 ps at ``scan_in[1]``, and:
   10 min 34 s) passed 96 of 97 items with setup +14.2 ps and hold
   +18.2 ps; the one failure was the pending row of the miss above, which
   was then removed.
+
+The project's clock check of that bank then failed on the bank's skew with
+derates, 41.4 ps at SS against its 40 ps share of the clock budget, because
+the ECO's wires had loaded the route of clock leaf 60, which clocks the
+bank's latest registers. Commit 505f1ea moves that leaf's far registers to
+nearer leaves (``bank_eco.rst``, section 4.8): skew 30.7 ps at SS and
+26.7 ps at FF, layout gate +23.3 ps setup and +10.5 ps hold, utilization
+64.43% (DEF 859e8bd4). The top's slack check with that bank's views, given
+by ``-D``, passed 96 of 96 items with setup +14.2 ps and hold +18.2 ps.

@@ -82,8 +82,9 @@ proc eco_unmark_release {} {
 # ---------------------------------------------------------------------------
 # Leaves of the release's clock tree whose far registers the ECO moves to a
 # nearer leaf. clknet_leaf_60 clocks two groups of MSHR registers, one
-# beside its buffer and one 21 um west of it, which are the bank's latest
-# registers (186.0 ps at SS in release 1.1, 10 ps after any other leaf). The
+# beside its buffer and one 20 to 24 um west of it, which are the bank's
+# latest registers (186.0 ps at SS in release 1.1, 8 ps after any other
+# clock pin). The
 # ECO's wires beside that route raised its extracted load from 14.6 to
 # 18.5 fF and those registers' arrival to 188.1 ps, so that the bank's skew
 # with derates rose from 39.0 to 41.4 ps against its 40 ps share of the
