@@ -500,7 +500,13 @@ Utilization (floorplan check)                 64.3%         64.43%
 The top's figures with these views come from ``signoff run
 signoff/whelk_l1d_eco.toml --only slack`` with the bank's views given by
 ``-D bank_lef=...``, ``-D bank_gds=...`` and ``-D bank_lib=...`` (96 of 96
-items, 10 min 41 s); release 1.1's are the top's sign-off record.
+items, 10 min 41 s); release 1.1's are the top's sign-off record. With the
+same views, the project's flat timing across the hierarchy (``make
+eco-timing-checks``) read +5.1 ps setup at SS, worst on the top's own path
+from ``l2_fill_data[17]`` into the fill router, and +10.5 ps hold at FF,
+with every bank's skew 30.7 ps at SS and 26.7 ps at FF and the whole
+hierarchy's 75.3 ps and 67.5 ps; the top's layout gate read +4.8 ps setup
+and +18.2 ps hold.
 
 5 Checks
 --------
