@@ -204,3 +204,22 @@ eco-bank-check-floorplan: $(ECO_BANK_FINAL_DEF)
 	@grep -q '^CHECK PASSED' $(ECO_BANK_BUILD)/check_floorplan.log
 
 endif
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+# The ECO's bank as placed, with the cells that the ECO added (those of its
+# final DEF that release 1.1's lacks, fill and decap left out) highlighted
+.PHONY: eco-bank-picture
+eco-bank-picture: $(ECO_BANK_FINAL_DEF) $(BANK_FINAL_DEF) flow/whelk_bank/picture.tcl
+	@mkdir -p $(BANK_FIGURES) $(ECO_BANK_BUILD)/pictures
+	awk 'FNR == 1 { file++ } /^COMPONENTS/ { on = 1; next } /^END COMPONENTS/ { on = 0 } \
+	  on && $$1 == "-" { if (file == 1) old[$$2] = 1; else if (!($$2 in old) && $$3 !~ /^(FILLER|DECAP)/) print $$2 }' \
+	  $(BANK_FINAL_DEF) $(ECO_BANK_FINAL_DEF) > $(ECO_BANK_BUILD)/pictures/added.txt
+	env LAYOUT_LEF="$(BANK_LEF)" LAYOUT_DEF=$(ECO_BANK_FINAL_DEF) LAYOUT_VIEW=eco \
+	  LAYOUT_HIGHLIGHT=$(abspath $(ECO_BANK_BUILD))/pictures/added.txt \
+	  LAYOUT_PICTURE=$(abspath $(ECO_BANK_BUILD))/pictures/whelk_bank_eco.png MAX_ROUTING_LAYER=$(BANK_TOP_LAYER) \
+	  $(call view_script,flow/whelk_bank/picture.tcl) > $(ECO_BANK_BUILD)/picture_eco.log 2>&1 \
+	  || { tail -5 $(ECO_BANK_BUILD)/picture_eco.log; exit 1; }
+	grep 'Highlighted' $(ECO_BANK_BUILD)/picture_eco.log
+	convert $(ECO_BANK_BUILD)/pictures/whelk_bank_eco.png -colors 64 PNG8:$(BANK_FIGURES)/whelk_bank_eco.png

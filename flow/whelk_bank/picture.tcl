@@ -20,6 +20,21 @@ switch $::env(LAYOUT_VIEW) {
   routing {
     gui::set_display_controls "Instances/Physical/Fill cell" visible false
   }
+  eco {
+    # Placement, with the cells named in LAYOUT_HIGHLIGHT (one a line) drawn
+    # in the first highlight group
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    set handle [open $::env(LAYOUT_HIGHLIGHT)]
+    set count 0
+    foreach name [split [read -nonewline $handle] "\n"] {
+      if { [[ord::get_db_block] findInst $name] eq "NULL" } { error "No cell $name in the layout." }
+      gui::highlight_inst $name 0
+      incr count
+    }
+    close $handle
+    puts "Highlighted $count cells."
+  }
   congestion {
     # The DEF holds no guides, so the viewer's own global router runs again
     # on the placement, with the layers and reserve of the flow.
