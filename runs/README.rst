@@ -41,6 +41,7 @@ top r21, cluster feeds   final (GDS)  -17.1   n/a      +17.5  not read      0   
 top r22, dont-use list   final (GDS)  -10.8   n/a      +18.4  not read      0     262,110 um2 die  00ee64c+wt
 bank ECO 1, on r8        final (GDS)  +5.8    0        +10.4  not read      0     64.40%           457eb58
 bank ECO 1, held ports   final (GDS)  +4.5    0        +10.5  not read      0     64.39%           d17187c
+bank ECO 1, leaf 60      final (GDS)  +23.3   0        +10.5  not read      0     64.43%           505f1ea
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -124,4 +125,6 @@ with its frozen, parasitics, power, IR drop and equivalence checks passing
 (``bank_eco.rst``). The run with held ports keeps the release's nets on the
 bank's boundary paths out of the ECO's hold repair; its whole sign-off
 ended SIGNOFF PASS with setup +8.7 ps and hold +9.8 ps (``bank_eco.rst``,
-section 4.7).
+section 4.7). The run named leaf 60 also moves the far registers of clock
+leaf 60 to nearer leaves; its whole sign-off ended SIGNOFF PASS with setup
++27.9 ps and hold +9.8 ps (section 4.8).

@@ -493,20 +493,30 @@ View, setup at ``scan_in[1]`` (SS)            47.5 ps       47.8 ps
 View, setup at ``scan_in[6]`` (SS)            -25.8 ps      -18.9 ps
 View, setup at ``req_valid`` (SS)             191.1 ps      236.6 ps
 View, longest clock tree path (SS)            162.1 ps      154.0 ps
-Top, sign-off slack check with these views    +4.0, +18.2   +14.2, +18.2
+Top, sign-off slack check with these views    +14.2, +18.2  +14.2, +18.2
 Utilization (floorplan check)                 64.3%         64.43%
 ============================================= ============= =============
 
 The top's figures with these views come from ``signoff run
 signoff/whelk_l1d_eco.toml --only slack`` with the bank's views given by
 ``-D bank_lef=...``, ``-D bank_gds=...`` and ``-D bank_lib=...`` (96 of 96
-items, 10 min 41 s); release 1.1's are the top's sign-off record. With the
+items, 10 min 41 s); release 1.1's are from its sign-off run
+(``signoff_1_1.rst``). With the
 same views, the project's flat timing across the hierarchy (``make
 eco-timing-checks``) read +5.1 ps setup at SS, worst on the top's own path
 from ``l2_fill_data[17]`` into the fill router, and +10.5 ps hold at FF,
 with every bank's skew 30.7 ps at SS and 26.7 ps at FF and the whole
 hierarchy's 75.3 ps and 67.5 ps; the top's layout gate read +4.8 ps setup
 and +18.2 ps hold.
+
+The picture is the ECO's bank as placed, with the 2,051 cells that the ECO
+added highlighted (DEF 859e8bd4 of commit 505f1ea, drawn by ``make
+eco-bank-picture``, which writes ``doc/figures/whelk_bank_eco.png``). The
+new cells gather in the channels between the data macros, above the tag
+macros and in the north-east corner.
+
+.. image:: ../doc/figures/whelk_bank_eco.png
+   :width: 480
 
 5 Checks
 --------

@@ -222,3 +222,67 @@ nearer leaves (``bank_eco.rst``, section 4.8): skew 30.7 ps at SS and
 26.7 ps at FF, layout gate +23.3 ps setup and +10.5 ps hold, utilization
 64.43% (DEF 859e8bd4). The top's slack check with that bank's views, given
 by ``-D``, passed 96 of 96 items with setup +14.2 ps and hold +18.2 ps.
+
+The whole sign-off of the top with ``--record`` (four jobs, 2 h 20 min 49 s)
+ran on the views and GDS of DEF 9027b721, since it had started before the
+clock leaf fix, and ended::
+
+    PASS  slack        96 of 96 items passed, 1548 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS whelk_l1d_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +14.2 ps, hold +18.2 ps, 395.56 mW and drc, lvs, mutants and
+gatesim among the checks passed. The bank's whole sign-off with
+``--record`` was then run again on the ECO of commit 505f1ea (DEF
+859e8bd4, eight jobs, 20 min 56 s) and ended::
+
+    PASS  frozen       6 of 6 items passed, 99 s
+    PASS  slack        72 of 72 items passed, 518 s
+    SIGNOFF PASS whelk_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +27.9 ps, hold +9.8 ps, 39.074 mW, and the frozen check's 2,051
+cells added, 694 removed, 2,576 resized, none moved and 8,511 nets
+rerouted; its clock tree exceptions are 19, the eleven registers moved off
+clock leaf 60 (``bank_eco.rst``, section 4.8) and the ECO's own eight (seven
+added registers and the one removed). The ``whelk_bank_eco``
+rows of ``runs/signoff.csv`` are this run's, and the ``whelk_l1d_eco`` rows
+the top's run above. No whole sign-off of the top has been run on the views
+of DEF 859e8bd4; its slack check with them read the same setup and hold
+figures. These runs were made in the working build, not from a clean
+checkout, so they are not the release run that ``make signoff`` makes.
+
+Before and after
+================
+
+Release 1.1's figures are those of its sign-off run (``signoff_1_1.rst``)
+and records; release 1.2's are the runs above (bank: commit 505f1ea; top:
+the ECO's views of DEF 9027b721 for power and cell area, of DEF 859e8bd4
+for slack) and the targets' runs on the third form of the patch. Slacks
+are in ps at SS for setup and FF for hold.
+
+=============================================== ====================== ======================
+Figure                                          Release 1.1            Release 1.2 (ECO 1)
+=============================================== ====================== ======================
+Whole-line shares of the bound, three streams   85.5, 83.3, 89.6%      92.2, 90.9, 94.4%
+Sector shares                                   97.6 to 100%           equal in all 14 rows
+Cut whole-line loads                            2 in each stream       0
+Hit run, hits held by the entry check           81 of 81, 972 cycles   30 of 90, 1 cycle each
+Bank, setup and hold (sign-off)                 +46.7, +9.6            +27.9, +9.8
+Bank, workload power                            39.0 mW                39.07 mW
+Bank, standard cell area                        6,540 um2              6,573 um2
+Bank, utilization (floorplan check)             64.26%                 64.43%
+Bank, synthesized cells                         36,560                 37,288
+Bank, placed cells without fill and taps        42,050                 43,407
+Bank, registers                                 9,499                  9,505
+Bank, clock skew with derates, SS               39.0 ps                30.7 ps
+Top, setup and hold (sign-off)                  +14.2, +18.2           +14.2, +18.2
+Top, workload power                             394.8 mW               395.6 mW
+Top, standard cell area, die area               13,590, 262,110 um2    13,590, 262,110 um2
+Top, synthesized cells                          63,631                 63,631
+=============================================== ====================== ======================
+
+The placed cell counts are read from each final DEF (components other than
+fill, decap and tap cells). The top's own layout is release 1.1's, byte for
+byte in its DEF, netlist and database.

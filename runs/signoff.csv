@@ -31,18 +31,18 @@ whelk_bank_eco,bench_miss_round_trip_cycles,46
 whelk_bank_eco,bench_stream_hit_sectors_per_cycle,2
 whelk_bank_eco,bench_workload_end_ns,2821
 whelk_bank_eco,bench_workload_start_ns,1001
-whelk_bank_eco,cell_area_um2,6566
+whelk_bank_eco,cell_area_um2,6572.96
 whelk_bank_eco,core_area_um2,19545.5
 whelk_bank_eco,die_area_um2,20191.2
 whelk_bank_eco,excepted_endpoints,0
 whelk_bank_eco,exceptions,9
-whelk_bank_eco,hold_slack_ns,0.009831
+whelk_bank_eco,hold_slack_ns,0.009817
 whelk_bank_eco,period_ns,0.909
-whelk_bank_eco,power_mw,39.0646
-whelk_bank_eco,setup_slack_ns,0.008749
+whelk_bank_eco,power_mw,39.0739
+whelk_bank_eco,setup_slack_ns,0.027907
 whelk_bank_eco,synth_cells,37288
 whelk_bank_eco,timed_endpoints,81831
-whelk_bank_eco,wire_length_um,385501
+whelk_bank_eco,wire_length_um,385490
 whelk_l1d,bench_cycles,6236
 whelk_l1d,bench_hit_sectors_per_cycle,2
 whelk_l1d,bench_load_hit_latency_cycles,10
@@ -66,3 +66,26 @@ whelk_l1d,setup_slack_ns,0.003976
 whelk_l1d,synth_cells,63631
 whelk_l1d,timed_endpoints,161308
 whelk_l1d,wire_length_um,2.36948e+06
+whelk_l1d_eco,bench_cycles,6223
+whelk_l1d_eco,bench_hit_sectors_per_cycle,2
+whelk_l1d_eco,bench_load_hit_latency_cycles,10
+whelk_l1d_eco,bench_miss_bytes_per_cycle,8
+whelk_l1d_eco,bench_miss_bytes_per_cycle_shared,7.97
+whelk_l1d_eco,bench_miss_latency_cycles,56
+whelk_l1d_eco,bench_miss_round_trip_cycles,46
+whelk_l1d_eco,bench_stream_hit_sectors_per_cycle,2
+whelk_l1d_eco,bench_workload_end_ns,2821
+whelk_l1d_eco,bench_workload_start_ns,1001
+whelk_l1d_eco,cell_area_um2,13590.2
+whelk_l1d_eco,core_area_um2,260919
+whelk_l1d_eco,die_area_um2,262110
+whelk_l1d_eco,excepted_endpoints,12332
+whelk_l1d_eco,exceptions,25
+whelk_l1d_eco,hold_slack_ns,0.018178
+whelk_l1d_eco,max_delays_ns,10.909
+whelk_l1d_eco,period_ns,0.909
+whelk_l1d_eco,power_mw,395.559
+whelk_l1d_eco,setup_slack_ns,0.014186
+whelk_l1d_eco,synth_cells,63631
+whelk_l1d_eco,timed_endpoints,161308
+whelk_l1d_eco,wire_length_um,2.36777e+06
