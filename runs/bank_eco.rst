@@ -215,6 +215,9 @@ LEF abstract                                     the release's       the release
 Equivalence with the patched RTL                 equivalent          equivalent
 ================================================ =================== ===================
 
+Sections 4.7 and 4.8 give two later changes of the ECO session and the
+figures of the ECO of commit 505f1ea, which the sign-off signed off.
+
 4.1 Patch check
 ~~~~~~~~~~~~~~~
 
