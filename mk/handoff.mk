@@ -89,7 +89,9 @@ handoff-bank: $(BANK_FINAL_DEF) $(BUILD)/bank/whelk_bank.lef $(BANK_VIEWS) $(BAN
 # ---------------------------------------------------------------------------
 # The same set, with the flat definitions of all 64 chains in place of the
 # chain view, and the TAP register map
-TOP_CHAIN_DEFS := $(HANDOFF)/whelk_l1d/whelk_l1d_scan_chains.txt
+# (expanded in the recipe, so that handoff-1-1 writes them into its own
+# folder)
+TOP_CHAIN_DEFS = $(HANDOFF)/whelk_l1d/whelk_l1d_scan_chains.txt
 
 handoff-top: $(TOP_FINAL_DEF) $(TOP_ABSTRACT) $(TOP_VIEWS) $(TOP_OCV_VIEWS) $(TOP_BUILD)/whelk_l1d.chains \
   $(BANK_BUILD)/whelk_bank.chains
