@@ -188,9 +188,9 @@ Link-up
 
 ``l2_link_up`` rises when ``rst_n`` has been released, the core's reset
 synchronizer has released and every bank has cleared its tag words (32
-cycles). It is high from the 36th rising edge of ``clk`` after the release of
-``rst_n``, counting the first edge at which ``rst_n`` is seen high as the
-first. It falls with ``rst_n``, asynchronously through the reset
+cycles). It changes to 1 at the 36th rising edge of ``clk`` after the release
+of ``rst_n``, counting the first edge at which ``rst_n`` is seen high as the
+first, so the L2 first samples it high at the 37th. It falls with ``rst_n``, asynchronously through the reset
 synchronizer. While it is low:
 
 * the cache sends no miss message and no fill credit,
@@ -215,7 +215,7 @@ l2_miss_tag       {bank[2:0], slot[4:0]}                 zero
 
 A read with one bit set fetches a sector alone. A read with several bits set
 is a whole-line fetch of the sectors that the cache holds neither valid nor
-in flight. A read's tag is not used again by the cache until every fill that
+pending (a fetch that a store has closed does not count). A read's tag is not used again by the cache until every fill that
 answers it has been received.
 
 Miss credits
@@ -520,7 +520,7 @@ evict_valid         out  1     an eviction record is present (one cycle)
 evict_pc            out  8     PC hash of the evicted line
 evict_mask          out  4     accessed mask of the evicted line
 evict_credit        in   1     the top popped one of this bank's records
-cfg_enable          in   1     bank enable, static between transfers
+cfg_enable          in   1     bank enable
 idle                out  1     the bank holds no work and no clear is running
 clearing            out  1     a tag clear is running
 bist_active         in   1     collars drive the macros (registered at input)
@@ -553,6 +553,9 @@ The bank's handshakes follow these rules:
 * ``idle`` covers the input queue, the pipeline, the MSHRs, the fill,
   response and miss queues and the record output. While ``bist_active`` is
   high, ``idle`` keeps its value from the hand-over.
+* ``cfg_enable`` may change in any cycle. The bank ends in the mode of its
+  last value: a change undone before its clear starts runs no clear, and a
+  change during a clear takes effect at its end without a second clear.
 * The BIST inputs are registered at the bank's input. The clear after a run
   starts on the fall of the registered ``bist_active``. The results are
   static after a run and are cleared by ``bist_clear`` and by ``rst_n``.

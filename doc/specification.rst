@@ -652,7 +652,10 @@ every load as a no-install miss (case 6 above, merging allowed into open
 entries) and every store as a write message only. When ``cfg_enable`` rises,
 the bank again stops issuing, waits until its MSHRs are empty, clears, and
 works normally. A change of ``cfg_enable`` while such a sequence or a BIST run
-is in progress is acted on when it has finished.
+is in progress is acted on when it has finished. ``cfg_enable`` may change in
+any cycle. The bank ends in the mode of its last value: a change undone before
+its clear starts runs no clear, and a change during a clear takes effect at its
+end without a second clear.
 
 Tag clear
 ---------
@@ -832,6 +835,11 @@ cell, which can glitch, because the kit has no glitch-free multiplexer.
 asserted, and after it falls both stay asserted for their minimum lengths
 with ``clk`` and ``hclk`` running (interface specification, Scan Ports).
 
+The RTL library holds two more cell wrappers. ``whelk_clk_gate`` latches
+``enable`` OR ``test_enable`` while ``clk`` is low and drives ``gclk`` =
+``clk`` AND the latch. ``whelk_lockup`` is a latch that is transparent while
+``clk`` is low.
+
 Modes
 -----
 
@@ -905,19 +913,22 @@ run, because the controller's edge detector resets to zero.
 
 The minimum lengths and the reasons they are long enough follow.
 
-* ``rst_n``, 8 ``clk`` cycles with ``clk`` running. Every ``clk`` flip-flop
-  sees the reset within three edges of assertion (the synchronizer output at
-  once, then at most two distribution registers). The core's status request
-  falls at the first edge, and the ``hclk`` side lowers its acknowledge within
-  three ``hclk`` edges after that, about 8.4 ns in all. The core's synchronized
-  reset lasts at least 8 + 2 cycles (9.1 ns), so the status sender never
-  restarts on a stale acknowledge.
-* ``hresetn``, 4 ``hclk`` cycles with ``hclk`` running, released
-  synchronously to ``hclk``. Every ``hclk`` flip-flop sees the reset at the
-  first edge, where the configuration request falls. The core lowers its
-  acknowledge within about four ``clk`` cycles of that (6.1 ns in all), well
-  inside the 4 + 2 ``hclk`` cycles (15 ns) of the synchronized reset, so the
-  first transfer after ``hresetn`` is never mistaken for an acknowledged one.
+* ``rst_n``, at least 8 ``clk`` cycles and 3 ``hclk`` cycles, with both
+  clocks running. Every ``clk`` flip-flop sees the reset within three edges
+  of assertion (the synchronizer output at once, then at most two
+  distribution registers). The core's status request falls at the first
+  edge, and the ``hclk`` side lowers its acknowledge within three ``hclk``
+  edges after that, about 8.4 ns at the rated periods. The core's
+  synchronized reset lasts the assertion plus two ``clk`` cycles, so it holds
+  those three ``hclk`` edges at any pair of periods, and the status sender
+  never restarts on a stale acknowledge.
+* ``hresetn``, at least 4 ``hclk`` cycles and 4 ``clk`` cycles, with both
+  clocks running, released synchronously to ``hclk``. Every ``hclk``
+  flip-flop sees the reset at the first edge, where the configuration request
+  falls. The core lowers its acknowledge within about four ``clk`` cycles of
+  that (6.1 ns at the rated periods), inside the synchronized reset of the
+  assertion plus two ``hclk`` cycles, so the first transfer after
+  ``hresetn`` is never mistaken for an acknowledged one.
 * ``trst_n``, 1 ``tck`` cycle. Every TAP flip-flop is cleared asynchronously
   at once and needs no clock. The run bit stays low after the reset, so the
   core sees its fall through its synchronizer whatever the pulse length.
@@ -974,7 +985,8 @@ Element  Order       Operations   Cycles
 
 A run takes 2,560 operation cycles (2.3 us), plus the hand-over and the clear.
 A read-compare (``bist_op`` 2) compares the macro's ``rd_out`` in the next
-cycle with the background bit ``bist_data`` replicated over the word. The
+cycle with the background bit ``bist_data`` given with the read, replicated
+over the word. The
 first mismatch sets the fail flag and records ``bist_addr`` of that read. The
 results are static once the run is done.
 
