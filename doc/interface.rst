@@ -241,7 +241,9 @@ mask. Each fill carries the read's tag and the sector's number. Writes get no
 answer. Fills may return in any order. A fill whose tag and sector match no
 outstanding read (its slot holds no read, or holds a read that did not ask for
 that sector) is dropped. It completes no request, changes no cache state, and
-its fill credit is returned as for any other fill. A second fill for one
+its fill credit is returned as for any other fill. A read is outstanding for a
+sector from the cycle after it leaves on ``l2_miss_`` until its fill for that
+sector has been taken. A second fill for one
 sector of a read whose slot has since been reused is outside the protocol, and
 the cache's behaviour after it is not specified.
 
@@ -419,7 +421,10 @@ A run goes as follows:
 #. Update with bit 0 clear before the next run, which needs a new rise.
 
 Clearing the run bit, or ``trst_n``, before done aborts the run. ``done`` is
-then 0. While a run is in progress the load-store ports take no request.
+then 0. The run bit reaches the core through a two-flop synchronizer, so a
+clear or reset aborts the run when it falls at least three ``clk`` cycles
+before done rises. One that falls less than two cycles before comes too late,
+and the run ends with done set. While a run is in progress the load-store ports take no request.
 
 SCAN_SETUP register
 -------------------
@@ -547,11 +552,13 @@ The bank's handshakes follow these rules:
   stays high with the fields unchanged until the edge at which ready is high.
 * Fills are credit based with ``BANK_FILLQ_DEPTH`` (4) credits per bank. The
   bank pulses ``fill_credit`` in the cycle in which a fill frees its entry,
-  the cycle after both its sector write and its last response.
+  the cycle after both its sector write and its last response. The top sends
+  a bank only fills of sectors that are outstanding at the L2 port.
 * Records are credit based. The bank starts with 2 credits and sends a
   record for one cycle of ``evict_valid`` only while it holds one.
 * ``idle`` covers the input queue, the pipeline, the MSHRs, the fill,
-  response and miss queues and the record output. While ``bist_active`` is
+  response and miss queues and the record output, including a record that
+  waits in the bank for a credit. While ``bist_active`` is
   high, ``idle`` keeps its value from the hand-over.
 * ``cfg_enable`` may change in any cycle. The bank ends in the mode of its
   last value: a change undone before its clear starts runs no clear, and a

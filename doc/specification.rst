@@ -123,8 +123,8 @@ Response crossbar    per port two 4:1 merges and one 2:1 merge into the
                      port output register
 Predictor            256 saturating counters of 3 bits, one update a cycle
 Eviction arbiter     2-entry record queue per bank, round-robin
-Miss bus             8 stops, token, head FIFO and miss credit counter
-Fill router          8-entry fill queue, fill credits, broadcast to banks
+Miss bus             8 stops with hole requests, head FIFO, miss credits
+Fill router          fill queue, outstanding reads, credits, broadcast
 AHB slave            registers on ``hclk`` and the configuration crossing
 BIST controller      idle check, hand-over and the March C- sequence
 TAP                  IEEE 1149.1 controller and its data registers
@@ -709,15 +709,18 @@ stop east a cycle. A stop inserts its bank's next message into a slot that
 arrives empty, and adds its bank number to the address (addr[2:0]) and, for a
 read, to the tag (tag[7:5]). A write's tag stays zero.
 
-A one-hot round-robin token passes to the next stop each cycle that the bus
-moves. A stop that holds the token and has a message but finds its slot full
-sets its registered wait flag, and clears it when it inserts. The flag is
-passed west one stop a cycle through a register in every stop. A stop does
-not insert while the flag from the east is set, so empty slots reach the
-waiting stop and no bank is starved. A stop may still insert for a few cycles
-after a stop east of it starts to wait, and a flag may stay set for as long
-after the insert, which costs a few slots but never a message. Messages of
-one bank stay in their order.
+A stop whose message finds no slot it may use sends one hole request west,
+one stop a cycle through a register in every stop, and has at most one
+request out. An empty slot serves the stop's own waiting message first. If a
+request from the east is open, the stop otherwise leaves the slot empty and
+marks it reserved, and it passes the requests that it cannot serve on to
+the west. Slots always arrive empty at the west end, so every request is
+served. A reserved slot moves east like any other, and stops between pass it.
+Each stop counts the requests that it has sent west and gives the k-th
+reserved slot to come back to the k-th of them. A stop whose turn comes with
+no message left releases the slot to the stops further east. No bank is
+starved, a slot reaches the head empty only when no stop east of where it
+became free holds a message, and messages of one bank stay in their order.
 
 Head FIFO and credits
 ---------------------
@@ -750,6 +753,16 @@ and sends each fill on a broadcast bus to bank tag[7:5], with slot tag[4:0],
 when that bank has a credit. The oldest sendable fill goes first. A fill
 blocked on its bank does not block fills for other banks, so a fill overtakes
 another only when their banks differ.
+
+The router keeps one bit for each bank, MSHR slot (12 a bank) and sector. A
+read that leaves on ``l2_miss_`` sets the bits of its sectors at the end of
+the next cycle, and a fill that is taken clears its bit. Each fill is looked up
+in the cycle after it enters the queue, from its registered tag and sector,
+so a read that leaves in the fill's own arrival cycle does not count for it.
+A fill whose bit is clear is a stray: its entry is freed without a send and
+its fill credit returned as for any other fill, and a bank credit spent on it
+in that cycle is given back. A stray never reaches a bank, and a fill to a
+slot above 11 is always one.
 
 The fill bus is registered at the router and again at the spine centre, so a
 fill reaches its bank two cycles after it is chosen. A bank credit is spent
@@ -959,11 +972,14 @@ A run goes through the steps below (design review R7 and C5).
 #. It drops ``bist_active``. Each bank starts its 32-cycle clear on the fall of
    its registered ``bist_active``, because the test has overwritten every
    macro.
-#. When every bank has finished its clear, the controller sets done and
-   raises ``ls*_req_ready`` again.
+#. When every bank has finished its clear, the controller sets done, and
+   ``ls*_req_ready`` rises again at the same ``clk`` edge.
 
 A fall of the run bit, or ``trst_n``, before done aborts the run at once. The
-controller continues from step 5 but does not set done. An abort before
+controller continues from step 5 but does not set done. The fall reaches the
+controller through the run bit's two-flop synchronizer. It aborts the run when
+it comes at least three ``clk`` cycles before done, and one less than two
+cycles before comes too late, so that the run ends with done set. An abort before
 ``bist_active`` rises only restores ``ls*_req_ready``. While ``bist_active`` is
 high a bank issues nothing and its ``idle`` output keeps the value it had at
 the hand-over.
@@ -1177,7 +1193,7 @@ Group                                                        Nets
 ============================================================ ======
 Request broadcasts, 2 x 344, with valid and port for 4 banks 696
 Response chains, 2 x 272, with ready                         546
-Miss bus, 335, with token, wait and stall                    338
+Miss bus, 335, with reserved bit, hole request and stall    338
 Fill bus, 263, with valid and credit for 4 banks             271
 Eviction records, 4 x 13, with credits                       56
 BIST broadcast 13 and results 4 x 72                         301

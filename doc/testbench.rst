@@ -137,6 +137,8 @@ it has no response to send. The router spends each returned bank credit on the
 next waiting fill in the following cycle, so each of the last four fills
 leaves the top fill queue, and returns its L2 credit, exactly one loop of 8
 cycles after the fill four places before it. The check is made on every bank.
+With the mends of section 13 a stray never reaches a bank, and the loop is
+measured with real fills instead (section 13.2).
 
 The configuration start order rests on the crossing's held word, which is
 loaded only when a transfer starts. A write therefore reaches the core in the
@@ -394,7 +396,8 @@ The runs leave the following unchecked.
 
 * The run bit's fall as an abort is not exercised. A 579-bit scan at 20 ns takes
   about 12,700 core cycles, longer than a whole BIST run, so the aborts are made
-  with ``trst_n``.
+  with ``trst_n``. The bench of section 13 clears the run bit with a one-bit
+  update late in a run that a held read keeps in its drain.
 * Cross-port store order is checked only through what loads and the final L2
   image observe. A store is not held to the window between its own request and
   response.
@@ -1137,3 +1140,228 @@ fill that enters the entry writes it to 0, so the reset value is never
 read. The top's draw leaves only mutant 16, in the BIST controller's address
 logic, as in the top's earlier draw. The reasons for mutants 30 and 110 were
 found by reasoning from the RTL and were not proved.
+
+
+13 Checks of the Four Mends
+===========================
+
+The bench of the four mends is the bench of section 12 with
+``eco/tb_2.patch`` applied after ``eco/tb.patch``, on the RTL that
+``eco/rtl_2.patch`` mends. Each mend is checked against its rule in the
+specification or the interface specification: a fill that matches no
+outstanding read is dropped at the top, BIST done rises only after every
+bank's clear and an abort before it leaves done 0, a bank's ``idle`` stays
+low while a record waits for a credit, and the miss bus sends one message a
+cycle while a stop holds one. The phases run inside three of the twelve
+runs, so the sign-off's bench runs them too, and each can also be run alone.
+
+13.1 Phases
+-----------
+
+The phases are listed below with the run that holds each.
+
+=====================  =================  ========================  ===========================================
+Phase                  Run                Alone                     Rule
+=====================  =================  ========================  ===========================================
+Stray fill timing      ``ordering``, end  ``+test=stray_fill``      A fill that reaches the cache at or before
+                                                                    the edge at which its read leaves answers
+                                                                    no read. The load takes the data of its
+                                                                    own fill, every fill credit returns, and
+                                                                    the real fills install the line
+Fill credit loop       ``ordering``                                 Section 13.2
+Late BIST aborts       ``bist``, end      ``+test=bist_abort``      ``trst_n`` or a cleared run bit before done
+                                                                    leaves done 0, and a run that is not
+                                                                    aborted reads done 1
+Store streams          ``workload``, end  ``+test=store_stream``    A write on ``l2_miss_`` in every cycle and
+                                                                    one store answered a cycle (section 13.3)
+Record wait            Bank unit bench                              ``idle`` low while a record waits in the
+                                                                    bank for a credit, and until it leaves
+=====================  =================  ========================  ===========================================
+
+In the stray fill phase port 0 loads a sector of an absent line, every miss
+fetching one sector, and the L2 sends a fill with the tag {bank, 0} that the
+load's read will carry. The fill reaches the cache at each edge from 4
+before the load's handshake to the one at which the read leaves, 11 edges
+after it on the RTL. The case is repeated once on bank 7, and for a read of
+a whole line with the fill naming each sector in turn.
+
+The BIST phase first makes two runs that are not aborted, one from an idle
+cache and one held in its drain by a read that the L2 holds. It then aborts
+eight runs by a pulse of ``trst_n`` 10, 15, 20, 24, 28, 33, 41 and 48
+cycles, and three by an update that clears the run bit 12, 24 and 37
+cycles, before ``ls*_req_ready`` would rise, and reads done through the TAP
+after each. In a run from an idle cache ``ls*_req_ready`` rises again
+2,618 cycles after the scan that starts it.
+
+13.2 Fill Credit Loop
+---------------------
+
+A stray never reaches a bank under the first mend, so the stray fills of
+section 2.3 return their credits at once and the loop is measured with the
+fills of reads that have left. For each bank in turn, port 0 loads sector 0
+of two absent lines with the line threshold at 0, and the L2 holds both
+reads until it holds all eight fills. It then sends them back to back, line
+by line and lowest sector first, and the bench fails if the held fills are
+not in that order. The fills of a line pass the tag port one a cycle, since
+only the last of them writes the tag word. The fill of sector 0 has one
+target and the others none, so each entry frees in the cycle after its S3,
+as in the specification's loop table. The credits must then come back as
+section 2.3 states, the first four in consecutive cycles and each later one
+exactly 8 cycles after the credit four places before it.
+
+Top mutant 0, rebuilt in a scratch copy in bank 6 alone, fails the
+``ordering`` run with ``credit loop: fill credit 6 for bank 6 9 cycles
+after credit 2, expected 8``, and credits 7 and 8 10 and 11 cycles after
+credits 3 and 4, as in section 7. The ``no_follow`` case of section 12.3,
+whose fills all write their tag words, now also fails this check in every
+bank (credits 7 and 8, 10 cycles after credits 3 and 4), and
+``follow_way`` and ``follow_quiet`` pass it. The check lengthens the
+``ordering`` run by 629 cycles.
+
+13.3 Store Streams
+------------------
+
+The ``workload`` run ends with all-store streams on both ports, to lines
+loaded before so that every store hits. Port 0 stores to banks 0 to n - 1
+and port 1 to banks 4 to n + 3, one bank a request in turn, for n from 1 to
+4, and the L2 returns a miss credit every cycle. A window of 3,000 cycles
+opens 300 cycles after each stream starts. Every cycle of the window must
+carry a write on ``l2_miss_`` and no read.
+
+The stores answered in the window then differ from its 3,000 writes only by
+the change, between the window's two ends, in the stores that have been
+answered but not yet written. Those wait in the miss queue of one of the
+stream's banks (5 entries), in a stop of the miss bus (8) or in the head
+FIFO (4). The answered count must therefore lie within 10n + 12 of the
+window's cycles, which is 22 to 52 stores, or 0.983 a cycle at n = 4. The
+bench prints that count's range over each window. The results with the
+mends and on the sources of functional ECO 1 are listed below.
+
+===  ====================  ====================  ========  ====================  ========
+n    Answered, mends       Writes, mends         Held      ECO 1 answered        Writes
+===  ====================  ====================  ========  ====================  ========
+1    2,998 (0.999)         3,000                 8 to 12   3,000 (1.000)         3,000
+2    3,000 (1.000)         3,000                 12 to 14  3,000 (1.000)         3,000
+3    3,002 (1.001)         3,000                 9 to 19   2,809 (0.936)         2,812
+4    2,995 (0.998)         3,000                 10 to 20  2,791 (0.930)         2,797
+===  ====================  ====================  ========  ====================  ========
+
+The ``FIGURE store_sectors_per_cycle_N_banks`` lines give the answered
+rate. That rate alone does not decide the rule, since it moves with the
+stores held at the window's ends while the miss port carries a write in
+every cycle.
+
+13.4 BIST Controller Unit Testbench
+-----------------------------------
+
+The controller's testbench ``tests/cases/infra/tb_bist_ctrl.sv`` drives
+``whelk_bist_ctrl`` with a model of the collars and of the banks' clears.
+Each bank registers ``bist_active`` and clears for 32 cycles from the cycle
+after its copy falls, later still by a lag that the testbench sets for each
+bank. It reads the controller's synchronized run bit and state only to
+find the state that each abort reaches. ``make eco-bist-unit`` runs it on
+the patched package, ``whelk_sync`` and controller in about a second. Its
+cases are listed below.
+
+===================  ==============================================================
+Case                 Checks
+===================  ==============================================================
+Full run             The system goes idle late and once falls back busy. 1,280
+                     writes, 1,280 reads, 511 descending address steps, one
+                     collar clear and one bank clear, done after the last bank
+                     clear and within 8 cycles of it, and no new run without a new
+                     rise of run
+Each bank last       Eight runs, each with one bank's clear 9 to 16 cycles late
+                     and the others 0 to 3. Done as in the full run
+Abort in the March   Run falls 100 cycles after the first read. The run ends,
+                     done stays 0
+Late aborts          A reference run, then one run for each lead of 1 cycle to
+                     8 more than the reference's cycles from the fall of
+                     ``bist_active`` to done (50 in all). A lead counts from
+                     the fall of run to the edge at which done rose in the
+                     reference. A lead of 4 or more must leave done 0, a
+                     lead of 1 or 2 must end with done 1, and at least one abort
+                     must reach the controller in each of the recover and clear
+                     states
+===================  ==============================================================
+
+On the mended controller the testbench passes. Done rises 3 cycles after
+the last clear ends, 42 cycles after ``bist_active`` falls with a lag of 5
+cycles, and of the 47 judged aborts 4 reach the controller in the recover
+state and 38 in the clear state. A fall 3 cycles ahead, which is 2.9
+cycles since run changes 0.1 ns after an edge, also aborts. The interface
+specification leaves a fall between two and three cycles ahead to the
+synchronizer's phase, so the testbench leaves the lead of 3 unjudged.
+
+On the controller of functional ECO 1 the testbench fails with 14 errors,
+which include ``full run: done rose -38 cycles after the last bank clear
+ended`` and ``done set with run fallen 4 cycles before it, in
+BIST_RECOVER``. Two altered copies of the mended controller were run as
+well and are not kept. One whose pending clears leave out bank 6 fails
+with ``bank 6 clearing last: done rose -9 cycles after the last bank clear
+ended``. One that takes no abort in the clear state fails with ``done set
+with run fallen 4 cycles before it, in BIST_CLEAR``, at every lead up to 41.
+
+13.5 Results
+------------
+
+The runs' lengths with the bench of section 12 on the RTL of functional
+ECO 1, and with the bench of the mends on the mended RTL, are listed below
+in core-clock cycles, as printed by ``make eco-tb``.
+
+=====================================  ============  ============
+Plusargs                               Section 12    Mends
+=====================================  ============  ============
+``+test=workload``                     6,223         20,433
+``+test=random +seed=1``               18,348        18,323
+``+test=random +seed=2``               21,131        21,065
+``+test=random +seed=3``               22,842        21,543
+``+test=predictor``                    23,164        23,034
+``+test=ordering``                     29,216        34,205
+``+test=reset_core``                   10,468        10,234
+``+test=reset_fabric``                 5,249         5,257
+``+test=reset_tap`` (shift window)     21,081        21,014
+``+test=reset_all`` (random start)     11,150        11,328
+``+test=bist`` with stuck bits         83,708        296,257
+``+test=ahb_tap``                      25,026        25,224
+=====================================  ============  ============
+
+The runs alone take 4,455 cycles (``stray_fill``), 212,807
+(``bist_abort``) and 14,304 (``store_stream``). The targets ran with
+``ECO_PATCHES`` naming ``eco/rtl.patch``, ``eco/rtl_2.patch``,
+``eco/tb.patch`` and ``eco/tb_2.patch``, and for functional ECO 1 the same
+without ``eco/rtl_2.patch``. Their results are listed below.
+
+======================================  ==================================  ==================================
+Target                                  Mends                               Functional ECO 1 with the bench
+                                                                            of the mends
+======================================  ==================================  ==================================
+``make eco-tb``                         12 of 12 runs pass                  9 of 12 pass, ``workload``,
+                                                                            ``ordering`` and ``bist`` fail
+``make eco-tb-unit``                    Pass at 12 and 24 entries           Fail at 12 and 24 entries
+``make eco-tb-bad``                     10 of 10 cases fail as required     10 of 10 cases fail as required
+Controller unit testbench               Pass                                Fail, 14 errors
+======================================  ==================================  ==================================
+
+The failures on the sources of functional ECO 1 are the mends' own checks,
+as listed below. The ``ordering`` run also reports the data of each stray
+that a load returned.
+
+=============  ======================================================================
+Run            First line of each check
+=============  ======================================================================
+``workload``   ``store stream on 3 banks a port: no write on l2_miss_ in 188 of 3000
+               cycles``, then 2,809 stores answered, tolerance 42. At 4 banks 203
+               cycles and 2,791 stores, tolerance 52
+``ordering``   ``stray timing, sector miss, fill at handshake 1: load of sector 3 on
+               bank 2 answered at edge 30618, before its fill at edge 30647``
+``bist``       ``BIST aborted by trst_n 10 cycles before ls*_req_ready would rise:
+               done reads 1``, for the six leads up to 33 cycles and the three
+               cleared run bits
+Bank unit      ``record wait: idle high in 50 of 50 cycles while a record waited
+               for a credit, 3 until it left``
+=============  ======================================================================
+
+Built with the sign-off's simulator outside the sign-off, on the same
+sources, the twelve runs all pass and take 7.2 s together, 3.5 s of it the
+``bist`` run. The sign-off's limit for all runs is 40 s.

@@ -62,6 +62,19 @@ eco-tb-unit: $(ECO_SOURCED)
 	  else echo "FAIL  unit bench at $$entries MSHR entries: $$(grep -h -m1 -E '^ERROR|^FAIL' $$log)"; status=1; fi; \
 	done; exit $$status
 
+# The BIST controller's unit bench on the patched controller: done after
+# every bank's clear, and late aborts
+BIST_UNIT_TB := tests/cases/infra/tb_bist_ctrl.sv
+
+.PHONY: eco-bist-unit
+eco-bist-unit: $(ECO_SOURCED)
+	@mkdir -p $(ECO_TB_BUILD)/unit
+	@log=$(ECO_TB_BUILD)/unit/bist_ctrl.log; \
+	$(call unit_sim,tb_bist_ctrl,,$(ECO_SRC)/rtl/pkg/whelk_pkg.sv $(ECO_SRC)/rtl/lib/whelk_sync.sv \
+	  $(ECO_SRC)/rtl/top/whelk_bist_ctrl.sv $(BIST_UNIT_TB),$$log); \
+	if grep -q '^tb_bist_ctrl: PASS' $$log && ! grep -q -E '^ERROR|FAIL' $$log; then echo "PASS  BIST controller unit bench"; \
+	else echo "FAIL  BIST controller unit bench: $$(grep -h -m1 -E '^ERROR|FAIL' $$log)"; exit 1; fi
+
 # ---------------------------------------------------------------------------
 # Hits under a whole-line miss stream
 # ---------------------------------------------------------------------------

@@ -26,7 +26,7 @@ bank-unit:
 	  if $(call unit_run,rtl,$$entries,$$log); then \
 	    echo "bank-unit: PASS at $$entries MSHR entries, $$(grep -h '^requests' $$log)"; \
 	  else echo "bank-unit: FAIL at $$entries MSHR entries (see $$log)"; status=1; fi; \
-	done; exit $$status
+	done; [ $$status -eq 0 ] || $(call listed_miss,bank-unit)
 
 # The testbench must fail on a copy of the RTL with a deliberate bug
 bank-unit-bad:

@@ -187,6 +187,7 @@ module tb_whelk_bank
   int     fill_want_sector;
   logic   rsp_stall;
   logic   directed;
+  logic   evict_hold;
 
   fill_t fills [$];
   int    cycle;
@@ -466,7 +467,7 @@ module tb_whelk_bank
         end
         evict_delay.push_back(cycle + $urandom_range(1, 8));
       end
-      if (evict_delay.size() > 0 && evict_delay[0] <= cycle) begin
+      if (!evict_hold && evict_delay.size() > 0 && evict_delay[0] <= cycle) begin
         void'(evict_delay.pop_front());
         evict_credit <= 1'b1;
         evict_out--;
@@ -602,6 +603,7 @@ module tb_whelk_bank
     fill_want_sector = 0;
     rsp_stall        = 1'b0;
     directed         = 1'b1;
+    evict_hold       = 1'b0;
     bist_active  = 1'b0;
     bist_op      = BIST_NONE;
     bist_addr    = 8'd0;
@@ -696,6 +698,60 @@ module tb_whelk_bank
       rsp_stall = 1'b1;
       @(posedge clk);
       settle($sformatf("targets delay %0d", delay));
+    end
+
+    // A record that waits for a credit keeps the bank from idle. Set 3 is
+    // filled with four valid lines, then three loads of absent lines each
+    // evict one while the top returns no credit, so the third record stays
+    // in the bank's slot.
+    for (int line = 112; line < 120; line += 2) begin
+      order(line, 0, OP_LOAD, '1, 1'b0);
+    end
+    settle("record wait, set filled");
+    wait (evict_out == 0);
+    begin
+      int   first;
+      int   waited;
+      int   idle_waiting;
+      int   idle_leaving;
+      logic left;
+      evict_hold = 1'b1;
+      first      = records;
+      order(120, 1, OP_LOAD, '1, 1'b0);
+      order(122, 2, OP_LOAD, '1, 1'b0);
+      order(126, 3, OP_LOAD, '1, 1'b0);
+      waited = 0;
+      while (!(received == sent && orders.size() == 0 && fills.size() == 0) && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (20) @(posedge clk);
+      if (records - first != EVICT_Q_DEPTH) begin
+        fail($sformatf("record wait: %0d records sent on %0d credits", records - first, EVICT_Q_DEPTH));
+      end
+
+      // Low while the record waits, then up to the cycle in which it leaves
+      idle_waiting = 0;
+      for (int count = 0; count < 50; count++) begin
+        @(posedge clk);
+        idle_waiting += int'(idle);
+      end
+      evict_hold   = 1'b0;
+      idle_leaving = 0;
+      left         = 1'b0;
+      for (int count = 0; count < 50 && !left; count++) begin
+        @(posedge clk);
+        idle_leaving += int'(idle);
+        left = evict_valid;
+      end
+      if (!left) begin
+        fail("record wait: the third record did not leave once a credit returned");
+      end
+      if (idle_waiting != 0 || idle_leaving != 0) begin
+        fail($sformatf("record wait: idle high in %0d of 50 cycles while a record waited for a credit, %0d until it left",
+                       idle_waiting, idle_leaving));
+      end
+      settle("record wait");
     end
     $display("directed requests %0d, partial store held before a fill %0d cycles", sent, gap_held);
 
