@@ -10,6 +10,14 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCED := $(ECO_BUILD)/source.done
 ECO_INPUTS  := $(shell find rtl tb model -type f 2>/dev/null)
 
+# Synthesis and layout follow the patched RTL's content, so that a change of
+# the testbench or a new copy of the same sources starts no layout
+ECO_RTL_SUM := $(ECO_BUILD)/rtl.sum
+
+$(ECO_RTL_SUM): $(ECO_SOURCED)
+	@(cd $(ECO_SRC) && find rtl -type f | sort | xargs md5sum) > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "eco-source: the patched RTL changed"; fi
+
 # Sources of the patched design, in the frozen lists' order
 eco_path = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(patsubst tb/%,$(ECO_SRC)/tb/%,$(patsubst model/%,$(ECO_SRC)/model/%,$(1))))
 

@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
-# eco_top.mk  The top of functional ECO 1 on release 1.1
+# eco_top.mk  Checks of the top with the bank's ECO
 # ---------------------------------------------------------------------------
-# The top keeps its routed database of release 1.1. Only its GDS is merged
-# again, from the same DEF, with the GDS of the bank's ECO.
+# The top is laid out afresh from the patched RTL with the ECO's bank views
+# (top.mk). The GDS merge below kept release 1.1's routed top with the ECO's
+# bank GDS, for release 1.2; no target of the build or CI calls it now.
 ECO_TOP_BUILD   := $(ECO_BUILD)/top
 ECO_TOP_WORK    := $(ECO_TOP_BUILD)/flow
 ECO_TOP_RESULTS := $(abspath $(ECO_TOP_WORK))/results/asap7/whelk_l1d/base
@@ -79,12 +80,13 @@ eco-timing-checks:
 # ---------------------------------------------------------------------------
 # Start of the ECO and the top's early sign-off
 # ---------------------------------------------------------------------------
-# The databases that make has just rebuilt must be those of release 1.1
+# The bank's databases that make has just rebuilt must be those of release
+# 1.1, where the ECO starts. The top's lines serve release 1.2 alone.
 .PHONY: eco-start-check eco-top-early
 
 eco-start-check:
-	md5sum -c eco/release_1_1.md5
+	grep ' build/bank/' eco/release_1_1.md5 | md5sum -c
 
-# The placed top of release 1.1, with the views of the ECO's bank
+# The placed top, with the views of the ECO's bank
 eco-top-early: $(TOP_BUILD)/whelk_l1d_placed.def
 	signoff run signoff/whelk_l1d_eco.toml --early $< --out $(ECO_TOP_BUILD)/early -j $(THREADS)

@@ -75,10 +75,10 @@ gate-bad: $(BANK_RESULTS)/6_final.gds
 # up in a state that no RTL state matches.
 TOP_PROVED ?= $(TOP_RESULTS)/6_final.v
 TOP_EQUIV  ?= $(TOP_BUILD)_equiv
-TOP_EQUIV_RTL = $(filter-out rtl/bank/whelk_bank.sv,$(TOP_RTL))
+TOP_EQUIV_RTL = $(filter-out %/rtl/bank/whelk_bank.sv,$(TOP_RTL))
 
 top-equiv: $(TOP_RESULTS)/6_final.gds
-	$(call prove_equal,whelk_l1d,$(TOP_EQUIV_RTL),$(TOP_PROVED),$(TOP_EQUIV),$(call gate_top_liberty,SS),clk hclk tck,scan_en=0,scan_out,control_rule=off,rst_n=0 hresetn=0 trst_n=0)
+	$(call prove_equal,whelk_l1d,$(TOP_EQUIV_RTL),$(TOP_PROVED),$(TOP_EQUIV),$(call bank_liberty,SS) $(abspath $(TOP_BANK_DIR)/whelk_bank_SS_ocv.lib),clk hclk tck,scan_en=0,scan_out,control_rule=off,rst_n=0 hresetn=0 trst_n=0)
 
 # ---------------------------------------------------------------------------
 # Scan chain views and the chain rules

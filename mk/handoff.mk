@@ -8,7 +8,9 @@ HANDOFF_CORNERS := SS TT FF
 .PHONY: handoff-1-1 handoff-bank handoff-top handoff-read handoff-bad top-lef top-views top-views-compare
 
 # Release 1.1's views, in a folder of their own; make handoff builds those of
-# release 1.2 (mk/eco_handoff.mk)
+# the current release (mk/handoff_eco.mk). Since build/top holds the top of
+# the patched RTL, this target gives release 1.1's top only at commit
+# ca8e370, where build/top is release 1.1's.
 HANDOFF_1_1 := $(BUILD)/handoff_1_1
 
 handoff-1-1: HANDOFF := $(HANDOFF_1_1)

@@ -1,9 +1,8 @@
 # ---------------------------------------------------------------------------
-# handoff_eco.mk  Views of release 1.2 for integration
+# handoff_eco.mk  Views of release 1.3 for integration
 # ---------------------------------------------------------------------------
-# The bank's views come from its ECO. The top keeps its release 1.1 layout,
-# abstract, netlist and parasitics, and gets the GDS merged with the ECO's
-# bank, timing views written with the ECO's bank views, and chain
+# The bank's views come from its ECO, the top's from its layout of the
+# patched RTL, with timing views written with the ECO's bank views and chain
 # definitions through the ECO's bank chains.
 .PHONY: handoff eco-handoff-bank eco-handoff-top eco-top-views
 
@@ -38,15 +37,15 @@ $(ECO_TOP_OCV_VIEWS): $(ECO_TOP_BUILD)/whelk_l1d_%_ocv.lib: $(TOP_RESULTS)/6_fin
 	@mkdir -p $(@D)
 	$(call top_view,$*,1,$@,$(ECO_TOP_BUILD)/views_$*_ocv.log)
 
-eco-handoff-top: $(ECO_TOP_BUILD)/whelk_l1d_final.def $(TOP_ABSTRACT) $(ECO_TOP_VIEWS) $(ECO_TOP_OCV_VIEWS) \
+eco-handoff-top: $(TOP_FINAL_DEF) $(TOP_ABSTRACT) $(ECO_TOP_VIEWS) $(ECO_TOP_OCV_VIEWS) \
   $(ECO_TOP_BUILD)/whelk_l1d.chains $(ECO_BANK_BUILD)/whelk_bank.chains
 	@rm -rf $(HANDOFF)/whelk_l1d && mkdir -p $(HANDOFF)/whelk_l1d
-	cp $(ECO_TOP_GDS) $(TOP_ABSTRACT) $(ECO_TOP_VIEWS) $(ECO_TOP_OCV_VIEWS) $(HANDOFF)/whelk_l1d/
+	cp $(TOP_GDS) $(TOP_ABSTRACT) $(ECO_TOP_VIEWS) $(ECO_TOP_OCV_VIEWS) $(HANDOFF)/whelk_l1d/
 	$(call routed_views,whelk_l1d,$(TOP_RESULTS),$(TOP_FINAL_DEF))
 	@$(call mode_sdcs,whelk_l1d,$(call bank_liberty,SS) $(abspath $(ECO_BANK_BUILD))/whelk_bank_SS.lib,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef)
 	python3 scripts/chain_defs.py $(ECO_TOP_BUILD)/whelk_l1d.chains $(ECO_BANK_BUILD)/whelk_bank.chains --output $(TOP_CHAIN_DEFS)
-	python3 scripts/tap_map.py rtl/top/whelk_tap.sv rtl/pkg/whelk_pkg.sv $(HANDOFF)/whelk_l1d/whelk_l1d_tap.csv \
-	  --top rtl/top/whelk_l1d.sv --bank-netlist $(ECO_BANK_FINAL_NETLIST) --bist-control rtl/top/whelk_bist_ctrl.sv \
+	python3 scripts/tap_map.py $(ECO_SRC)/rtl/top/whelk_tap.sv $(ECO_SRC)/rtl/pkg/whelk_pkg.sv $(HANDOFF)/whelk_l1d/whelk_l1d_tap.csv \
+	  --top $(ECO_SRC)/rtl/top/whelk_l1d.sv --bank-netlist $(ECO_BANK_FINAL_NETLIST) --bist-control $(ECO_SRC)/rtl/top/whelk_bist_ctrl.sv \
 	  --document $(HANDOFF)/whelk_l1d/whelk_l1d_tap.rst
 	$(call manifest,whelk_l1d)
 	@cat $(HANDOFF)/whelk_l1d/MANIFEST

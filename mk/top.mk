@@ -14,13 +14,18 @@ TOP_SDC     := sdc/whelk_l1d/layout.sdc
 # Synthesis and layout read every constraint file but the timing views' own
 TOP_SDC_FILES := $(filter-out sdc/whelk_l1d/views.sdc,$(wildcard sdc/whelk_l1d/*.sdc))
 
-# Packages and wrappers first. The bank is a black box: its own module gives
-# the ports, and its slow view the timing once it exists.
-TOP_RTL := rtl/pkg/whelk_pkg.sv $(wildcard rtl/lib/*.sv) rtl/bank/whelk_bank.sv $(wildcard rtl/top/*.sv)
+# The top is laid out from the patched sources (eco.mk), read once they are
+# made. Packages and wrappers first. The bank is a black box: its own module
+# gives the ports, and the slow view of the bank's ECO the timing.
+TOP_SOURCED := $(BUILD)/eco/rtl.sum
+TOP_SRC     := $(BUILD)/eco/src
+TOP_RTL      = $(TOP_SRC)/rtl/pkg/whelk_pkg.sv $(sort $(wildcard $(TOP_SRC)/rtl/lib/*.sv)) $(TOP_SRC)/rtl/bank/whelk_bank.sv \
+               $(sort $(wildcard $(TOP_SRC)/rtl/top/*.sv))
 
-# Bank abstract and slow-corner timing view
-TOP_BANK_LEF ?= $(BUILD)/bank/whelk_bank.lef
-TOP_BANK_LIB ?= $(wildcard $(BUILD)/bank/whelk_bank_SS.lib)
+# Views of the bank's ECO: abstract, slow-corner timing view
+TOP_BANK_DIR ?= $(BUILD)/eco/bank
+TOP_BANK_LEF ?= $(TOP_BANK_DIR)/whelk_bank.lef
+TOP_BANK_LIB ?= $(TOP_BANK_DIR)/whelk_bank_SS.lib
 
 # The viewer draws and reads layouts without a display; its GUI session
 # writes no image there.
@@ -43,7 +48,7 @@ TOP_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # ---------------------------------------------------------------------------
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_BANK_LIB)
+$(TOP_NETLIST): $(TOP_SOURCED) $(TOP_SDC_FILES) tools/synth.tcl $(TOP_BANK_LIB)
 	@mkdir -p $(TOP_BUILD)/reports
 	$(call synthesize,whelk_l1d,$@,$(TOP_SDC),$(TOP_BUILD)/reports,$(TOP_RTL),,whelk_bank,$(TOP_BANK_LIB)) \
 	  > $(TOP_BUILD)/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
@@ -62,15 +67,15 @@ TOP_LATER   := $(addprefix flow/whelk_l1d/,clock_tree.tcl cts_repair.tcl fastrou
                  eco_hold.tcl extract.tcl cut_resistance.tcl)
 TOP_PLACERS := $(filter-out $(TOP_READERS) $(TOP_LATER),$(wildcard flow/whelk_l1d/*))
 
-TOP_BANK_FAST_LIB ?= $(wildcard $(BUILD)/bank/whelk_bank_FF.lib)
-TOP_BANK_GDS      ?= $(BUILD)/bank/whelk_bank.gds
+TOP_BANK_FAST_LIB ?= $(TOP_BANK_DIR)/whelk_bank_FF.lib
+TOP_BANK_GDS      ?= $(TOP_BANK_DIR)/whelk_bank.gds
 
 # The layout times the banks as the sign-off does, with their views that
 # carry the bank's derates in their setup and hold arcs: with the plain
 # views its repair read the paths into the banks up to 14.7 ps better for
 # setup and 7.1 ps for hold than the sign-off.
-TOP_LAYOUT_BANK_LIB      ?= $(BUILD)/bank/whelk_bank_SS_ocv.lib
-TOP_LAYOUT_BANK_FAST_LIB ?= $(BUILD)/bank/whelk_bank_FF_ocv.lib
+TOP_LAYOUT_BANK_LIB      ?= $(TOP_BANK_DIR)/whelk_bank_SS_ocv.lib
+TOP_LAYOUT_BANK_FAST_LIB ?= $(TOP_BANK_DIR)/whelk_bank_FF_ocv.lib
 
 # The bank's views reach the flow's settings from here.
 TOP_LAYOUT = $(TOP_LAYOUT_TUNING) TOP_BANK_LEF=$(abspath $(TOP_BANK_LEF)) TOP_BANK_LIB="$(abspath $(TOP_LAYOUT_BANK_LIB))" \
@@ -159,7 +164,7 @@ TOP_MODES  := layout func shift capture bist
 TOP_CORNER ?= SS
 TOP_STAGE   = $(basename $(notdir $(TOP_PLACED)))
 TOP_WIRES   = $(if $(filter 6_%,$(TOP_STAGE)),extracted,$(if $(filter 5_%,$(TOP_STAGE)),routes,placement))
-TOP_TIMING_LIBERTY = $(call bank_liberty,$(TOP_CORNER)) $(BUILD)/bank/whelk_bank_$(TOP_CORNER).lib
+TOP_TIMING_LIBERTY = $(call bank_liberty,$(TOP_CORNER)) $(TOP_BANK_DIR)/whelk_bank_$(TOP_CORNER).lib
 
 top-timing: $(TOP_PLACED)
 	@mkdir -p $(TOP_BUILD)/reports
@@ -176,7 +181,7 @@ top-timing: $(TOP_PLACED)
 # estimates, the final one with its extraction (TOP_PLACED as for top-timing)
 top-clock-power: $(TOP_PLACED)
 	@mkdir -p $(TOP_BUILD)/reports
-	env LAYOUT_LIBERTY="$(call bank_liberty,TT) $(BUILD)/bank/whelk_bank_TT.lib" LAYOUT_ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
+	env LAYOUT_LIBERTY="$(call bank_liberty,TT) $(TOP_BANK_DIR)/whelk_bank_TT.lib" LAYOUT_ODB=$< PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LAYOUT_SPEF=$(if $(filter 6_%,$(TOP_STAGE)),$(TOP_RESULTS)/6_final.spef) \
 	  LAYOUT_REPORT=$(TOP_BUILD)/reports/$(TOP_STAGE)_clock_power.txt \
 	  $(call layout_script,scripts/clock_power.tcl) > $(TOP_BUILD)/clock_power.log 2>&1 \
@@ -189,13 +194,13 @@ TOP_BANK_VIEW ?=
 TOP_BANK_SIDE := SS:setup FF:hold
 
 # $(call bank_inputs,CORNER,SIDE,MODE)
-bank_inputs = env LAYOUT_LIBERTY="$(call bank_liberty,$(1)) $(BUILD)/bank/whelk_bank_$(1)$(if $(TOP_BANK_VIEW),_$(TOP_BANK_VIEW)).lib" \
+bank_inputs = env LAYOUT_LIBERTY="$(call bank_liberty,$(1)) $(TOP_BANK_DIR)/whelk_bank_$(1)$(if $(TOP_BANK_VIEW),_$(TOP_BANK_VIEW)).lib" \
     LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef LAYOUT_MODE=$(3) LAYOUT_CORNER=$(1) \
     $(call layout_script,scripts/bank_inputs.tcl) > $(TOP_BUILD)/bank_inputs_$(1)_$(3).log 2>&1 \
     || { tail -3 $(TOP_BUILD)/bank_inputs_$(1)_$(3).log; exit 1; }; \
   grep -E '^bank inputs .* $(1) $(2) ' $(TOP_BUILD)/bank_inputs_$(1)_$(3).log || { echo "no $(2) line for $(3) at $(1)"; exit 1; };
 
-top-bank-inputs: $(TOP_RESULTS)/6_final.gds $(if $(TOP_BANK_VIEW),$(BANK_OCV_VIEWS))
+top-bank-inputs: $(TOP_RESULTS)/6_final.gds $(if $(TOP_BANK_VIEW),$(foreach corner,SS FF,$(TOP_BANK_DIR)/whelk_bank_$(corner)_ocv.lib))
 	@set -e; $(foreach side,$(TOP_BANK_SIDE),$(foreach mode,func shift capture bist,\
 	  $(call bank_inputs,$(word 1,$(subst :, ,$(side))),$(word 2,$(subst :, ,$(side))),$(mode))))
 

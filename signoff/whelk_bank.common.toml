@@ -70,12 +70,14 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # ---------------------------------------------------------------------------
 # Power and drop
 # ---------------------------------------------------------------------------
-# Activity of the steady-state window of the workload run, in which both
-# ports issue every cycle, loads and full-sector stores in turn.
+# Activity of the workload run while port 0 is held on bank 0, the bank
+# whose power is taken, and port 1 on bank 4, loads and full-sector stores in
+# turn. The steady-state window before it moves both ports to another bank
+# every cycle, which gives a bank only a quarter of this request rate. Each
+# configuration sets the window, since only the patched testbench prints
+# its ends.
 [power]
 workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
 
 # The top feeds the bank only where its M7 straps cross the M6 supply pins:
 # a strap of each net every 10.8 um, VSS 5.4 um after VDD, over M6 pins

@@ -23,7 +23,6 @@ except = [
   "_37690_",
   "_37691_",
   "_37740_",
-  "_37741_",
   "_37742_",
   "_37743_",
   "_37744_",
@@ -34,6 +33,7 @@ except = [
   "_44274_",
   "_44364_",
   "_44365_",
+  "_44366_",
   "_44389_",
   "_44750_",
   "_44848_",
@@ -58,14 +58,21 @@ except = [
   "_45091_",
   "_45092_",
   "_45150_",
+  "_45625_",
   "_45682_",
   "_46709_",
   "_46712_",
   "_46720_",
   "_46721_",
+  "_46722_",
   "_46724_",
   "_46725_",
   "_49803_",
+  "_49810_",
+  "_49811_",
+  "_49862_",
+  "_49863_",
+  "_49864_",
   "_50085_",
   "_50088_",
   "_50089_",
@@ -87,10 +94,7 @@ except = [
   "_50125_",
   "_50126_",
   "_50127_",
-  "_50130_",
   "_50153_",
-  "_50155_",
-  "_50156_",
   "_50157_",
   "_50233_",
   "_50259_",
@@ -101,44 +105,33 @@ except = [
   "_50299_",
   "_50305_",
   "_50310_",
-  "_50314_",
-  "_50315_",
   "_50316_",
   "_50318_",
   "_50319_",
   "_50321_",
-  "_50325_",
-  "_50326_",
   "_50327_",
   "_50329_",
   "_50331_",
   "_50332_",
-  "_50344_",
-  "_50345_",
-  "_50351_",
-  "_50352_",
-  "_50353_",
-  "_50354_",
-  "_50373_",
+  "_50359_",
+  "_50360_",
+  "_50361_",
+  "_50369_",
+  "_50370_",
+  "_50378_",
+  "_50379_",
   "_50403_",
   "_50404_",
   "_50405_",
-  "_50409_",
-  "_50410_",
-  "_50414_",
-  "_50415_",
-  "_50430_",
-  "_50431_",
-  "_50432_",
-  "_50433_",
-  "_50439_",
-  "_50440_",
-  "_50441_",
-  "_50442_",
-  "_50446_",
-  "_50447_",
+  "_50418_",
+  "_50422_",
+  "_50423_",
+  "_50424_",
+  "_50459_",
+  "_50463_",
   "_50464_",
   "_50465_",
+  "_50466_",
   "_50502_",
   "_50503_",
   "_50504_",
@@ -148,6 +141,7 @@ except = [
   "_50511_",
   "_50512_",
   "_50514_",
+  "_50515_",
   "_50520_",
   "_50521_",
   "_50522_",
@@ -156,12 +150,6 @@ except = [
   "_50528_",
   "_50531_",
   "_50532_",
-  "_50543_",
-  "_50544_",
-  "_50546_",
-  "_50547_",
-  "_50548_",
-  "_50549_",
   "_51179_",
   "_51180_",
   "_51181_",
@@ -180,14 +168,34 @@ except = [
   "_51269_",
   "_51275_",
   "_51321_",
-  "_59429_",
-  "_59430_",
+  "_59407_",
+  "_59408_",
+  "_59409_",
+  "_59410_",
+  "_59471_",
+  "_59472_",
+  "_59473_",
+  "_59474_",
+  "_59475_",
+  "_59481_",
+  "_59482_",
+  "_59483_",
+  "_59484_",
+  "_59485_",
+  "_59486_",
+  "_59487_",
   "_59628_",
   "_59629_",
   "_59631_",
   "_59633_",
   "_59634_",
   "_59635_",
+  "_60268_",
+  "_60333_",
+  "_60398_",
+  "_60399_",
+  "_60449_",
+  "_60450_",
   "_60459_",
   "_60460_",
   "_60461_",
@@ -294,34 +302,36 @@ except = [
   "_61974_",
   "_61975_",
   "_61976_",
-  "_61977_",
-  "_61978_",
   "_61979_",
   "_61980_",
   "_61981_",
   "_61982_",
   "_61983_",
+  "_61986_",
   "_61987_",
+  "_61989_",
   "_61991_",
   "_61994_",
   "_61995_",
   "_62073_",
   "_62074_",
   "_62075_",
+  "_62078_",
   "_62080_",
   "_62081_",
-  "_62085_",
   "_62087_",
   "_62088_",
   "_62089_",
+  "_62090_",
   "_62102_",
   "_62103_",
   "_62105_",
   "_62107_",
   "_62111_",
+  "_62115_",
+  "_62116_",
   "_62117_",
   "_62120_",
-  "_62121_",
   "_62122_",
   "_62123_",
   "_62124_",
@@ -329,8 +339,6 @@ except = [
   "_62126_",
   "_62127_",
   "_62128_",
-  "_62129_",
-  "_62149_",
   "_62338_",
   "_62339_",
   "_62340_",
@@ -371,7 +379,6 @@ except = [
   "_62383_",
   "_62384_",
   "_62385_",
-  "_62386_",
   "_62387_",
   "_62388_",
   "_62389_",
@@ -384,20 +391,26 @@ except = [
   "_62397_",
   "_62398_",
   "_62399_",
+  "_62400_",
   "_62402_",
   "_62403_",
+  "_62471_",
   "_62472_",
   "_62473_",
   "_62474_",
   "_62475_",
-  "_62499_",
   "_62520_",
+  "_62521_",
   "_62525_",
   "_62529_",
   "_62530_",
   "_62531_",
   "_63562_",
   "_63563_",
+  "_63606_",
+  "_63608_",
+  "_63609_",
+  "_63610_",
   "hold8330",
   "hold9397",
   "rebuffer1717",
@@ -424,6 +437,8 @@ except = [
   "rebuffer1900",
   "rebuffer1901",
   "rebuffer1902",
+  "rebuffer2001",
+  "rebuffer2028",
   "rebuffer2055",
   "rebuffer2056",
   "rebuffer2057",
@@ -433,11 +448,12 @@ except = [
   "rebuffer2298",
   "rebuffer2302",
   "rebuffer2309",
-  "rebuffer3980",
+  "rebuffer2310",
   "rebuffer3990",
   "rebuffer4010",
   "rebuffer4115",
   "rebuffer4156",
+  "rebuffer4200",
   "rebuffer4364",
   "rebuffer4365",
   "rebuffer4376",
@@ -454,6 +470,7 @@ except = [
   "rebuffer4841",
   "rebuffer4852",
   "rebuffer4879",
+  "rebuffer4880",
   "rebuffer4956",
   "rebuffer4957",
   "rebuffer4980",
@@ -462,7 +479,6 @@ except = [
   "rebuffer5176",
   "rebuffer5247",
   "rebuffer5250",
-  "rebuffer5381",
   "rebuffer5434",
   "rebuffer5437",
   "rebuffer5440",
@@ -478,13 +494,12 @@ except = [
   "rebuffer5593",
   "rebuffer5594",
   "rebuffer8468",
-  "rebuffer8471",
+  "rebuffer8470",
   "rebuffer8484",
   "rebuffer8485",
   "rebuffer8488",
   "rebuffer8489",
   "rebuffer8494",
-  "rebuffer8532",
   "rebuffer8534",
   "rebuffer8552",
   "rebuffer8556",
@@ -498,6 +513,9 @@ except = [
   "rebuffer8579",
   "rebuffer8580",
   "rebuffer8584",
+  "rebuffer8585",
+  "rebuffer8586",
+  "rebuffer8587",
   "rebuffer8588",
   "rebuffer8589",
   "rebuffer8590",
@@ -517,10 +535,9 @@ except = [
   "rebuffer8981",
   "rebuffer8982",
   "rebuffer8983",
+  "rebuffer8984",
   "rebuffer8985",
   "rebuffer9053",
-  "remap7154",
-  "remap7155",
   "remap7198",
   "remap7199",
   "remap7252",
@@ -532,7 +549,8 @@ except = [
   "remap7566",
   "remap7602",
   "remap7603",
-  "remap7676",
+  "remap7642",
+  "remap7643",
   "remap7677",
   "remap7678",
   "remap7679",
@@ -581,6 +599,8 @@ except = [
   "remap7762",
   "remap7763",
   "remap7764",
+  "remap8109",
+  "remap8110",
   "remap8144",
   "remap8145",
   "remap8165",
@@ -604,7 +624,6 @@ except = [
   "remap8766",
   "remap8793",
   "remap8794",
-  "remap8797",
   "remap8798",
   "remap8799",
   "remap8800",

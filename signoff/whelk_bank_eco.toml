@@ -13,6 +13,11 @@ synth = "$bank/synth.v"
 def   = "$bank/whelk_bank_final.def"
 gds   = "$bank/whelk_bank.gds"
 
+# Power window: port 0 held on bank 0, port 1 on bank 4
+[power]
+from_ns = "stream_0_4_start_ns"
+to_ns   = "stream_0_4_end_ns"
+
 # ---------------------------------------------------------------------------
 # Frozen layout
 # ---------------------------------------------------------------------------

@@ -101,7 +101,7 @@ reason = "AHB-Lite inputs that the slave needs not read: htrans[0] tells SEQ fro
 # file of the routed top, and changes with the placement.
 [[crossing]]
 scheme = "other"
-from   = ["u_fabric.u_ahb_slave.read_data[27]"]
+from   = ["u_fabric.u_ahb_slave.select_thresh"]
 to     = ["scan_out"]
 modes  = ["func", "bist"]
 reason = "end of scan chain 47 (the chain file of the routed top names its last flip-flop), read only in shift mode, where its flip-flop is clocked by clk"
@@ -113,8 +113,6 @@ reason = "end of scan chain 47 (the chain file of the routed top names its last 
 # M9 straps: 98 bumps on a 50.0 um grid, points across each 16.0 um pad.
 [power]
 workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
 
 sources.VDD = [
   ["M9", 41.202, 25.440],

@@ -16,3 +16,13 @@ bank_lib = "build/bank/whelk_bank"
 synth = "build/top/synth.v"
 def   = "build/top/whelk_l1d_final.def"
 gds   = "build/top/whelk_l1d.gds"
+
+# Power window: port 0 held on bank 0, port 1 on bank 4, as at the bank.
+# The locked testbench prints no marks for it. Its workload run streams so
+# from 3045 to 4319 ns, and the window stays over 100 ns inside, since a
+# netlist run can start a few cycles late (8 ns here). Every bank copy
+# counts with the bank's own run in that window, so all eight draw as much
+# as the two held banks, and the drop is an upper bound for any pair.
+[power]
+from_ns = 3300
+to_ns   = 4200

@@ -1,10 +1,10 @@
 # ---------------------------------------------------------------------------
-# whelk_l1d_eco.toml  Sign-off of the top with the bank of ECO 1
+# whelk_l1d_eco.toml  Sign-off of the top with the bank's ECO
 # ---------------------------------------------------------------------------
 include = ["signoff/whelk_l1d.limits.toml", "signoff/whelk_l1d.common.toml", "signoff/eco_1.goals.toml"]
 design  = "designs/whelk_l1d_eco.json"
 
-# The top's routed database of release 1.1, with the views and GDS of the
+# The top laid out from the patched RTL, with the views and GDS of the
 # bank's ECO
 [vars]
 bank_lef = "build/eco/bank/whelk_bank.lef"
@@ -13,10 +13,15 @@ bank_lib = "build/eco/bank/whelk_bank"
 
 [files]
 synth = "build/top/synth.v"
-def   = "build/eco/top/whelk_l1d_final.def"
-gds   = "build/eco/top/whelk_l1d.gds"
+def   = "build/top/whelk_l1d_final.def"
+gds   = "build/top/whelk_l1d.gds"
 
-# The top's own layout is unchanged: make checks the MD5 of its DEF, netlist
-# and database against release 1.1's, and only its GDS is merged again with
-# the bank's. The frozen check refuses a start equal to the final layout, so
-# this configuration holds no [frozen] table while the top needs no change.
+# Power window: port 0 held on bank 0, port 1 on bank 4, as at the bank.
+# Every bank copy counts with the bank's own run in that window, so all
+# eight draw as much as the two held banks, and the drop is an upper bound
+# for any pair of them.
+[power]
+from_ns = "stream_0_4_start_ns"
+to_ns   = "stream_0_4_end_ns"
+
+# A new layout of the top, so no [frozen] table

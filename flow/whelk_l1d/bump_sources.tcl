@@ -73,8 +73,6 @@ puts $config "# Written by flow/whelk_l1d/bump_sources.tcl (make top-bumps) from
 puts $config "# M9 straps: $bumps bumps on a $::bump_pitch um grid, points across each $::bump_pad um pad."
 puts $config "\[power\]"
 puts $config "workload = \"test=workload\""
-puts $config "from_ns  = \"workload_start_ns\""
-puts $config "to_ns    = \"workload_end_ns\""
 puts $config ""
 foreach net {VDD VSS} {
   puts $config "sources.$net = \["

@@ -126,9 +126,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_settings.tcl
 
 # Hold is repaired once more on the extracted wires of the detailed route,
 # before the fillers (eco_hold.tcl), with ECO_HOLD_MARGIN ps in hand at
-# each corner.
+# each corner, and setup after it with ECO_SETUP_MARGIN ps in hand on the
+# layout tool's own extraction.
 export PRE_FILLCELL_TCL     = $(TOP_FLOW)/eco_hold.tcl
 export ECO_HOLD_MARGIN      = 15
+export ECO_SETUP_MARGIN     = 10
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layers.tcl
 
 # The kit's fakeram views inside the bank come with an empty layout.

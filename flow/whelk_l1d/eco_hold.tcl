@@ -14,12 +14,16 @@
 # ECO_HOLD_MARGIN, places the new cells and routes the nets they touched,
 # then extracts again and reports what it reached.
 set ::clock_tree_built 1
+set ::whelk_extracted_hold 1
 read_sdc $::env(TOP_LAYOUT_SDC)
 set ::whelk_eco_dir [file dirname [file normalize [info script]]]
 
 # Extracts the routed wires into a SPEF of the results folder, by the open
 # extraction on a DEF of the layout (extract.tcl, in ECO_EXTRACT_EXE), and
 # reads it at every corner. A net without wires yet keeps its estimate.
+# Read once without a corner, the parasitics reached the slow corner's
+# setup checks only in part, which then read 10 ps better than one corner
+# alone on the same file.
 proc whelk_eco_extract { name } {
   set base [file join $::env(RESULTS_DIR) 5_2_eco_$name]
   write_def $base.def
@@ -29,7 +33,9 @@ proc whelk_eco_extract { name } {
   if { ![file exists $base.spef] } {
     error "eco_hold: no parasitics from the extraction, see $base.log"
   }
-  read_spef $base.spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $base.spef
+  }
   file delete $base.def
 }
 
@@ -57,11 +63,38 @@ global_route -end_incremental
 
 # The detailed route goes on from the wires that stand and writes its
 # report where the routed layout's checks read it.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-if { ![design_is_routed] } {
-  error "eco_hold: nets left unrouted"
+proc whelk_eco_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+  if { ![design_is_routed] } {
+    error "eco_hold: nets left unrouted"
+  }
 }
+whelk_eco_route
+
+# Setup after the pads, on the layout tool's own extraction, which the
+# layout gate and the timing views read. A pad ahead of a fanout delays
+# every register behind it, and on the input paths into the fill router
+# the open extraction read up to 16 ps more slack than this one. Hold is
+# padded again on these wires, and setup repaired last, so that the pads
+# leave no path under ECO_SETUP_MARGIN ps; where both cannot hold, hold
+# keeps what the first pass left over its margin.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set own_spef [file join $::env(RESULTS_DIR) 5_2_eco_own.spef]
+write_spef $own_spef
+foreach corner [sta::corners] {
+  read_spef -corner [$corner name] $own_spef
+}
+whelk_eco_report own
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
+detailed_placement
+check_placement
+global_route -end_incremental
+whelk_eco_route
 
 set eco_cells_after [llength [get_cells *]]
 puts "eco_hold: [expr { $eco_cells_after - $eco_cells_before }] cells added"

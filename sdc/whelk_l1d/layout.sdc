@@ -60,6 +60,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   # and east edges, fed by clock wire across the bank rows, which speeds up less at FF than the buffered tree that sets
   # the mean arrival. With the designed tree they took clk up to 46 ps after the mean at FF, and hold there read -1.2 ps
   # on the routed top with the layout's own extraction and -3.5 ps in flat timing, where the repair after global
-  # routing had seen them met. Setup at these inputs kept 31 ps in flat timing.
-  set_input_delay  {*}$core_mean -min -15 -add_delay [concat $ls_in $l2_in]
+  # routing had seen them met. Setup at these inputs kept 31 ps in flat timing. The hold repair on the extracted
+  # wires of the routed top (eco_hold.tcl, which sets whelk_extracted_hold) keeps its own margin at every endpoint
+  # and leaves this one out, since pads on these inputs delay every register of their fanout for setup too.
+  if {![info exists ::whelk_extracted_hold]} {
+    set_input_delay  {*}$core_mean -min -15 -add_delay [concat $ls_in $l2_in]
+  }
 }
