@@ -1365,3 +1365,107 @@ Bank unit      ``record wait: idle high in 50 of 50 cycles while a record waited
 Built with the sign-off's simulator outside the sign-off, on the same
 sources, the twelve runs all pass and take 7.2 s together, 3.5 s of it the
 ``bist`` run. The sign-off's limit for all runs is 40 s.
+
+13.6 Closed Entries of Bank 0
+-----------------------------
+
+The bank's mutant check on the sources of the mends alters bank 0 alone, the
+instance that the bank's design file names, and two of its mutants passed
+every run. Mutant 19 leaves the closed flag of MSHR entry 7 clear when a
+store closes the entry, while the store still sets its no_install bit.
+Mutant 22 holds the found flag of the MSHRs' fill search at 1. The draw's
+other survivors, mutants 14 and 30 and control mutants 93 and 110, alter
+the same logic as the mutants of those numbers in sections 8 and 12.4 and
+survive for the same reasons.
+
+A closed entry also has no_install set, and an enabled bank merges no load
+into a no-install entry, so mutant 19 can show only in a disabled bank.
+There loads merge into open entries (specification, section Loads, case 6),
+and only the closed flag keeps a load behind a store out of a fetch that
+started before the store. By the specification's section Stores, that load
+allocates an entry of its own, whose read follows the store's write on the
+miss path, and so returns the store's data. The ``ordering`` run checked
+this rule on every MSHR entry of bank 4 only (section 3), so the mutant in
+bank 0 was never reached.
+
+The ``ordering`` run now ends with the same phase on bank 0. Bank 0 is
+disabled, and for k from 0 to 11 the L2 holds the reads of k sector misses of
+port 0, which take MSHR entries 0 to k - 1, and of a miss to sector k mod 4
+of a new line, which takes entry k. Port 0 then stores a full sector to that
+sector and loads it again, and 40 cycles later the L2 sends the held fills.
+Bank 0 is enabled again at the end. The checks of each round are listed
+below. The read check also applies to the phase on bank 4, whose stores keep
+their random byte enables.
+
+==========  ===================================================================
+Check       Rule
+==========  ===================================================================
+Load data   The load returns the store's data, as the scoreboard requires of a
+            load that follows a store on its port. A load merged into the
+            closed entry returns the held fetch's data, which differs from a
+            full-sector store in every byte
+L2 reads    The load sends exactly one L2 read of its own between the store
+            and the end of the round
+==========  ===================================================================
+
+The mutants were rebuilt as patches of scratch copies of the mended sources,
+each acting in bank 0 alone, and the sign-off's mutant check was not run
+again. The results in the project's simulator are listed below.
+
+=============================================  ===============================================
+Sources and bench                              Result
+=============================================  ===============================================
+Mended RTL, bench with the phase               ``make eco-tb``, 12 of 12 runs pass
+Mutant 19, bench of the mends                  ``ordering`` passes
+Mutant 19 in every bank, bench of the mends    ``ordering`` fails in the phase on bank 4
+Mutant 19, bench with the phase                ``make eco-tb``, 11 of 12 pass and
+                                               ``ordering`` fails in the round of entry 7
+Mutant 19 moved to each entry in turn          ``ordering`` fails in the round of that entry,
+(12 copies), bench with the phase              in all 12 copies
+Mutant 22, bench with the phase                ``make eco-tb``, 12 of 12 runs pass
+=============================================  ===============================================
+
+Each failing round reports two errors, the first from the scoreboard and the
+second from the read check, as in the round of entry 7:
+
+* ``port 0 id a9d load 0e4003d060 returned fe1e3583..98860466, expected one
+  of 8b55d325..55135adf``
+* ``closed entries: the load behind the store into the fetch on MSHR entry 7
+  of bank 0 sent 0 L2 reads, expected 1``
+
+The phase lengthens the ``ordering`` run by 1,741 cycles, from 34,205 to
+35,946, and the twelve runs of ``make eco-tb`` took 7.1 s of wall time, four
+at a time. Built with the sign-off's simulator outside the sign-off, on the
+same sources, the ``ordering`` run passes in 35,749 cycles, and with
+mutant 19 it fails with the same two errors.
+
+Mutant 22 is listed below with the reason, found by reasoning from the RTL
+and not proved, that no stimulus at the ports can show it.
+
+===========================================  =================================================
+Surviving mutant                             Reason
+===========================================  =================================================
+Bank 22 of the mends' draw: the found flag   The flag differs only for a fill that matches no
+of the MSHRs' fill search (``match_found``)  valid entry. The top sends a bank only fills of a
+stuck at 1                                   slot and sector with a read outstanding, from the
+                                             cycle after the read leaves until the first fill
+                                             of that sector is looked up, so a second fill is
+                                             dropped. A read asks for exactly the sectors to
+                                             which it allocated entries, and each entry stays
+                                             valid from its allocation, before the read
+                                             leaves, until its own fill's S2. A tag clear
+                                             empties the MSHRs only after ``rst_n``, which also
+                                             clears the top's table, or when they are already
+                                             empty, because an enable change waits for them
+                                             and a BIST run starts only on an idle cache.
+                                             ``hresetn`` and ``trst_n`` reach a bank only
+                                             through these two. Every fill that reaches a bank
+                                             therefore finds its entry
+===========================================  =================================================
+
+Two scratch runs support the reason. A monitor of the fills that issue in
+each bank saw 61,516 over the twelve runs, all with an entry, and saw 30
+without one in the ``ordering`` run on sources without the mends' stray
+filter. A run on bank 0 that sent a second fill of a sector 1 to 12 cycles
+after the first, with another read of the bank held, passed with mutant 22,
+and no second fill issued in the bank.
