@@ -490,3 +490,47 @@ second.
      - The pipeline model takes the rules of both releases, and the checker
        judges every dropped write.
      - ``make model``. ``make eco-tb``.
+
+
+Faults Found at the Ports
+=========================
+
+Simulation of release 1.2 at its ports showed the four faults below. Each
+RTL change of release 1.3 (``eco/rtl_2.patch``) answers one of them, and
+each has a test of the project's testbench that fails on release 1.2's
+sources and passes on release 1.3's (``doc/testbench.rst``, section 13).
+No review was held of these changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 27 28
+
+   * - Row
+     - Fault
+     - Change
+     - Test
+   * - P1
+     - A fill that reached the cache before its read left on ``l2_miss_``
+       was taken by the MSHR entry already allocated for that read, so the
+       load returned the stray's data.
+     - The fill router keeps the outstanding reads by bank, slot and sector
+       and drops a fill that matches none.
+     - ``ordering``, stray fill timing.
+   * - P2
+     - A BIST abort in the last cycles of a run still set done, since done
+       rose at the end of the recover state while the banks were clearing.
+     - Done rises when every bank has finished its clear, and an abort is
+       taken in every state until then.
+     - ``bist``, late aborts; ``make eco-bist-unit``.
+   * - P3
+     - A bank's ``idle`` was high while an eviction record waited in its
+       slot for a credit.
+     - The quiet condition also requires the record slot to be empty.
+     - Bank unit testbench, record wait.
+   * - P4
+     - The miss bus's wait flag went on holding stops after the waiting
+       stop had inserted, so slots reached the head empty while stops held
+       messages (0.931 stores a cycle on both ports).
+     - Hole requests travel west and reserved slots come back in order,
+       in place of the token and the wait flag.
+     - ``workload``, store streams.

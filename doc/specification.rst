@@ -29,7 +29,10 @@ The RTL is frozen at commit 39e9445. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit message
 and in the design review record. Release 1.2 changes the bank's issue,
 replay and fill rules by a functional ECO on the routed databases of release
-1.1 (section Functional ECO 1). This document describes release 1.2.
+1.1 (section Functional ECO 1). Release 1.3 mends four faults found at the
+ports, in the fill router, the BIST controller, the bank's idle and the miss
+bus, by the bank's ECO and a new layout of the top. This document describes
+release 1.3.
 
 The main figures are listed below. Figures marked as estimates are replaced
 by measured values as the flow produces them.
@@ -1193,7 +1196,7 @@ Group                                                        Nets
 ============================================================ ======
 Request broadcasts, 2 x 344, with valid and port for 4 banks 696
 Response chains, 2 x 272, with ready                         546
-Miss bus, 335, with reserved bit, hole request and stall    338
+Miss bus, 335, with reserved bit, hole request and stall     338
 Fill bus, 263, with valid and credit for 4 banks             271
 Eviction records, 4 x 13, with credits                       56
 BIST broadcast 13 and results 4 x 72                         301

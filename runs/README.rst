@@ -42,6 +42,11 @@ top r22, dont-use list   final (GDS)  -10.8   n/a      +18.4  not read      0   
 bank ECO 1, on r8        final (GDS)  +5.8    0        +10.4  not read      0     64.40%           457eb58
 bank ECO 1, held ports   final (GDS)  +4.5    0        +10.5  not read      0     64.39%           d17187c
 bank ECO 1, leaf 60      final (GDS)  +23.3   0        +10.5  not read      0     64.43%           505f1ea
+bank ECO, mends          final (GDS)  +15.6   0        +10.5  not read      0     64.57%           a174f04
+top r23, hold pads alone final (GDS)  -1.1    n/a      +16.6  not read      0     262,110 um2 die  ca8e370+wt
+top r24, setup round     final (GDS)  +4.8    0        +18.2  not read      0     262,110 um2 die  783089b+wt
+top r25, hold, setup     final (GDS)  +2.6    0        +18.0  not read      0     262,110 um2 die  783089b+wt
+top r26, no input extra  final (GDS)  +9.7    0        +18.2  not read      0     262,110 um2 die  a174f04
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -128,3 +133,11 @@ ended SIGNOFF PASS with setup +8.7 ps and hold +9.8 ps (``bank_eco.rst``,
 section 4.7). The run named leaf 60 also moves the far registers of clock
 leaf 60 to nearer leaves; its whole sign-off ended SIGNOFF PASS with setup
 +27.9 ps and hold +9.8 ps (section 4.8).
+The runs of release 1.3 are described in ``release_1_3.rst``. The bank's
+ECO with the mends runs the ECO flow on bank r8's routed database with every
+patch of ``eco/``, and its slacks are the layout gate's; three other
+settings of its area recovery missed the utilization band as well (section
+3 there). Top r23 to r26 are the top's flow from the patched RTL with that
+bank's views, each with a different hold stage on the routed wires, and
+their slacks are the layout gate's in the worst mode; r26 is the layout of
+release 1.3, with flat setup +2.6 ps and flat hold +10.5 ps.

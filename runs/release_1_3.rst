@@ -1,0 +1,210 @@
+.. ---------------------------------------------------------------------------
+.. release_1_3.rst  Mends of four port faults, laid out at both levels
+.. ---------------------------------------------------------------------------
+
+==================================================
+Release 1.3: Four Mends, the Bank's ECO, a New Top
+==================================================
+
+.. sectnum::
+   :suffix: .
+
+Simulation of release 1.2 at its ports showed four faults: a stray fill
+answered a new load with its data, a BIST abort late in a run still set
+done, a bank's ``idle`` stayed high while an eviction record waited in the
+bank, and the miss bus left slots empty while stops held messages. The
+IR-drop checks also took their power from a window in which each bank saw a
+quarter of a sustained stream's request rate. Release 1.3 mends the RTL
+(``eco/rtl_2.patch``), adds a test of each fault to the project's own
+testbench, runs the bank's ECO again from release 1.1 with every patch, lays
+out the top afresh from the patched RTL, and takes the power of both levels
+from a window in which each port is held on one bank.
+
+Faults and tests
+================
+
+Each test was run on the sources of functional ECO 1 with the new bench
+(``ECO_PATCHES`` without ``eco/rtl_2.patch``) and on the mended sources. The
+first lines of the failures before the mends are listed below. With the
+mends ``make eco-tb`` passes 12 of 12 runs, ``make eco-tb-unit`` passes at 12
+and 24 entries and ``make eco-bist-unit`` passes.
+
+============== ================================ =========================================================
+Fault          Test                             Before the mends
+============== ================================ =========================================================
+Stray fill     ``ordering``, stray timing       ``port 0 id a1a load 0ec0031960 returned b1a3cae2..e6973a4e,
+                                                expected one of 0ceb9987..81aa2e99``
+BIST done      ``bist``, late aborts            ``BIST aborted by trst_n 10 cycles before ls*_req_ready
+                                                would rise: done reads 1``
+BIST done      ``make eco-bist-unit``           ``full run: done rose -38 cycles after the last bank clear
+                                                ended``
+Bank idle      ``make eco-tb-unit``             ``record wait: idle high in 50 of 50 cycles while a record
+                                                waited for a credit, 3 until it left``
+Miss bus       ``workload``, store streams      ``store stream on 3 banks a port: no write on l2_miss_ in
+                                                188 of 3000 cycles``
+============== ================================ =========================================================
+
+The stray fill is dropped at the top. The fill router keeps one bit for each
+bank, MSHR slot and sector, set in the cycle after a read leaves on
+``l2_miss_`` and cleared when a fill takes it, and frees a fill that finds no
+bit without sending it. The banks are unchanged there, so the bank's own
+check with stray fills (the fill-credit loop of the ``ordering`` run) was
+rewritten with real fills. The BIST controller waits in a state of its own
+until every bank has finished its clear, so done rises with
+``ls*_req_ready``, and takes an abort in every state until then. The bank's
+quiet condition also requires its record slot to be empty. The miss stops
+send hole requests west and hand reserved slots to them in order, in place
+of the token and the spreading wait flag. On the store stream with four
+banks a port the mended bus carries a write in every cycle of the window
+(3,000 of 3,000), against 2,797 before.
+
+The bank's mutant check on the mended bench left two new survivors. Mutant
+19 (entry 7's closed flag left clear) shows only in a disabled bank, and the
+bench's closed-entry phase ran on bank 4 while the mutants alter bank 0;
+``eco/tb_4.patch`` runs the phase on bank 0 too, and the mutant then fails
+the ``ordering`` run. Mutant 22 changes only a fill that matches no MSHR
+entry, which no longer reaches a bank (testbench section 13.6).
+
+The bank's ECO
+==============
+
+The patched bank's synthesis differs from release 1.1's at 857 compare
+points, one more than functional ECO 1 (``u_mode.idle_q``), and the patch
+copies 828 cells against 725, since the new synthesis changes more of the
+cones around the quiet condition. The ECO's layout reached the utilization
+figures below. Its setup repair on the global routes' estimate added 1,288
+buffers, against 810 for functional ECO 1, and the floorplan check's band
+ends at 64.5%.
+
+========================================= ============ ============ ========== ==============
+Setting                                   Utilization  Gate setup   Gate hold  Cells added
+========================================= ============ ============ ========== ==============
+Release settings (shrink at 60 ps)        64.57%       +15.6 ps     +10.5 ps   2,404
+Release cells shrunk at 40 ps             64.69%       +23.8 ps     +10.5 ps   2,649
+ECO's own cells given back by power       64.61%       +22.6 ps     +10.5 ps   2,465
+recovery at 60 ps
+Half the repair's area price (15 %)       64.62%       +27.4 ps     +10.4 ps   2,438
+========================================= ============ ============ ========== ==============
+
+Shrinking more release cells made slew and hold repair add cells again, and
+neither recovery nor a lower price cut the buffering, so the release
+settings were kept and the miss stays listed in ``signoff/pending``
+(``eco-bank-utilization``, ``bank_utilization_pct``). The other three
+settings ran in a scratch work tree and are not kept. The ECO's DEF has MD5
+10919090 and was rebuilt byte for byte by a second run. The bank's clock
+skew is 30.5 ps at SS and 26.0 ps at FF against its 40 ps share, its
+netlist is proved equal to the patched RTL, and its LEF abstract is release
+1.1's.
+
+The top's layout
+================
+
+The top's flow now reads the patched RTL and the views of the bank's ECO.
+Synthesis gives 66,868 cells against 63,631 for release 1.1, most of the
+difference in the fill router's table. The flow ran unchanged at first, and
+its paths from ``l2_fill_data`` into the fill router's entries missed setup
+at the layout gate (-1.1 ps). The hold repair on the routed wires had padded
+those inputs ahead of their eight-register fanout, as far as zero setup
+slack by its own reading. Three changes to that stage followed, each judged
+at the layout gate and in flat timing:
+
+* The stage read the extracted parasitics once without a corner, and then
+  timed the slow corner's setup 10 ps better than a session with that
+  corner alone. It now reads them at every corner.
+* The open extraction, which the stage uses for hold, read the same input
+  paths up to 16 ps better than the layout tool's own, which the layout gate
+  and the timing views read. A second round now extracts with the layout
+  tool, pads hold and then repairs setup to 10 ps. Setup repair before the
+  pads left +4.8 ps at the gate and -2.4 ps in flat timing, and after them
+  +2.6 ps and -4.3 ps, since the pads had taken the inputs' slack first.
+* The layout SDC repairs hold at the load-store and L2 inputs 15 ps inside
+  their budget, for the error of the estimated wires. The stage on the
+  extracted wires keeps its own 15 ps at every endpoint and now leaves that
+  extra margin out, which halved the pads on the inputs.
+
+============================================= ========== ========= ========= ===========
+Hold stage on the routed wires                Gate setup Gate hold Flat      Cells added
+                                                                   setup
+============================================= ========== ========= ========= ===========
+Hold pads alone (as release 1.1)              -1.1 ps    +16.6 ps  not run   1,472
+Second round, setup then hold                 +4.8 ps    +18.2 ps  -2.4 ps   1,870
+Second round, hold then setup                 +2.6 ps    +18.0 ps  -4.3 ps   1,879
+The same, inputs' extra hold margin left out  +9.7 ps    +18.2 ps  +2.6 ps   1,133
+============================================= ========== ========= ========= ===========
+
+The last row is the layout kept (top DEF MD5 7beaad8b, rebuilt byte for
+byte). Chain 47 of the new placement ends on
+``u_fabric.u_ahb_slave.select_thresh``, which the top's crossing entry now
+names.
+
+Power window
+============
+
+The workload run holds port 0 on bank 0 and port 1 on bank 4 for 1,200
+cycles at 2.00 sectors a cycle, and ``eco/tb_3.patch`` prints the ends of
+that phase. Both levels now take their power from it. The sign-off gives
+every copy of a block the power of the block's own run, so at the top all
+eight banks draw as much as the two held ones, which bounds the drop of any
+pair from above. On release 1.1's layouts, with the sign-off's power and IR
+checks alone (``--only power,ir``), the window moved the figures as listed
+below.
+
+================== ============== ============== =============================
+Level              Old window     Held ports     Drop VDD / VSS, held ports
+================== ============== ============== =============================
+Bank               38.97 mW       44.59 mW       0.337% / 0.283% (0.4% share)
+Top                398.98 mW      439.56 mW      1.801% / 1.386% (2.0% share)
+================== ============== ============== =============================
+
+Leaf group skew
+===============
+
+The project's clock check holds the registers of each of the top's leaf
+groups within 20 ps of one another. In the new placement the widest group,
+``clock_bank_1_leaf_2_1`` with 353 registers in 17 clusters, parts them by
+27.7 ps at SS and 25.5 ps at FF, where release 1.1's widest read 19.9 ps.
+Its clusters hang on one leaf wire about 100 um long, and the cluster that
+clocks the fill router's ``fill_valid[1]``, 40 um from the leaf buffer, is
+28 ps later than one that clocks the response crossbar's held data
+(572.4 against 544.7 ps at SS on the routed wires). A scratch run padded
+each bank leaf's early clusters up to its latest before the leaves were
+balanced (64 pad buffers): the widest group then read 18.5 ps at SS and
+11.9 ps at FF, but the total skew rose from 76.2 to 90.8 ps and flat setup
+fell from +2.6 to -2.0 ps, so it was not kept. The check fails on release
+1.3 and is not listed as pending.
+
+Sign-off
+========
+
+The whole sign-off of the bank, ``signoff run signoff/whelk_bank_eco.toml
+-j 8 --record`` at commit d1c7bac, took 25 min and ended::
+
+    PASS  slack        72 of 72 items passed, 538 s
+    PASS  power        3 of 3 items passed, 1311 s
+    PASS  ir           2 of 2 items passed, 1423 s
+    PASS  mutants      2 of 2 items passed, 1492 s
+    SIGNOFF PASS whelk_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +19.2 ps (``cfg_enable`` into the miss queue), hold
++9.8 ps, 44.4 mW in the held-port window, IR drop 0.336% (VDD, at a clock
+buffer) and 0.285% (VSS) against 0.4%, utilization 64.57%, 2,404 cells
+added, 713 removed and 2,469 resized. A run of the same layout before the
+bench's closed-entry phase and without ``--record`` failed only the record
+check, on the bench cycles (6,223 to 20,433) and the power (39.07 to
+44.40 mW) of the new window.
+
+The whole sign-off of the top, ``signoff run signoff/whelk_l1d_eco.toml
+-j 4 --record`` at the same commit, started after the bank's. When this
+record was written it had passed 27 checks, among them slack (96 items),
+crossings with chain 47's new last flip-flop, IR drop (1.79% at VDD and
+1.38% at VSS against 2.0%, every bank at 44.4 mW), equivalence, mutants
+(no survivor in the top's draw) and LVS, and its DRC and record checks were
+still running.
+
+``make handoff`` built both levels' views from the same build, and its
+constraint check timed every hand-off SDC from the hand-off's own files::
+
+    PASS  whelk_bank func setup 15.6 ps hold 38.3 ps
+    PASS  whelk_l1d func setup 9.7 ps hold 40.5 ps
+    PASS  whelk_l1d capture setup 10.1 ps hold 40.5 ps
+    PASS  whelk_l1d bist setup 9.7 ps hold 40.5 ps
