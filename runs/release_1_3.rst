@@ -194,12 +194,22 @@ check, on the bench cycles (6,223 to 20,433) and the power (39.07 to
 44.40 mW) of the new window.
 
 The whole sign-off of the top, ``signoff run signoff/whelk_l1d_eco.toml
--j 4 --record`` at the same commit, started after the bank's. When this
-record was written it had passed 27 checks, among them slack (96 items),
-crossings with chain 47's new last flip-flop, IR drop (1.79% at VDD and
-1.38% at VSS against 2.0%, every bank at 44.4 mW), equivalence, mutants
-(no survivor in the top's draw) and LVS, and its DRC and record checks were
-still running.
+-j 4 --record`` at the same commit and on the same build, took 2 h 21 min
+and ended::
+
+    PASS  crossings    12 of 12 items passed, 648 s
+    PASS  slack        96 of 96 items passed, 1598 s
+    PASS  ir           2 of 2 items passed, 2132 s
+    PASS  mutants      2 of 2 items passed, 6096 s
+    PASS  drc          3 of 3 items passed, 8382 s
+    SIGNOFF PASS whelk_l1d_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +13.6 ps (``scan_in[4]`` into bank 0), hold +17.9 ps,
+442.4 mW of which 355.2 mW the banks at 44.4 mW each, clock power 13.7 mW,
+IR drop 1.79% at VDD (over bank 1) and 1.38% at VSS against 2.0%, 99,738
+placed cells of the top's own at 67.5% utilization, and no survivor in the
+top's mutant draw. The top's sign-off times the banks through the views of
+the bank's ECO, so its figures into and out of the banks are estimates.
 
 ``make handoff`` built both levels' views from the same build, and its
 constraint check timed every hand-off SDC from the hand-off's own files::

@@ -74,26 +74,34 @@ whelk_l1d,setup_slack_ns,0.003976
 whelk_l1d,synth_cells,63631
 whelk_l1d,timed_endpoints,161308
 whelk_l1d,wire_length_um,2.36948e+06
-whelk_l1d_eco,bench_cycles,6223
+whelk_l1d_eco,bench_cycles,20433
 whelk_l1d_eco,bench_hit_sectors_per_cycle,2
 whelk_l1d_eco,bench_load_hit_latency_cycles,10
 whelk_l1d_eco,bench_miss_bytes_per_cycle,8
-whelk_l1d_eco,bench_miss_bytes_per_cycle_shared,7.97
+whelk_l1d_eco,bench_miss_bytes_per_cycle_shared,8
 whelk_l1d_eco,bench_miss_latency_cycles,56
 whelk_l1d_eco,bench_miss_round_trip_cycles,46
+whelk_l1d_eco,bench_store_sectors_per_cycle_1_banks,1
+whelk_l1d_eco,bench_store_sectors_per_cycle_2_banks,1
+whelk_l1d_eco,bench_store_sectors_per_cycle_3_banks,1.001
+whelk_l1d_eco,bench_store_sectors_per_cycle_4_banks,0.998
+whelk_l1d_eco,bench_stream_0_4_end_ns,4307
+whelk_l1d_eco,bench_stream_0_4_start_ns,3215
+whelk_l1d_eco,bench_stream_1_5_end_ns,5612
+whelk_l1d_eco,bench_stream_1_5_start_ns,4520
 whelk_l1d_eco,bench_stream_hit_sectors_per_cycle,2
 whelk_l1d_eco,bench_workload_end_ns,2821
 whelk_l1d_eco,bench_workload_start_ns,1001
-whelk_l1d_eco,cell_area_um2,13590.2
+whelk_l1d_eco,cell_area_um2,14355.7
 whelk_l1d_eco,core_area_um2,260919
 whelk_l1d_eco,die_area_um2,262110
 whelk_l1d_eco,excepted_endpoints,12332
 whelk_l1d_eco,exceptions,25
-whelk_l1d_eco,hold_slack_ns,0.018178
+whelk_l1d_eco,hold_slack_ns,0.017937
 whelk_l1d_eco,max_delays_ns,10.909
 whelk_l1d_eco,period_ns,0.909
-whelk_l1d_eco,power_mw,395.559
-whelk_l1d_eco,setup_slack_ns,0.014186
-whelk_l1d_eco,synth_cells,63631
-whelk_l1d_eco,timed_endpoints,161308
-whelk_l1d_eco,wire_length_um,2.36777e+06
+whelk_l1d_eco,power_mw,442.435
+whelk_l1d_eco,setup_slack_ns,0.013632
+whelk_l1d_eco,synth_cells,66868
+whelk_l1d_eco,timed_endpoints,165592
+whelk_l1d_eco,wire_length_um,2.36258e+06
