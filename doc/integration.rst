@@ -325,7 +325,8 @@ The core leaves reset only when its own sequence is complete. Its reset
 synchronizer releases, every bank clears its tag words (32 cycles), and the
 first configuration transfer from the AHB side arrives, which cannot start
 before ``hresetn`` has also ended. ``l2_link_up`` rises after the tag clear,
-from the 36th rising edge of ``clk`` after ``rst_n`` is released, and
+changing to 1 at the 36th rising edge of ``clk`` after ``rst_n`` is
+released, so the L2 first samples it high at the 37th, and
 ``ls*_req_ready`` rises once the first configuration transfer has arrived.
 While the logic behind a port is in reset the port accepts nothing. The
 load-store unit and the L2 port's partner must be reset with ``rst_n``, and
