@@ -218,3 +218,9 @@ constraint check timed every hand-off SDC from the hand-off's own files::
     PASS  whelk_l1d func setup 9.7 ps hold 40.5 ps
     PASS  whelk_l1d capture setup 10.1 ps hold 40.5 ps
     PASS  whelk_l1d bist setup 9.7 ps hold 40.5 ps
+
+``.ci/run`` in a fresh clone of commit d9abbaf, with an empty HOME and its
+own build folder, exited 0 in 1,544 s. It rebuilt release 1.1's bank (MD5
+check passing), the bank's ECO and the top's layout with the same DEFs as
+the working build (MD5 10919090 and 7beaad8b), and its gates read the same
+slacks. ``make signoff`` from a clean checkout was not run.
