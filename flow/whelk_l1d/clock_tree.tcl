@@ -308,8 +308,11 @@ proc pin_names {iterms} {
 
 # Sinks in cells at most CLOCK_LEAF_SPAN um long along the spine, those
 # above, inside and below it apart. A cell of fewer than 16 sinks joins the
-# nearest larger one.
-proc leaf_cells {members} {
+# nearest larger one, unless merge is 0. A bank branch's clusters hang on
+# the leaf net without a tree of the builder's: there a small cell that
+# joined a cell beside it took the leaf's wire 80 um further, and its
+# registers came 28 ps after the earliest of the leaf.
+proc leaf_cells {members {merge 1}} {
   set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
   set xs {}
   foreach iterm $members {
@@ -334,6 +337,9 @@ proc leaf_cells {members} {
     } else {
       lappend small $key
     }
+  }
+  if {!$merge} {
+    return [lmap key [lsort [dict keys $cells]] { dict get $cells $key }]
   }
   if {![dict size $large]} {
     return [list $members]
@@ -378,7 +384,7 @@ proc sink_clusters {members size} {
 proc clock_leaves {group name master members input x0 y0} {
   upvar groups groups leaf_nets leaf_nets
   set cell 0
-  foreach sinks [leaf_cells $members] {
+  foreach sinks [leaf_cells $members [expr {![string match bank_* $group]}]] {
     incr cell
     lassign [centroid $sinks] x y
     lassign $::clock_spine spine_y0 spine_y1
