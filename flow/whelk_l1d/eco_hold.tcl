@@ -12,7 +12,8 @@
 # of the clock trunk, times hold at both corners with the
 # constraints read afresh, pads the paths that fall short of
 # ECO_HOLD_MARGIN, places the new cells and routes the nets they touched,
-# then extracts again and reports what it reached.
+# then extracts again, repairs slew on that extraction and reports what it
+# reached.
 set ::clock_tree_built 1
 set ::whelk_extracted_hold 1
 read_sdc $::env(TOP_LAYOUT_SDC)
@@ -100,4 +101,19 @@ set eco_cells_after [llength [get_cells *]]
 puts "eco_hold: [expr { $eco_cells_after - $eco_cells_before }] cells added"
 whelk_eco_extract after
 whelk_eco_report after
+
+# Slew last, on the open extraction, which the sign-off's matches: with the
+# cut layers' resistance it read two nets from input buffers of the ports
+# at the north edge, 130 um down the channel between banks 1 and 2, at 324
+# and 330 ps at SS against the 320 ps limit, where the layout tool's own
+# extraction read 277 ps. The repair sizes their drivers, and the nets
+# that it touched are routed again.
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental
+whelk_eco_route
+whelk_eco_extract slew
+whelk_eco_report slew
 write_db [file join $::env(RESULTS_DIR) 5_2_eco.odb]
