@@ -47,6 +47,9 @@ top r23, hold pads alone final (GDS)  -1.1    n/a      +16.6  not read      0   
 top r24, setup round     final (GDS)  +4.8    0        +18.2  not read      0     262,110 um2 die  783089b+wt
 top r25, hold, setup     final (GDS)  +2.6    0        +18.0  not read      0     262,110 um2 die  783089b+wt
 top r26, no input extra  final (GDS)  +9.7    0        +18.2  not read      0     262,110 um2 die  a174f04
+top r27, cluster span    final (GDS)  -1.9    n/a      +18.6  not read      n/r   262,110 um2 die  4e89b62+wt
+top r28, small cells     final (GDS)  +11.5   0        +18.6  not read      0     262,110 um2 die  f619577
+top r29, slew repair     final (GDS)  +11.5   0        +18.6  not read      0     262,110 um2 die  fd6a562
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -139,5 +142,13 @@ patch of ``eco/``, and its slacks are the layout gate's; three other
 settings of its area recovery missed the utilization band as well (section
 3 there). Top r23 to r26 are the top's flow from the patched RTL with that
 bank's views, each with a different hold stage on the routed wires, and
-their slacks are the layout gate's in the worst mode; r26 is the layout of
-release 1.3, with flat setup +2.6 ps and flat hold +10.5 ps.
+their slacks are the layout gate's in the worst mode; r26 has flat setup
++2.6 ps and flat hold +10.5 ps, and its widest leaf group of the top's clock
+tree missed the 20 ps share. r27 and r28 change only that tree (section 5
+of ``release_1_3.rst``): r27 capped each bank cluster at 30 um across and put
+the nets to the clusters on the trunk's layers, and its detailed-route
+violations (n/r) were not read; r28 gives a bank branch's small cells leaves
+of their own, with flat setup +5.9 ps and flat hold +10.5 ps, and failed
+the sign-off's slew limit on two pins; r29 adds a slew repair on the open
+extraction to the routed-wire stage (section 6 there) and is the layout of
+release 1.3, with the same slacks.

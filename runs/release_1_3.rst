@@ -132,8 +132,9 @@ Second round, hold then setup                 +2.6 ps    +18.0 ps  -4.3 ps   1,8
 The same, inputs' extra hold margin left out  +9.7 ps    +18.2 ps  +2.6 ps   1,133
 ============================================= ========== ========= ========= ===========
 
-The last row is the layout kept (top DEF MD5 7beaad8b, rebuilt byte for
-byte). Chain 47 of the new placement ends on
+The last row, run r26 (top DEF MD5 7beaad8b, rebuilt byte for byte), keeps
+its hold stage in the layout of release 1.3, whose clock tree section 5
+changes (run r28). Chain 47 of the new placement ends on
 ``u_fabric.u_ahb_slave.select_thresh``, which the top's crossing entry now
 names.
 
@@ -160,18 +161,75 @@ Leaf group skew
 ===============
 
 The project's clock check holds the registers of each of the top's leaf
-groups within 20 ps of one another. In the new placement the widest group,
-``clock_bank_1_leaf_2_1`` with 353 registers in 17 clusters, parts them by
+groups within 20 ps of one another. In run r26 the widest group,
+``clock_bank_1_leaf_2_1`` with 353 registers in 16 clusters, parted them by
 27.7 ps at SS and 25.5 ps at FF, where release 1.1's widest read 19.9 ps.
-Its clusters hang on one leaf wire about 100 um long, and the cluster that
-clocks the fill router's ``fill_valid[1]``, 40 um from the leaf buffer, is
-28 ps later than one that clocks the response crossbar's held data
-(572.4 against 544.7 ps at SS on the routed wires). A scratch run padded
-each bank leaf's early clusters up to its latest before the leaves were
-balanced (64 pad buffers): the widest group then read 18.5 ps at SS and
-11.9 ps at FF, but the total skew rose from 76.2 to 90.8 ps and flat setup
-fell from +2.6 to -2.0 ps, so it was not kept. The check fails on release
-1.3 and is not listed as pending.
+A probe of r26's routed wires at SS, cluster by cluster, found two parts:
+
+* Bank 1's branch registers fell in three cells of the designed tree, and
+  the third, beyond x = 336 um, held fewer than 16 registers (the fill
+  router's ``fill_valid[1]``, eight lockup latches and a few more), so it
+  joined leaf 2. The halving that forms clusters put them with the leaf's
+  easternmost registers, and that cluster spanned 82 um: its buffer reached
+  its registers 42 to 46 ps after its input, against 29 to 37 ps in the
+  leaf's other clusters, and ``fill_valid[1]`` came last at 572.4 ps.
+* The leaf wire, on the lower layers, brought the clock to the leaf's 16
+  cluster buffers 12.7 ps apart. Without the far cluster the leaf's
+  registers part by 17.8 ps.
+
+Three changes were run, each through the top's routed flow from its
+placement, and judged with the layout gate and the clock check on the
+routed wires:
+
+======================================= ========= ========= ========== ========== ==========
+Tree                                    Widest    Widest    Gate setup Flat setup Total skew
+                                        leaf, SS  leaf, FF  (worst)    func, SS   SS
+======================================= ========= ========= ========== ========== ==========
+r26, as built for release 1.3           27.7 ps   25.5 ps   +9.7 ps    +2.6 ps    76.2 ps
+Early clusters of each bank leaf padded 18.5 ps   11.9 ps   not run    -2.0 ps    90.8 ps
+to its latest (scratch, 64 pads)
+r27: clusters at most 30 um across, and 28.7 ps   32.4 ps   -1.9 ps    not run    84.4 ps
+the nets to them on M5 to M7 at double
+width and spacing
+r28: a bank branch's small cells keep   13.9 ps   13.4 ps   +11.5 ps   +5.9 ps    82.4 ps
+leaves of their own
+======================================= ========= ========= ========== ========== ==========
+
+In r27 the clusters' own delays in that leaf fell from 29 to 46 ps to 26
+to 37 ps, but the far registers then stood in clusters of one to eleven at
+the end of a leaf wire that now reached 110 um, and the clock came to the
+leaf's cluster buffers 34.5 ps apart (12.7 ps in r26); the faster
+upper-layer wires also clocked the leaf's other clusters 12 to 14 ps
+earlier, and the paths from ``l2_fill_data`` into the
+fill router's entries, which those clusters clock, lost the same (-6.0 ps
+in the layout's own report). r28 changes only the rule that merged the
+small cell: on a bank branch, where clusters hang on the leaf wire without
+a builder's tree, a cell of any size keeps its own leaf, which the balance
+pads to the others like any leaf group. Only bank 1's branch changes, from
+two cells to three (commit f619577, top DEF MD5 e5f394a7).
+
+Slew on the routed wires
+========================
+
+A whole sign-off of r28 failed its electrical check, after 39 minutes, on
+two pins over the 320 ps slew limit at SS in every mode::
+
+    fail slew/func/SS: 2 pins over; worst rebuffer34410/A 0.3286 ns (at most 0.32),
+        hold46513/A 0.3233 ns (at most 0.32)
+
+Each is the only load of a buffer on the input path of a port at the north
+edge (``input1408`` and ``rebuffer24927``, side by side), 130 um away down
+the channel between banks 1 and 2. In a session on r28's database the open extraction
+of the routed-wire stage, which gives the cut layers their resistance, read
+the same slews as the sign-off's parasitics (329.7 and 324.4 ps), and the
+layout tool's own extraction, on which that stage repairs setup, read
+276.5 and 277.0 ps; no step after global routing repaired slew. The stage
+now ends with a slew repair to the flow's 10% margin on the open
+extraction, which sized three drivers, and routes the nets it touched
+again (run r29, commit fd6a562, top DEF MD5 419676f1). The sign-off's
+electrical check then passed 25 of 25 items (``--only electrical``), and
+the layout gate, flat timing and the clock check read as on r28. r29 is
+the layout of release 1.3.
 
 Sign-off
 ========
@@ -193,34 +251,43 @@ bench's closed-entry phase and without ``--record`` failed only the record
 check, on the bench cycles (6,223 to 20,433) and the power (39.07 to
 44.40 mW) of the new window.
 
-The whole sign-off of the top, ``signoff run signoff/whelk_l1d_eco.toml
--j 4 --record`` at the same commit and on the same build, took 2 h 21 min
-and ended::
+The bank's inputs have not changed since that run. The whole sign-off of
+the top's run r29, ``signoff run signoff/whelk_l1d_eco.toml -j 4 --record``
+at commit fd6a562, took 2 h 12 min and ended::
 
-    PASS  crossings    12 of 12 items passed, 648 s
-    PASS  slack        96 of 96 items passed, 1598 s
-    PASS  ir           2 of 2 items passed, 2132 s
-    PASS  mutants      2 of 2 items passed, 6096 s
-    PASS  drc          3 of 3 items passed, 8382 s
+    PASS  crossings    12 of 12 items passed, 502 s
+    PASS  electrical   25 of 25 items passed, 1486 s
+    PASS  slack        96 of 96 items passed, 1491 s
+    PASS  ir           2 of 2 items passed, 1920 s
+    PASS  mutants      2 of 2 items passed, 5734 s
+    PASS  drc          3 of 3 items passed, 7828 s
     SIGNOFF PASS whelk_l1d_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its figures: setup +13.6 ps (``scan_in[4]`` into bank 0), hold +17.9 ps,
-442.4 mW of which 355.2 mW the banks at 44.4 mW each, clock power 13.7 mW,
-IR drop 1.79% at VDD (over bank 1) and 1.38% at VSS against 2.0%, 99,738
-placed cells of the top's own at 67.5% utilization, and no survivor in the
-top's mutant draw. The top's sign-off times the banks through the views of
-the bank's ECO, so its figures into and out of the banks are estimates.
+Its figures: setup +11.9 ps (``scan_in[9]`` into bank 1), hold +18.3 ps,
+442.7 mW of which 355.2 mW the banks at 44.4 mW each, clock power 13.8 mW,
+IR drop 1.79% at VDD (over bank 1) and 1.38% at VSS (over bank 2) against
+2.0%, 99,275 placed cells of the top's own at 67.5% utilization, a clock-pin
+slew of at most 44.4 ps at TT, port registers within 29.9 ps of their mean
+arrival in the functional mode, and 30 of 30 mutants caught in the top's
+draw. The top's sign-off times the banks through the views of the bank's
+ECO, so its figures into and out of the banks are estimates. The whole
+sign-off of r26 at commit d1c7bac had ended SIGNOFF PASS as well (setup
++13.6 ps, hold +17.9 ps, 442.4 mW), and that of r28 failed electrical
+(section 6).
 
-``make handoff`` built both levels' views from the same build, and its
-constraint check timed every hand-off SDC from the hand-off's own files::
+``make handoff`` built both levels' views from the build of run r29, and
+its constraint check timed every hand-off SDC from the hand-off's own
+files::
 
     PASS  whelk_bank func setup 15.6 ps hold 38.3 ps
-    PASS  whelk_l1d func setup 9.7 ps hold 40.5 ps
-    PASS  whelk_l1d capture setup 10.1 ps hold 40.5 ps
-    PASS  whelk_l1d bist setup 9.7 ps hold 40.5 ps
+    PASS  whelk_l1d func setup 17.9 ps hold 41.1 ps
+    PASS  whelk_l1d capture setup 16.6 ps hold 41.1 ps
+    PASS  whelk_l1d bist setup 17.9 ps hold 41.1 ps
 
-``.ci/run`` in a fresh clone of commit d9abbaf, with an empty HOME and its
-own build folder, exited 0 in 1,544 s. It rebuilt release 1.1's bank (MD5
+``.ci/run`` in a fresh clone of commit fd6a562, with an empty HOME and its
+own build folder, exited 0 in 1,365 s. It rebuilt release 1.1's bank (MD5
 check passing), the bank's ECO and the top's layout with the same DEFs as
-the working build (MD5 10919090 and 7beaad8b), and its gates read the same
-slacks. ``make signoff`` from a clean checkout was not run.
+the working build (MD5 10919090 and 419676f1). A fresh clone of f619577
+before it ran to its end with no failed step and rebuilt r28's DEF
+(e5f394a7) the same way. ``make signoff`` from a clean checkout was not run
+on release 1.3.

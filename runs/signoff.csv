@@ -92,16 +92,16 @@ whelk_l1d_eco,bench_stream_1_5_start_ns,4520
 whelk_l1d_eco,bench_stream_hit_sectors_per_cycle,2
 whelk_l1d_eco,bench_workload_end_ns,2821
 whelk_l1d_eco,bench_workload_start_ns,1001
-whelk_l1d_eco,cell_area_um2,14355.7
+whelk_l1d_eco,cell_area_um2,14375
 whelk_l1d_eco,core_area_um2,260919
 whelk_l1d_eco,die_area_um2,262110
 whelk_l1d_eco,excepted_endpoints,12332
 whelk_l1d_eco,exceptions,25
-whelk_l1d_eco,hold_slack_ns,0.017937
+whelk_l1d_eco,hold_slack_ns,0.018253
 whelk_l1d_eco,max_delays_ns,10.909
 whelk_l1d_eco,period_ns,0.909
-whelk_l1d_eco,power_mw,442.435
-whelk_l1d_eco,setup_slack_ns,0.013632
+whelk_l1d_eco,power_mw,442.664
+whelk_l1d_eco,setup_slack_ns,0.01188
 whelk_l1d_eco,synth_cells,66868
 whelk_l1d_eco,timed_endpoints,165592
-whelk_l1d_eco,wire_length_um,2.36258e+06
+whelk_l1d_eco,wire_length_um,2.35637e+06
