@@ -312,10 +312,12 @@ Specification, section "Resets".
 =========== ====== ========================= ===================================
 Reset       Domain Minimum length            Release
 =========== ====== ========================= ===================================
-``rst_n``   clk    8 ``clk`` cycles, with    timed to ``clk`` within its port
-                   ``clk`` running           budget (section 3)
-``hresetn`` hclk   4 ``hclk`` cycles, with   synchronous to ``hclk``, as
-                   ``hclk`` running          AHB-Lite releases it
+``rst_n``   clk    8 ``clk`` cycles and 3    timed to ``clk`` within its port
+                   ``hclk`` cycles, with     budget (section 3)
+                   both clocks running
+``hresetn`` hclk   4 ``hclk`` cycles and 4   synchronous to ``hclk``, as
+                   ``clk`` cycles, with      AHB-Lite releases it
+                   both clocks running
 ``trst_n``  tck    1 ``tck`` cycle, no       asynchronous, with ``tap_tms``
                    clock needed              held high while it rises
 =========== ====== ========================= ===================================
@@ -394,9 +396,10 @@ The test clock mux is not glitch-free. It switches the fabric flip-flops
 between ``hclk`` and ``clk`` as ``test_mode`` changes, and the switch can cut
 a clock pulse short. ``test_mode`` must therefore change only while ``rst_n``
 and ``hresetn`` are both asserted. After ``test_mode`` falls, both must stay
-asserted for at least their minimum lengths (8 ``clk`` and 4 ``hclk``
-cycles) with ``clk`` and ``hclk`` running, so that every flip-flop behind the
-mux is reset after the switch. A scan test therefore goes as follows:
+asserted for at least their minimum lengths (``rst_n`` 8 ``clk`` and 3
+``hclk`` cycles, ``hresetn`` 4 ``hclk`` and 4 ``clk`` cycles) with ``clk`` and
+``hclk`` running, so that every flip-flop behind the mux is reset after the
+switch. A scan test therefore goes as follows:
 
 #. Assert ``rst_n`` and ``hresetn``.
 #. Load SCAN_SETUP through the TAP and update it with 1.
@@ -404,8 +407,9 @@ mux is reset after the switch. A scan test therefore goes as follows:
 #. Shift and capture as in section 6.1. ``hclk`` is not used and may stop.
 #. Assert ``rst_n`` and ``hresetn`` again, then clear ``test_mode``.
 #. With ``clk`` and ``hclk`` running, keep ``rst_n`` asserted for at least 8
-   ``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles after
-   ``test_mode`` has fallen, then release them as in section 5.
+   ``clk`` cycles and 3 ``hclk`` cycles and ``hresetn`` for at least 4
+   ``hclk`` cycles and 4 ``clk`` cycles after ``test_mode`` has fallen, then
+   release them as in section 5.
 
 The netlist scan simulation shifts every chain of the routed top, and the
 capture simulation runs at the bank. The shift simulation sets

@@ -454,9 +454,10 @@ A scan test is set up and run as follows:
 #. Capture with ``scan_en`` low and ``clk`` at speed.
 #. To leave test mode, assert ``rst_n`` and ``hresetn``, then clear
    ``test_mode`` through SCAN_SETUP. After ``test_mode`` has fallen, both
-   resets stay asserted for at least their minimum lengths (8 ``clk`` cycles
-   and 4 ``hclk`` cycles) with ``clk`` and ``hclk`` running. Functional
-   traffic starts only after their release.
+   resets stay asserted for at least their minimum lengths (``rst_n`` 8
+   ``clk`` and 3 ``hclk`` cycles, ``hresetn`` 4 ``hclk`` and 4 ``clk``
+   cycles) with ``clk`` and ``hclk`` running. Functional traffic starts only
+   after their release.
 
 Every macro is disabled while ``scan_en`` is high in test mode, so shifting
 leaves the macros' words unchanged. ``hclk`` is not used in test mode, and the

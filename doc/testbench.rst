@@ -116,7 +116,9 @@ Macro words through a shift                 Every word of every macro at the end
 Test clock mux rule                         ``test_mode`` changes only while ``rst_n`` and
                                             ``hresetn`` are asserted, which are then held
                                             for 8 ``clk`` and 4 ``hclk`` edges after its
-                                            fall
+                                            fall; the specification's 3 ``hclk`` cycles of
+                                            ``rst_n`` and 4 ``clk`` cycles of ``hresetn``
+                                            are not checked
 BIST results per macro                      Each macro's fail flag and first failing
                                             address match the stuck bit of that macro
 End of run                                  Every request answered, every store written to
@@ -272,8 +274,11 @@ Plusargs                               Cycles   Checks                          
                                                 Pause-IR and Pause-DR, captures with no shift
 =====================================  =======  ===================================================  =============
 
-Every run starts with all three resets together at their minimum lengths (8
-``clk``, 4 ``hclk`` and 1 ``tck`` cycles), each from a falling edge. The
+Every run starts with all three resets asserted together and released after
+8 ``clk``, 4 ``hclk`` and 1 ``tck`` edges, each from a falling edge. A
+``rst_n`` pulse of the bench so lasts 6.6 to 7.9 ns, in some runs less than
+the specification's minimum of 8 ``clk`` cycles (7.3 ns) and 3 ``hclk``
+cycles (7.5 ns). The
 ``reset_all`` run adds the simulator's random-start options
 (``+verilator+rand+reset+2 +verilator+seed+7``). All twelve runs took 6.2 s
 of simulation together on the RTL in the sign-off run of release 1.0.2, by
