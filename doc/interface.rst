@@ -607,6 +607,17 @@ a merge next favours the input after it in the round. Responses of different
 banks to one port therefore leave in no fixed order, and the requester matches
 them by ``rsp_id``.
 
+Banks on the miss port
+----------------------
+
+The banks share the miss port equally. A bank claims a share while it has a
+message for the L2 and for 16 cycles after its last one, and with n banks
+claiming, each that always has a message waiting gets one of every n cycles
+in which the port moves. A bank whose messages need less keeps their rate,
+and the rest of its share goes to other banks or leaves the cycle empty. No
+bank is starved, and the messages of one bank reach the L2 in the order in
+which the bank made them.
+
 Load after store on one port
 ----------------------------
 

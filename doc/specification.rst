@@ -126,7 +126,7 @@ Response crossbar    per port two 4:1 merges and one 2:1 merge into the
                      port output register
 Predictor            256 saturating counters of 3 bits, one update a cycle
 Eviction arbiter     2-entry record queue per bank, round-robin
-Miss bus             8 stops with hole requests, head FIFO, miss credits
+Miss bus             8 stops with claims, head FIFO, miss credits
 Fill router          fill queue, outstanding reads, credits, broadcast
 AHB slave            registers on ``hclk`` and the configuration crossing
 BIST controller      idle check, hand-over and the March C- sequence
@@ -712,18 +712,30 @@ stop east a cycle. A stop inserts its bank's next message into a slot that
 arrives empty, and adds its bank number to the address (addr[2:0]) and, for a
 read, to the tag (tag[7:5]). A write's tag stays zero.
 
-A stop whose message finds no slot it may use sends one hole request west,
-one stop a cycle through a register in every stop, and has at most one
-request out. An empty slot serves the stop's own waiting message first. If a
-request from the east is open, the stop otherwise leaves the slot empty and
-marks it reserved, and it passes the requests that it cannot serve on to
-the west. Slots always arrive empty at the west end, so every request is
-served. A reserved slot moves east like any other, and stops between pass it.
-Each stop counts the requests that it has sent west and gives the k-th
-reserved slot to come back to the k-th of them. A stop whose turn comes with
-no message left releases the slot to the stops further east. No bank is
-starved, a slot reaches the head empty only when no stop east of where it
-became free holds a message, and messages of one bank stay in their order.
+The banks that hold messages share the bus equally. A stop claims a share
+while its bank presents a message and for 16 cycles after the last one. The
+claims move west one stop a cycle, one bit for each stop through a register
+in every stop, so each stop knows which stops east of it claim. After each
+message that it inserts, a stop lets one empty slot pass for each stop east
+of it that claims before it takes another, and slots that pass while it has
+no message count too. With n stops claiming east of it, a stop that always
+has a message therefore takes one of every n + 1 empty slots that reach it,
+so each of the claiming stops gets an equal share of the port, the east end
+takes every empty slot that it can use, and no bank is starved. A bank whose
+messages need less than its share keeps their rate, and the rest of its share
+goes to stops east of it or reaches the head empty. A stop whose messages come
+with gaps loses no slot to the claims, since the slots that pass in the gaps
+count. Messages of one bank stay in their order.
+
+The 16 cycles of a claim are longer than the 15 in which a claim from the
+east end reaches the west end and the first slot left for it comes back, so
+a bank whose messages come with shorter gaps keeps its share and does not
+wait that round trip for each message. The cost is that slots left for a
+claim reach the head empty while the claim outlasts its bank's messages and
+no stop east of where they were left can use them: with bank 7's sector
+misses beside stores of bank 0 on every cycle, bank 7 keeps 98% of its miss
+bandwidth, bank 0 gets half of the port and about a fifth of the port's
+cycles carry no message (bench run ``miss_share``).
 
 Head FIFO and credits
 ---------------------
@@ -1196,18 +1208,18 @@ Group                                                        Nets
 ============================================================ ======
 Request broadcasts, 2 x 344, with valid and port for 4 banks 696
 Response chains, 2 x 272, with ready                         546
-Miss bus, 335, with reserved bit, hole request and stall     338
+Miss bus, 335, with the claims of four stops and stall       340
 Fill bus, 263, with valid and credit for 4 banks             271
 Eviction records, 4 x 13, with credits                       56
 BIST broadcast 13 and results 4 x 72                         301
 Bank enable, idle and clearing for 4 banks                   12
 Reset and scan enable                                        4
-Total                                                        2,224
+Total                                                        2,226
 ============================================================ ======
 
 M4 (48 nm pitch) and M6 (64 nm pitch) carry the east-west nets, which gives
-36.5 tracks per um of spine height. At 70% use, 2,224 nets need
-2,224 / (0.7 x 36.5) = 87 um. The spine is set at 100 um, which leaves room
+36.5 tracks per um of spine height. At 70% use, 2,226 nets need
+2,226 / (0.7 x 36.5) = 87 um. The spine is set at 100 um, which leaves room
 for the top's power straps and its cells' pin access and puts the cut at 61%
 of the M4 and M6 tracks. The BIST results (288 nets) are static and can also
 use M2, where the spine's cells are sparse.

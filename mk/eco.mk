@@ -24,6 +24,14 @@ eco_path = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(patsubst tb/%,$(ECO_SRC)/tb/%,$(p
 ECO_BANK_RTL   = $(call eco_path,$(BANK_RTL))
 ECO_DESIGN_RTL = $(call eco_path,$(DESIGN_RTL))
 
+# The bank's synthesis and ECO follow the content of the bank's own sources
+# alone, so that a change of the top's RTL starts no bank layout
+ECO_BANK_SUM := $(ECO_BUILD)/bank_rtl.sum
+
+$(ECO_BANK_SUM): $(ECO_SOURCED)
+	@(cd $(ECO_SRC) && md5sum $(patsubst $(ECO_SRC)/%,%,$(ECO_BANK_RTL))) > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; echo "eco-source: the bank's patched RTL changed"; fi
+
 .PHONY: eco-source
 
 eco-source: $(ECO_SOURCED)

@@ -32,7 +32,7 @@ eco-bank: eco-bank-final-def eco-bank-lef eco-bank-views eco-bank-ocv-views eco-
 eco-bank-checks: eco-bank-gate eco-bank-equiv eco-bank-check-scan eco-bank-check-floorplan
 
 # The patched bank's synthesis, by the release's recipe (eco-bank-synth)
-$(ECO_BANK_NETLIST): $(ECO_RTL_SUM)
+$(ECO_BANK_NETLIST): $(ECO_BANK_SUM)
 	@$(MAKE) --no-print-directory eco-bank-synth
 
 # ---------------------------------------------------------------------------
