@@ -735,7 +735,8 @@ claim reach the head empty while the claim outlasts its bank's messages and
 no stop east of where they were left can use them: with bank 7's sector
 misses beside stores of bank 0 on every cycle, bank 7 keeps 98% of its miss
 bandwidth, bank 0 gets half of the port and about a fifth of the port's
-cycles carry no message (bench run ``miss_share``).
+cycles carry no message (the miss-share phase of the bench's ``workload``
+run).
 
 Head FIFO and credits
 ---------------------

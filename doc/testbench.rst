@@ -1156,9 +1156,10 @@ The bench of the four mends is the bench of section 12 with
 specification or the interface specification: a fill that matches no
 outstanding read is dropped at the top, BIST done rises only after every
 bank's clear and an abort before it leaves done 0, a bank's ``idle`` stays
-low while a record waits for a credit, and the miss bus sends one message a
-cycle while a stop holds one. The phases run inside three of the twelve
+low while a record waits for a credit, and the miss bus carries a write in
+every cycle of an all-store stream. The phases run inside three of the twelve
 runs, so the sign-off's bench runs them too, and each can also be run alone.
+The miss bus of these tables is the one of ``eco/rtl_3.patch`` (section 14).
 
 13.1 Phases
 -----------
@@ -1245,10 +1246,10 @@ mends and on the sources of functional ECO 1 are listed below.
 ===  ====================  ====================  ========  ====================  ========
 n    Answered, mends       Writes, mends         Held      ECO 1 answered        Writes
 ===  ====================  ====================  ========  ====================  ========
-1    2,998 (0.999)         3,000                 8 to 12   3,000 (1.000)         3,000
-2    3,000 (1.000)         3,000                 12 to 14  3,000 (1.000)         3,000
-3    3,002 (1.001)         3,000                 9 to 19   2,809 (0.936)         2,812
-4    2,995 (0.998)         3,000                 10 to 20  2,791 (0.930)         2,797
+1    3,000 (1.000)         3,000                 11 to 12  3,000 (1.000)         3,000
+2    3,000 (1.000)         3,000                 22 to 23  3,000 (1.000)         3,000
+3    3,000 (1.000)         3,000                 32 to 34  2,809 (0.936)         2,812
+4    3,000 (1.000)         3,000                 34 to 36  2,791 (0.930)         2,797
 ===  ====================  ====================  ========  ====================  ========
 
 The ``FIGURE store_sectors_per_cycle_N_banks`` lines give the answered
@@ -1474,3 +1475,63 @@ without one in the ``ordering`` run on sources without the mends' stray
 filter. A run on bank 0 that sent a second fill of a sector 1 to 12 cycles
 after the first, with another read of the bank held, passed with mutant 22,
 and no second fill issued in the bank.
+
+
+14 Shares of the Miss Port
+==========================
+
+The rule is the interface specification's, section Banks on the miss port:
+the banks that hold messages share the miss port equally, and a bank whose
+messages need less keeps their rate. ``eco/tb_5.patch`` adds its phase at
+the end of the ``workload`` run, after the store streams, so the sign-off's
+bench runs it and the bench keeps its twelve runs; ``+test=miss_share`` runs
+it alone. The L2 returns a miss credit every cycle.
+
+===================  =====================================================  ==================================
+Case                 Stimulus                                               Pass when
+===================  =====================================================  ==================================
+Two banks storing    THRESH 0x0000_0103, L2 latency 2 cycles. Four lines    each bank's stores answered a
+(banks 0 and 7, 4    of each bank loaded whole, then port 0 stores to       cycle over 3,000 cycles, after
+and 3, 0 and 4)      those of the first bank and port 1 to those of the     300 of start, are at least 0.45,
+                     second whenever its queue holds fewer than three,      and every cycle of the window
+                     nine in ten full stores, so every store hits           carries a write on ``l2_miss_``
+A far bank's misses  THRESH 0x0007_0107, L2 latency 30 cycles. Port 1       bank 7's fill bytes a cycle with
+beside a near bank   loads absent sectors of bank 7, each a miss of its     the stores are at least 95% of
+storing              own, first alone and then with port 0 storing to       its own alone, the rule that the
+                     four present lines of bank 0 as above                  ``ordering`` run holds two banks
+                                                                            on the fill queue to, and bank 0
+                                                                            stores at least 0.45 a cycle
+===================  =====================================================  ==================================
+
+The 0.45 allows a tenth of an equal share. Bank 7 sits at the stop nearest
+the head, so its misses alone reach 9.37 B a cycle, above the 8.00 of bank
+0 in the ``ordering`` run. The results on the mended sources and on the
+sources without ``eco/rtl_3.patch``, whose stops served their own message
+before a request from the east and kept one hole request out at a time,
+are listed below (``make eco-tb``, and the same with ``ECO_PATCHES``
+without ``eco/rtl_3.patch``).
+
+======================================  =============================  =============================
+Case                                    With ``eco/rtl_3.patch``       Without
+======================================  =============================  =============================
+Banks 0 and 7 storing                   0.500 and 0.500                0.922 and 0.078
+Banks 4 and 3 storing                   0.500 and 0.500                0.903 and 0.097
+Banks 0 and 4 storing                   0.500 and 0.500                0.667 and 0.333
+Writes in the 3,000-cycle windows       3,000 in each                  3,000 in each
+Bank 7's misses alone                   9.37 B a cycle                 9.37 B a cycle
+Bank 7's misses, bank 0 storing         9.15 B a cycle (97.7%)         2.45 B a cycle (26.1%)
+Bank 0's stores beside them             0.500 a cycle                  0.923 a cycle
+Messages on ``l2_miss_`` in that        2,357 of 3,000 (857 reads)     3,000 of 3,000 (230 reads)
+window
+``workload`` run                        passes, 38,740 cycles          fails, four errors
+======================================  =============================  =============================
+
+The last case shows the cost of the claims that the specification states:
+bank 7 claims its share for 16 cycles after each miss, so bank 0 leaves it
+half of the slots, and the 643 that bank 7 does not use reach the head
+empty although bank 0 holds a store. The phase checks no cycle count there.
+On scratch copies of the mended sources, claims that end with the bank's
+message left bank 7 8.02 B a cycle (85.6%, failing the phase) and bank 0
+0.661, with 2,730 messages on the port; claims of 8 and 32 cycles gave 9.14
+and 9.15 B a cycle and 2,357 messages, as 16 does.
+
