@@ -12,8 +12,8 @@
 # of the clock trunk, times hold at both corners with the
 # constraints read afresh, pads the paths that fall short of
 # ECO_HOLD_MARGIN, places the new cells and routes the nets they touched,
-# then extracts again, repairs slew on that extraction and reports what it
-# reached.
+# then extracts again, repairs setup and slew on that extraction and
+# reports what it reached.
 set ::clock_tree_built 1
 set ::whelk_extracted_hold 1
 read_sdc $::env(TOP_LAYOUT_SDC)
@@ -102,13 +102,19 @@ puts "eco_hold: [expr { $eco_cells_after - $eco_cells_before }] cells added"
 whelk_eco_extract after
 whelk_eco_report after
 
-# Slew last, on the open extraction, which the sign-off's matches: with the
-# cut layers' resistance it read two nets from input buffers of the ports
-# at the north edge, 130 um down the channel between banks 1 and 2, at 324
-# and 330 ps at SS against the 320 ps limit, where the layout tool's own
-# extraction read 277 ps. The repair sizes their drivers, and the nets
-# that it touched are routed again.
+# Setup and slew last, on the open extraction, which the sign-off's and the
+# flat check's parasitics match. Setup: after the repair above had met its
+# margin on the layout tool's own extraction, the open extraction read the
+# paths from l2_fill_data into the fill router's entries at +1.8 ps (run
+# r30), and flat timing, whose input budget counts from the mean arrival
+# over the banks' registers too, at -3.1 ps. Slew: with the cut layers'
+# resistance it read two nets from input buffers of the ports at the north
+# edge, 130 um down the channel between banks 1 and 2, at 324 and 330 ps at
+# SS against the 320 ps limit, where the layout tool's own extraction read
+# 277 ps. The repairs size and buffer the drivers, and the nets that they
+# touched are routed again.
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
 repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 check_placement
