@@ -92,7 +92,7 @@ ci-bank:
 
 ci-top:
 	$(MAKE) top-final top-final-def
-	$(MAKE) eco-top-gate top-equiv eco-top-check-scan
+	$(MAKE) eco-top-gate top-equiv eco-top-check-scan eco-top-scan-bad
 	$(MAKE) top-def eco-top-early
 
 # ---------------------------------------------------------------------------

@@ -41,7 +41,7 @@ $(ECO_TOP_GDS): $(TOP_FINAL_DEF) $(ECO_BANK_GDS) mk/eco_top.mk
 ECO_BANK_FINAL_NETLIST := $(ECO_BANK_BUILD)/6_final.v
 ECO_BANK_RESULTS_DIR    = $(abspath $(ECO_BANK_BUILD))/flow/results/asap7/whelk_bank/base
 
-.PHONY: eco-top-gate eco-top-chain-view eco-top-check-scan eco-netlist-sims eco-timing-checks eco-timing-checks-bank
+.PHONY: eco-top-gate eco-top-chain-view eco-top-check-scan eco-top-scan-bad eco-netlist-sims eco-timing-checks eco-timing-checks-bank
 
 # The top reads the ECO's bank through its timing views with derates
 eco_top_liberty = $(call bank_liberty,$(1)) $(abspath $(ECO_BANK_BUILD))/whelk_bank_$(1)_ocv.lib
@@ -61,6 +61,18 @@ $(ECO_TOP_BUILD)/whelk_l1d.chains: $(TOP_RESULTS)/6_final.odb $(ECO_BANK_BUILD)/
 eco-top-check-scan: $(ECO_TOP_BUILD)/whelk_l1d.chains
 	python3 scripts/check_scan.py $(TOP_FINAL_DEF) --count 64 --block whelk_bank=$(ECO_BANK_BUILD)/whelk_bank_final.def \
 	  --chains $(ECO_TOP_BUILD)/whelk_l1d.chains
+
+# The chain check on a copy of the top whose scan enable reaches its NOR2
+# qualifier uninverted (scripts/scan_enable_bad.py), which must fail the
+# scan-enable rule
+eco-top-scan-bad: CHECK_BAD = $(ECO_TOP_BUILD)/bad
+eco-top-scan-bad: $(ECO_TOP_BUILD)/whelk_l1d.chains
+	@rm -rf $(CHECK_BAD) && mkdir -p $(CHECK_BAD)
+	@status=0; \
+	$(call bad_case,scan_enable_parity,( python3 scripts/scan_enable_bad.py $(TOP_FINAL_DEF) $(CHECK_BAD)/scan_enable.def \
+	  && python3 scripts/check_scan.py $(CHECK_BAD)/scan_enable.def --count 64 \
+	  --block whelk_bank=$(ECO_BANK_BUILD)/whelk_bank_final.def --chains $(ECO_TOP_BUILD)/whelk_l1d.chains ),^FAIL scan_enable) \
+	exit $$status
 
 # Scan shift, scan capture and TAP-driven BIST on the routed netlists
 eco-netlist-sims: $(ECO_TOP_BUILD)/whelk_l1d.chains

@@ -19,6 +19,8 @@ PLAIN_FLOPS = re.compile(r"^(DFF|ASYNC)")
 LATCHES = re.compile(r"^D[HL]Lx")
 LOW_LATCHES = re.compile(r"^DLLx")
 QUALIFIERS = re.compile(r"^AND2x")
+# A NOR2 of the inverted enable and the inverted test mode is their AND
+INVERTED_QUALIFIERS = re.compile(r"^NOR2x")
 CLOCK_GATES = re.compile(r"^ICG")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 
@@ -390,6 +392,12 @@ def check(arguments):
                     # scan_en qualified by test_mode, which is high in shift
                     qualifiers += 1
                     frontier.append((model["connections"].get((instance, "Y")), parity))
+                elif INVERTED_QUALIFIERS.match(master) and pin in ("A", "B") and parity:
+                    # the same qualification on the inverted enable; a NOR2
+                    # of the enable itself would drive it inverted, and is
+                    # not followed
+                    qualifiers += 1
+                    frontier.append((model["connections"].get((instance, "Y")), False))
                 elif SCAN_FLOPS.match(master) and pin == "SE" and parity:
                     inverted += 1
         reached = sum(1 for n in scan_flops if model["connections"].get((n, "SE")) in tree)
