@@ -1403,15 +1403,26 @@ Bank 0 is enabled again at the end. The checks of each round are listed
 below. The read check also applies to the phase on bank 4, whose stores keep
 their random byte enables.
 
+``eco/tb_6.patch`` adds a second load of the sector to each round, 16
+cycles after the store. The sign-off's mutant 19 on the sources of
+``eco/rtl_3.patch`` holds the closed flag of entry 7 for one cycle after the
+store and then clears it, and survived the first load, which follows the
+store so closely that its lookup still found the entry closed; the second
+load finds it open again, merges and returns the fetch's data from before
+the store. On scratch copies in the project's simulator, that mutant passed
+the ``ordering`` run without the second load and fails it with it (``port 0
+id ab1 load 0e4003d060 returned fe1e3583..98860466``), and a closed flag of
+entry 7 that is never set fails it both ways.
+
 ==========  ===================================================================
 Check       Rule
 ==========  ===================================================================
-Load data   The load returns the store's data, as the scoreboard requires of a
+Load data   Each load returns the store's data, as the scoreboard requires of a
             load that follows a store on its port. A load merged into the
             closed entry returns the held fetch's data, which differs from a
             full-sector store in every byte
-L2 reads    The load sends exactly one L2 read of its own between the store
-            and the end of the round
+L2 reads    The loads send exactly one L2 read between the store and the end
+            of the round
 ==========  ===================================================================
 
 The mutants were rebuilt as patches of scratch copies of the mended sources,
