@@ -611,7 +611,7 @@ Banks on the miss port
 ----------------------
 
 The banks share the miss port equally. A bank claims a share while it has a
-message for the L2 and for 16 cycles after its last one, and with n banks
+message for the L2 and until 16 cycles from its last one, and with n banks
 claiming, each that always has a message waiting gets one of every n cycles
 in which the port moves. A bank whose messages need less keeps their rate,
 and the rest of its share goes to other banks or leaves the cycle empty. No

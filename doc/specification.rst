@@ -713,7 +713,7 @@ arrives empty, and adds its bank number to the address (addr[2:0]) and, for a
 read, to the tag (tag[7:5]). A write's tag stays zero.
 
 The banks that hold messages share the bus equally. A stop claims a share
-while its bank presents a message and for 16 cycles after the last one. The
+while its bank presents a message and until 16 cycles from the last one. The
 claims move west one stop a cycle, one bit for each stop through a register
 in every stop, so each stop knows which stops east of it claim. After each
 message that it inserts, a stop lets one empty slot pass for each stop east
@@ -723,9 +723,10 @@ has a message therefore takes one of every n + 1 empty slots that reach it,
 so each of the claiming stops gets an equal share of the port, the east end
 takes every empty slot that it can use, and no bank is starved. A bank whose
 messages need less than its share keeps their rate, and the rest of its share
-goes to stops east of it or reaches the head empty. A stop whose messages come
-with gaps loses no slot to the claims, since the slots that pass in the gaps
-count. Messages of one bank stay in their order.
+goes to stops east of it or reaches the head empty. Since empty slots that
+pass while a stop has no message count, a bank whose messages come with gaps
+waits for its turn only when fewer empty slots than claiming stops have
+passed since its last message. Messages of one bank stay in their order.
 
 The 16 cycles of a claim are longer than the 15 in which a claim from the
 east end reaches the west end and the first slot left for it comes back, so

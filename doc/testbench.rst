@@ -1538,7 +1538,7 @@ window
 ======================================  =============================  =============================
 
 The last case shows the cost of the claims that the specification states:
-bank 7 claims its share for 16 cycles after each miss, so bank 0 leaves it
+bank 7 claims its share until 16 cycles from each miss, so bank 0 leaves it
 half of the slots, and the 643 that bank 7 does not use reach the head
 empty although bank 0 holds a store. The phase checks no cycle count there.
 On scratch copies of the mended sources, claims that end with the bank's

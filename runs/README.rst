@@ -50,6 +50,8 @@ top r26, no input extra  final (GDS)  +9.7    0        +18.2  not read      0   
 top r27, cluster span    final (GDS)  -1.9    n/a      +18.6  not read      n/r   262,110 um2 die  4e89b62+wt
 top r28, small cells     final (GDS)  +11.5   0        +18.6  not read      0     262,110 um2 die  f619577
 top r29, slew repair     final (GDS)  +11.5   0        +18.6  not read      0     262,110 um2 die  fd6a562
+top r30, fair miss bus   final (GDS)  +6.1    0        +15.9  not read      0     262,110 um2 die  e845866
+top r31, setup on open   final (GDS)  +9.9    0        +15.9  not read      0     262,110 um2 die  28de840
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -150,5 +152,9 @@ the nets to the clusters on the trunk's layers, and its detailed-route
 violations (n/r) were not read; r28 gives a bank branch's small cells leaves
 of their own, with flat setup +5.9 ps and flat hold +10.5 ps, and failed
 the sign-off's slew limit on two pins; r29 adds a slew repair on the open
-extraction to the routed-wire stage (section 6 there) and is the layout of
-release 1.3, with the same slacks.
+extraction to the routed-wire stage (section 6 there), with the same
+slacks. r30 is the flow from the RTL of ``eco/rtl_3.patch``, whose miss bus
+shares the port equally, and read flat setup -3.1 ps; r31 adds a setup
+repair on the open extraction to the routed-wire stage, reads flat setup
++1.9 ps and flat hold +10.5 ps, and is the layout of release 1.3 (section 7
+there).

@@ -18,7 +18,10 @@ quarter of a sustained stream's request rate. Release 1.3 mends the RTL
 (``eco/rtl_2.patch``), adds a test of each fault to the project's own
 testbench, runs the bank's ECO again from release 1.1 with every patch, lays
 out the top afresh from the patched RTL, and takes the power of both levels
-from a window in which each port is held on one bank.
+from a window in which each port is held on one bank. The miss bus's mend
+then gave a far bank only a small share of the miss port beside a near bank
+with a message every cycle; ``eco/rtl_3.patch`` restores equal shares and
+the top was laid out again (section 7).
 
 Faults and tests
 ================
@@ -230,6 +233,90 @@ again (run r29, commit fd6a562, top DEF MD5 419676f1). The sign-off's
 electrical check then passed 25 of 25 items (``--only electrical``), and
 the layout gate, flat timing and the clock check read as on r28. r29 is
 the layout of release 1.3.
+
+Miss port shares
+================
+
+The miss stops of ``eco/rtl_2.patch`` served their own waiting message
+before any request from the east and kept one hole request out at a time.
+A stop d stops east of a stop with a message every cycle so got about one
+slot in 2d + 1 cycles. ``eco/rtl_3.patch`` replaces the hole requests and
+reserved slots by claims: a stop claims while its bank presents a message
+and until 16 cycles from its last one, the claims move west one stop a cycle, and after
+each message it inserts a stop lets one empty slot pass for each claiming
+stop east of it (specification, section Miss bus). ``eco/tb_5.patch`` adds
+the test, a phase at the end of the ``workload`` run (``doc/testbench.rst``,
+section 14). Its results on the sources with and without the patch:
+
+======================================  =============================  =============================
+Case                                    With ``eco/rtl_3.patch``       Without
+======================================  =============================  =============================
+Banks 0 and 7 storing                   0.500 and 0.500                0.922 and 0.078
+Banks 4 and 3 storing                   0.500 and 0.500                0.903 and 0.097
+Banks 0 and 4 storing                   0.500 and 0.500                0.667 and 0.333
+Bank 7's misses, bank 0 storing         9.15 of 9.37 B a cycle         2.45 of 9.37 B a cycle
+======================================  =============================  =============================
+
+``make eco-tb`` passes 12 of 12 runs with the patch and fails the
+``workload`` run without it. The store streams of 1 to 4 banks a port
+carry a write in each of their 3,000 cycles with both, and ``make
+eco-miss-targets`` gives the sector-miss shares of release 1.1 in all 14
+rows and the whole-line shares as before (92.2, 90.9, 94.4%). A first form
+of the patch counted only the slots that a stop left while its own message
+waited, so a stop took its turn late after a gap; it cut five sector-miss
+rows of two banks (98.0% against 100%, 97.2% against 98.5%, and three
+more), and counting every slot that passes mended them. The patch changes
+the top's RTL alone: the bank's synthesis now follows the content of the
+bank's own patched sources, so the bank's layout (DEF 10919090) stands.
+
+The top's flow from the new RTL, run r30 (commit e845866, top DEF MD5
+62c01cfb, 66,992 synthesized cells), met the layout gate (setup +6.1 ps,
+hold +15.9 ps) but flat timing read -3.1 ps at SS on 24 endpoints, the paths
+from ``l2_fill_data`` into the fill router's entries, behind six hold pads
+and an input buffer. The routed-wire stage had repaired setup to its 10 ps
+margin on the layout tool's own extraction only, and its last report on the
+open extraction read +1.8 ps. The stage now also repairs setup to the same
+margin on the open extraction, in the session of the slew repair (run r31,
+commit 28de840, top DEF MD5 f706a596). The repair inserted 351 buffers and
+made the fill path's input buffer SLVT. On r31's database the layout gate's
+timing counts the port budgets from a register whose clock arrives at
+564.8 ps at SS, and flat timing, whose mean arrival takes in the banks'
+registers, from one at 572.8 ps; the gate reads the path into fill router
+entry 1053 at +13.0 ps, and flat timing's worst is now ``l2_fill_valid``
+into the fill router (+1.9 ps, captured 77.5 ps before the mean):
+
+=============================  ============  ============
+Figure                         r30           r31
+=============================  ============  ============
+Layout gate setup, hold        +6.1, +15.9   +9.9, +15.9
+Flat setup (func, capture)     -3.1, -2.4    +1.9, +1.3
+Flat hold (func, shift)        +10.5, +8.6   +10.5, +8.6
+Stage's last report, open      +1.8, +14.3   +2.2, +14.3
+extraction, setup and hold
+=============================  ============  ============
+
+The new synthesis maps ``scan_en && test_mode`` to a NOR2 of the inverted
+inputs, which the chain check did not follow (0 of 16,996 enables traced);
+it now follows a NOR2 that the enable reaches inverted, and ``make
+eco-top-scan-bad`` shows it failing on a copy whose inverter ahead of the
+NOR2 is a buffer (commit ec74489). On r31 the project's checks passed: the
+layout gate, equivalence of the top with its RTL, the chain rules (64 chains
+of 1,452 to 1,457 flip-flops, 16,996 enables), the scan shift, scan capture
+and TAP-driven BIST netlist simulations, flat timing, the clock check (clock
+insertion 590.1 ps at SS and 416.5 ps at FF, skew 83.1 and 64.9 ps, widest
+leaf group 16.7 and 15.3 ps against 20 ps, 23.4 and 20.5 ps with derates,
+clock slew 138.4 ps), the SLVT shares (top 10.8%, bank 7.1%), the bank's own
+timing checks but its listed utilization, and the four-state reset check.
+Chain 47 of r31 ends on ``u_fabric.u_ahb_slave.read_data[2]``, which the
+top's crossing entry now names (commit 34ee424).
+
+The bank's whole sign-off on the bench with the miss-share phase (commit
+e845866) passed with mutant 19 of its draw alive: it holds the closed flag
+of MSHR entry 7 for one cycle after the store that closes it, and the
+closed-entry phase's load followed the store so closely that its lookup
+still found the entry closed. ``eco/tb_6.patch`` adds a second load 16
+cycles after the store in each round (``doc/testbench.rst``, section 13.6),
+and the whole sign-off below was run again on it.
 
 Sign-off
 ========
