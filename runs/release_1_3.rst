@@ -321,8 +321,55 @@ and the whole sign-off below was run again on it.
 Sign-off
 ========
 
-The whole sign-off of the bank, ``signoff run signoff/whelk_bank_eco.toml
--j 8 --record`` at commit d1c7bac, took 25 min and ended::
+The whole sign-off of the layout of release 1.3 (bank DEF 10919090, top run
+r31) was run once at each level. The bank's, ``signoff run
+signoff/whelk_bank_eco.toml -j 6 --record`` at commit 42a360a, took 32 min
+and ended::
+
+    PASS  slack        72 of 72 items passed, 714 s
+    PASS  power        3 of 3 items passed, 1399 s
+    PASS  ir           2 of 2 items passed, 1574 s
+    PASS  mutants      2 of 2 items passed, 1884 s
+    SIGNOFF PASS whelk_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +19.2 ps, hold +9.8 ps, 44.6 mW in the held-port window,
+IR drop 0.336% (VDD) and 0.285% (VSS) against 0.4%, 38,738 bench cycles in
+the workload run, and mutants 14, 22, 30, 93 and 110 alive, as at d1c7bac.
+A run at e845866, before ``eco/tb_6.patch``, had ended SIGNOFF PASS as well
+with mutant 19 alive too (section 7). The top's, ``signoff run
+signoff/whelk_l1d_eco.toml -j 4 --record`` at commit 6559efd, took 2 h 31
+min and ended::
+
+    PASS  crossings    12 of 12 items passed, 363 s
+    PASS  electrical   25 of 25 items passed, 1726 s
+    PASS  slack        96 of 96 items passed, 1738 s
+    PASS  ir           2 of 2 items passed, 2280 s
+    PASS  mutants      2 of 2 items passed, 6825 s
+    PASS  drc          3 of 3 items passed, 8995 s
+    SIGNOFF PASS whelk_l1d_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +7.2 ps (``l2_fill_valid`` into ``u_fill_router.older``),
+hold +16.6 ps at FF (a scan path between two AHB slave registers), 443.1 mW
+of which 356.8 mW the banks, clock power 14.1 mW, IR drop 1.80% at VDD (over
+bank 1) and 1.39% at VSS (over bank 2) against 2.0%, 102,963 placed cells of
+the top's own at 67.5%, a clock-pin slew of at most 40.8 ps at TT, port
+registers within 23.5 ps of their mean arrival in the functional mode and
+43.2 ps in the capture mode against 45.5 ps, and 30 of 30 and 20 of 20
+mutants caught in the top's draw. A start of the same run at d82555e was
+stopped before its crossings check, once the chain file showed chain 47
+ending on a new flip-flop, and one at 34ee424 after its RTL check had
+failed: the kernel's out-of-memory killer had stopped that check's
+synthesis while the bench was being built in another simulator beside it
+and ``.ci/run`` ran. ``make handoff`` on r31
+timed every hand-off SDC (top +9.9 ps setup and +32.9 ps hold in the
+functional mode, bank +15.6 ps and +38.3 ps). ``.ci/run`` in a fresh clone
+of commit 42a360a, with an empty HOME, exited 0 in 1,619 s and rebuilt both
+DEFs byte for byte (10919090 and f706a596).
+
+The sign-off runs of the layout with the miss bus of ``eco/rtl_2.patch``
+follow. The whole sign-off of the bank, ``signoff run
+signoff/whelk_bank_eco.toml -j 8 --record`` at commit d1c7bac, took 25 min
+and ended::
 
     PASS  slack        72 of 72 items passed, 538 s
     PASS  power        3 of 3 items passed, 1311 s
