@@ -534,3 +534,28 @@ No review was held of these changes.
      - Hole requests travel west and reserved slots come back in order,
        in place of the token and the wait flag.
      - ``workload``, store streams.
+
+The change of row P4 gave a far bank only a small share of the miss port
+beside a near bank with a message every cycle, which simulation at the
+ports showed. ``eco/rtl_3.patch`` answers it, with a test that fails on the
+sources without it and passes with it (``doc/testbench.rst``, section 14).
+No review was held of this change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 27 28
+
+   * - Row
+     - Fault
+     - Change
+     - Test
+   * - P5
+     - A stop served its own waiting message before any request from the
+       east and kept one hole request out at a time, so a stop d stops
+       east of a stop with a message every cycle got about one slot in
+       2d + 1 cycles (bank 7 stored 0.078 a cycle beside bank 0's 0.922,
+       and its sector misses fell from 9.37 to 2.45 B a cycle).
+     - Claims in place of hole requests and reserved slots: a stop lets one
+       empty slot pass for each claiming stop east of it after each message
+       it inserts, so the banks that hold messages share the port equally.
+     - ``workload``, miss shares.
