@@ -613,10 +613,12 @@ Banks on the miss port
 The banks share the miss port equally. A bank claims a share while it has a
 message for the L2 and until 16 cycles from its last one, and with n banks
 claiming, each that always has a message waiting gets one of every n cycles
-in which the port moves. A bank whose messages need less keeps their rate,
-and the rest of its share goes to other banks or leaves the cycle empty. No
-bank is starved, and the messages of one bank reach the L2 in the order in
-which the bank made them.
+in which the port moves. A claim only decides which of two waiting messages
+goes first, so a bank whose messages need less keeps their rate and the
+other banks use the rest of its share: no cycle of the port is left empty
+for a claim, and an all-store stream reaches one sector a cycle whatever its
+banks. No bank is starved, and the messages of one bank reach the L2 in the
+order in which the bank made them.
 
 Load after store on one port
 ----------------------------

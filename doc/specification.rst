@@ -126,7 +126,8 @@ Response crossbar    per port two 4:1 merges and one 2:1 merge into the
                      port output register
 Predictor            256 saturating counters of 3 bits, one update a cycle
 Eviction arbiter     2-entry record queue per bank, round-robin
-Miss bus             8 stops with claims, head FIFO, miss credits
+Miss bus             8 stops with hold registers and claims, head FIFO,
+                     miss credits
 Fill router          fill queue, outstanding reads, credits, broadcast
 AHB slave            registers on ``hclk`` and the configuration crossing
 BIST controller      idle check, hand-over and the March C- sequence
@@ -706,38 +707,44 @@ Miss bus
 
 The miss path is one segmented bus along the spine to the east end. It has one
 stop per bank, placed from west to east in the order 0, 4, 1, 5, 2, 6, 3, 7,
-and each stop is a pipeline register of the 335-bit message (valid, write,
-address 33, sectors 4, data 256, byte enables 32, tag 8). The bus moves one
-stop east a cycle. A stop inserts its bank's next message into a slot that
-arrives empty, and adds its bank number to the address (addr[2:0]) and, for a
-read, to the tag (tag[7:5]). A write's tag stays zero.
+and each stop holds a pipeline register of the 335-bit message (valid, write,
+address 33, sectors 4, data 256, byte enables 32, tag 8) and a second register
+of the same width that holds a passing message. The bus moves one stop east a
+cycle. A stop's register moves in each cycle without a stall in which it is
+empty or the next stop takes its message, and takes either its bank's next
+message or the passing message. The stop adds its bank number to the address
+(addr[2:0]) and, for a read, to the tag (tag[7:5]). A write's tag stays zero.
+
+A stop takes the west's message in every cycle in which its hold register is
+empty, and tells the west so by a ready bit from that register. A message
+taken from the west that does not go east in the same cycle waits in the hold
+register and goes before the west's next one, so the messages of each bank
+stay in their order. The head's stall stops every stop in the same cycle.
 
 The banks that hold messages share the bus equally. A stop claims a share
 while its bank presents a message and until 16 cycles from the last one. The
-claims move west one stop a cycle, one bit for each stop through a register
-in every stop, so each stop knows which stops east of it claim. After each
-message that it inserts, a stop lets one empty slot pass for each stop east
-of it that claims before it takes another, and slots that pass while it has
-no message count too. With n stops claiming east of it, a stop that always
-has a message therefore takes one of every n + 1 empty slots that reach it,
-so each of the claiming stops gets an equal share of the port, the east end
-takes every empty slot that it can use, and no bank is starved. A bank whose
-messages need less than its share keeps their rate, and the rest of its share
-goes to stops east of it or reaches the head empty. Since empty slots that
-pass while a stop has no message count, a bank whose messages come with gaps
-waits for its turn only when fewer empty slots than claiming stops have
-passed since its last message. Messages of one bank stay in their order.
+claims move east one stop a cycle, one bit for each stop through a register
+in every stop, so each stop knows which stops west of it claim. When both its
+bank's message and a passing message are there, a stop takes its bank's
+message only after as many passing messages since its last as there are
+claiming stops west of it, at least one. With n stops claiming west of it,
+each of which always has a message, a stop that always has a message
+therefore takes one of every n + 1 cycles in which it moves, so each of the
+claiming stops gets an equal share of the port, and neither a bank nor a
+passing message is starved. When only one of the two is there, it goes. A
+claim therefore only decides which of two waiting messages goes first and
+never leaves a slot empty: the bus moves a message in every cycle in which a
+stop holds one and the head takes it, and a bank whose messages need less
+than its share keeps their rate while the others use the rest.
 
-The 16 cycles of a claim are longer than the 15 in which a claim from the
-east end reaches the west end and the first slot left for it comes back, so
-a bank whose messages come with shorter gaps keeps its share and does not
-wait that round trip for each message. The cost is that slots left for a
-claim reach the head empty while the claim outlasts its bank's messages and
-no stop east of where they were left can use them: with bank 7's sector
-misses beside stores of bank 0 on every cycle, bank 7 keeps 98% of its miss
-bandwidth, bank 0 gets half of the port and about a fifth of the port's
-cycles carry no message (the miss-share phase of the bench's ``workload``
-run).
+The 16 cycles of a claim keep the weight of a bank whose messages come with
+gaps or wait in the hold registers east of it. A claim that outlasts its
+bank's messages, or reaches a stop late, moves the shares only for the
+claim's 16 cycles and the time that it takes to cross the stops. With bank
+7's sector misses beside stores of bank 0 on every cycle, bank 7 keeps its
+whole miss bandwidth, bank 0 takes the rest of the port, and every cycle of
+the port carries a message (the miss-share phase of the bench's
+``workload`` run).
 
 Head FIFO and credits
 ---------------------
@@ -1210,18 +1217,18 @@ Group                                                        Nets
 ============================================================ ======
 Request broadcasts, 2 x 344, with valid and port for 4 banks 696
 Response chains, 2 x 272, with ready                         546
-Miss bus, 335, with the claims of four stops and stall       340
+Miss bus, 335, with the claims of four stops, ready and stall 341
 Fill bus, 263, with valid and credit for 4 banks             271
 Eviction records, 4 x 13, with credits                       56
 BIST broadcast 13 and results 4 x 72                         301
 Bank enable, idle and clearing for 4 banks                   12
 Reset and scan enable                                        4
-Total                                                        2,226
+Total                                                        2,227
 ============================================================ ======
 
 M4 (48 nm pitch) and M6 (64 nm pitch) carry the east-west nets, which gives
-36.5 tracks per um of spine height. At 70% use, 2,226 nets need
-2,226 / (0.7 x 36.5) = 87 um. The spine is set at 100 um, which leaves room
+36.5 tracks per um of spine height. At 70% use, 2,227 nets need
+2,227 / (0.7 x 36.5) = 87 um. The spine is set at 100 um, which leaves room
 for the top's power straps and its cells' pin access and puts the cut at 61%
 of the M4 and M6 tracks. The BIST results (288 nets) are static and can also
 use M2, where the spine's cells are sparse.

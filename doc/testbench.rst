@@ -1159,7 +1159,7 @@ bank's clear and an abort before it leaves done 0, a bank's ``idle`` stays
 low while a record waits for a credit, and the miss bus carries a write in
 every cycle of an all-store stream. The phases run inside three of the twelve
 runs, so the sign-off's bench runs them too, and each can also be run alone.
-The miss bus of these tables is the one of ``eco/rtl_3.patch`` (section 14).
+The miss bus of these tables is the one of ``eco/rtl_4.patch`` (section 15).
 
 13.1 Phases
 -----------
@@ -1237,19 +1237,20 @@ carry a write on ``l2_miss_`` and no read.
 The stores answered in the window then differ from its 3,000 writes only by
 the change, between the window's two ends, in the stores that have been
 answered but not yet written. Those wait in the miss queue of one of the
-stream's banks (5 entries), in a stop of the miss bus (8) or in the head
-FIFO (4). The answered count must therefore lie within 10n + 12 of the
-window's cycles, which is 22 to 52 stores, or 0.983 a cycle at n = 4. The
+stream's banks (5 entries), in the two registers of a stop of the miss bus
+(16) or in the head FIFO (4). The answered count must therefore lie within
+10n + 20 of the window's cycles, which is 30 to 60 stores, or 0.980 a cycle
+at n = 4. The
 bench prints that count's range over each window. The results with the
 mends and on the sources of functional ECO 1 are listed below.
 
 ===  ====================  ====================  ========  ====================  ========
 n    Answered, mends       Writes, mends         Held      ECO 1 answered        Writes
 ===  ====================  ====================  ========  ====================  ========
-1    3,000 (1.000)         3,000                 11 to 12  3,000 (1.000)         3,000
-2    3,000 (1.000)         3,000                 22 to 23  3,000 (1.000)         3,000
-3    3,000 (1.000)         3,000                 32 to 34  2,809 (0.936)         2,812
-4    3,000 (1.000)         3,000                 34 to 36  2,791 (0.930)         2,797
+1    3,000 (1.000)         3,000                 12 to 13  3,000 (1.000)         3,000
+2    3,000 (1.000)         3,000                 25 to 26  3,000 (1.000)         3,000
+3    3,000 (1.000)         3,000                 37 to 38  2,809 (0.936)         2,812
+4    3,000 (1.000)         3,000                 36 to 38  2,791 (0.930)         2,797
 ===  ====================  ====================  ========  ====================  ========
 
 The ``FIGURE store_sectors_per_cycle_N_banks`` lines give the answered
@@ -1516,33 +1517,77 @@ storing              own, first alone and then with port 0 storing to       its 
 
 The 0.45 allows a tenth of an equal share. Bank 7 sits at the stop nearest
 the head, so its misses alone reach 9.37 B a cycle, above the 8.00 of bank
-0 in the ``ordering`` run. The results on the mended sources and on the
-sources without ``eco/rtl_3.patch``, whose stops served their own message
-before a request from the east and kept one hole request out at a time,
-are listed below (``make eco-tb``, and the same with ``ECO_PATCHES``
-without ``eco/rtl_3.patch``).
+0 in the ``ordering`` run. The results on the present sources and on the
+sources without ``eco/rtl_3.patch`` and ``eco/rtl_4.patch``, whose stops
+served their own message before a request from the east and kept one hole
+request out at a time, are listed below (``make eco-tb``, and the same with
+``ECO_PATCHES`` without the two patches).
 
 ======================================  =============================  =============================
-Case                                    With ``eco/rtl_3.patch``       Without
+Case                                    Present sources                Without the two patches
 ======================================  =============================  =============================
 Banks 0 and 7 storing                   0.500 and 0.500                0.922 and 0.078
 Banks 4 and 3 storing                   0.500 and 0.500                0.903 and 0.097
 Banks 0 and 4 storing                   0.500 and 0.500                0.667 and 0.333
 Writes in the 3,000-cycle windows       3,000 in each                  3,000 in each
 Bank 7's misses alone                   9.37 B a cycle                 9.37 B a cycle
-Bank 7's misses, bank 0 storing         9.15 B a cycle (97.7%)         2.45 B a cycle (26.1%)
-Bank 0's stores beside them             0.500 a cycle                  0.923 a cycle
-Messages on ``l2_miss_`` in that        2,357 of 3,000 (857 reads)     3,000 of 3,000 (230 reads)
+Bank 7's misses, bank 0 storing         9.37 B a cycle (100%)          2.45 B a cycle (26.1%)
+Bank 0's stores beside them             0.707 a cycle                  0.923 a cycle
+Messages on ``l2_miss_`` in that        3,000 of 3,000 (878 reads)     3,000 of 3,000 (230 reads)
 window
-``workload`` run                        passes, 38,740 cycles          fails, four errors
+``workload`` run                        passes, 48,828 cycles          fails
 ======================================  =============================  =============================
 
-The last case shows the cost of the claims that the specification states:
-bank 7 claims its share until 16 cycles from each miss, so bank 0 leaves it
-half of the slots, and the 643 that bank 7 does not use reach the head
-empty although bank 0 holds a store. The phase checks no cycle count there.
-On scratch copies of the mended sources, claims that end with the bank's
-message left bank 7 8.02 B a cycle (85.6%, failing the phase) and bank 0
-0.661, with 2,730 messages on the port; claims of 8 and 32 cycles gave 9.14
-and 9.15 B a cycle and 2,357 messages, as 16 does.
+In the last case bank 7's misses keep their whole rate and bank 0's stores
+take every other cycle of the port, so each of the 3,000 cycles carries a
+message. The phase checks bank 0's share against 0.45 and no cycle count
+there; section 15 checks that the port leaves no cycle empty.
 
+
+15 Store Streams on Any Banks
+=============================
+
+The rule is the specification's, section Throughput: an all-store stream on
+both ports reaches one sector a cycle, whatever its banks, and the interface
+specification's, section Banks on the miss port: no cycle of the port is
+left empty for a claim. ``eco/tb_7.patch`` adds three streams to the store
+streams at the end of the ``workload`` run (section 13.3), so the
+sign-off's bench runs them; ``+test=store_stream`` runs them alone. The set-up
+is that of section 13.3: THRESH 0x0000_0103, eight lines of each bank loaded
+first so that every store hits, an L2 that returns a miss credit every cycle
+and answers in 2 cycles, and both ports presenting a full-sector store
+whenever their queue holds fewer than three.
+
+==========================  ===================================================  ==============================
+Stream                      Banks                                                Pass when
+==========================  ===================================================  ==============================
+``bank0_shared_with_bank7`` port 0 stores to bank 0, port 1 to banks 0 and 7     stores answered a cycle and
+                            in turn                                              cycles with a write on
+``random_banks``            both ports to random banks of all eight              ``l2_miss_``, each over 3,000
+``random_halves``           port 0 to random banks 0 to 3, port 1 to random      cycles after 300 of start,
+                            banks 4 to 7                                         are at least 0.99, and no read
+==========================  ===================================================  ==============================
+
+The figures below are ``FIGURE store_sectors_per_cycle_<stream>``, the
+stores answered a cycle. The ``workload`` run's are from ``make eco-tb`` on
+the present sources and with ``ECO_PATCHES`` without ``eco/rtl_4.patch``,
+whose stops let one empty slot pass for each claiming stop east of them
+after each message, whether or not that stop held a message. The six seeds
+ran ``+test=store_stream`` on scratch copies of the same two sources.
+
+===========================  ======================  ======================  ======================
+Stream                       Present, ``workload``   Present, seeds 1 to 6   Without, ``workload``
+===========================  ======================  ======================  ======================
+``bank0_shared_with_bank7``  1.000, 3,000 writes     1.000 on each           0.750, 2,250 writes
+``random_banks``             1.001, 3,000 writes     0.993 to 1.001          0.989, 2,963 writes
+``random_halves``            1.003, 3,000 writes     0.996 to 1.009          0.976, 2,935 writes
+===========================  ======================  ======================  ======================
+
+Without the patch the six seeds gave 0.750 on each, 0.955 to 0.985 and 0.968
+to 0.999, and every seed failed at least two of the streams; the
+``workload`` run failed all three. With the patch every seed passed. A
+scratch bench of the miss bus alone, with eight sources that always or
+sometimes hold a message, gave shares of 1/2, 1/3 and 1/8 of the port to
+two, three and eight sources that always hold one, one message a cycle in
+each of those cases, and each source's messages in order; it is not part of
+the project.
