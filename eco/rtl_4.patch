@@ -168,7 +168,7 @@ diff -ruN a/rtl/top/whelk_miss_stop.sv b/rtl/top/whelk_miss_stop.sv
      end
      else begin
        claimants_q <= claimants;
-@@ -125,31 +142,65 @@
+@@ -125,31 +142,77 @@
    end
  
    // ===========================================================================
@@ -212,9 +212,7 @@ diff -ruN a/rtl/top/whelk_miss_stop.sv b/rtl/top/whelk_miss_stop.sv
      else if (insert) begin
 -      yield_count <= '0;
 +      pass_count <= '0;
-     end
--    else if (yield) begin
--      yield_count <= yield_count + 1'b1;
++    end
 +    else if (forward && pass_count != '1) begin
 +      pass_count <= pass_count + 1'b1;
 +    end
@@ -225,32 +223,46 @@ diff -ruN a/rtl/top/whelk_miss_stop.sv b/rtl/top/whelk_miss_stop.sv
 +  // held, and is held when it does not go east in the same cycle.
 +  assign in_ready = ~skid_valid;
 +
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      skid_valid <= 1'b0;
-+    end
-+    else if (!stall_q) begin
-+      if (skid_valid) begin
-+        skid_valid <= ~forward;
-+      end
-+      else begin
-+        skid_valid <= take_in & ~forward;
-+      end
-+    end
++  if (STOP == 0) begin : g_west_end
++    // Nothing reaches the west end from the west, so it holds nothing
++    assign skid_valid   = 1'b0;
++    assign skid_write   = 1'b0;
++    assign skid_addr    = '0;
++    assign skid_sectors = '0;
++    assign skid_data    = '0;
++    assign skid_be      = '0;
++    assign skid_tag     = '0;
 +  end
++  else begin : g_hold
++    always_ff @(posedge clk) begin
++      if (!rst_n) begin
++        skid_valid <= 1'b0;
++      end
++      else if (!stall_q) begin
++        if (skid_valid) begin
++          skid_valid <= ~forward;
++        end
++        else begin
++          skid_valid <= take_in & ~forward;
++        end
++      end
+     end
+-    else if (yield) begin
+-      yield_count <= yield_count + 1'b1;
 +
-+  always_ff @(posedge clk) begin
-+    if (take_in && !forward) begin
-+      skid_write   <= in_write;
-+      skid_addr    <= in_addr;
-+      skid_sectors <= in_sectors;
-+      skid_data    <= in_data;
-+      skid_be      <= in_be;
-+      skid_tag     <= in_tag;
++    always_ff @(posedge clk) begin
++      if (take_in && !forward) begin
++        skid_write   <= in_write;
++        skid_addr    <= in_addr;
++        skid_sectors <= in_sectors;
++        skid_data    <= in_data;
++        skid_be      <= in_be;
++        skid_tag     <= in_tag;
++      end
      end
    end
  
-@@ -161,13 +212,13 @@
+@@ -161,13 +224,13 @@
      if (!rst_n) begin
        out_valid <= 1'b0;
      end
@@ -267,7 +279,7 @@ diff -ruN a/rtl/top/whelk_miss_stop.sv b/rtl/top/whelk_miss_stop.sv
        if (insert) begin
          out_write   <= miss_write;
          out_addr    <= {miss_line, BANK_ID};
-@@ -176,6 +227,14 @@
+@@ -176,6 +239,14 @@
          out_be      <= miss_be;
          out_tag     <= miss_write ? '0 : {BANK_ID, miss_slot};
        end
@@ -282,7 +294,7 @@ diff -ruN a/rtl/top/whelk_miss_stop.sv b/rtl/top/whelk_miss_stop.sv
        else if (in_valid) begin
          out_write   <= in_write;
          out_addr    <= in_addr;
-@@ -187,6 +246,6 @@
+@@ -187,6 +258,6 @@
      end
    end
  
