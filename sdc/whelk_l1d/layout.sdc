@@ -47,7 +47,14 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks hclk]
 set ahb_capture_in  [expr {$ahb_share * $fabric_period + 0.5 * $clk_period - 27 - 70}]
 set ahb_capture_out [expr {$ahb_share * $fabric_period + 0.5 * $clk_period - 27}]
 set_max_delay $ahb_capture_in  -from [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-set_max_delay $ahb_capture_out -from [get_clocks $fabric_clock] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+# The output bound counts from hclk's tree, on which the fabric flops stand here, and holds the paths about 250 ps
+# tighter than the capture mode does from clk through the clock mux: on the routed top of run r32 it read -11 ps at
+# ahb_hrdata[18], where flat timing of the capture mode read +237 ps at SS. The hold repair on the extracted wires
+# (eco_hold.tcl) leaves it out, since its setup repair against the bound there took the hold pads of ahb_hrdata[8]
+# from the 15 ps margin to 6.1 ps, and flat timing then read -1.7 ps of hold in the shift and capture modes.
+if {![info exists ::whelk_extracted_hold]} {
+  set_max_delay $ahb_capture_out -from [get_clocks $fabric_clock] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+}
 
 # In capture and shift mode the AHB ports and hresetn count from the core's mean clock arrival, while the fabric flops
 # take clk through the clock mux; hold and removal at those ports are repaired against that arrival as well
