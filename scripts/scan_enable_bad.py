@@ -2,19 +2,25 @@
 # ---------------------------------------------------------------------------
 # scan_enable_bad.py  A DEF whose scan enable reaches its qualifier uninverted
 # ---------------------------------------------------------------------------
-"""Writes a copy of a DEF in which the last inverter on the scan enable's
-path from its port to the first NOR2 qualifier is a buffer, so that the NOR2
-drives the scan flip-flops' enables inverted. The scan chain check must fail
-on it. Exits 1 when the path has no such inverter or qualifier.
+"""Writes a copy of a DEF in which the scan enable reaches its first
+qualifier with the wrong sense, so that the qualifier drives the scan
+flip-flops' enables inverted: ahead of a NOR2 qualifier (which synthesis
+feeds the inverted enable) the last inverter on the path from the port
+becomes a buffer, and ahead of an AND2 qualifier the last buffer becomes an
+inverter. The scan chain check must fail on it. Exits 1 when the path has
+no such cell or qualifier.
 """
 
 import re
 import sys
 
 INVERTERS = re.compile(r"^(INV|CKINVDC)")
+BUFFERS = re.compile(r"^(BUF|HB)")
 FOLLOWED = re.compile(r"^(BUF|HB|INV|CKINVDC)")
-QUALIFIER = re.compile(r"^NOR2x")
+INVERTED_QUALIFIER = re.compile(r"^NOR2x")
+QUALIFIER = re.compile(r"^AND2x")
 BUFFER = "BUFx2_ASAP7_75t_R"
+INVERTER = "INVx2_ASAP7_75t_R"
 
 
 def main(source, target, port="scan_en"):
@@ -29,29 +35,32 @@ def main(source, target, port="scan_en"):
             if pin == "Y":
                 drivers[instance] = match.group(1)
         loads[match.group(1)] = [(i, p) for i, p in pins if i != "PIN" and p != "Y"]
-    net, inverter = port, None
+    net, inverter, buffer = port, None, None
     for _ in range(64):
         cells = loads.get(net, [])
         if len(cells) != 1:
             break
         instance, _pin = cells[0]
         master = masters.get(instance, "")
-        if QUALIFIER.match(master):
-            if inverter is None:
+        if INVERTED_QUALIFIER.match(master) or QUALIFIER.match(master):
+            swap, master_new = (inverter, BUFFER) if INVERTED_QUALIFIER.match(master) else (buffer, INVERTER)
+            if swap is None:
                 break
-            line = re.compile(r"^(\s*- " + re.escape(inverter) + r" )\S+", re.M)
-            text, count = line.subn(r"\g<1>" + BUFFER, text, count=1)
+            line = re.compile(r"^(\s*- " + re.escape(swap) + r" )\S+", re.M)
+            text, count = line.subn(r"\g<1>" + master_new, text, count=1)
             if count != 1:
                 break
             open(target, "w").write(text)
-            print(f"scan_enable_bad: {inverter} ({masters[inverter]}) made {BUFFER} ahead of {instance} ({master})")
+            print(f"scan_enable_bad: {swap} ({masters[swap]}) made {master_new} ahead of {instance} ({master})")
             return 0
         if not FOLLOWED.match(master):
             break
         if INVERTERS.match(master):
             inverter = instance
+        if BUFFERS.match(master):
+            buffer = instance
         net = drivers.get(instance)
-    print(f"scan_enable_bad: no inverter ahead of a NOR2 qualifier on the path from {port}")
+    print(f"scan_enable_bad: no inverter ahead of a NOR2 qualifier or buffer ahead of an AND2 one on the path from {port}")
     return 1
 
 
