@@ -101,7 +101,7 @@ reason = "AHB-Lite inputs that the slave needs not read: htrans[0] tells SEQ fro
 # file of the routed top, and changes with the placement.
 [[crossing]]
 scheme = "other"
-from   = ["u_fabric.u_ahb_slave.read_data[2]"]
+from   = ["u_fabric.u_ahb_slave.read_data[31]"]
 to     = ["scan_out"]
 modes  = ["func", "bist"]
 reason = "end of scan chain 47 (the chain file of the routed top names its last flip-flop), read only in shift mode, where its flip-flop is clocked by clk"
