@@ -559,3 +559,28 @@ No review was held of this change.
        empty slot pass for each claiming stop east of it after each message
        it inserts, so the banks that hold messages share the port equally.
      - ``workload``, miss shares.
+
+The claims of row P5 left slots empty for stops that no longer held a
+message, which an all-store stream at the ports showed. ``eco/rtl_4.patch``
+answers it, with a test that fails on the sources without it and passes
+with it (``doc/testbench.rst``, section 15). No review was held of this
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 27 28
+
+   * - Row
+     - Fault
+     - Change
+     - Test
+   * - P6
+     - A stop let one empty slot pass for each claiming stop east of it
+       after each message, whether or not that stop held a message when
+       the slot reached it, so slots reached the head empty while stops
+       held messages (0.750 stores a cycle with port 0 on bank 0 and port 1
+       on banks 0 and 7 in turn).
+     - A hold register in each stop east of the west end, with a ready
+       bit to the west; claims move east and only weight the choice
+       between the bank's message and a passing one that are both there.
+     - ``workload``, store streams on any banks.

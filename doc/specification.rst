@@ -126,8 +126,8 @@ Response crossbar    per port two 4:1 merges and one 2:1 merge into the
                      port output register
 Predictor            256 saturating counters of 3 bits, one update a cycle
 Eviction arbiter     2-entry record queue per bank, round-robin
-Miss bus             8 stops with hold registers and claims, head FIFO,
-                     miss credits
+Miss bus             8 stops with claims, 7 with hold registers, head
+                     FIFO, miss credits
 Fill router          fill queue, outstanding reads, credits, broadcast
 AHB slave            registers on ``hclk`` and the configuration crossing
 BIST controller      idle check, hand-over and the March C- sequence
@@ -708,9 +708,10 @@ Miss bus
 The miss path is one segmented bus along the spine to the east end. It has one
 stop per bank, placed from west to east in the order 0, 4, 1, 5, 2, 6, 3, 7,
 and each stop holds a pipeline register of the 335-bit message (valid, write,
-address 33, sectors 4, data 256, byte enables 32, tag 8) and a second register
-of the same width that holds a passing message. The bus moves one stop east a
-cycle. A stop's register moves in each cycle without a stall in which it is
+address 33, sectors 4, data 256, byte enables 32, tag 8). Each stop but the
+west end holds a second register of the same width for a passing message,
+since nothing reaches the west end from the west. The bus moves one stop east
+a cycle. A stop's register moves in each cycle without a stall in which it is
 empty or the next stop takes its message, and takes either its bank's next
 message or the passing message. The stop adds its bank number to the address
 (addr[2:0]) and, for a read, to the tag (tag[7:5]). A write's tag stays zero.
@@ -1263,6 +1264,11 @@ Core control, BIST controller, resets       102
 Lockup latches of the scan chains           65
 Total                                       17,165
 =========================================== =========
+
+These counts come from a netlist synthesized before the miss stops held a
+second register of the message. In the netlist of run r33 the stops east of
+the west end hold one each, the miss stops count 5,131 registers and the
+top 19,971 flip-flops in all.
 
 The kit's flip-flops give only the inverted output, so synthesis puts an
 inverter behind nearly every register. The repeaters follow from the hauls,

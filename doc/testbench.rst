@@ -1237,10 +1237,10 @@ carry a write on ``l2_miss_`` and no read.
 The stores answered in the window then differ from its 3,000 writes only by
 the change, between the window's two ends, in the stores that have been
 answered but not yet written. Those wait in the miss queue of one of the
-stream's banks (5 entries), in the two registers of a stop of the miss bus
-(16) or in the head FIFO (4). The answered count must therefore lie within
-10n + 20 of the window's cycles, which is 30 to 60 stores, or 0.980 a cycle
-at n = 4. The
+stream's banks (5 entries), in the miss bus, whose stops hold two messages
+each but the west end's one (15), or in the head FIFO (4). The bench allows
+16 for the bus, so the answered count must lie within 10n + 20 of the
+window's cycles, which is 30 to 60 stores, or 0.980 a cycle at n = 4. The
 bench prints that count's range over each window. The results with the
 mends and on the sources of functional ECO 1 are listed below.
 
