@@ -21,26 +21,29 @@ whelk_bank,setup_slack_ns,0.046744
 whelk_bank,synth_cells,36560
 whelk_bank,timed_endpoints,81783
 whelk_bank,wire_length_um,368334
-whelk_bank_eco,bench_cycles,38738
+whelk_bank_eco,bench_cycles,48801
 whelk_bank_eco,bench_hit_sectors_per_cycle,2
 whelk_bank_eco,bench_load_hit_latency_cycles,10
 whelk_bank_eco,bench_miss_bytes_per_cycle,8
 whelk_bank_eco,bench_miss_bytes_per_cycle_shared,8
 whelk_bank_eco,bench_miss_latency_cycles,56
 whelk_bank_eco,bench_miss_round_trip_cycles,46
-whelk_bank_eco,bench_miss_share_misses_kept,0.977
+whelk_bank_eco,bench_miss_share_misses_kept,1
 whelk_bank_eco,bench_miss_share_stores_low,0.5
 whelk_bank_eco,bench_store_sectors_per_cycle_1_banks,1
 whelk_bank_eco,bench_store_sectors_per_cycle_2_banks,1
 whelk_bank_eco,bench_store_sectors_per_cycle_3_banks,1
 whelk_bank_eco,bench_store_sectors_per_cycle_4_banks,1
-whelk_bank_eco,bench_stream_0_4_end_ns,4308
-whelk_bank_eco,bench_stream_0_4_start_ns,3216
+whelk_bank_eco,bench_store_sectors_per_cycle_bank0_shared_with_bank7,1
+whelk_bank_eco,bench_store_sectors_per_cycle_random_banks,1
+whelk_bank_eco,bench_store_sectors_per_cycle_random_halves,0.994
+whelk_bank_eco,bench_stream_0_4_end_ns,4307
+whelk_bank_eco,bench_stream_0_4_start_ns,3215
 whelk_bank_eco,bench_stream_1_5_end_ns,5612
 whelk_bank_eco,bench_stream_1_5_start_ns,4520
 whelk_bank_eco,bench_stream_hit_sectors_per_cycle,2
-whelk_bank_eco,bench_workload_end_ns,2822
-whelk_bank_eco,bench_workload_start_ns,1002
+whelk_bank_eco,bench_workload_end_ns,2821
+whelk_bank_eco,bench_workload_start_ns,1001
 whelk_bank_eco,cell_area_um2,6600.26
 whelk_bank_eco,core_area_um2,19545.5
 whelk_bank_eco,die_area_um2,20191.2
@@ -48,7 +51,7 @@ whelk_bank_eco,excepted_endpoints,0
 whelk_bank_eco,exceptions,9
 whelk_bank_eco,hold_slack_ns,0.009795
 whelk_bank_eco,period_ns,0.909
-whelk_bank_eco,power_mw,44.6
+whelk_bank_eco,power_mw,44.5967
 whelk_bank_eco,setup_slack_ns,0.019223
 whelk_bank_eco,synth_cells,37868
 whelk_bank_eco,timed_endpoints,81831
