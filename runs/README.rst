@@ -52,6 +52,8 @@ top r28, small cells     final (GDS)  +11.5   0        +18.6  not read      0   
 top r29, slew repair     final (GDS)  +11.5   0        +18.6  not read      0     262,110 um2 die  fd6a562
 top r30, fair miss bus   final (GDS)  +6.1    0        +15.9  not read      0     262,110 um2 die  e845866
 top r31, setup on open   final (GDS)  +9.9    0        +15.9  not read      0     262,110 um2 die  28de840
+top r32, hold registers  final (GDS)  +16.3   0        +0.5   not read      0     262,110 um2 die  d5824c5
+top r33, no AHB bound    final (GDS)  +3.0    0        +15.4  not read      0     262,110 um2 die  a377487
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -155,6 +157,10 @@ the sign-off's slew limit on two pins; r29 adds a slew repair on the open
 extraction to the routed-wire stage (section 6 there), with the same
 slacks. r30 is the flow from the RTL of ``eco/rtl_3.patch``, whose miss bus
 shares the port equally, and read flat setup -3.1 ps; r31 adds a setup
-repair on the open extraction to the routed-wire stage, reads flat setup
-+1.9 ps and flat hold +10.5 ps, and is the layout of release 1.3 (section 7
-there).
+repair on the open extraction to the routed-wire stage and reads flat setup
++1.9 ps and flat hold +10.5 ps (section 7 there). r32 is the flow from the
+RTL of ``eco/rtl_4.patch``, whose stops hold a passing message so that the
+shares leave no slot empty, and read flat hold -1.7 ps at an AHB output; r33
+leaves the layout constraints' capture-mode bound of the AHB outputs out of
+the routed-wire stage, reads flat setup +3.4 ps and flat hold +10.5 ps, and
+is the layout of release 1.3 (section 8 there).

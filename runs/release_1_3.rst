@@ -21,7 +21,10 @@ out the top afresh from the patched RTL, and takes the power of both levels
 from a window in which each port is held on one bank. The miss bus's mend
 then gave a far bank only a small share of the miss port beside a near bank
 with a message every cycle; ``eco/rtl_3.patch`` restores equal shares and
-the top was laid out again (section 7).
+the top was laid out again (section 7). Its stops then left slots empty for
+banks that claimed a share but held no message; ``eco/rtl_4.patch`` fills
+every slot and keeps the shares, and the top was laid out once more
+(section 8).
 
 Faults and tests
 ================
@@ -317,6 +320,90 @@ closed-entry phase's load followed the store so closely that its lookup
 still found the entry closed. ``eco/tb_6.patch`` adds a second load 16
 cycles after the store in each round (``doc/testbench.rst``, section 13.6),
 and the whole sign-off below was run again on it.
+
+Miss port without empty slots
+=============================
+
+The stops of ``eco/rtl_3.patch`` let one empty slot pass for each claiming
+stop east of them after each message they inserted, whether or not that stop
+held a message when the slot reached it, and a stop kept its claim for 16
+cycles after its bank's last message. With port 0 storing to bank 0 and port
+1 to banks 0 and 7 in turn, bank 7 claimed all the time but held a store
+about one cycle in four, so half of the slots that bank 0 left reached the
+head empty: 0.750 stores a cycle, against one in release 1.3 before the
+patch. With both ports on random banks the streams reached 0.955 to 0.985,
+and with port 0 on banks 0 to 3 and port 1 on banks 4 to 7, 0.968 to 0.999
+(``+test=store_stream``, seeds 1 to 6, on scratch copies).
+
+``eco/rtl_4.patch`` gives each stop east of the west end a second register
+that holds a passing message, with a ready bit to the west from that
+register, so a stop can take its bank's message while the passing one waits
+(specification, section Miss bus). Claims move east, and a stop weights the
+choice between the two when both are there: it takes its own after as many
+passing messages as there are claiming stops west of it, at least one. A
+claim never leaves a slot empty. ``eco/tb_7.patch`` adds the three streams to
+the store streams of the ``workload`` run, each held to 0.99 stores and
+writes a cycle (``doc/testbench.rst``, section 15):
+
+==========================  ==========================  ==========================
+Stream, ``workload`` run    ``eco/rtl_4.patch``         Without it
+==========================  ==========================  ==========================
+Bank 0, banks 0 and 7       1.000, 3,000 writes         0.750, 2,250 writes
+Random banks                1.001, 3,000 writes         0.989, 2,963 writes
+Random halves               1.003, 3,000 writes         0.976, 2,935 writes
+Bank 7's misses beside      9.37 B a cycle, bank 0      9.15 B a cycle, bank 0
+bank 0's stores             0.707, 3,000 messages       0.500, 2,357 messages
+==========================  ==========================  ==========================
+
+``make eco-tb`` passes 12 of 12 runs with the patch and fails the
+``workload`` run without it, on all three streams. The two-bank shares stay
+0.500 each, the store streams of 1 to 4 banks a port carry a write in every
+cycle, ``make eco-miss-targets`` gives the sector-miss shares of release 1.1
+in all 14 rows and the whole-line shares as before, and ``make eco-tb-unit``,
+``eco-bist-unit``, ``eco-tb-bad`` (10 of 10 cases caught) and ``eco-xprop``
+pass. A first form of the patch kept a hold register in the west-end stop
+too, which nothing can fill; synthesis kept its 335 flip-flops, and the patch
+now leaves them out.
+
+The top's flow from the new RTL (73,889 synthesized cells against 66,992),
+run r32 at commit d5824c5 with the west end's register (top DEF MD5
+5f345aff), met the layout gate and flat setup (+16.2 ps) but read flat hold
+-1.7 ps at ``ahb_hrdata[8]`` in the shift and capture modes. The layout
+constraints hold the AHB outputs to a capture-mode bound that counts from
+hclk's tree, about 250 ps tighter than the capture mode itself, which flat
+timing read at +237 ps there; on the routed wires the bound read -11 ps, and
+the routed-wire stage's setup repair against it took that output's hold pads
+from the 15 ps margin to 6.1 ps. The routed-wire stage now leaves the bound
+out (commit a377487). Run r33 at that commit (top DEF MD5 883e48fd):
+
+=============================  ============  ============
+Figure                         r32           r33
+=============================  ============  ============
+Layout gate setup, hold        +16.3, +0.5   +3.0, +15.4
+Flat setup (func, capture)     +16.2, +15.5  +3.4, +3.7
+Flat hold (func, shift)        +10.5, -1.7   +10.5, +10.5
+Stage's last report, open      -13.0, +6.1   +11.1, +17.8
+extraction, setup and hold
+=============================  ============  ============
+
+r33's worst flat setup paths run from ``rst_n`` into the link reset
+synchronizer (+3.4 ps), from ``l2_miss_credit`` into the miss head's credit
+count (+3.8 ps) and from ``l2_fill_valid`` into the fill router (+4.3 ps).
+The new synthesis qualifies the scan enable by test mode with an AND2, where
+the earlier one had a NOR2 of the inverted inputs, and the chain check's bad
+input found no inverter ahead of a NOR2; it now turns the last buffer ahead
+of an AND2 into an inverter, and the check fails that copy (commit e5ebfb4).
+Chain 47 of r33 ends on ``u_fabric.u_ahb_slave.read_data[31]``, which the
+top's crossing entry now names (commit 6c6a9f7). On r33 the project's checks
+passed: the layout gate, equivalence of the top with its RTL, the chain rules
+(64 chains of 1,489 to 1,493 flip-flops, 19,335 enables) and their bad input,
+the scan shift, scan capture and TAP-driven BIST netlist simulations, flat
+timing, the clock check (insertion 545.0 ps at SS and 392.5 ps at FF, skew
+78.7 and 68.2 ps, widest leaf group 16.5 and 15.4 ps against 20 ps, 23.4 and
+19.9 ps with derates, clock slew 126.4 ps), the SLVT shares (top 11.8%, bank
+7.1%) and the bank's own checks but its listed utilization. ``make handoff``
+timed every hand-off SDC (top +3.0 ps setup and +47.1 ps hold in the
+functional mode, bank +15.6 ps and +38.3 ps).
 
 Sign-off
 ========
