@@ -16,8 +16,21 @@
 # reports what it reached.
 set ::clock_tree_built 1
 set ::whelk_extracted_hold 1
-read_sdc $::env(TOP_LAYOUT_SDC)
 set ::whelk_eco_dir [file dirname [file normalize [info script]]]
+
+# The port budgets count from the register whose clock arrives nearest the
+# mean, which the constraints pick when they are read. Read on the database
+# before any extraction, with no wires timed, they picked another register
+# than the sign-off picks on its own extraction: run r33's stage read no
+# setup path under +11.1 ps on its last report, and the sign-off read
+# -0.6 ps from l2_fill_valid into the fill router, counted from a register
+# whose clock arrives later. The constraints are therefore read again after
+# each extraction, so that the pick is made on the wires that are timed.
+proc whelk_eco_constrain {} {
+  read_sdc $::env(TOP_LAYOUT_SDC)
+  set_propagated_clock [all_clocks]
+  puts "eco_hold: port budgets of clk count from [get_full_name [lindex [at_mean_arrival clk] end]]"
+}
 
 # Extracts the routed wires into a SPEF of the results folder, by the open
 # extraction on a DEF of the layout (extract.tcl, in ECO_EXTRACT_EXE), and
@@ -38,6 +51,7 @@ proc whelk_eco_extract { name } {
     read_spef -corner [$corner name] $base.spef
   }
   file delete $base.def
+  whelk_eco_constrain
 }
 
 proc whelk_eco_report { name } {
@@ -87,6 +101,7 @@ write_spef $own_spef
 foreach corner [sta::corners] {
   read_spef -corner [$corner name] $own_spef
 }
+whelk_eco_constrain
 whelk_eco_report own
 
 global_route -start_incremental
