@@ -54,6 +54,7 @@ top r30, fair miss bus   final (GDS)  +6.1    0        +15.9  not read      0   
 top r31, setup on open   final (GDS)  +9.9    0        +15.9  not read      0     262,110 um2 die  28de840
 top r32, hold registers  final (GDS)  +16.3   0        +0.5   not read      0     262,110 um2 die  d5824c5
 top r33, no AHB bound    final (GDS)  +3.0    0        +15.4  not read      0     262,110 um2 die  a377487
+top r34, budgets read    final (GDS)  +11.6   0        +15.4  not read      0     262,110 um2 die  c774ddb
 ======================== ============ ======= ======== ====== ============= ===== ================ ===========
 
 Bank r4 slack is from the sign-off's slack check on the routed bank
@@ -162,5 +163,7 @@ repair on the open extraction to the routed-wire stage and reads flat setup
 RTL of ``eco/rtl_4.patch``, whose stops hold a passing message so that the
 shares leave no slot empty, and read flat hold -1.7 ps at an AHB output; r33
 leaves the layout constraints' capture-mode bound of the AHB outputs out of
-the routed-wire stage, reads flat setup +3.4 ps and flat hold +10.5 ps, and
-is the layout of release 1.3 (section 8 there).
+the routed-wire stage and reads flat setup +3.4 ps, but failed the
+sign-off's slack by 0.56 ps; r34 reads the constraints again after each
+extraction in that stage, reads flat setup +11.3 ps and flat hold +10.5 ps,
+and is the layout of release 1.3 (section 8 there).

@@ -401,15 +401,87 @@ the scan shift, scan capture and TAP-driven BIST netlist simulations, flat
 timing, the clock check (insertion 545.0 ps at SS and 392.5 ps at FF, skew
 78.7 and 68.2 ps, widest leaf group 16.5 and 15.4 ps against 20 ps, 23.4 and
 19.9 ps with derates, clock slew 126.4 ps), the SLVT shares (top 11.8%, bank
-7.1%) and the bank's own checks but its listed utilization. ``make handoff``
-timed every hand-off SDC (top +3.0 ps setup and +47.1 ps hold in the
-functional mode, bank +15.6 ps and +38.3 ps).
+7.1%) and the bank's own checks but its listed utilization.
+
+The whole sign-off of r33 (``signoff run signoff/whelk_l1d_eco.toml -j 4
+--record`` at commit 6c6a9f7) failed slack alone: -0.56 ps at SS in the
+functional and BIST modes and -0.38 ps in the capture mode, each on one
+endpoint, from ``l2_fill_valid`` into ``u_fill_router.older[28]``, where the
+layout gate had read +3.0 ps and flat timing +4.3 ps. Its lock, size,
+structure, placement, design, equivalence, grid, crossings, bench, macros,
+RTL, coverage, parasitics, electrical, corners, power, IR and gate-level
+simulation checks passed, and the run was stopped in its mutant check. The
+sign-off counts the port budgets from the clock pin of
+``g_stop[5].u_stop.out_data[109]`` (529.7 ps at SS), the register that it
+picks nearest the mean arrival on its own extraction. The routed-wire stage
+read the layout constraints once, at its start, when no wire was timed, and
+its pick of that register counted the budgets from an earlier arrival. The
+stage now reads the constraints again after each extraction (commit
+c774ddb). In run r34 at that commit (top DEF MD5 8d9da297) the stage's
+first report read -1.6 ps of setup, its repairs reached +10.1 ps, and its
+budgets count from ``g_stop[6].u_stop.skid_data[36]``:
+
+=============================  ============  ============
+Figure                         r33           r34
+=============================  ============  ============
+Layout gate setup, hold        +3.0, +15.4   +11.6, +15.4
+Flat setup (func, capture)     +3.4, +3.7    +11.3, +11.6
+Flat hold (func, shift)        +10.5, +10.5  +10.5, +10.5
+Stage's last report, open      +11.1, +17.8  +10.1, +17.8
+extraction, setup and hold
+=============================  ============  ============
+
+The clock figures of r34 equal r33's, and its chains are r33's (chain 47
+still ends on ``read_data[31]``). On r34 the layout gate, equivalence of the
+top with its RTL, the chain rules and their bad input, the netlist
+simulations, flat timing and the clock check were run again and passed, and
+``make handoff`` timed every hand-off SDC (top +11.6 ps setup and +47.1 ps
+hold in the functional mode, bank +15.6 ps and +38.3 ps).
 
 Sign-off
 ========
 
-The whole sign-off of the layout of release 1.3 (bank DEF 10919090, top run
-r31) was run once at each level. The bank's, ``signoff run
+The whole sign-off of the layout of release 1.3 with the miss bus of
+``eco/rtl_4.patch`` (bank DEF 10919090, top run r34) was run once at each
+level. The bank's, ``signoff run signoff/whelk_bank_eco.toml -j 6 --record``
+at commit a377487, took 35 min and ended::
+
+    PASS  slack        72 of 72 items passed, 800 s
+    PASS  power        3 of 3 items passed, 1476 s
+    PASS  ir           2 of 2 items passed, 1710 s
+    PASS  mutants      2 of 2 items passed, 2084 s
+    SIGNOFF PASS whelk_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +19.2 ps, hold +9.8 ps, 44.6 mW in the held-port window,
+IR drop 0.336% (VDD) and 0.285% (VSS) against 0.4%, 48,801 bench cycles in
+the workload run, the new streams at 1, 1 and 0.994 stores a cycle in the
+sign-off's simulator, and mutants 14, 22, 30, 93 and 110 alive, as before. A
+start of the same run at commit d5824c5 was stopped after its slack check,
+once the west end's hold register was to be taken out of the patch. The
+top's, ``signoff run signoff/whelk_l1d_eco.toml -j 4 --record`` at commit
+c774ddb, took 2 h 19 min and ended::
+
+    PASS  crossings    12 of 12 items passed, 365 s
+    PASS  electrical   25 of 25 items passed, 1723 s
+    PASS  slack        96 of 96 items passed, 1733 s
+    PASS  ir           2 of 2 items passed, 2125 s
+    PASS  mutants      2 of 2 items passed, 6128 s
+    PASS  drc          3 of 3 items passed, 8242 s
+    SIGNOFF PASS whelk_l1d_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +9.9 ps (``l2_fill_data[73]`` into
+``u_fill_router.entry[871]``), hold +17.8 ps at FF (a scan path into the
+response merge), 446.9 mW of which 356.8 mW the banks, clock power 15.6 mW,
+IR drop 1.81% at VDD (over bank 1) and 1.39% at VSS (over bank 2) against
+2.0%, 107,631 placed cells of the top's own at 67.9%, a clock-pin slew of at
+most 39.5 ps at TT, port registers within 30.4 ps of their mean arrival in
+the functional mode and 40.3 ps in the capture mode against 45.5 ps, and 30
+of 30 and 20 of 20 mutants caught in the top's draw. The whole sign-off of
+r33 at commit 6c6a9f7 failed slack alone and was stopped in its mutant check
+(section 8).
+
+The sign-off runs of the layout with the miss bus of ``eco/rtl_3.patch``
+(bank DEF 10919090, top run r31) follow, one at each level. The bank's, ``signoff run
 signoff/whelk_bank_eco.toml -j 6 --record`` at commit 42a360a, took 32 min
 and ended::
 
